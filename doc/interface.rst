@@ -1,0 +1,375 @@
+Interface of the slice
+======================
+
+The slice ``svx_slice`` presents block-sparse tensors to the NoC as dense
+shadow address ranges. A read burst on the AXI4 slave port is answered beat
+by beat, one 64-byte line a beat, in the order in which the bursts were
+accepted. A line whose bit in the tensor's bitmap is 0 returns zeros without
+a memory access. A line whose bit is 1 is fetched from its packed copy in
+HBM through the AXI4 master port. Writes are answered with SLVERR. The
+slice is configured over an 8-bit register ring that passes through every
+slice of the accelerator.
+
+This page is written so that the slice can be verified from it. All figures
+that a test needs are given here once.
+
+Clocks and resets
+-----------------
+
+=============== ========= ====================================================
+Port            Direction Description
+=============== ========= ====================================================
+``core_clk``    in        Core clock, 1.06 GHz (943 ps) in functional mode,
+                          100 MHz during scan shift.
+``core_rst_n``  in        Core reset, active low, asynchronous assertion.
+                          Also ARESETn of both AXI4 interfaces.
+``ring_clk``    in        Ring clock, 200 MHz, asynchronous to ``core_clk``.
+``ring_rst_n``  in        Ring reset, active low, asynchronous assertion.
+=============== ========= ====================================================
+
+Both resets are asserted asynchronously and released through a two-flop
+synchronizer in their own clock domain. Both clocks must run while either
+reset is asserted.
+
+Minimum reset lengths:
+
+==============  ================================  ===========================
+Reset           Minimum length                    Clears
+==============  ================================  ===========================
+``core_rst_n``  40 ns, and at least 36 core_clk   core synchronizer (2), reset
+                and 6 ring_clk rising edges       pipeline to the partitions
+                                                  (3), ring handshake (6 ring
+                                                  cycles)
+``ring_rst_n``  4 ring_clk rising edges (20 ns)   ring synchronizer (2), ring
+                                                  side of the register handshake
+==============  ================================  ===========================
+
+The core figure is derived as follows. The ring side of the register
+handshake sees the core reset through a two-flop synchronizer (2 ring
+cycles), abandons any access in the next ring cycle, and its cleared request
+toggle must then pass the core side's two-flop synchronizer (2 core cycles)
+before the core leaves reset. With one ring cycle of phase uncertainty at
+each end that is 5 ring cycles and 2 core cycles, 27 ns, and 6 ring cycles
+(30 ns) are required. The core reset pipeline needs 2 cycles in the
+synchronizer and 3 more to reach every partition, which fits within the
+same window. 40 ns leaves margin for a ring clock that runs up to 20% slow.
+
+Behaviour of each reset:
+
+* **Core reset alone.** Every core register returns to its reset value,
+  including the views, the control register, the counters, the metadata
+  cache's valid bits, all in-flight lines and the write response queue. The
+  AXI4 partners are reset with the slice (``core_rst_n`` is their ARESETn),
+  so no beat from before the reset returns after it. Every READY and VALID
+  output of both AXI4 ports is driven low from the moment ``core_rst_n``
+  falls, asynchronously, so no transfer completes on the edge at which the
+  logic resets. After release the ports accept transfers only once every
+  partition has left reset, at most 8 core cycles after ``core_rst_n``
+  rises (``s_axi_arready``, ``s_axi_awready``, ``s_axi_wready`` rise then).
+  The ring node keeps forwarding frames and answers busy to every request
+  while the core is in reset; an access in progress when the core reset
+  arrives is abandoned and reported as error.
+* **Ring reset alone.** The ring node loses its node number, its reply
+  register and its last accepted toggle. The core keeps running, and its
+  registers and traffic are unchanged. ``ring_out_valid`` is low from the
+  moment ``ring_rst_n`` falls and stays low after release until an idle
+  input cycle (``ring_in_valid`` low) has been seen; the node parses and
+  forwards only frames that start after that cycle. An access that the core
+  side had already taken completes in the core, and its result is dropped.
+  The node must be enumerated again before it answers.
+* **Both together.** Both of the above.
+
+Test mode
+---------
+
+=============== ========= ====================================================
+Port            Direction Description
+=============== ========= ====================================================
+``scan_en``     in        Scan shift enable. 0 in functional operation.
+``test_mode``   in        Holds the synchronized resets inactive and turns
+                          every clock gate on. 0 in functional operation.
+``scan_in``     in [15:0] Scan chain inputs: 15 core chains and 1 ring chain.
+``scan_out``    out[15:0] Scan chain outputs.
+=============== ========= ====================================================
+
+Chain 15 is the ring-domain chain, shifted by ``ring_clk``. Chains 0 to 14
+are shifted by ``core_clk``.
+
+AXI4 slave port (NoC)
+---------------------
+
+All signals are sampled on the rising edge of ``core_clk``.
+
+================== ========= ==================================================
+Port               Direction Description
+================== ========= ==================================================
+``s_axi_arvalid``  in
+``s_axi_arready``  out
+``s_axi_araddr``   in [47:0] Shadow byte address
+``s_axi_arid``     in [7:0]
+``s_axi_arlen``    in [7:0]  Beats minus one
+``s_axi_arsize``   in [2:0]  Must be 6 (64 bytes)
+``s_axi_arburst``  in [1:0]  Must be 1 (INCR)
+``s_axi_arlock``   in        Ignored
+``s_axi_arcache``  in [3:0]  Ignored
+``s_axi_arprot``   in [2:0]  Ignored
+``s_axi_arqos``    in [3:0]  Ignored
+``s_axi_arregion`` in [3:0]  Ignored
+``s_axi_rvalid``   out
+``s_axi_rready``   in
+``s_axi_rdata``    out[511:0]
+``s_axi_rid``      out[7:0]
+``s_axi_rresp``    out[1:0]
+``s_axi_rlast``    out
+``s_axi_awvalid``  in
+``s_axi_awready``  out
+``s_axi_awaddr``   in [47:0] Ignored
+``s_axi_awid``     in [7:0]
+``s_axi_awlen``    in [7:0]  Ignored; beats are counted by ``s_axi_wlast``
+``s_axi_awsize``   in [2:0]  Ignored
+``s_axi_awburst``  in [1:0]  Ignored
+``s_axi_awlock``   in        Ignored
+``s_axi_awcache``  in [3:0]  Ignored
+``s_axi_awprot``   in [2:0]  Ignored
+``s_axi_awqos``    in [3:0]  Ignored
+``s_axi_awregion`` in [3:0]  Ignored
+``s_axi_wvalid``   in
+``s_axi_wready``   out
+``s_axi_wdata``    in [511:0] Never read
+``s_axi_wstrb``    in [63:0] Never read
+``s_axi_wlast``    in
+``s_axi_bvalid``   out
+``s_axi_bready``   in
+``s_axi_bid``      out[7:0]
+``s_axi_bresp``    out[1:0]  Always SLVERR (2)
+================== ========= ==================================================
+
+Reads
+~~~~~
+
+Every accepted AR produces exactly ``arlen + 1`` R beats, each a 64-byte
+line, with ``rid`` equal to the AR's ID and ``rlast`` on the final beat.
+Bursts are answered in the order in which their ARs were accepted, whatever
+their IDs, and never interleaved. The slice accepts a new AR while earlier
+bursts are still being answered; at most 256 lines are in flight, and
+``s_axi_arready`` is low while the line budget or the input register is
+full.
+
+Beat ``j`` of an AR at address ``A`` is the dense line at
+``(A & ~63) + 64*j``. The low six address bits are ignored. Its outcome is
+decided in this order:
+
+1. ``arsize`` other than 6, ``arburst`` other than INCR, or ``arlen``
+   over 15: every beat of the burst returns zeros with SLVERR (2).
+2. The enable bit of the control register is 0, or no view contains the
+   burst's first line: every beat returns zeros with DECERR (3).
+3. The first line lies in view ``v``, the lowest-numbered view that contains
+   it. Lines of the burst at or beyond the view's end return zeros with
+   DECERR (3); the burst does not continue into another view.
+4. For a line inside the view, let ``L = (line address - SHADOW_BASE)/64``,
+   ``M = L / 480`` and ``b = L mod 480``. The metadata line is the 64 bytes
+   at ``META_BASE + 64*M``. Its bits [31:0] are the base index ``base`` and
+   bits [511:32] the bitmap, in which bit ``32 + i`` belongs to dense line
+   ``i`` of the metadata line. If the bitmap bit of ``b`` is 0, the line
+   returns zeros with OKAY.
+5. Otherwise the packed index is ``base + popcount(bitmap bits 0 to b-1)``,
+   modulo 2\ :sup:`32`, and the line is read from
+   ``PACKED_BASE + 64*index``, modulo 2\ :sup:`32`. The beat returns the
+   data read, with OKAY if the master port's response was OKAY; for any
+   other response it returns zeros with SLVERR.
+6. If the metadata line's own read returned a response other than OKAY,
+   every line that was waiting for that read returns zeros with SLVERR. The
+   metadata line is nevertheless installed in the cache, and later lines
+   that hit it use the data that came with the error response.
+
+A view contains line address ``X`` when
+``SHADOW_BASE <= X < SHADOW_BASE + 30720*LENGTH``, compared on 48 bits.
+
+Metadata lines are cached. The cache is not coherent with HBM: after
+software changes a metadata line or its packed blocks it must write the
+invalidate bit of the control register. Every AR accepted after the ring
+reports that write as done sees the new contents. Lines of ARs accepted
+before it may see either.
+
+Timing figures
+~~~~~~~~~~~~~~
+
+* Sustained rate: one 64-byte line per ``core_clk`` cycle (68 GB/s at
+  1.06 GHz) for 16-beat bursts whose metadata lines hit, with ``rready``
+  high and the master port answering every fetch within the line budget.
+* Latency: with the slice idle and ``rready`` high, the first beat of a
+  burst whose first line is a zero line on a metadata hit is valid on
+  ``s_axi_rvalid`` within 18 cycles of the AR handshake (the handshake edge
+  is cycle 0).
+
+Writes
+~~~~~~
+
+AW and W are accepted independently. Each W beat is taken and dropped; a
+beat with ``wlast`` set closes one write burst. For every AW one B beat is
+returned, with ``bid`` equal to ``awid`` and ``bresp`` SLVERR, once both
+the AW and a closing W beat for it have been accepted, in AW order. Up to
+four write bursts may be outstanding; ``s_axi_awready`` is low while four
+AWs are waiting for their B, and ``s_axi_wready`` is low while four closed
+W bursts are waiting for their AW. Reads and writes are independent and
+their relative order is free.
+
+AXI4 master port (channel controller)
+-------------------------------------
+
+================== ========= ==================================================
+Port               Direction Description
+================== ========= ==================================================
+``m_axi_arvalid``  out
+``m_axi_arready``  in
+``m_axi_araddr``   out[31:0] Byte address, 64-byte aligned
+``m_axi_arid``     out[8:0]  {0, sequence} for a line, {1, entry} for metadata
+``m_axi_arlen``    out[7:0]  Always 0 (one beat)
+``m_axi_arsize``   out[2:0]  Always 6 (64 bytes)
+``m_axi_arburst``  out[1:0]  Always 1 (INCR)
+``m_axi_rvalid``   in
+``m_axi_rready``   out       1 whenever the core is out of reset
+``m_axi_rdata``    in [511:0]
+``m_axi_rid``      in [8:0]
+``m_axi_rresp``    in [1:0]
+``m_axi_rlast``    in        Ignored (every read is one beat)
+================== ========= ==================================================
+
+The slice is a read-only master with no write channels. Every read is a
+single 64-byte beat. The memory may return beats in any order and on
+consecutive cycles; ``m_axi_rready`` never falls outside reset. At most 256
+line reads and 8 metadata reads are outstanding at once. The ID of a line
+read carries the line's sequence number, so a line's address is never read
+twice at once under one ID.
+
+Register ring
+-------------
+
+================== ========= ==================================================
+Port               Direction Description
+================== ========= ==================================================
+``ring_in_data``   in [7:0]  From the previous slice (west)
+``ring_in_valid``  in
+``ring_out_data``  out[7:0]  To the next slice (east)
+``ring_out_valid`` out
+================== ========= ==================================================
+
+The ring is clocked by ``ring_clk``. A frame is 12 consecutive bytes with
+``valid`` high, and at least one idle cycle separates frames. The node
+forwards every byte one ``ring_clk`` cycle after it arrives, changing only
+the fields named below. A frame whose ``valid`` falls before its twelfth
+byte is forwarded as far as it came and otherwise ignored: it assigns no
+number and starts no access.
+
+===== ===================================================================
+Byte  Field
+===== ===================================================================
+0     Destination node number
+1     Command: bit 7 toggle, bits 1:0 operation (0 poll, 1 read, 2 write,
+      3 enumerate), bits 6:2 zero
+2     Register address; for enumerate, the number for the next node
+3-6   Write data, byte 3 least significant
+7     Reply status: bit 7 toggle of the request reported, bits 1:0 code
+      (0 none, 1 done, 2 busy, 3 error), bits 6:2 zero
+8-11  Reply data, byte 8 least significant
+===== ===================================================================
+
+**Enumeration.** A frame with operation 3 is taken by every node whatever
+its byte 0. The node stores byte 2 as its own number and forwards byte 2
+plus one (modulo 256). A node without a number forwards every other frame
+unchanged.
+
+**Requests.** A frame whose byte 0 equals the node's number is addressed to
+it. The node replaces bytes 7 to 11 with its reply register as it stands
+when byte 7 passes. At the end of a complete frame addressed to it, a read
+or a write whose toggle differs from the last accepted toggle is taken as
+follows:
+
+* if the core is in reset or an access is still in progress, it is refused:
+  the reply register becomes {toggle, busy, 0} only if no access is in
+  progress, and the last accepted toggle is unchanged, so the same request
+  can be sent again;
+* otherwise it is accepted: the last accepted toggle becomes the frame's,
+  the reply register becomes {toggle, busy, 0}, and the access crosses to the
+  core. When it completes the reply register becomes {toggle, done, read
+  data} or, for an unmapped address, {toggle, error, 0}. A write replies
+  with data 0.
+
+A request whose toggle equals the last accepted toggle is a repeat and is
+ignored. A poll only collects the reply. The controller alternates the
+toggle between requests and polls until the reply carries the request's
+toggle with done or error. An access takes about 6 ring cycles, so its
+reply comes in the next frame addressed to the node.
+
+If the core is reset while an access is in progress, the access is
+abandoned and the reply register becomes {toggle, error, 0}; a write may or
+may not have taken effect.
+
+Registers
+---------
+
+Registers are 32 bits wide and addressed by an 8-bit register number.
+Unlisted numbers reply error. Writes to read-only registers are ignored and
+reply done. All registers reset with the core.
+
+======== ================= ==== ============================================
+Number   Name              Type Contents
+======== ================= ==== ============================================
+0x00     ``IDENTITY``      RO   0x5356_5801
+0x01     ``CONTROL``       RW   bit 0 enable (reset 0); bit 1 invalidate,
+                                write 1 to clear every metadata cache entry,
+                                reads 0
+0x02     ``STATUS``        RO   bit 0 busy (lines in flight or metadata
+                                reads pending); bit 1 metadata read error,
+                                reserved, reads 0
+0x10+8v  ``VIEWv_SHADOW_LO`` RW bits 31:6 of view v's shadow base; bits 5:0
+                                read 0
+0x11+8v  ``VIEWv_SHADOW_HI`` RW bits 15:0 are bits 47:32 of the shadow base
+0x12+8v  ``VIEWv_LENGTH``  RW   bits 23:0: length in metadata lines (0
+                                disables the view)
+0x13+8v  ``VIEWv_META``    RW   HBM byte address of metadata line 0; bits
+                                5:0 read 0
+0x14+8v  ``VIEWv_PACKED``  RW   HBM byte address of packed line 0; bits
+                                5:0 read 0
+0x30     ``LINES``         RO   lines issued by the walker
+0x31     ``HITS``          RO   lookups that hit, replays included
+0x32     ``MISSES``        RO   metadata reads issued
+0x33     ``ZERO_LINES``    RO   lines answered as zero lines with OKAY
+0x34     ``ERROR_LINES``   RO   lines answered with an error response
+======== ================= ==== ============================================
+
+View v is 0 to 3. Counters wrap at 2\ :sup:`32`. Software changes a view
+only while no request to that view is in flight; lines in flight at such a
+write may see either value.
+
+Where requests meet
+-------------------
+
+==================================== ======================================
+Case                                 Outcome
+==================================== ======================================
+Two lines of one metadata line miss  One metadata read; both lines wait for
+together                             it and then complete from the one fill.
+A lookup meets the tag update of its The lookup is replayed and then hits.
+own metadata line
+A fill writes the way that a lookup  The lookup is replayed, so it never
+is reading, or takes the data port   uses another line's metadata.
+from any lookup
+Five metadata lines of one set miss  Each read reserves its own way; the
+together                             fifth waits without a read until a way
+                                     is free, then reads. Each line sees its
+                                     own metadata.
+Invalidate while metadata reads or   Entries in flight are marked stale;
+tag updates are pending              a stale entry is not installed but read
+                                     again before its waiters replay. No
+                                     line of an AR accepted after the
+                                     invalidate completed uses old metadata.
+A waiter's line is gone when it      Its entry is re-armed and reads the
+replays                              metadata again; no new entry is needed.
+A ring access against a core reset   Refused with busy while the core is in
+                                     reset; an access in progress is
+                                     abandoned and replies error.
+Reads against writes on the slave    Independent; the order is free.
+Two R beats for one bank slot        Impossible: a sequence number is reused
+                                     only after its beat has left the slice.
+==================================== ======================================

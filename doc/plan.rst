@@ -1,0 +1,335 @@
+Slice specification
+===================
+
+The block-sparse view expander slice sits between the NoC and one HBM3E
+channel controller. A dense read burst on the AXI4 slave port is split into
+64-byte lines. For each line the walker finds the tensor's metadata line in a
+small cache, tests the line's bit in the bitmap and, for a non-zero line,
+reads the packed copy from HBM through the AXI4 master port. Four assembly
+banks collect the returned lines out of order, fill zero lines locally and
+drain every line in request order. The top merges the four banks back into
+one R stream. The behaviour at the ports and registers is given in the
+interface description; this document gives the structure that implements
+it, its floorplan and its clocking.
+
+Levels
+------
+
+============================ ========== ========= ====== ========= =========
+Level                        Module     Instances SRAMs  Layers    Outline
+============================ ========== ========= ====== ========= =========
+Top                          svx_slice  1         none   M1 to M7  2.5:1
+Walker partition             svx_walker u_walker  6      M1 to M6  square
+Assembly bank partition      svx_bank   u_bank0   2 each M1 to M5  1:2
+                                        to 3
+============================ ========== ========= ====== ========= =========
+
+M8 and M9 carry only power. Every partition is hardened once and placed as
+a macro; banks 1 and 3 are mirrored (MY) copies of the bank abstract. The
+output queue depth of a bank is the module default ``OQ_DEPTH`` of
+``svx_bank`` (1 to 4), because a hardened block is instantiated without
+parameter overrides.
+
+Sequence numbers
+----------------
+
+Every line gets an 8-bit sequence number ``k`` when the walker issues it
+into the lookup. Line ``k`` belongs to bank ``k[1:0]``, slot ``k[7:2]``.
+The walker issues a line only while fewer than 256 lines are in flight; the
+top returns one credit to the walker for every beat sent on the slave R
+channel. A slot is therefore reused only after its beat has left the slice.
+
+Partition interfaces
+--------------------
+
+All partition signals are in the ``core_clk`` domain and registered on both
+sides of each boundary unless noted. ``core_rst_n`` of a partition is a
+registered, synchronous, active-low reset from the top.
+
+Walker (``svx_walker``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+===================== ========= =============================================
+Port                  Direction Description
+===================== ========= =============================================
+``core_clk``          in        gated by the walker's root clock gate
+``core_rst_n``        in        synchronous reset
+``scan_en``           in
+``test_mode``         in
+``scan_in``           in [3:0]
+``scan_out``          out[3:0]
+``ar_valid``          in        AR from the top's AR register
+``ar_ready``          out
+``ar_addr``           in [47:0]
+``ar_id``             in [7:0]
+``ar_len``            in [7:0]
+``ar_size``           in [2:0]
+``ar_burst``          in [1:0]
+``credit``            in        one pulse a beat sent on the slave R channel
+``cmd_valid``         out       one command a line, to bank ``cmd_seq[1:0]``
+``cmd_seq``           out[7:0]
+``cmd_kind``          out[1:0]  0 fetch, 1 zero line, 2 error line
+``cmd_id``            out[7:0]  the burst's ARID
+``cmd_last``          out       last line of the burst
+``cmd_resp``          out[1:0]  response of an error line
+``mem_ar_valid``      out       line fetches and metadata reads
+``mem_ar_ready``      in
+``mem_ar_addr``       out[31:0]
+``mem_ar_id``         out[8:0]
+``meta_valid``        in        a metadata beat (RID[8] = 1)
+``meta_entry``        in [2:0]  RID[2:0]
+``meta_resp``         in [1:0]
+``meta_data``         in [511:0]
+``reg_valid``         in        one-cycle register request
+``reg_write``         in
+``reg_addr``          in [7:0]
+``reg_wdata``         in [31:0]
+``reg_ack``           out       one-cycle reply, at least one cycle after
+                                the request
+``reg_error``         out
+``reg_rdata``         out[31:0]
+``busy``              out       lines in flight, metadata reads pending or a
+                                register access in progress
+===================== ========= =============================================
+
+A command for a fetch line leaves the walker in the same cycle as its
+``mem_ar`` handshake or earlier, so the bank always knows the slot before
+the fetch returns.
+
+Assembly bank (``svx_bank``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================== ========= =============================================
+Port                  Direction Description
+===================== ========= =============================================
+``core_clk``          in        gated by the bank's root clock gate
+``core_rst_n``        in        synchronous reset
+``scan_en``           in
+``test_mode``         in
+``scan_in``           in [1:0]
+``scan_out``          out[1:0]
+``cmd_valid``         in        a walker command for this bank
+``cmd_slot``          in [5:0]  ``k[7:2]``
+``cmd_kind``          in [1:0]
+``cmd_id``            in [7:0]
+``cmd_last``          in
+``cmd_resp``          in [1:0]
+``fill_valid``        in        a line beat for this bank
+``fill_slot``         in [5:0]  RID[7:2]
+``fill_resp``         in [1:0]
+``fill_data``         in [511:0]
+``out_valid``         out       head of the output queue
+``out_ready``         in
+``out_data``          out[511:0]
+``out_id``            out[7:0]
+``out_resp``          out[1:0]
+``out_last``          out
+``busy``              out       a slot not empty, or the queue not empty
+===================== ========= =============================================
+
+Top (``svx_slice``)
+~~~~~~~~~~~~~~~~~~~
+
+The top holds the AR, AW, W and B front end in the north strip, the merge
+stages, the final R register, the ring node and its crossing, the reset
+synchronizers and reset pipeline, the root clock gates, and in the south
+strip the master AR register and the R input register that distributes
+fills. A metadata beat (RID[8] = 1) goes to the walker; a line beat goes to
+bank RID[1:0] at slot RID[7:2].
+
+Walker
+------
+
+Front end
+~~~~~~~~~
+
+An accepted AR is registered and checked against the four views in
+parallel. The view's end address (``SHADOW_BASE + 30720*LENGTH``) is
+computed in the register block when a view register is written, so the
+match is two 48-bit compares a view. The line offset ``L`` inside the view
+gives the metadata line index ``M = L / 480`` and the bit ``b = L mod 480``
+through a pipelined constant divider. The lines left in the view,
+``480*LENGTH - L``, are computed at the same time, and lines of the burst
+beyond them become error lines. A burst then advances ``b`` and ``M`` line
+by line without another division. Unsupported requests flow through as error
+lines, so that every beat keeps its place in the response order.
+
+Lookup pipeline
+~~~~~~~~~~~~~~~
+
+=========== =================================================================
+Stage       Work
+=========== =================================================================
+S0 issue    The issue slot takes a replay from the wait buffer, else a new
+            line from the splitter, else a tag-update access. The tag macros
+            latch the set.
+S1 compare  Tag compare against the four ways and their valid flops. A hit
+            latches ``{set, way[0]}`` in data pair ``way[1]``. A miss is
+            resolved against the coalescing table in the same cycle.
+S2 select   Pair select, bit ``b``, mask below ``b``, popcount of 32-bit
+            groups.
+S3 count    Sum of the group counts plus the base index.
+S4 address  Fetch address ``PACKED_BASE + 64*index``; command kind.
+OQ          Walker output queue, bypassed when empty.
+=========== =================================================================
+
+The macros' outputs are not held, so the pipeline never stalls after S0.
+Every stall acts on the issue slot: the splitter stops while the free
+wait-buffer entries are fewer than the lines in S0 and S1 plus one, while
+the output queue has fewer free entries than the lines between S0 and the
+queue, or while 256 lines are in flight. Replays take priority over new
+lines, so a miss always has a place.
+
+The cache holds 128 metadata lines, 32 sets of 4 ways, indexed by the
+metadata line's HBM address: set = address bits 10:6, tag = bits 31:11 (21
+bits). Each 32x46 tag macro holds two ways of a set, 23 bits a way (the
+tag, then two spare bits written 0). A metadata line is split in halves
+across a pair of 64x256 macros at address ``{set, way[0]}``: pair 0 holds
+ways 0 and 1, pair 1 ways 2 and 3, and the low 256 bits go to the first
+macro of the pair. The 128 valid bits are flops, cleared by reset and in one
+cycle by the invalidate command. Replacement is pseudo-LRU per set (three
+bits a set, in flops), updated on every hit.
+
+Misses and coalescing
+~~~~~~~~~~~~~~~~~~~~~
+
+The coalescing table has 8 entries. An entry holds the metadata line
+address, a reserved way, a waiter count, a state (pending, filled,
+installed), a result bit and a stale bit.
+
+* A line that misses compares its metadata address with every allocated
+  entry in S1. On a match it joins that entry as a waiter. If the matched
+  entry is installed (its line has been invalidated since), the entry is
+  re-armed: it returns to pending and issues its metadata read again,
+  keeping its waiters and its way.
+* With no match, a free entry is allocated, a way of the set that no other
+  entry reserves is chosen (an invalid way first, else the pseudo-LRU way if
+  unreserved, else the lowest-numbered unreserved way), and one metadata
+  read with ARID {1, entry} is issued. If no entry is free or all four ways
+  are reserved, the line waits in the wait buffer without an entry and
+  retries when an entry is freed.
+* Allocation, the compare and the attach all happen in S1, so back-to-back
+  misses to one line merge. This loop keeps at least 100 ps of setup slack
+  in the base, for ECO 1.
+* The metadata beat clears the reserved way's valid bit and writes the data
+  pair at once (a fill wins the data port); the entry becomes filled, the
+  result bit takes the beat's response, and the tag update enters a queue
+  of one entry per coalescing entry, which cannot overflow. A tag update is
+  a read-modify-write of one 46-bit word and takes the issue slot for two
+  cycles. It sets the way's valid bit and makes the entry installed, which
+  makes its waiters eligible to replay. A stale entry is not installed: it
+  is re-armed instead.
+* Waiters replay through S0. A replay whose entry's result bit is set
+  returns an error line (SLVERR) without using the lookup's outcome. Any
+  other replay that hits completes normally. A waiter leaves the entry when
+  its replay completes; the entry is freed when its last waiter has left.
+* A lookup in S1 whose data read loses the port to a fill, whatever its set
+  and way, is replayed at once from the wait buffer, with no entry.
+* A lookup in S1 that meets the tag update of its own metadata line is
+  replayed at once (ECO 1 lets it take the update's way as a hit).
+* Invalidate clears every valid bit and marks every allocated entry stale.
+
+Offset and issue
+~~~~~~~~~~~~~~~~
+
+From the data pair's outputs S2 selects the pair, takes bit ``b`` and counts
+the bitmap bits below ``b`` in 15 groups of 32; S3 adds the group counts to
+the base index; S4 forms the fetch address. A zero bit gives a zero-line
+command and no fetch. The output queue's head sends the bank command and,
+for a fetch line, the line read with ARID {0, k}; metadata reads take the
+master AR channel ahead of line reads.
+
+Assembly bank
+-------------
+
+A bank keeps, for each of its 64 slots, a state (empty, waiting for fetch,
+ready), the zero and error flags, and the beat's RID, RRESP and RLAST.
+Walker commands set a slot's state in any order. A fill writes the slot's
+line into the macro pair at the slot's address; a write always wins the
+single port, since each bank gets at most one fill a cycle. The drain
+pointer waits for its slot to be ready, reads the pair (a zero or error slot
+is not read) and pushes the line into the output queue of ``OQ_DEPTH``
+entries.
+
+Merge
+-----
+
+The top reads the four output queues in strict rotation, bank ``k[1:0]``
+for line ``k``, in two registered stages (one above each bank pair, one at
+the centre of the north strip), and drives the slave R channel from a final
+register at the north edge.
+
+Latency of a zero line
+----------------------
+
+An all-zero line on a metadata hit, from idle, with ``s_axi_rready`` high:
+
+===== ===================================================================
+Cycle Stage
+===== ===================================================================
+0     AR handshake into the top's AR register; walker root gate enabled
+1     walker input register
+2     view match and line offset
+3-4   divide by 480
+5     S0: the line is issued, tag macros latch the set
+6     S1: tag compare, data pair latches ``{set, way[0]}``
+7     S2: bit ``b`` from the pair output, group popcounts
+8     S3: group sum
+9     S4: zero command
+10    walker output queue (bypassed when empty)
+11    top command register
+12    bank slot state set to ready
+13    drain picks the slot, output queue
+14-15 merge stages
+16    slave R register, first beat valid
+===== ===================================================================
+
+That leaves two cycles of margin against the limit of 18. A stage added on
+this path needs a new row here.
+
+Memories
+--------
+
+================== ===== ====== ====================================== ====
+Macro              Count Level  Use                                    mW
+================== ===== ====== ====================================== ====
+``fakeram_32x46``  2     walker tags, two ways a word                  1
+``fakeram7_64x256`` 4    walker metadata lines, half a line a word     3
+``fakeram7_64x256`` 2    bank   64 line slots, half a line a word      3
+                         (each)
+================== ===== ====== ====================================== ====
+
+Each macro sits behind a wrapper (``svx_sram_32x46``, ``svx_sram_64x256``).
+The project's own behavioural models of both macros write the whole word;
+a read returns the word as it was before a write in the same cycle.
+
+Clocks and resets
+-----------------
+
+============ ============ ============================= ===================
+Clock        Port         Period                        Domain
+============ ============ ============================= ===================
+``core_clk`` ``core_clk`` 0.943 ns in ``func``, 10 ns   all but the ring
+                          in ``shift``                  node's ring side
+``ring_clk`` ``ring_clk`` 5.0 ns in ``func``, 10 ns in  ring node, ring side
+                          ``shift``
+============ ============ ============================= ===================
+
+The two modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1; in ``func`` both are 0. Core flops use synchronous
+reset, because ASAP7 scan flops have no reset pin. The two reset
+synchronizers use asynchronous-reset flops, which have no scan twin and are
+left out of the chains; ``test_mode`` holds their outputs inactive. The top
+delivers a registered ``core_rst_n`` to each partition. The root clock
+gates are forced on while the core reset is asserted, so that every
+partition sees reset edges.
+
+Every READY and VALID output of the slice is gated with the core reset
+synchronizer's asynchronously asserted output, so no port completes a
+transfer on the edge at which its logic resets. After release the ports
+accept transfers only once every partition has left reset.
+
+The ring node crosses to the core by a request and acknowledge handshake:
+a request toggle and its held address and data go from the ring side through
+a two-flop synchronizer; the acknowledge toggle and the held reply come
+back the same way. The core side drives the walker's register bus.
