@@ -100,21 +100,21 @@ AXI4 slave port (NoC)
 
 All signals are sampled on the rising edge of ``core_clk``.
 
-================== ========= ==================================================
-Port               Direction Description
-================== ========= ==================================================
+================== ========== ==================================================
+Port               Direction  Description
+================== ========== ==================================================
 ``s_axi_arvalid``  in
 ``s_axi_arready``  out
-``s_axi_araddr``   in [47:0] Shadow byte address
+``s_axi_araddr``   in [47:0]  Shadow byte address
 ``s_axi_arid``     in [7:0]
-``s_axi_arlen``    in [7:0]  Beats minus one
-``s_axi_arsize``   in [2:0]  Must be 6 (64 bytes)
-``s_axi_arburst``  in [1:0]  Must be 1 (INCR)
-``s_axi_arlock``   in        Ignored
-``s_axi_arcache``  in [3:0]  Ignored
-``s_axi_arprot``   in [2:0]  Ignored
-``s_axi_arqos``    in [3:0]  Ignored
-``s_axi_arregion`` in [3:0]  Ignored
+``s_axi_arlen``    in [7:0]   Beats minus one
+``s_axi_arsize``   in [2:0]   Must be 6 (64 bytes)
+``s_axi_arburst``  in [1:0]   Must be 1 (INCR)
+``s_axi_arlock``   in         Ignored
+``s_axi_arcache``  in [3:0]   Ignored
+``s_axi_arprot``   in [2:0]   Ignored
+``s_axi_arqos``    in [3:0]   Ignored
+``s_axi_arregion`` in [3:0]   Ignored
 ``s_axi_rvalid``   out
 ``s_axi_rready``   in
 ``s_axi_rdata``    out[511:0]
@@ -123,26 +123,26 @@ Port               Direction Description
 ``s_axi_rlast``    out
 ``s_axi_awvalid``  in
 ``s_axi_awready``  out
-``s_axi_awaddr``   in [47:0] Ignored
+``s_axi_awaddr``   in [47:0]  Ignored
 ``s_axi_awid``     in [7:0]
-``s_axi_awlen``    in [7:0]  Ignored; beats are counted by ``s_axi_wlast``
-``s_axi_awsize``   in [2:0]  Ignored
-``s_axi_awburst``  in [1:0]  Ignored
-``s_axi_awlock``   in        Ignored
-``s_axi_awcache``  in [3:0]  Ignored
-``s_axi_awprot``   in [2:0]  Ignored
-``s_axi_awqos``    in [3:0]  Ignored
-``s_axi_awregion`` in [3:0]  Ignored
+``s_axi_awlen``    in [7:0]   Ignored; beats are counted by ``s_axi_wlast``
+``s_axi_awsize``   in [2:0]   Ignored
+``s_axi_awburst``  in [1:0]   Ignored
+``s_axi_awlock``   in         Ignored
+``s_axi_awcache``  in [3:0]   Ignored
+``s_axi_awprot``   in [2:0]   Ignored
+``s_axi_awqos``    in [3:0]   Ignored
+``s_axi_awregion`` in [3:0]   Ignored
 ``s_axi_wvalid``   in
 ``s_axi_wready``   out
 ``s_axi_wdata``    in [511:0] Never read
-``s_axi_wstrb``    in [63:0] Never read
+``s_axi_wstrb``    in [63:0]  Never read
 ``s_axi_wlast``    in
 ``s_axi_bvalid``   out
 ``s_axi_bready``   in
 ``s_axi_bid``      out[7:0]
-``s_axi_bresp``    out[1:0]  Always SLVERR (2)
-================== ========= ==================================================
+``s_axi_bresp``    out[1:0]   Always SLVERR (2)
+================== ========== ==================================================
 
 Reads
 ~~~~~
@@ -217,23 +217,23 @@ their relative order is free.
 AXI4 master port (channel controller)
 -------------------------------------
 
-================== ========= ==================================================
-Port               Direction Description
-================== ========= ==================================================
+================== ========== ==================================================
+Port               Direction  Description
+================== ========== ==================================================
 ``m_axi_arvalid``  out
 ``m_axi_arready``  in
-``m_axi_araddr``   out[31:0] Byte address, 64-byte aligned
-``m_axi_arid``     out[8:0]  {0, sequence} for a line, {1, entry} for metadata
-``m_axi_arlen``    out[7:0]  Always 0 (one beat)
-``m_axi_arsize``   out[2:0]  Always 6 (64 bytes)
-``m_axi_arburst``  out[1:0]  Always 1 (INCR)
+``m_axi_araddr``   out[31:0]  Byte address, 64-byte aligned
+``m_axi_arid``     out[8:0]   {0, sequence} for a line, {1, entry} for metadata
+``m_axi_arlen``    out[7:0]   Always 0 (one beat)
+``m_axi_arsize``   out[2:0]   Always 6 (64 bytes)
+``m_axi_arburst``  out[1:0]   Always 1 (INCR)
 ``m_axi_rvalid``   in
-``m_axi_rready``   out       1 whenever the core is out of reset
+``m_axi_rready``   out        1 whenever the core is out of reset
 ``m_axi_rdata``    in [511:0]
 ``m_axi_rid``      in [8:0]
 ``m_axi_rresp``    in [1:0]
-``m_axi_rlast``    in        Ignored (every read is one beat)
-================== ========= ==================================================
+``m_axi_rlast``    in         Ignored (every read is one beat)
+================== ========== ==================================================
 
 The slice is a read-only master with no write channels. Every read is a
 single 64-byte beat. The memory may return beats in any order and on
@@ -312,31 +312,31 @@ Registers are 32 bits wide and addressed by an 8-bit register number.
 Unlisted numbers reply error. Writes to read-only registers are ignored and
 reply done. All registers reset with the core.
 
-======== ================= ==== ============================================
-Number   Name              Type Contents
-======== ================= ==== ============================================
-0x00     ``IDENTITY``      RO   0x5356_5801
-0x01     ``CONTROL``       RW   bit 0 enable (reset 0); bit 1 invalidate,
-                                write 1 to clear every metadata cache entry,
-                                reads 0
-0x02     ``STATUS``        RO   bit 0 busy (lines in flight or metadata
-                                reads pending); bit 1 metadata read error,
-                                reserved, reads 0
-0x10+8v  ``VIEWv_SHADOW_LO`` RW bits 31:6 of view v's shadow base; bits 5:0
-                                read 0
-0x11+8v  ``VIEWv_SHADOW_HI`` RW bits 15:0 are bits 47:32 of the shadow base
-0x12+8v  ``VIEWv_LENGTH``  RW   bits 23:0: length in metadata lines (0
-                                disables the view)
-0x13+8v  ``VIEWv_META``    RW   HBM byte address of metadata line 0; bits
-                                5:0 read 0
-0x14+8v  ``VIEWv_PACKED``  RW   HBM byte address of packed line 0; bits
-                                5:0 read 0
-0x30     ``LINES``         RO   lines issued by the walker
-0x31     ``HITS``          RO   lookups that hit, replays included
-0x32     ``MISSES``        RO   metadata reads issued
-0x33     ``ZERO_LINES``    RO   lines answered as zero lines with OKAY
-0x34     ``ERROR_LINES``   RO   lines answered with an error response
-======== ================= ==== ============================================
+======== =================== ==== ============================================
+Number   Name                Type Contents
+======== =================== ==== ============================================
+0x00     ``IDENTITY``        RO   0x5356_5801
+0x01     ``CONTROL``         RW   bit 0 enable (reset 0); bit 1 invalidate,
+                                  write 1 to clear every metadata cache entry,
+                                  reads 0
+0x02     ``STATUS``          RO   bit 0 busy (lines in flight or metadata
+                                  reads pending); bit 1 metadata read error,
+                                  reserved, reads 0
+0x10+8v  ``VIEWv_SHADOW_LO`` RW   bits 31:6 of view v shadow base; bits 5:0
+                                  read 0
+0x11+8v  ``VIEWv_SHADOW_HI`` RW   bits 15:0 are bits 47:32 of the shadow base
+0x12+8v  ``VIEWv_LENGTH``    RW   bits 23:0: length in metadata lines (0
+                                  disables the view)
+0x13+8v  ``VIEWv_META``      RW   HBM byte address of metadata line 0; bits
+                                  5:0 read 0
+0x14+8v  ``VIEWv_PACKED``    RW   HBM byte address of packed line 0; bits
+                                  5:0 read 0
+0x30     ``LINES``           RO   lines issued by the walker
+0x31     ``HITS``            RO   lookups that hit, replays included
+0x32     ``MISSES``          RO   metadata reads issued
+0x33     ``ZERO_LINES``      RO   lines answered as zero lines with OKAY
+0x34     ``ERROR_LINES``     RO   lines answered with an error response
+======== =================== ==== ============================================
 
 View v is 0 to 3. Counters wrap at 2\ :sup:`32`. Software changes a view
 only while no request to that view is in flight; lines in flight at such a

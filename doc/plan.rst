@@ -49,48 +49,48 @@ registered, synchronous, active-low reset from the top.
 Walker (``svx_walker``)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-===================== ========= =============================================
-Port                  Direction Description
-===================== ========= =============================================
-``core_clk``          in        gated by the walker's root clock gate
-``core_rst_n``        in        synchronous reset
+===================== ========== =============================================
+Port                  Direction  Description
+===================== ========== =============================================
+``core_clk``          in         gated by the walker's root clock gate
+``core_rst_n``        in         synchronous reset
 ``scan_en``           in
 ``test_mode``         in
 ``scan_in``           in [3:0]
 ``scan_out``          out[3:0]
-``ar_valid``          in        AR from the top's AR register
+``ar_valid``          in         AR from the top's AR register
 ``ar_ready``          out
 ``ar_addr``           in [47:0]
 ``ar_id``             in [7:0]
 ``ar_len``            in [7:0]
 ``ar_size``           in [2:0]
 ``ar_burst``          in [1:0]
-``credit``            in        one pulse a beat sent on the slave R channel
-``cmd_valid``         out       one command a line, to bank ``cmd_seq[1:0]``
+``credit``            in         one pulse a beat sent on the slave R channel
+``cmd_valid``         out        one command a line, to bank ``cmd_seq[1:0]``
 ``cmd_seq``           out[7:0]
-``cmd_kind``          out[1:0]  0 fetch, 1 zero line, 2 error line
-``cmd_id``            out[7:0]  the burst's ARID
-``cmd_last``          out       last line of the burst
-``cmd_resp``          out[1:0]  response of an error line
-``mem_ar_valid``      out       line fetches and metadata reads
+``cmd_kind``          out[1:0]   0 fetch, 1 zero line, 2 error line
+``cmd_id``            out[7:0]   the burst's ARID
+``cmd_last``          out        last line of the burst
+``cmd_resp``          out[1:0]   response of an error line
+``mem_ar_valid``      out        line fetches and metadata reads
 ``mem_ar_ready``      in
 ``mem_ar_addr``       out[31:0]
 ``mem_ar_id``         out[8:0]
-``meta_valid``        in        a metadata beat (RID[8] = 1)
-``meta_entry``        in [2:0]  RID[2:0]
+``meta_valid``        in         a metadata beat (RID[8] = 1)
+``meta_entry``        in [2:0]   RID[2:0]
 ``meta_resp``         in [1:0]
 ``meta_data``         in [511:0]
-``reg_valid``         in        one-cycle register request
+``reg_valid``         in         one-cycle register request
 ``reg_write``         in
 ``reg_addr``          in [7:0]
 ``reg_wdata``         in [31:0]
-``reg_ack``           out       one-cycle reply, at least one cycle after
-                                the request
+``reg_ack``           out        one-cycle reply, at least one cycle after
+                                 the request
 ``reg_error``         out
 ``reg_rdata``         out[31:0]
-``busy``              out       lines in flight, metadata reads pending or a
-                                register access in progress
-===================== ========= =============================================
+``busy``              out        lines in flight, metadata reads pending or a
+                                 register access in progress
+===================== ========== =============================================
 
 A command for a fetch line leaves the walker in the same cycle as its
 ``mem_ar`` handshake or earlier, so the bank always knows the slot before
@@ -99,33 +99,33 @@ the fetch returns.
 Assembly bank (``svx_bank``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-===================== ========= =============================================
-Port                  Direction Description
-===================== ========= =============================================
-``core_clk``          in        gated by the bank's root clock gate
-``core_rst_n``        in        synchronous reset
+===================== ========== =============================================
+Port                  Direction  Description
+===================== ========== =============================================
+``core_clk``          in         gated by the bank's root clock gate
+``core_rst_n``        in         synchronous reset
 ``scan_en``           in
 ``test_mode``         in
 ``scan_in``           in [1:0]
 ``scan_out``          out[1:0]
-``cmd_valid``         in        a walker command for this bank
-``cmd_slot``          in [5:0]  ``k[7:2]``
+``cmd_valid``         in         a walker command for this bank
+``cmd_slot``          in [5:0]   ``k[7:2]``
 ``cmd_kind``          in [1:0]
 ``cmd_id``            in [7:0]
 ``cmd_last``          in
 ``cmd_resp``          in [1:0]
-``fill_valid``        in        a line beat for this bank
-``fill_slot``         in [5:0]  RID[7:2]
+``fill_valid``        in         a line beat for this bank
+``fill_slot``         in [5:0]   RID[7:2]
 ``fill_resp``         in [1:0]
 ``fill_data``         in [511:0]
-``out_valid``         out       head of the output queue
+``out_valid``         out        head of the output queue
 ``out_ready``         in
 ``out_data``          out[511:0]
 ``out_id``            out[7:0]
 ``out_resp``          out[1:0]
 ``out_last``          out
-``busy``              out       a slot not empty, or the queue not empty
-===================== ========= =============================================
+``busy``              out        a slot not empty, or the queue not empty
+===================== ========== =============================================
 
 Top (``svx_slice``)
 ~~~~~~~~~~~~~~~~~~~
@@ -290,14 +290,14 @@ this path needs a new row here.
 Memories
 --------
 
-================== ===== ====== ====================================== ====
-Macro              Count Level  Use                                    mW
-================== ===== ====== ====================================== ====
-``fakeram_32x46``  2     walker tags, two ways a word                  1
-``fakeram7_64x256`` 4    walker metadata lines, half a line a word     3
-``fakeram7_64x256`` 2    bank   64 line slots, half a line a word      3
-                         (each)
-================== ===== ====== ====================================== ====
+=================== ===== ====== ===================================== ==
+Macro               Count Level  Use                                   mW
+=================== ===== ====== ===================================== ==
+``fakeram_32x46``   2     walker tags, two ways a word                 1
+``fakeram7_64x256`` 4     walker metadata lines, half a line a word    3
+``fakeram7_64x256`` 2     bank   64 line slots, half a line a word,    3
+                                 in each bank
+=================== ===== ====== ===================================== ==
 
 Each macro sits behind a wrapper (``svx_sram_32x46``, ``svx_sram_64x256``).
 The project's own behavioural models of both macros write the whole word;
