@@ -224,10 +224,20 @@ installed), a result bit and a stale bit.
   other replay that hits completes normally. A waiter leaves the entry when
   its replay completes; the entry is freed when its last waiter has left.
 * A lookup in S1 whose data read loses the port to a fill, whatever its set
-  and way, is replayed at once from the wait buffer, with no entry.
-* A lookup in S1 that meets the tag update of its own metadata line is
-  replayed at once (ECO 1 lets it take the update's way as a hit).
+  and way, is replayed at once from the wait buffer. Only a hit reads data,
+  so only a hit can lose the port.
+* A lookup in S1 that meets the tag update of its own metadata line (the
+  lookup is in S1 during the update's read cycle) is replayed at once. ECO 1
+  lets it take the update's way as a hit, but only when that update
+  installs: a stale update, and in ECO 2 an error update, still replays it.
+* A line sent back by either of the two rules above keeps the entry it
+  waits on, if any, and is eligible again at once. A line without an entry
+  stays without one.
 * Invalidate clears every valid bit and marks every allocated entry stale.
+  The stale check and the install happen in the tag update's write cycle,
+  and an invalidate in that cycle wins. Re-arming an entry clears its stale
+  and result bits. A metadata read issued in the cycle of an invalidate
+  counts as issued before it.
 
 Offset and issue
 ~~~~~~~~~~~~~~~~

@@ -1,0 +1,258 @@
+Model check of the miss path
+============================
+
+The walker's miss, coalescing, fill and replay rules (the slice
+specification, section Misses and coalescing, and the interface of the
+slice, section Where requests meet) are checked with two Murphi models run
+by rumur. The message model treats every lookup as one atomic step and lets
+metadata beats, tag updates, line beats and invalidates arrive in any order.
+The pipeline model steps the walker one ``core_clk`` cycle at a time through
+S0 and S1 with all of its tables. Both start from reset, and both run the
+base and, through the constant ``VARIANT``, ECO 1 and ECO 1 with ECO 2.
+
+``make model`` builds and runs the six clean runs into ``build/model/``.
+``make model-faults`` runs the seeded faults and the rules as first written,
+and passes only when rumur reports each of them as an error. A run fails
+when rumur or ``cc`` is missing, when the verifier exits other than as
+expected, or when it runs past 300 s. The verifiers are compiled with
+``cc -O2 -mcx16`` and run on 2 threads. Deadlock detection is off, because
+the liveness property below covers it.
+
+Message model
+-------------
+
+``model/walker_messages.m`` holds two AR bursts (lines 0 and 1, then line 2)
+whose lines use one or two metadata lines of one set, every assignment being
+a start state. A line is accepted with its burst, looks up in line order,
+and then waits, is fetched, is filled by its line beat and drains from the
+banks in line order. A metadata read is a message carrying its entry, its
+metadata line and the invalidate count at issue. The tag update is split
+into its read and its write, so that lookups and invalidates can fall
+between them.
+
+======================== =====
+Size                     Value
+======================== =====
+Lines                    3
+Metadata lines           2
+Ways of the set          1
+Coalescing entries       2
+Invalidates              2
+======================== =====
+
+A single way makes the two metadata lines compete for it, which is the
+smallest form of five metadata lines of one set missing together.
+
+Pipeline model
+--------------
+
+``model/walker_pipeline.m`` fires one rule a cycle. Its choices are the
+wait-buffer line replayed when several are eligible, whether the splitter
+offers a line, which pending entry receives its metadata beat and with
+which response, and whether an invalidate is written. The cycle holds the
+issue slot, the S1 register, the valid flops, tags and data of one set, the
+pseudo-LRU bit, the coalescing table, the metadata reads, the tag-update
+queue and the wait buffer. S0 takes a replay, else a new line, else a
+tag-update read, and the write that follows holds the slot for a second
+cycle. The S1 compare sees the tables as they stood before the edge. A fill
+clears its way's valid bit, writes the data and queues the tag update in
+its own cycle, and every hit in S1 in that cycle is sent back. An
+invalidate clears the valid bits and marks every allocated entry stale at
+the end of the cycle, after the other writes.
+
+======================== ===== ========
+Size                     Model Slice
+======================== ===== ========
+Lines                    4     256
+Metadata lines           3
+Sets                     1     32
+Ways                     2     4
+Coalescing entries       3     8
+Wait-buffer entries      3     32
+Tag-update queue         3     8
+Invalidates              1
+======================== ===== ========
+
+Both ways sit in one data pair, so a fill of the other way takes the port
+from a hit exactly as a fill of another set does. The four lines use the
+metadata lines in every pattern of first use (14 start states).
+
+Properties
+----------
+
+================================= =============================================
+Property                          Check
+================================= =============================================
+Ownership                         No way is reserved by two entries, no
+                                  metadata line has two entries, a valid way's
+                                  data belong to its tag, and an installed
+                                  entry's valid way holds its own line.
+Data                              A completed line used the metadata of its
+                                  own metadata line. A waiter of an error fill
+                                  returns SLVERR in the base and a zero line
+                                  with the sticky flag set in ECO 2, and no
+                                  line uses error data in ECO 2.
+Invalidate                        No line accepted after an invalidate uses
+                                  metadata, or an error result, from a read
+                                  issued before it, and no valid way holds
+                                  such metadata.
+Completion                        From every reachable state, every line can
+                                  still complete (rumur ``liveness``).
+Unexpected messages               A metadata beat for an entry that is not
+                                  pending or was given to another line, a tag
+                                  update for an entry that is not filled and a
+                                  second read for one entry are errors.
+Waiter count                      The count never underflows and always equals
+                                  the lines that wait on the entry.
+Wait buffer (pipeline)            Never overflows.
+Tag-update queue                  Never overflows.
+================================= =============================================
+
+Order is not checked inside the walker, because the banks restore it. The
+message model drains the banks in line order as part of completion.
+
+Every case below is a ``cover`` property, and rumur fails a run in which a
+cover is never reached.
+
+=========================================== ===================================
+Case                                        Cover
+=========================================== ===================================
+Metadata beat in flight at an invalidate    metadata fill in flight at an
+                                            invalidate (both models)
+Tag update queued or in progress at an      queued tag update at an invalidate
+invalidate                                  (messages), invalidate in the cycle
+                                            of a tag update write (pipeline)
+Replay that misses while its entry is       replay misses and re-arms its own
+allocated                                   entry (both)
+Hit that loses the data port to a fill      hit loses the data port to a fill of
+of another set                              another way (pipeline)
+More metadata lines of one set than ways    every way of the set reserved (both)
+Cold stream filling the wait buffer         wait buffer full, splitter stops on
+                                            wait-buffer room (pipeline)
+Lookup meeting its own tag update           lookup meets its own tag update
+                                            (both)
+Waiters of an error fill                    waiter of an error fill (both)
+=========================================== ===================================
+
+Two fills sharing a victim way cannot occur under the reserved-way rule.
+The seeded fault that drops the rule breaks the reservation invariant, and
+with that invariant removed the message model goes on to install one
+line's tag over the other line's data.
+
+Results
+-------
+
+Clean runs, as printed by ``make model``:
+
+=================== ======= ======== ========
+Run                 States  Rules    Time (s)
+=================== ======= ======== ========
+Messages, base      24,244  65,306   1
+Messages, ECO 1     22,933  61,114   under 1
+Messages, ECO 2     37,004  97,734   under 1
+Pipeline, base      104,526 267,270  12
+Pipeline, ECO 1     98,336  249,374  12
+Pipeline, ECO 2     142,001 361,223  19
+=================== ======= ======== ========
+
+Runs of ``make model-faults``, each of which must fail:
+
+===================================== ===============================================
+Run                                   Reported
+===================================== ===============================================
+Messages, tag update skips the stale  no valid way holds metadata read before an
+check                                 invalidate
+Messages, a miss may take a reserved  a way is reserved by at most one entry
+way
+Messages, ECO 1 as first written      line used metadata read before an invalidate
+Messages, ECO 2 with ECO 1 as first   eco 2 line used the data of an error fill
+written
+Pipeline, coalescing compare matches  one entry for a metadata line
+pending entries only
+Pipeline, a fill replays only a       line used another metadata line
+lookup of its own way
+Pipeline, splitter ignores the        wait buffer overflow
+wait-buffer room
+Pipeline, ECO 1 as first written      line used metadata read before an invalidate
+Pipeline, sent-back waiter drops its  waiter count matches the waiters
+entry
+===================================== ===============================================
+
+Wider configurations were run once by hand and passed: the message model
+with three metadata lines, two ways and three entries (369,301 states in
+7 s for the base, 486,577 in 9 s for ECO 2), and the pipeline model with
+two invalidates (448,846 states in 59 s for the base, 603,015 in 87 s for
+ECO 2). They are not part of ``make model``.
+
+Decisions
+---------
+
+**ECO 1 takes the update's way only when the update installs.** As first
+written, a lookup that meets the tag update of its own line takes the way
+as a hit even when the entry is stale. In the pipeline model line 0 of
+metadata line A misses and reads it, the metadata beat and an invalidate
+arrive in the same cycle while line 1 of A is issued, and in the next cycle
+the stale update reads its tag word while line 1 in S1 takes the way and
+uses metadata read before the invalidate. With ECO 2 the same happens to an
+error beat, whose data then return with OKAY. The change is that ECO 1's
+hit term is qualified with the update's install enable (entry not stale
+and, in ECO 2, result OKAY); otherwise the lookup is replayed as in the
+base. This needs one more input to the term in the coalescing loop.
+
+**A waiter that is sent back keeps its entry.** A lookup sent back because
+it lost the data port or met its own tag update is described as replayed
+with no entry. For a waiter that leaves its entry's count one too high. In
+the pipeline model lines 0 and 1 wait on metadata line A in way 0 and line
+2 on B in way 1. A installs, line 0 replays and hits in the cycle B's beat
+arrives, and goes back without its entry, so the entry counts two waiters
+where one is left and is never freed. After an invalidate the model reaches
+states from which some line can no longer complete. The change is that a
+waiter sent back keeps its entry and is eligible at once; a new line sent
+back has none.
+
+The rules are silent on the following, which the models fix as stated.
+
+* Re-arming clears the stale bit and the result. With the stale bit kept,
+  the entry is re-armed again by its own fresh read, and the liveness
+  property fails.
+* The stale check and the install are made in the write cycle of the tag
+  update. An invalidate in that cycle wins over the install, so the valid
+  bit stays clear and the entry is re-armed. If the install wins, the model
+  installs metadata read before the invalidate.
+* The meet rule concerns the lookup in S1 in the cycle the tag update reads
+  its word. No lookup is in S1 during the write cycle, because the update
+  holds S0.
+* A line holds its wait-buffer slot from its first miss until it completes,
+  replays included. The splitter issues only while the free slots are at
+  least one, plus one more when S1 holds a line without a slot. Without the
+  S1 term the wait buffer overflows.
+* Only a hit loses the data port to a fill. A miss reads no data and goes
+  on to the coalescing compare, and a waiter whose entry has the result bit
+  set completes without a data read.
+* A waiter is eligible while its entry is installed. If the entry is
+  re-armed after the waiter was issued, the waiter misses in S1, meets the
+  pending entry and waits again.
+* A line waiting without an entry becomes eligible whenever any entry is
+  freed, and waits again if it still finds no entry or way.
+* A metadata read issued in the cycle of an invalidate counts as issued
+  before it, and a line issued in that cycle counts as accepted after it.
+* In ECO 2 an error update makes the entry installed without setting the
+  valid bit. Its waiters return zero lines, and a later miss to the line
+  re-arms the entry.
+
+What the models leave out
+-------------------------
+
+The models keep one set, two ways with a one-bit pseudo-LRU, three of the
+eight coalescing entries and three of the 32 wait-buffer entries. Stages S2
+to S4, the output queue and its stall, the 256-line budget, the master AR
+channel (a delayed metadata read is the same as a later beat) and the
+register ring, which is reduced to the cycle in which the invalidate takes
+effect, are not modelled. Metadata contents are reduced to the metadata
+line, the invalidate count at the read and the response, so the bitmap,
+popcount and packed address are not checked. The message model has no
+timing, so the port conflict and the splitter stall appear only in the
+pipeline model, and the pipeline model has no banks. Liveness is checked
+as rumur checks it: from every reachable state the completion of every line
+is reachable, which does not show completion under every schedule. Reset
+in flight is not modelled.
