@@ -74,8 +74,9 @@ Behaviour of each reset:
   registers and traffic are unchanged. ``ring_out_valid`` is low from the
   moment ``ring_rst_n`` falls and stays low after release until an idle
   input cycle (``ring_in_valid`` low) has been seen; the node parses and
-  forwards only frames that start after that cycle. An access that the core
-  side had already taken completes in the core, and its result is dropped.
+  forwards only frames that start after that cycle. An access that the node had
+  accepted before the reset is performed once in the core, and its result
+  is dropped.
   The node must be enumerated again before it answers.
 * **Both together.** Both of the above.
 
