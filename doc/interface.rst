@@ -336,7 +336,9 @@ Number   Name                Type Contents
 0x31     ``HITS``            RO   lookups that hit, replays included
 0x32     ``MISSES``          RO   metadata reads issued
 0x33     ``ZERO_LINES``      RO   lines answered as zero lines with OKAY
-0x34     ``ERROR_LINES``     RO   lines answered with an error response
+0x34     ``ERROR_LINES``     RO   lines issued by the walker as error lines;
+                                  a line whose packed fetch fails is not
+                                  counted
 ======== =================== ==== ============================================
 
 View v is 0 to 3. Counters wrap at 2\ :sup:`32`. Software changes a view

@@ -1,0 +1,50 @@
+include = "signoff/svx_bank.limits.toml"
+design = "designs/svx_bank.json"
+
+# The locked cells figure is twice the requirements' estimate of 19,000 cells
+# for a bank, so the size check allows three times that estimate.
+
+[files]
+synth = "build/svx_bank/synth.v"
+odb = "build/svx_bank/6_final.odb"
+gds = "build/svx_bank/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/svx_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/svx_bank_shift.sdc"]
+
+# port budgets
+[[timing.port]]
+name = ["busy"]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 55.0]
+output_pct = [0.0, 55.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.v"]
+
+# the walker's tag memory, which the bench simulates around the bank
+[[macro]]
+name = "fakeram_32x46"
+model = ["sim/fakeram_32x46.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "flops are swapped for scan flops and stitched into the two chains after synthesis, and the scan ports are tied off in the RTL until then"
+
+[power]
+workload = "test=workload"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
