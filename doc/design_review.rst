@@ -21,12 +21,12 @@ model-checking page, or a flow check.
      - high
      - Four to eight metadata reads return on consecutive cycles. A registered ``m_axi_rready`` falls two beats late, a two-entry fill buffer overflows, and a fill and its waiters are lost.
      - A metadata beat writes its data pair on arrival and only the tag update queues, one queue place per coalescing entry. ``m_axi_rready`` is 1 out of reset.
-     - ``memory_order`` (eight metadata beats back to back), pipeline model
+     - ``reorder`` (eight metadata beats back to back), pipeline model
    * - R2
      - high
      - Valid bits kept in the tag macros read random or stale after reset or scan. The kit's 32x46 model ORs writes, so a replaced tag never hits again.
      - 128 valid flops, cleared by reset and by invalidate in one cycle. The project's own macro models write the whole word.
-     - ``first_access``, ``invalidate``, ``miss_storm``, four-state simulation
+     - ``first_cycle``, ``invalidate``, ``miss_storm``, four-state simulation
    * - R3
      - high
      - A core reset alone in mid-traffic completes an AR and an R beat on the reset edge, and after release an old line beat is taken for a new line.
@@ -61,7 +61,7 @@ model-checking page, or a flow check.
      - medium
      - A cold stream fills the 32-entry wait buffer in one memory round trip, and the next miss has nowhere to go.
      - The splitter stops while free wait-buffer entries are fewer than the lines in the lookup. Replays go first.
-     - ``cold_stream``, pipeline model
+     - ``miss_storm`` (cold stream), pipeline model
    * - R10
      - medium
      - At 140 x 140 um the walker is at 45.4% utilization, under the 48% target.
@@ -91,7 +91,7 @@ model-checking page, or a flow check.
      - high
      - A hit whose data read loses the port to a fill of another set uses another line's metadata.
      - Every lookup that loses the data port to a fill is replayed, whatever its set and way.
-     - ``memory_order``, pipeline model
+     - ``reorder``, pipeline model
    * - R16
      - medium
      - A node released from ring reset in mid-frame forwards the frame's tail, and the next slice parses a data byte as a header.
