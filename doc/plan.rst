@@ -160,24 +160,38 @@ Lookup pipeline
 =========== =================================================================
 Stage       Work
 =========== =================================================================
-S0 issue    The issue slot takes a replay from the wait buffer, else a new
-            line from the splitter, else a tag-update access. The tag macros
+S0 issue    The issue slot takes a tag-update access, else a replay from the
+            wait buffer, else a new line from the splitter. The tag macros
             latch the set.
 S1 compare  Tag compare against the four ways and their valid flops. A hit
-            latches ``{set, way[0]}`` in data pair ``way[1]``. A miss is
-            resolved against the coalescing table in the same cycle.
-S2 select   Pair select, bit ``b``, mask below ``b``, popcount of 32-bit
-            groups.
-S3 count    Sum of the group counts plus the base index.
-S4 address  Fetch address ``PACKED_BASE + 64*index``; command kind.
-OQ          Walker output queue, bypassed when empty.
+            latches ``{set, way[0]}`` in data pair ``way[1]``. The line's
+            metadata address is compared with every coalescing entry, and
+            the result is registered.
+S2 resolve  A miss is resolved from the registered compare: attach, allocate,
+            park or re-arm. In parallel the pair is selected, bit ``b`` is
+            taken and the bitmap below ``b`` is counted in bytes.
+S3 count    Partial sums of the byte counts, and the upper bits of
+            ``PACKED_BASE`` plus the base index.
+S4 address  Final sum and fetch address ``PACKED_BASE + 64*index``; the
+            command register loads.
 =========== =================================================================
+
+The miss is known only late in S1 (macro output plus a 21-bit compare), so
+the coalescing loop resolves in S2 from the compare registered in S1. The
+loop still closes in one cycle, so back-to-back misses to one line merge,
+and it keeps at least 100 ps of setup slack in the base for ECO 1.
+
+Commands leave the walker from the S4 register and are never queued; only
+line reads wait for the master AR channel, in an 8-entry queue. A tag
+update takes the issue slot ahead of replays and new lines, except that in
+the cycle after an update's write a waiting replay goes first, so neither
+can starve the other.
 
 The macros' outputs are not held, so the pipeline never stalls after S0.
 Every stall acts on the issue slot: the splitter stops while the free
-wait-buffer entries are fewer than the lines in S0 and S1 plus one, while
-the output queue has fewer free entries than the lines between S0 and the
-queue, or while 256 lines are in flight. Replays take priority over new
+wait-buffer entries are not more than the lines in S1 and S2, while the
+lines from S1 to the line-read queue would overflow that queue, or while
+256 lines are in flight. Replays take priority over new
 lines, so a miss always has a place.
 
 The cache holds 128 metadata lines, 32 sets of 4 ways, indexed by the
@@ -233,21 +247,26 @@ installed), a result bit and a stale bit.
 * A line sent back by either of the two rules above keeps the entry it
   waits on, if any, and is eligible again at once. A line without an entry
   stays without one.
+* A new line that matches an installed entry whose read failed parks
+  until that entry has drained, so the old waiters still get SLVERR and the
+  new line reads the metadata again.
 * Invalidate clears every valid bit and marks every allocated entry stale.
   The stale check and the install happen in the tag update's write cycle,
   and an invalidate in that cycle wins. Re-arming an entry clears its stale
   and result bits. A metadata read issued in the cycle of an invalidate
-  counts as issued before it.
+  counts as issued before it. An entry whose read has not yet left on the
+  master AR channel is not marked, since its read already follows the
+  invalidate.
 
 Offset and issue
 ~~~~~~~~~~~~~~~~
 
-From the data pair's outputs S2 selects the pair, takes bit ``b`` and counts
-the bitmap bits below ``b`` in 15 groups of 32; S3 adds the group counts to
-the base index; S4 forms the fetch address. A zero bit gives a zero-line
-command and no fetch. The output queue's head sends the bank command and,
-for a fetch line, the line read with ARID {0, k}; metadata reads take the
-master AR channel ahead of line reads.
+From the data pair's outputs S2 selects the pair, takes bit ``b`` and
+counts the bitmap bits below ``b`` in 60 bytes; S3 and S4 add the counts
+and the base index to ``PACKED_BASE``. A zero bit gives a zero-line
+command and no fetch. For a fetch line the read with ARID {0, k} waits in
+the line-read queue for the master AR channel, after its command has left.
+Metadata reads take the AR channel ahead of line reads.
 
 Assembly bank
 -------------
@@ -283,10 +302,10 @@ Cycle Stage
 3-4   divide by 480
 5     S0: the line is issued, tag macros latch the set
 6     S1: tag compare, data pair latches ``{set, way[0]}``
-7     S2: bit ``b`` from the pair output, group popcounts
-8     S3: group sum
-9     S4: zero command
-10    walker output queue (bypassed when empty)
+7     S2: bit ``b`` from the pair output, byte counts
+8     S3: partial sums
+9     S4: final sum, zero command
+10    walker command register
 11    top command register
 12    bank slot state set to ready
 13    drain picks the slot, output queue

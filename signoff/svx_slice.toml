@@ -152,3 +152,7 @@ VSS = [
   ["M9", 400.0, 44.0], ["M9", 400.0, 50.0], ["M9", 400.0, 56.0], ["M9", 400.0, 94.0], ["M9", 400.0, 100.0], ["M9", 400.0, 106.0], ["M9", 400.0, 144.0], ["M9", 400.0, 150.0], ["M9", 400.0, 156.0],
   ["M9", 450.0, 44.0], ["M9", 450.0, 50.0], ["M9", 450.0, 56.0], ["M9", 450.0, 94.0], ["M9", 450.0, 100.0], ["M9", 450.0, 106.0], ["M9", 450.0, 144.0], ["M9", 450.0, 150.0], ["M9", 450.0, 156.0],
 ]
+
+[[mutants.keep]]
+module = "svx_reset_sync"
+reason = "its asynchronous assertion is its function: the port gating must fall with core_rst_n, before any clock edge, which the mutant simulation's synchronous model of the flops does not keep"
