@@ -33,6 +33,8 @@ module svx_axi_memory (
   int return_percent = 100;
   int gather = 0;
   int gather_timeout = 64;
+  bit gather_shuffle = 1'b0;
+  int gather_gap_max = 0;
   bit hold = 1'b0;
   bit hold_meta = 1'b0;
 
@@ -40,6 +42,7 @@ module svx_axi_memory (
   read_t presented;
   bit presenting = 1'b0;
   bit releasing = 1'b0;
+  int release_gap = 0;
   longint cycle = 0;
   longint last_meta_cycle = 0;
 
@@ -158,11 +161,19 @@ module svx_axi_memory (
              && (meta_count >= gather || cycle - last_meta_cycle > longint'(gather_timeout)))
       releasing = 1'b1;
 
-    // gathered metadata reads go back on consecutive cycles
-    if (releasing && !hold_meta)
-      foreach (pending[i])
-        if (pending[i].id[8])
-          return i;
+    // gathered metadata reads go back on consecutive cycles or a few cycles apart, in order or shuffled
+    if (releasing && !hold_meta) begin
+      if (release_gap > 0)
+        release_gap--;
+      else begin
+        foreach (pending[i])
+          if (pending[i].id[8])
+            candidates.push_back(i);
+        if (gather_gap_max > 0)
+          release_gap = $urandom_range(gather_gap_max);
+        return gather_shuffle ? candidates[$urandom_range(candidates.size() - 1)] : candidates[0];
+      end
+    end
 
     if (int'($urandom_range(99)) >= return_percent)
       return -1;
@@ -234,6 +245,7 @@ module svx_axi_memory (
     pending.delete();
     presenting = 1'b0;
     releasing = 1'b0;
+    release_gap = 0;
     ar_waiting = 1'b0;
     clear_statistics();
   end

@@ -776,7 +776,72 @@ module svx_slice_tb;
     if (memory.run_max_meta_outstanding < 8)
       fail($sformatf("the coalescing table never filled (%0d metadata reads outstanding at most)",
                      memory.run_max_meta_outstanding));
+    shared_victim(40);
     check_counters();
+  endtask
+
+  // Set 0 of the cache is full and its pseudo-LRU way is taken by the first of several misses. Misses in
+  // other sets fill the rest of the coalescing table, so that tag updates queue up, and all metadata
+  // beats are returned close together. A second miss that reserved the same way would install its tag
+  // over the other line's data.
+  task automatic shared_victim(input int rounds);
+    int views[9] = '{0, 1, 2, 2, 2, 2, 2, 2, 2};
+    int metas[9] = '{0, 0, 16, 48, 80, 112, 144, 176, 208};
+    int order[$] = {0, 1, 2, 3, 4, 5, 6, 7, 8};
+    int misses[$];
+    int count;
+    int others;
+    int len;
+    int pick;
+    memory.latency_min = 2;
+    memory.latency_max = 30;
+    memory.ready_percent = 100;
+    memory.gather_shuffle = 1'b1;
+    memory.gather_timeout = 40;
+    for (int round = 0; round < rounds; round++) begin
+      order.shuffle();
+      invalidate();
+      memory.gather = 0;
+
+      // four lines fill the ways one at a time, then some of them hit
+      for (int i = 0; i < 4; i++) begin
+        read_at(views[order[i]], 480 * metas[order[i]] + $urandom_range(479), 0);
+        wait_quiet();
+      end
+      repeat ($urandom_range(5)) begin
+        pick = order[$urandom_range(3)];
+        read_at(views[pick], 480 * metas[pick] + $urandom_range(479), 0);
+        wait_quiet();
+      end
+
+      // new lines of set 0 and lines of other sets (-1) miss together, in random order
+      count = $urandom_range(5, 2);
+      others = 8 - (count < 4 ? count : 4);
+      misses = {};
+      for (int i = 4; i < 4 + count; i++)
+        misses.push_back(order[i]);
+      repeat (others)
+        misses.push_back(-1);
+      misses.shuffle();
+      memory.gather = (count < 4 ? count : 4) + others;
+      memory.gather_gap_max = round % 4 == 3 ? 1 : 0;
+      foreach (misses[i])
+        if (misses[i] < 0)
+          read_at(2, 480 * (32 * $urandom_range(6) + $urandom_range(31, 17)) + $urandom_range(479), 0);
+        else
+          read_at(views[misses[i]], 480 * metas[misses[i]] + $urandom_range(479), 0);
+
+      // more waiters and a few hits behind them
+      for (int i = 0; i < 2 * count; i++) begin
+        pick = order[$urandom_range(3 + count)];
+        len = $urandom_range(7);
+        read_at(views[pick], 480 * metas[pick] + $urandom_range(479 - len), len);
+      end
+      wait_quiet();
+    end
+    memory.gather = 0;
+    memory.gather_gap_max = 0;
+    memory.gather_shuffle = 1'b0;
   endtask
 
   task automatic run_errors();
@@ -1173,6 +1238,8 @@ module svx_slice_tb;
   endtask
 
   task automatic run_first_cycle();
+    int first_trace[$];
+    int trace[$];
     bring_up(1'b1, 4'b0001);
     for (int round = 0; round < 3; round++) begin
       for (int meta = 0; meta < 8; meta++)
@@ -1201,6 +1268,50 @@ module svx_slice_tb;
         read_at(0, 480 * meta + $urandom_range(464), 15);
       wait_quiet();
       check_counters();
+    end
+
+    // state left by earlier traffic must not change which lines miss after a core reset
+    misses_after_reset(0, first_trace);
+    for (int warm = 3; warm <= 4; warm++) begin
+      misses_after_reset(warm, trace);
+      foreach (trace[i])
+        if (trace[i] != first_trace[i])
+          fail($sformatf("step %0d after a core reset brought the metadata reads to %0d, after an earlier reset to %0d",
+                         i, trace[i], first_trace[i]));
+    end
+    check_counters();
+  endtask
+
+  // Lines of set 16 are used one at a time from a core reset, two of them through failing metadata reads
+  // that install without a hit. The count of metadata reads after each step is traced.
+  task automatic misses_after_reset(input int warm, output int trace[$]);
+    int metas[$] = {0, 32, 64, 96, 128, 64, 96, 0, 32};
+    bit [31:0] failing[2] = '{VIEW_META[2] + 32'(64 * 64), VIEW_META[2] + 32'(64 * 96)};
+
+    // earlier traffic, which leaves its own recency order in the set
+    if (warm > 0) begin
+      invalidate();
+      for (int i = 0; i < warm; i++) begin
+        read_at(2, 480 * metas[i] + $urandom_range(479), 0);
+        wait_quiet();
+      end
+    end
+
+    core_reset_minimum();
+    wait_quiet();
+    program_view(2);
+    set_enable(1'b1);
+    foreach (failing[i])
+      svx_memory_image::set_error(failing[i], 1'b1);
+    trace = {};
+    foreach (metas[i]) begin
+      if (i == 4)
+        foreach (failing[j])
+          svx_memory_image::set_error(failing[j], 1'b0);
+      read_at(2, 480 * metas[i] + $urandom_range(479), 0,
+              i inside {2, 3} ? svx_ref_model::META_ERROR_WAITING : 0);
+      wait_quiet();
+      trace.push_back(memory.meta_reads);
     end
   endtask
 
