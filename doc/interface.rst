@@ -183,8 +183,9 @@ decided in this order:
    metadata line is nevertheless installed in the cache, and later lines
    that hit it use the data that came with the error response.
 
-A view contains line address ``X`` when
-``SHADOW_BASE <= X < SHADOW_BASE + 30720*LENGTH``, where the sum does not wrap, so a view that runs past the top of the 48-bit space contains every line up to it.
+A view contains line address ``X`` when ``SHADOW_BASE <= X < SHADOW_BASE +
+30720*LENGTH``, where the sum does not wrap, so a view that runs past the
+top of the 48-bit space contains every line up to it.
 
 Metadata lines are cached. The cache is not coherent with HBM: after
 software changes a metadata line or its packed blocks it must write the

@@ -30,6 +30,33 @@ output queue depth of a bank is the module default ``OQ_DEPTH`` of
 ``svx_bank`` (1 to 4), because a hardened block is instantiated without
 parameter overrides.
 
+Sizes and outlines
+------------------
+
+The outlines are drawn from the first synthesis at full size. The bank's
+output queue is 4 entries deep, the accepted depth nearest the estimate of
+19,000 cells a bank; synthesis gives 5,617, 7,181, 9,292 and 10,884 cells
+for depths 1 to 4 without scan, so the bank is planned at about 14,000
+placed cells. The estimates in the requirements are corrected as follows.
+
+============ ========= ============ ========= =========== ==================
+Level        Estimate  Placed cells Cell area Macro area  Core (utilization)
+============ ========= ============ ========= =========== ==================
+Bank         19,000    14,114       2,270 um2 3,112 um2   76.5 x 153.4 um
+                                                          (46.3%)
+Walker       22,000    25,873       4,162 um2 6,361 um2   147.7 x 146.9 um
+                                                          (48.7%)
+Top          12,000    20,555       3,318 um2 five blocks 519.7 x 205.2 um
+============ ========= ============ ========= =========== ==================
+
+The whole slice has 102,884 placed cells. A core is the sum of cell, tap
+and macro area divided by the required utilization (46% bank, 48% walker):
+the bank's 5,426 um2 give 11,800 um2, drawn 1:2; the walker's 10,579 um2
+give 22,040 um2, drawn square. The top's row is four banks of 80.8 um, the
+walker's 152.1 um and four channels of 11.1 um, 519.7 um in all; with the
+bank's 157.7 um height and two strips of about 24 um the die is 524.0 x
+209.5 um, which is the required 2.5:1.
+
 Sequence numbers
 ----------------
 

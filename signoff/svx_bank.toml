@@ -48,3 +48,10 @@ reason = "flops are swapped for scan flops and stitched into the two chains afte
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+
+# the bank's own ports: busy, latency and the boundary handshakes, which the
+# slice's ports do not show
+[[extra_bench]]
+top = "svx_bank_tb"
+files = ["tb/svx_bank_tb.sv"]
+plusargs = ["+test=order", "+test=random", "+test=stream", "+test=latency", "+test=busy", "+test=reset"]

@@ -1,0 +1,143 @@
+include tb/tb.mk model/model.mk
+
+.DEFAULT_GOAL := all
+
+LEVELS := svx_bank svx_walker svx_slice
+PARTITIONS := svx_bank svx_walker
+BUILD := build
+CONSTRAINTS := constraints
+
+YOSYS := yosys
+OPENROAD := openroad -no_init -no_splash -exit
+PYTHON := $(PYTHON_EXE)
+TIME := /usr/bin/time -f '%e s %M KB' -a -o
+
+# Abc hangs with a long TMPDIR.
+export TMPDIR := /tmp
+
+LIB := flow/lib
+SYNTH_SCRIPTS := $(LIB)/hierarchy.tcl $(LIB)/synth.tcl $(LIB)/platform.tcl
+STAGE_SCRIPTS := $(LIB)/common.tcl $(LIB)/platform.tcl
+FLOORPLAN_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/floorplan.tcl $(LIB)/pdn.tcl $(LIB)/scan.tcl
+PLACE_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/place.tcl
+# FUNC_SDC_<level> can name another file for a level, for example one in
+# its build folder while the committed constraints are being changed.
+func_sdc = $(or $(FUNC_SDC_$(1)),$(CONSTRAINTS)/$(1)_func.sdc)
+CONSTRAINT_FILES = $(call func_sdc,$(1)) $(wildcard $(CONSTRAINTS)/*.tcl)
+
+stage_env = DESIGN=$* BUILD_DIR=$(BUILD)/$* FUNC_SDC=$(call func_sdc,$*)
+
+# A stage reruns when the content of its inputs changes, not their dates. Its
+# stamp holds a hash of the inputs and is rewritten only when that changes.
+define update_stamp
+sha256sum $(1) | sha256sum > $@.new
+if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all synth floorplan place abstracts images check-floorplan check-floorplan-fails ci-flow clean-flow FORCE
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+all: place
+
+synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
+floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/2_floorplan.odb)
+place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.odb)
+abstracts: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/timing_slow.lib)
+images: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.png)
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+
+synth-%: $(BUILD)/%/synth.v ;
+floorplan-%: $(BUILD)/%/2_floorplan.odb ;
+global-place-%: $(BUILD)/%/3_1_global.odb ;
+place-%: $(BUILD)/%/3_place.odb ;
+abstract-%: $(BUILD)/%/timing_slow.lib ;
+image-%: $(BUILD)/%/place.png ;
+
+# synthesis
+$(BUILD)/%/synth.stamp: FORCE
+	@mkdir -p $(@D)/reports
+	@$(stage_env) $(YOSYS) -q -c $(LIB)/hierarchy.tcl
+	@$(call update_stamp,$$(cat $(@D)/files.txt) $(SYNTH_SCRIPTS) flow/$*/setup.tcl signoff/$*.limits.toml)
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.stamp
+	rm -f $(@D)/reports/synth.time
+	$(stage_env) $(TIME) $(@D)/reports/synth.time $(YOSYS) -c $(LIB)/synth.tcl -l $(@D)/synth.log > /dev/null
+	@cat $(@D)/reports/synth_cells.txt
+
+# floorplan, taps, scan and power grid
+$(BUILD)/%/floorplan.stamp: $(BUILD)/%/synth.v FORCE
+	@$(call update_stamp,$< $(@D)/synchronizers.txt $(FLOORPLAN_SCRIPTS) flow/$*/setup.tcl flow/$*/floorplan.tcl $(call CONSTRAINT_FILES,$*) $(PARTITION_VIEWS_$*))
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.stamp
+	rm -f $(@D)/reports/2_floorplan.time
+	$(stage_env) $(TIME) $(@D)/reports/2_floorplan.time $(OPENROAD) -log $(@D)/2_floorplan.log $(LIB)/floorplan.tcl
+
+# placement
+$(BUILD)/%/place.stamp: $(BUILD)/%/2_floorplan.odb FORCE
+	@$(call update_stamp,$< $(PLACE_SCRIPTS) flow/$*/setup.tcl $(call CONSTRAINT_FILES,$*))
+
+$(BUILD)/%/3_1_global.odb: $(BUILD)/%/place.stamp
+	rm -f $(@D)/reports/3_1_global.time
+	$(stage_env) STOP_AFTER_GLOBAL=1 $(TIME) $(@D)/reports/3_1_global.time $(OPENROAD) -log $(@D)/3_1_global.log $(LIB)/place.tcl
+
+$(BUILD)/%/3_place.odb: $(BUILD)/%/place.stamp
+	rm -f $(@D)/reports/3_place.time
+	$(stage_env) $(TIME) $(@D)/reports/3_place.time $(OPENROAD) -log $(@D)/3_place.log $(LIB)/place.tcl
+
+# partition views for the top
+# They come from the placed partitions until the routed ones exist, so the
+# top's timing at those boundaries is an estimate with ideal clocks.
+CORNERS := slow fast typical
+PARTITION_VIEWS_svx_slice := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef $(foreach corner,$(CORNERS),$(BUILD)/$(level)/timing_$(corner).lib))
+$(BUILD)/svx_slice/floorplan.stamp: $(PARTITION_VIEWS_svx_slice)
+
+$(BUILD)/%/abstract.stamp: $(BUILD)/%/3_place.odb FORCE
+	@$(call update_stamp,$< $(STAGE_SCRIPTS) $(LIB)/abstract.tcl $(call CONSTRAINT_FILES,$*))
+
+$(BUILD)/%/timing_slow.lib: $(BUILD)/%/abstract.stamp
+	rm -f $(@D)/reports/abstract.time
+	for corner in $(CORNERS); do \
+	  $(stage_env) CORNER=$$corner $(TIME) $(@D)/reports/abstract.time $(OPENROAD) -log $(@D)/abstract_$$corner.log $(LIB)/abstract.tcl || exit 1; \
+	done
+
+$(BUILD)/%/timing_fast.lib $(BUILD)/%/timing_typical.lib: $(BUILD)/%/timing_slow.lib ;
+$(foreach level,$(PARTITIONS),$(eval $(BUILD)/$(level)/$(level).lef: $(BUILD)/$(level)/timing_slow.lib ;))
+
+# pictures
+$(BUILD)/%/place.png: $(BUILD)/%/3_place.odb $(LIB)/image.tcl $(LIB)/image.py
+	$(stage_env) $(OPENROAD) -log $(@D)/image.log $(LIB)/image.tcl
+	$(PYTHON) $(LIB)/image.py $(@D) $@
+
+# floorplan and scan check
+CHECK_STAGE ?= 3_place
+check-floorplan-%: $(BUILD)/%/$(CHECK_STAGE).odb
+	DESIGN=$* DATABASE=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check is shown to fail on two bad inputs made from a placed level: the
+# database with its first macro turned half a turn, and the settings with a
+# signal layer above the level's limit.
+CHECK_LEVEL ?= svx_walker
+check-floorplan-fails: $(BUILD)/$(CHECK_LEVEL)/$(CHECK_STAGE).odb
+	@mkdir -p $(BUILD)/$(CHECK_LEVEL)/bad
+	cp $(BUILD)/$(CHECK_LEVEL)/synchronizers.txt $(BUILD)/$(CHECK_LEVEL)/bad/
+	DATABASE=$< BAD_DATABASE=$(BUILD)/$(CHECK_LEVEL)/bad/turned_macro.odb $(OPENROAD) scripts/check_floorplan.bad.tcl
+	sed 's/^set max_route_layer .*/set max_route_layer M8/' flow/$(CHECK_LEVEL)/setup.tcl > $(BUILD)/$(CHECK_LEVEL)/bad/setup.tcl
+	if DESIGN=$(CHECK_LEVEL) DATABASE=$(BUILD)/$(CHECK_LEVEL)/bad/turned_macro.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(BUILD)/$(CHECK_LEVEL)/bad/turned_macro.log; then echo "check passed a turned macro"; exit 1; fi
+	grep '^FAIL  macro' $(BUILD)/$(CHECK_LEVEL)/bad/turned_macro.log
+	if DESIGN=$(CHECK_LEVEL) DATABASE=$< SETUP=$(BUILD)/$(CHECK_LEVEL)/bad/setup.tcl $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(BUILD)/$(CHECK_LEVEL)/bad/wrong_layer.log; then echo "check passed a wrong layer"; exit 1; fi
+	grep '^FAIL  settings route' $(BUILD)/$(CHECK_LEVEL)/bad/wrong_layer.log
+
+# continuous integration
+# Synthesis and global placement of the walker, with every check of the flow,
+# then the floorplan check on it and on its bad inputs.
+ci-flow:
+	$(MAKE) global-place-svx_walker
+	$(MAKE) check-floorplan-svx_walker check-floorplan-fails CHECK_STAGE=3_1_global
+
+clean-flow:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
+
+include tb/bank.mk scripts/checks.mk ci.mk

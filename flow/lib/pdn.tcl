@@ -1,0 +1,41 @@
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# standard cell grid
+define_pdn_grid -name core -pins $pdn_pin_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+set lower M2
+foreach {layer strap} $pdn_straps {
+  add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+    -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+  if {[dict exists $strap cut_pitch]} {
+    add_pdn_connect -grid core -layers [list $lower $layer] -cut_pitch [dict get $strap cut_pitch]
+  } else {
+    add_pdn_connect -grid core -layers [list $lower $layer]
+  }
+  set lower $layer
+}
+add_pdn_connect -grid core -layers {M1 M2}
+
+# memories
+# Their supply pins are M4 bars across the whole macro, joined by the M5
+# straps that pass over it.
+if {[llength [used_memories]] > 0} {
+  define_pdn_grid -name memories -macro -cells [used_memories] \
+    -halo [lrepeat 4 $macro_halo]
+  add_pdn_connect -grid memories -layers {M4 M5}
+}
+
+# partitions
+# A hardened partition brings its own grid, whose top straps are its supply
+# pins. The top's straps that pass over it are joined to them.
+foreach {partition layers} $pdn_partition_connects {
+  define_pdn_grid -name $partition -macro -cells $partition -halo [lrepeat 4 $macro_halo]
+  add_pdn_connect -grid $partition -layers $layers
+}
+
+pdngen

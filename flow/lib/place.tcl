@@ -1,0 +1,87 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_views slow
+read_db $build_dir/2_floorplan.odb
+read_constraints $::env(FUNC_SDC)
+set_estimated_rc
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+set_dont_use $dont_use_cells
+
+# Paths that must keep extra slack get a maximum delay of the period less
+# that margin while the placer and the resizer work. It is lifted for the
+# reports, which hold the constraints alone.
+proc reserve_slack {on} {
+  global slack_reserves
+  set period [get_property [get_clocks core_clk] period]
+  foreach {from to margin} $slack_reserves {
+    set ::reserve_delay [expr {$period - $margin}]
+    set ::reserve_from [get_pins -quiet $from]
+    set ::reserve_to [get_pins -quiet $to]
+    # OpenSTA's exception commands fail on pin lists when called from a proc,
+    # so they run at the global level.
+    if {$on} {
+      uplevel #0 {set_max_delay $::reserve_delay -from $::reserve_from -to $::reserve_to}
+    } else {
+      uplevel #0 {unset_path_exceptions -setup -from $::reserve_from -to $::reserve_to}
+    }
+  }
+}
+reserve_slack 1
+
+# Synthesis buffers are taken out, so that the placer and the resizer work
+# on the logic alone.
+remove_buffers
+
+# global placement
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+global_connect
+check_macros
+check_supplies
+check_constraints
+save_stage 3_1_global
+reserve_slack 0
+report_stage 3_1_global
+reserve_slack 1
+
+if {[info exists ::env(STOP_AFTER_GLOBAL)] && $::env(STOP_AFTER_GLOBAL)} {
+  exit
+}
+
+# electrical repair
+estimate_parasitics -placement
+buffer_ports
+
+# The constraints hold the test pins by case analysis, and repair_design
+# leaves constant nets alone. The analysis is lifted while the scan enable
+# and test mode trees are buffered, and restored for timing repair.
+unset_case_analysis [get_ports $test_ports]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports $test_ports]
+detailed_placement
+
+# Legalizing moves buffers that repair_design left over the partitions of the
+# top into the strips, so the electrical repair runs once more.
+estimate_parasitics -placement
+unset_case_analysis [get_ports $test_ports]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports $test_ports]
+detailed_placement
+
+# timing repair
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -verbose
+detailed_placement
+reserve_slack 0
+
+# check_placement stops on the regions of the top, so they are dropped once
+# every cell is legal.
+drop_regions
+check_placement -verbose
+
+estimate_parasitics -placement
+global_connect
+check_macros
+check_supplies
+check_constraints
+save_stage 3_place
+report_stage 3_place

@@ -1,0 +1,84 @@
+# outline
+# The row of partitions sets the height, with a strip of top logic to the
+# north and one to the south. The width follows from the 2.5:1 outline, and
+# the row is spread over it, so that every gap comes out equal.
+set banks [macro_instances svx_bank]
+set walker [lindex [macro_instances svx_walker] 0]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set bank_width [expr {double([[[lindex $banks 0] getMaster] getWidth]) / $dbu}]
+set bank_height [expr {double([[[lindex $banks 0] getMaster] getHeight]) / $dbu}]
+set walker_width [expr {double([[$walker getMaster] getWidth]) / $dbu}]
+set walker_height [expr {double([[$walker getMaster] getHeight]) / $dbu}]
+
+set core_height [round_to [expr {$bank_height + 2 * $strip_height}] $block_step_y]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set core_width [round_to [expr {$aspect_ratio * $die_height - 2 * $core_margin}] $block_step_x]
+set row_length [expr {4 * $bank_width + $walker_width}]
+set gap [expr {($core_width - $row_length) / 4}]
+if {$gap > $max_partition_gap || $gap < 2 * $macro_halo} {
+  fail [format "gap of %.2f um between partitions is outside 2 halos to %.1f um" $gap $max_partition_gap]
+}
+initialize_block $core_width $core_height
+
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_middle [expr {double([$core yMin] + [$core yMax]) / 2 / $dbu}]
+
+# partitions
+# West to east: bank 0, bank 1, walker, bank 2, bank 3, flush with the core's
+# side edges. Banks 1 and 3 are mirrored, so that each pair faces its spine.
+set bank_bottom [expr {$core_middle - $bank_height / 2}]
+set x $core_left
+foreach inst [list [lindex $banks 0] [lindex $banks 1] $walker [lindex $banks 2] [lindex $banks 3]] \
+    orientation {R0 MY R0 R0 MY} {
+  if {$inst == $walker} {
+    place_macro_on_track $inst $x [expr {$core_middle - $walker_height / 2}] $orientation
+    set x [expr {$x + $walker_width + $gap}]
+  } else {
+    place_macro_on_track $inst $x $bank_bottom $orientation
+    set x [expr {$x + $bank_width + $gap}]
+  }
+  set_macro_halo $inst $macro_halo
+}
+
+# strips
+# Each merge stage sits in the north strip above its bank pair, and the
+# centre stage, the final R register and the slave front end above the
+# walker. The master AR register and the registers that distribute fills,
+# metadata beats and commands take the south strip. Only the flops are named
+# after their module, so each region takes the outer half of its strip, and
+# the placer keeps the inner half for the logic that follows them, since
+# cells outside a region may not enter it.
+set core_top [expr {double([$core yMax]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set north_half [expr {($bank_bottom + $bank_height + $macro_halo + $core_top) / 2}]
+set south_half [expr {($core_bottom + $bank_bottom - $macro_halo) / 2}]
+set walker_left [expr {double([[$walker getBBox] xMin]) / $dbu}]
+set walker_right [expr {double([[$walker getBBox] xMax]) / $dbu}]
+set pair_west_right [expr {double([[[lindex $banks 1] getBBox] xMax]) / $dbu}]
+set pair_east_left [expr {double([[[lindex $banks 2] getBBox] xMin]) / $dbu}]
+fence_instances north_west [list $core_left $north_half $pair_west_right $core_top] {u_merge_west.*}
+fence_instances north_east [list $pair_east_left $north_half $core_right $core_top] {u_merge_east.*}
+fence_instances north_centre [list $walker_left $north_half $walker_right $core_top] \
+  {u_merge_centre.* u_slave_r.* u_slave_ar.* u_slave_write.*}
+fence_instances south [list $core_left $core_bottom $core_right $south_half] \
+  {u_master_ar.* fill_* meta_* cmd_*}
+
+# pins
+# The slave port is on the north edge with the core clock and reset at its
+# centre, the master port on the south edge, the ring in from the west and
+# out to the east, and the ring clock, reset and scan pins on the west edge.
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_centre [expr {$die_width / 2}]
+set edge_margin 4.0
+set_io_pin_constraint -pin_names [concat [bus_ports core_clk] [bus_ports core_rst_n]] \
+  -region top:[expr {$die_centre - 4}]-[expr {$die_centre + 4}]
+set_io_pin_constraint -pin_names [bus_ports s_axi_*] -region top:$edge_margin-[expr {$die_width - $edge_margin}]
+set_io_pin_constraint -pin_names [bus_ports m_axi_*] -region bottom:$edge_margin-[expr {$die_width - $edge_margin}]
+set_io_pin_constraint -pin_names [concat [bus_ports ring_in_*] [bus_ports ring_clk] [bus_ports ring_rst_n] \
+  [bus_ports scan_*] [bus_ports test_mode]] -region left:*
+set_io_pin_constraint -pin_names [bus_ports ring_out_*] -region right:*
+place_pins -hor_layers M4 -ver_layers $pin_layer -min_distance 2 -min_distance_in_tracks
