@@ -389,3 +389,34 @@ The ring node crosses to the core by a request and acknowledge handshake:
 a request toggle and its held address and data go from the ring side through
 a two-flop synchronizer; the acknowledge toggle and the held reply come
 back the same way. The core side drives the walker's register bus.
+
+Power grid and drop
+-------------------
+
+The banks' grid ends with M5 straps and the walker's with M6; the top ties
+them from M7, M8 and M9. The 3% static drop limit is shared out between the
+levels, since their drops add: 1% inside each partition and 2% at the top.
+The top is fed from bumps at a 50 um pitch per rail, modelled as source
+points along the M9 strap under each 16 um bump pad. The SRAMs are counted
+at 3 mW for each 64x256 and 1 mW for each 32x46 at the core clock.
+
+Scan
+----
+
+Every flop is a scan flop except the flops of the two reset synchronizers
+and of the ring crossing's synchronizers (``svx_reset_sync`` and
+``svx_sync2``), which are listed by the flow. Each chain stays in one
+clock domain, and a lockup latch joins branches of different skew.
+
+========== ====== ============ =====================
+Level      Chains Top bits     Clock
+========== ====== ============ =====================
+Bank (x4)  2 each 0 to 7       ``core_clk``
+Walker     4      8 to 11      ``core_clk``
+Top        3      12 to 14     ``core_clk``
+Top        1      15           ``ring_clk``
+========== ====== ============ =====================
+
+Clock gates take ``scan_en`` or ``test_mode`` on their test enable. In
+this revision the flops are swapped for scan flops after the floorplan;
+the chains are not yet stitched.

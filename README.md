@@ -18,17 +18,17 @@ placement exist at full size; clock trees, routing, GDS and the full
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, metadata hits | 1000 permille | 1000 permille | bench `test=workload`, run B1 |
-| Zero-line latency from AR | at most 18 cycles | 15 cycles | bench `test=workload`, run B1 |
+| Sustained rate, metadata hits | 1000 permille | 1000 permille | bench `test=workload`, run C1 |
+| Zero-line latency from AR | at most 18 cycles | 15 cycles | bench `test=workload`, run C1 |
 | Core clock, setup at SS after placement | 943 ps, within 47 ps | bank +1.1 ps, walker +0.1 ps, top +29.1 ps | run P1 |
 | Placed cells | about 110,000 | 102,884 (bank 14,114 x 4, walker 25,873, top 20,555) | run P1 |
 | SLVT share of cells | at most 28% | bank 1.3%, walker 5.4%, top 0.1% | run P1 |
 | Utilization | bank 46%, walker 48% | bank 46.3%, walker 48.7% | run P1 |
 | Channels between partitions | at most 12 um | 11.1 um | run P1 |
 | Top outline | 2.5:1 | 524.0 x 209.5 um (2.50:1) | run P1 |
-| Mutants caught (top) | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | run M1 |
-| Mutants caught (walker, bank) | 26 of 30, 14 of 20 | walker passes; bank 29 of 30, 19 of 20 | run M1 |
-| Line and branch coverage | 90% | passes at every level | run M1 |
+| Mutants caught (top) | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | run C1 |
+| Mutants caught (walker, bank) | 26 of 30, 14 of 20 | walker passes; bank 29 of 30, 19 of 20 | run C1 |
+| Line and branch coverage | 90% | passes at every level | separate coverage run |
 | Ring clock 200 MHz, hold, IR drop, idle power, DRC, LVS | see the limits | not measured yet | |
 
 Placement figures are with ideal clocks and estimated parasitics, before
