@@ -31,6 +31,6 @@ C1     ``.ci/run`` in a clean clone of commit 5b68eea with an empty
 M0     ``signoff run --only mutants`` before the bench was extended
 ====== ==============================================================
 
-Records: ``placement.rst`` (P0 to P1), ``mutants.rst`` (M0 to C1) and
-``ci.rst`` (C1). Layout pictures of P1: ``svx_bank_place.png``,
-``svx_walker_place.png``, ``svx_slice_place.png``.
+The records in this folder are Placement at 943 ps (P0 to P1), Mutants
+(M0 to C1) and CI run C1, with the layout pictures of the three levels as
+placed in P1.

@@ -60,13 +60,15 @@ be a link to a cache folder.
 
 ## Documents
 
+The documents are in `doc/`, in reStructuredText.
+
 | Document | Contents |
 |---|---|
-| `doc/plan.rst` | the specification: levels, partition interfaces, pipeline, miss rules, latency, clocks and resets |
-| `doc/interface.rst` | ports, registers, ring frames and the outcome where requests meet |
-| `doc/design_review.rst` | review findings, fixes and the tests that cover them |
-| `doc/model_check.rst` | the Murphi models, their properties and findings |
-| `doc/constraints.rst` | port budgets, derates and timing exceptions |
+| Slice specification | levels, sizes, partition interfaces, pipeline, miss rules, latency, clocks, resets, drop split and scan |
+| Interface of the slice | ports, registers, ring frames, reset behaviour and the outcome where requests meet |
+| Design review | review findings, fixes and the tests that cover them |
+| Model check of the miss path | the Murphi models, their properties and findings |
+| Timing constraints | port budgets, derates and timing exceptions |
 
 ## Open items
 
