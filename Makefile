@@ -19,7 +19,10 @@ LIB := flow/lib
 SYNTH_SCRIPTS := $(LIB)/hierarchy.tcl $(LIB)/synth.tcl $(LIB)/platform.tcl
 STAGE_SCRIPTS := $(LIB)/common.tcl $(LIB)/platform.tcl
 FLOORPLAN_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/floorplan.tcl $(LIB)/pdn.tcl $(LIB)/scan.tcl
-PLACE_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/place.tcl
+PLACE_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/place.tcl $(LIB)/scan_stitch.tcl
+CTS_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/cts.tcl
+ROUTE_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/route.tcl
+FINISH_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/finish.tcl
 # FUNC_SDC_<level> can name another file for a level, for example one in
 # its build folder while the committed constraints are being changed.
 func_sdc = $(or $(FUNC_SDC_$(1)),$(CONSTRAINTS)/$(1)_func.sdc)
@@ -34,15 +37,18 @@ sha256sum $(1) | sha256sum > $@.new
 if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan place abstracts images check-floorplan check-floorplan-fails ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place cts route final abstracts images check-floorplan check-floorplan-fails ci-flow clean-flow FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
-all: place
+all: final
 
 synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
 floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/2_floorplan.odb)
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/3_place.odb)
+cts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_cts.odb)
+route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_route.odb)
+final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds)
 abstracts: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/timing_slow.lib)
 images: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.png)
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
@@ -51,6 +57,10 @@ synth-%: $(BUILD)/%/synth.v ;
 floorplan-%: $(BUILD)/%/2_floorplan.odb ;
 global-place-%: $(BUILD)/%/3_1_global.odb ;
 place-%: $(BUILD)/%/3_place.odb ;
+cts-%: $(BUILD)/%/4_cts.odb ;
+global-route-%: $(BUILD)/%/5_1_grt.odb ;
+route-%: $(BUILD)/%/5_route.odb ;
+final-%: $(BUILD)/%/6_final.gds ;
 abstract-%: $(BUILD)/%/timing_slow.lib ;
 image-%: $(BUILD)/%/place.png ;
 
@@ -85,14 +95,61 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/place.stamp
 	rm -f $(@D)/reports/3_place.time
 	$(stage_env) $(TIME) $(@D)/reports/3_place.time $(OPENROAD) -log $(@D)/3_place.log $(LIB)/place.tcl
 
+# clock tree
+$(BUILD)/%/cts.stamp: $(BUILD)/%/3_place.odb FORCE
+	@$(call update_stamp,$< $(CTS_SCRIPTS) flow/$*/setup.tcl $(call CONSTRAINT_FILES,$*))
+
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/cts.stamp
+	rm -f $(@D)/reports/4_cts.time
+	$(stage_env) $(TIME) $(@D)/reports/4_cts.time $(OPENROAD) -log $(@D)/4_cts.log $(LIB)/cts.tcl
+
+# routing
+$(BUILD)/%/route.stamp: $(BUILD)/%/4_cts.odb FORCE
+	@$(call update_stamp,$< $(ROUTE_SCRIPTS) flow/$*/setup.tcl $(call CONSTRAINT_FILES,$*))
+
+$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/route.stamp
+	rm -f $(@D)/reports/5_1_grt.time
+	$(stage_env) STOP_AFTER_GLOBAL=1 $(TIME) $(@D)/reports/5_1_grt.time $(OPENROAD) -log $(@D)/5_1_grt.log $(LIB)/route.tcl
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/route.stamp
+	rm -f $(@D)/reports/5_route.time
+	$(stage_env) $(TIME) $(@D)/reports/5_route.time $(OPENROAD) -log $(@D)/5_route.log $(LIB)/route.tcl
+
+# fill, final database, netlist and parasitics
+$(BUILD)/%/finish.stamp: $(BUILD)/%/5_route.odb FORCE
+	@$(call update_stamp,$< $(FINISH_SCRIPTS) flow/$*/setup.tcl $(call CONSTRAINT_FILES,$*))
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/finish.stamp
+	rm -f $(@D)/reports/6_final.time
+	$(stage_env) $(TIME) $(@D)/reports/6_final.time $(OPENROAD) -log $(@D)/6_final.log $(LIB)/finish.tcl
+
+# GDS
+# KLayout reads the LEF paths of its technology file from the DEF's folder.
+# The memories have abstracts only, so their cells stay empty.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(wildcard $(PLATFORM_DIR)/lef/fakeram*.lef)
+partition_gds = $(if $(filter svx_slice,$(1)),$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/6_final.gds))
+partition_lefs = $(if $(filter svx_slice,$(1)),$(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef))
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(@D)/klayout.lyt --reference-dir $(@D) --lef-files $(CELL_LEFS) $(call partition_lefs,$*)
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$* -rd in_def=$(@D)/6_final.def \
+	  -rd in_files="$(CELL_GDS) $(call partition_gds,$*)" -rd seal_file="" -rd layer_map="" \
+	  -rd out_file=$@.tmp -rd tech_file=$(@D)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(@D)/6_gds.log 2>&1
+	mv $@.tmp $@
+
+$(BUILD)/svx_slice/6_final.gds: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/6_final.gds)
+
 # partition views for the top
-# They come from the placed partitions until the routed ones exist, so the
-# top's timing at those boundaries is an estimate with ideal clocks.
+# They come from the routed partitions, with extracted parasitics and the
+# clock trees' insertion delays.
 CORNERS := slow fast typical
 PARTITION_VIEWS_svx_slice := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef $(foreach corner,$(CORNERS),$(BUILD)/$(level)/timing_$(corner).lib))
 $(BUILD)/svx_slice/floorplan.stamp: $(PARTITION_VIEWS_svx_slice)
 
-$(BUILD)/%/abstract.stamp: $(BUILD)/%/3_place.odb FORCE
+$(BUILD)/%/abstract.stamp: $(BUILD)/%/6_final.odb FORCE
 	@$(call update_stamp,$< $(STAGE_SCRIPTS) $(LIB)/abstract.tcl $(call CONSTRAINT_FILES,$*))
 
 $(BUILD)/%/timing_slow.lib: $(BUILD)/%/abstract.stamp
@@ -114,18 +171,23 @@ CHECK_STAGE ?= 3_place
 check-floorplan-%: $(BUILD)/%/$(CHECK_STAGE).odb
 	DESIGN=$* DATABASE=$< $(OPENROAD) scripts/check_floorplan.tcl
 
-# The check is shown to fail on two bad inputs made from a placed level: the
-# database with its first macro turned half a turn, and the settings with a
-# signal layer above the level's limit.
+# The check is shown to fail on three bad inputs made from a placed level: the
+# database with its first macro turned half a turn, the database with one
+# scan input moved to another flop's output, and the settings with a signal
+# layer above the level's limit.
 CHECK_LEVEL ?= svx_walker
 check-floorplan-fails: $(BUILD)/$(CHECK_LEVEL)/$(CHECK_STAGE).odb
 	@mkdir -p $(BUILD)/$(CHECK_LEVEL)/bad
 	cp $(BUILD)/$(CHECK_LEVEL)/synchronizers.txt $(BUILD)/$(CHECK_LEVEL)/bad/
-	DATABASE=$< BAD_DATABASE=$(BUILD)/$(CHECK_LEVEL)/bad/turned_macro.odb $(OPENROAD) scripts/check_floorplan.bad.tcl
+	CASE=turned_macro DATABASE=$< BAD_DATABASE=$(BUILD)/$(CHECK_LEVEL)/bad/turned_macro.odb $(OPENROAD) scripts/check_floorplan.bad.tcl
+	CASE=moved_scan_input DATABASE=$< BAD_DATABASE=$(BUILD)/$(CHECK_LEVEL)/bad/moved_scan_input.odb $(OPENROAD) scripts/check_floorplan.bad.tcl
 	sed 's/^set max_route_layer .*/set max_route_layer M8/' flow/$(CHECK_LEVEL)/setup.tcl > $(BUILD)/$(CHECK_LEVEL)/bad/setup.tcl
 	if DESIGN=$(CHECK_LEVEL) DATABASE=$(BUILD)/$(CHECK_LEVEL)/bad/turned_macro.odb $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(BUILD)/$(CHECK_LEVEL)/bad/turned_macro.log; then echo "check passed a turned macro"; exit 1; fi
 	grep '^FAIL  macro' $(BUILD)/$(CHECK_LEVEL)/bad/turned_macro.log
+	if DESIGN=$(CHECK_LEVEL) DATABASE=$(BUILD)/$(CHECK_LEVEL)/bad/moved_scan_input.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	  > $(BUILD)/$(CHECK_LEVEL)/bad/moved_scan_input.log; then echo "check passed a moved scan input"; exit 1; fi
+	grep '^FAIL  scan chain' $(BUILD)/$(CHECK_LEVEL)/bad/moved_scan_input.log
 	if DESIGN=$(CHECK_LEVEL) DATABASE=$< SETUP=$(BUILD)/$(CHECK_LEVEL)/bad/setup.tcl $(OPENROAD) scripts/check_floorplan.tcl \
 	  > $(BUILD)/$(CHECK_LEVEL)/bad/wrong_layer.log; then echo "check passed a wrong layer"; exit 1; fi
 	grep '^FAIL  settings route' $(BUILD)/$(CHECK_LEVEL)/bad/wrong_layer.log
@@ -140,4 +202,26 @@ ci-flow:
 clean-flow:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
 
-include tb/bank.mk scripts/checks.mk ci.mk
+# sign-off
+# Every level is built to GDS and judged, the partitions first, since the
+# top's run reads theirs. Each level's verdict is printed and the project's
+# own scripts run after them, whatever the verdicts.
+SIGNOFF_OUT := $(BUILD)/signoff
+SIGNOFF_SCRIPTS := check-targets scan-shift measure
+
+.PHONY: signoff
+signoff:
+	$(MAKE) final abstracts
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT).$$level.log 2>&1 || failed=$$((failed + 1)); \
+	  echo "$$level: $$(tail -n 1 $(SIGNOFF_OUT).$$level.log)"; \
+	done; \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	  if $(MAKE) --no-print-directory $$target CHECK_TARGETS_STAGE=6_final; then echo "$$target: pass"; \
+	  else echo "$$target: FAIL"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "make signoff: $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+include tb/bank.mk scripts/checks.mk scripts/scan.mk ci.mk

@@ -1,7 +1,7 @@
 # checks run on every landing
 
 CI_OUT := $(BUILD)/ci
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-signoff ci-early
 

@@ -23,14 +23,33 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 set clock_edge [at_mean_arrival core_clk]
 
+# Ports driven straight from a top register near the partition take 40%.
+# Their logic inside ends at a clock gate near the root of the tree, or
+# decodes the register block's address, and needs the larger share.
+set near_ports {out_ready mem_ar_ready reg_valid reg_write reg_addr* reg_wdata*}
 set inputs {}
+set near_inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {[get_name $port] ni {scan_en test_mode}} {
+  set name [get_name $port]
+  if {$name in {scan_en test_mode}} {
+    continue
+  }
+  set near 0
+  foreach pattern $near_ports {
+    if {[string match $pattern $name]} {
+      set near 1
+    }
+  }
+  if {$near} {
+    lappend near_inputs $port
+  } else {
     lappend inputs $port
   }
 }
 set_input_delay -max [expr {0.55 * $period}] {*}$clock_edge $inputs
 set_input_delay -min 0 {*}$clock_edge $inputs
+set_input_delay -max [expr {0.40 * $period}] {*}$clock_edge $near_inputs
+set_input_delay -min 0 {*}$clock_edge $near_inputs
 
 set outputs {}
 foreach port [all_outputs] {

@@ -69,15 +69,17 @@ The cycle is shared by giving the top's side to the partition as its port
 delay. Partition budgets are fractions of the period, so the same rule
 serves both modes.
 
-============== ========= ====== ==============================================
-Ports          Direction Budget Far end at the top
-============== ========= ====== ==============================================
-every input    in        55%    AR, command, fill, ring access or reset
-                                register, or a merge stage's ready register
-every output   out       55%    merge stage, master AR register, command
-                                register or ring access
-``busy``       out       60%    enable of the partition's root clock gate
-============== ========= ====== ==============================================
+================== ========= ====== ==========================================
+Ports              Direction Budget Far end at the top
+================== ========= ====== ==========================================
+every input        in        55%    AR, command, fill or reset register
+``out_ready``      in        40%    the merge stage's ready register
+``mem_ar_ready``   in        40%    the master AR skid's ready register
+``reg_*``          in        40%    the ring access registers
+every output       out       55%    merge stage, master AR register, command
+                                    register or ring access
+``busy``           out       60%    enable of the partition's root clock gate
+================== ========= ====== ==========================================
 
 At the slow corner a top register's clock-to-output is about 136 ps into
 15 fF, and a ``BUFx4_ASAP7_75t_R`` repeater every 80 um adds about 80 ps.
@@ -90,6 +92,15 @@ and the register's setup. The output budget is the same. The top then has
 519 ps for the wire, the merge stage's select logic and the setup of its
 register, and the partition 394 ps for clock-to-output and a buffer to the
 pin, about 220 ps.
+
+Three groups of inputs take 40% (377 ps). Each is driven from a top
+register beside the partition's edge, so the top needs little more than a
+clock-to-output and one repeater. Inside, ``out_ready`` and ``mem_ar_ready``
+reach the enables of clock gates, which sit near the root of the partition's
+tree and see the clock up to 180 ps before the registers do, and the
+register block decodes ``reg_addr`` into the write enables of 400 flops.
+After the clock tree, both kinds of path missed the 55% budget by 30 to
+55 ps at the slow corner.
 
 ``busy`` ends at a root clock gate, which is clocked ahead of the
 partition's own tree by the partition's insertion delay. The top therefore

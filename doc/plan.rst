@@ -417,6 +417,11 @@ Top        3      12 to 14     ``core_clk``
 Top        1      15           ``ring_clk``
 ========== ====== ============ =====================
 
-Clock gates take ``scan_en`` or ``test_mode`` on their test enable. In
-this revision the flops are swapped for scan flops after the floorplan;
-the chains are not yet stitched.
+Clock gates take ``scan_en`` or ``test_mode`` on their test enable. The
+flops are swapped for scan flops after the floorplan and stitched by
+location after global placement. Each domain's flops are grouped by their
+leaf clock net and walked in bands, and the walk is cut into chains that
+differ by at most one flop. A ``DLLx1_ASAP7_75t_R`` latch, transparent while
+the clock is low, stands wherever a chain passes from one leaf net to
+another. ``SDFHx`` flops have an inverting output only, so a chain of odd
+length returns its input inverted.

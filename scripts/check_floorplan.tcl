@@ -353,15 +353,224 @@ foreach prefix $prefixes {
 check {[llength $stale] == 0} "[llength $prefixes] listed synchronizers all hold flops ($stale)"
 check {$bad_enable == 0} "scan and test enables reach scan_en or test_mode ($bad_enable faults)"
 
-proc source_instance {net} {
-  for {set depth 0} {$depth < 200} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
+# scan chains
+# Every chain is followed from scan_in through SI and QN, lockup latches,
+# buffers and the partitions' own chains to scan_out. A branch is the net of
+# the nearest clock gate output, or the clock port's own net.
+
+proc clock_source {net} {
+  set branch ""
+  for {set depth 0} {$depth < 100 && $net != "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] == "INPUT"} {
+        if {$branch == ""} {
+          set branch [$net getName]
+        }
+        return [list [$bterm getName] $branch]
       }
     }
-    if {$driver == ""} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      if {$branch == ""} {
+        set branch [$net getName]
+      }
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return [list "" $branch]
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc scan_loads {net} {
+  set loads {}
+  set pending [list $net]
+  for {set step 0} {$step < 1000 && [llength $pending] > 0} {incr step} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net == "NULL"} {
+      continue
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] == "OUTPUT" && [regexp {^scan_out\[} [$bterm getName]]} {
+        lappend loads [list port [$bterm getName]]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[regexp {^SDF} $master] && $pin == "SI"} {
+        lappend loads [list flop $inst]
+      } elseif {[regexp {^D[HL]L} $master] && $pin == "D"} {
+        lappend loads [list latch $inst]
+      } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> inner]} {
+        lappend loads [list partition $inst $inner]
+      } elseif {[regexp {^(BUF|HB|INV)} $master] && $pin == "A"} {
+        lappend pending [output_of $inst]
+      }
+    }
+  }
+  return $loads
+}
+
+# A trace is a list of elements (flop, latch or partition) and the port it
+# reaches, or the fault that stopped it.
+proc trace_chain {bit limit} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
+  set elements {}
+  set last "scan_in\[$bit\]"
+  set seen {}
+  for {set step 0} {$step < $limit} {incr step} {
+    set loads [scan_loads $net]
+    if {[llength $loads] == 0} {
+      return [list $elements "" "breaks after $last"]
+    }
+    if {[llength $loads] > 1} {
+      return [list $elements "" "forks after $last into [llength $loads] scan inputs"]
+    }
+    lassign [lindex $loads 0] kind object inner
+    switch $kind {
+      port {
+        return [list $elements $object ""]
+      }
+      flop - latch {
+        set last [$object getName]
+        if {[dict exists $seen $last]} {
+          return [list $elements "" "loops back to $last"]
+        }
+        dict set seen $last 1
+        lappend elements [list $kind $object]
+        set net [output_of $object]
+      }
+      partition {
+        set last "[$object getName]/scan_out\[$inner\]"
+        lappend elements [list $kind $object $inner]
+        set net [[$object findITerm "scan_out\[$inner\]"] getNet]
+      }
+    }
+  }
+  return [list $elements "" "runs past $limit elements"]
+}
+
+set scan_bits {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> bit]} {
+    lappend scan_bits $bit
+  }
+}
+set scan_bits [lsort -integer $scan_bits]
+set limit [expr {2 * [llength [$block getInsts]]}]
+set on_chains {}
+set found_chains {}
+foreach bit $scan_bits {
+  lassign [trace_chain $bit $limit] elements end fault
+  set flops 0
+  set latches 0
+  set partitions {}
+  set ports {}
+  set missing 0
+  set changes 0
+  set previous ""
+  foreach element $elements {
+    lassign $element kind inst inner
+    switch $kind {
+      flop {
+        incr flops
+        dict incr on_chains [$inst getName]
+        lassign [clock_source [[$inst findITerm CLK] getNet]] port branch
+        dict set ports $port 1
+        if {$previous != "" && $branch != $previous} {
+          incr changes
+          if {$latch_branch != $previous} {
+            incr missing
+          }
+        }
+        set previous $branch
+        set latch_branch ""
+      }
+      latch {
+        incr latches
+        set latch_branch [lindex [clock_source [[$inst findITerm CLK] getNet]] 1]
+      }
+      partition {
+        lappend partitions "[$inst getName] chain $inner"
+      }
+    }
+  }
+  set port [lindex [dict keys $ports] 0]
+  if {$fault == "" && $end != "scan_out\[$bit\]"} {
+    set fault "ends on $end"
+  }
+  if {$fault == "" && $flops == 0 && [llength $partitions] == 0} {
+    set fault "holds no flop"
+  }
+  set reason [expr {$fault == "" ? "" : ", $fault"}]
+  if {$flops > 0} {
+    check {$fault == "" && [dict size $ports] == 1 && $missing == 0} \
+      "scan chain $bit: $flops flops on [dict keys $ports], $latches lockup latches, $missing of $changes branch changes unlatched$reason"
+    dict lappend found_chains $port [list $bit $flops]
+  } else {
+    check {$fault == "" && [llength $partitions] == 1} "scan chain $bit: through [join $partitions {, }]$reason"
+  }
+}
+
+set chain_length_tolerance 2.0
+foreach port [lsort [dict keys $found_chains]] {
+  set bits [lmap chain [dict get $found_chains $port] {lindex $chain 0}]
+  set lengths [lsort -integer [lmap chain [dict get $found_chains $port] {lindex $chain 1}]]
+  set expected [expr {[dict exists $scan_chains $port] ? [lsort -integer [dict get $scan_chains $port]] : {}}]
+  check {[lsort -integer $bits] == $expected} "chains on $port are bits $bits, settings give {$expected}"
+  set spread [expr {100.0 * ([lindex $lengths end] - [lindex $lengths 0]) / [lindex $lengths end]}]
+  check {$spread <= $chain_length_tolerance} \
+    [format "chains on %s hold %d to %d flops, %.1f%% apart (limit %.1f%%)" $port [lindex $lengths 0] [lindex $lengths end] $spread $chain_length_tolerance]
+}
+foreach port [lsort [dict keys $scan_chains]] {
+  if {![dict exists $found_chains $port]} {
+    check 0 "chains on $port, settings give [dict get $scan_chains $port]"
+  }
+}
+
+set unchained 0
+set repeated 0
+foreach inst [$block getInsts] {
+  if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+    set count [expr {[dict exists $on_chains [$inst getName]] ? [dict get $on_chains [$inst getName]] : 0}]
+    if {$count == 0} {
+      incr unchained
+    } elseif {$count > 1} {
+      incr repeated
+    }
+  }
+}
+check {$unchained == 0 && $repeated == 0} "every scan flop on exactly one chain ($unchained on none, $repeated on several)"
+
+# A scan output must never come from a synchronizer, whose first stage may
+# go metastable in shift.
+proc source_instance {net} {
+  for {set depth 0} {$depth < 200 && $net != "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
       return ""
     }
     set inst [$driver getInst]
@@ -373,19 +582,22 @@ proc source_instance {net} {
   return ""
 }
 
-set stitched 0
-foreach inst [$block getInsts] {
-  if {[regexp {^SDF} [[$inst getMaster] getName]]} {
-    if {[source_instance [[$inst findITerm SI] getNet]] != $inst} {
-      incr stitched
+set synchronized_outputs {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[} [$bterm getName]]} {
+    continue
+  }
+  set inst [source_instance [$bterm getNet]]
+  if {$inst == ""} {
+    continue
+  }
+  foreach prefix $prefixes {
+    if {$prefix != "" && [string first $prefix [$inst getName]] == 0} {
+      lappend synchronized_outputs [$bterm getName]
     }
   }
 }
-if {$stitched == 0} {
-  puts "note  chains not stitched yet, every SI is on its own flop's output"
-} else {
-  puts "note  $stitched scan inputs stitched"
-}
+check {[llength $synchronized_outputs] == 0} "no scan output driven by a synchronizer flop ($synchronized_outputs)"
 
 puts "check_floorplan $design: $failures failures"
 exit [expr {$failures > 0}]

@@ -22,6 +22,13 @@ sdc = ["constraints/svx_bank_shift.sdc"]
 name = ["busy"]
 output_pct = [0.0, 60.0]
 
+# inputs from a top register near the partition
+[[timing.port]]
+name = ["out_ready"]
+input_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 [[timing.port]]
 name = ["*"]
 input_pct = [0.0, 55.0]
@@ -42,7 +49,13 @@ model = ["sim/fakeram_32x46.v"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
-reason = "flops are swapped for scan flops and stitched into the two chains after synthesis, and the scan ports are tied off in the RTL until then"
+reason = "flops are swapped for scan flops after the floorplan and stitched by location into the two chains after global placement, and the scan outputs that the RTL ties low are moved onto the chains' ends"
+
+# lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain that passes from one leaf clock net to another goes through a latch that is transparent while the clock is low, so that a shift holds under the skew between the branches"
 
 [power]
 workload = "test=workload"

@@ -66,7 +66,13 @@ lib = { slow = "build/svx_bank/timing_slow.lib", typical = "build/svx_bank/timin
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
-reason = "flops are swapped for scan flops and stitched into the top's four chains after synthesis, and the top's scan outputs are tied off in the RTL until then"
+reason = "flops are swapped for scan flops after the floorplan and stitched by location into the top's four chains after global placement, and the scan outputs that the RTL ties low are moved onto the chains' ends"
+
+# lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain that passes from one leaf clock net to another goes through a latch that is transparent while the clock is low, so that a shift holds under the skew between the branches"
 
 # ports that the interface leaves unread or constant
 [[allow]]

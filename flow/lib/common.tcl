@@ -33,16 +33,37 @@ proc read_views {corner} {
 
 # The kit's Liberty files warn about timing groups on output pins, in every
 # file, which hides the warnings that matter.
-proc read_corner_liberty {corner} {
+proc read_corner_liberty {corner {scene ""}} {
   suppress_message STA 1212
+  set option [expr {$scene == "" ? {} : [list -corner $scene]}]
   foreach lib [corner_liberty $corner] {
-    read_liberty $lib
+    read_liberty {*}$option $lib
   }
   foreach {master lef lib} [memory_views [used_memories]] {
-    read_liberty $lib
+    read_liberty {*}$option $lib
   }
   foreach {master lef lib} [partition_views $corner] {
-    read_liberty $lib
+    read_liberty {*}$option $lib
+  }
+}
+
+# Hold is repaired at the fast corner while setup is kept at the slow one,
+# so the stages after placement load both.
+proc read_views_corners {corners} {
+  global tech_lef cell_lefs
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach {master lef lib} [memory_views [used_memories]] {
+    read_lef $lef
+  }
+  foreach {master lef lib} [partition_views [lindex $corners 0]] {
+    read_lef $lef
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_corner_liberty $corner $corner
   }
 }
 
@@ -177,6 +198,26 @@ proc check_macros {} {
   }
 }
 
+# Paths that must keep extra slack get a maximum delay of the period less
+# that margin while the placer and the resizer work. It is lifted for the
+# reports, which hold the constraints alone.
+proc reserve_slack {on} {
+  global slack_reserves
+  set period [get_property [get_clocks core_clk] period]
+  foreach {from to margin} $slack_reserves {
+    set ::reserve_delay [expr {$period - $margin}]
+    set ::reserve_from [get_pins -quiet $from]
+    set ::reserve_to [get_pins -quiet $to]
+    # OpenSTA's exception commands fail on pin lists when called from a proc,
+    # so they run at the global level.
+    if {$on} {
+      uplevel #0 {set_max_delay $::reserve_delay -from $::reserve_from -to $::reserve_to}
+    } else {
+      uplevel #0 {unset_path_exceptions -setup -from $::reserve_from -to $::reserve_to}
+    }
+  }
+}
+
 # reports
 proc vt_share {} {
   global vt_flavours
@@ -272,11 +313,27 @@ proc report_reserves {file} {
   close $out
 }
 
+namespace eval sta {
+  proc clocks_propagated {} {
+    foreach clock [all_clocks] {
+      if {[get_property $clock is_propagated]} {
+        return 1
+      }
+    }
+    return 0
+  }
+}
+
 proc report_timing_summary {file} {
   set out [open $file a]
   puts $out [format "worst setup slack %.1f ps, total negative slack %.1f ps, failing endpoints %d" \
     [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
     [sta::endpoint_violation_count max]]
+  if {[sta::clocks_propagated]} {
+    puts $out [format "worst hold slack %.1f ps, total negative hold slack %.1f ps, failing hold endpoints %d" \
+      [expr {[sta::worst_slack_cmd min] * 1e12}] [expr {[sta::total_negative_slack_cmd min] * 1e12}] \
+      [sta::endpoint_violation_count min]]
+  }
   puts $out [format "slew violations %d, capacitance violations %d" \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   close $out

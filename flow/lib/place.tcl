@@ -7,25 +7,6 @@ set_estimated_rc
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
 set_dont_use $dont_use_cells
 
-# Paths that must keep extra slack get a maximum delay of the period less
-# that margin while the placer and the resizer work. It is lifted for the
-# reports, which hold the constraints alone.
-proc reserve_slack {on} {
-  global slack_reserves
-  set period [get_property [get_clocks core_clk] period]
-  foreach {from to margin} $slack_reserves {
-    set ::reserve_delay [expr {$period - $margin}]
-    set ::reserve_from [get_pins -quiet $from]
-    set ::reserve_to [get_pins -quiet $to]
-    # OpenSTA's exception commands fail on pin lists when called from a proc,
-    # so they run at the global level.
-    if {$on} {
-      uplevel #0 {set_max_delay $::reserve_delay -from $::reserve_from -to $::reserve_to}
-    } else {
-      uplevel #0 {unset_path_exceptions -setup -from $::reserve_from -to $::reserve_to}
-    }
-  }
-}
 reserve_slack 1
 
 # Synthesis buffers are taken out, so that the placer and the resizer work
@@ -34,6 +15,10 @@ remove_buffers
 
 # global placement
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+
+# scan chains by location
+source $flow_dir/lib/scan_stitch.tcl
+stitch_scan_chains $scan_chains
 global_connect
 check_macros
 check_supplies

@@ -90,3 +90,14 @@ proc set_estimated_rc {} {
 # keeps its pins on the tracks whether it is mirrored or not.
 set block_step_x 0.432
 set block_step_y 2.160
+
+# clock tree cells
+# The tree takes the flops' flavour. The fill cells come in every flavour, so
+# each row takes the one of its neighbours.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set fill_cells {}
+foreach vt $vt_flavours {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+set rcx_rules $platform_dir/rcx_patterns.rules

@@ -32,7 +32,16 @@ set max_route_layer M5
 # The test pins, held constant by the constraints, are freed while their
 # buffer trees are built.
 set test_ports {scan_en test_mode}
+
+# chains of each clock domain, by bit of scan_in and scan_out
+set scan_chains {core_clk {0 1}}
 set unconstrained_allowed {}
 set place_density 0.60
 set setup_margin_ps 0
 set slack_reserves {}
+
+# clock tree and routing
+# Hold keeps 10 ps beyond the block's own analysis, because flat timing
+# across the levels reads hold inside a block a few ps worse.
+set hold_margin_ps 10
+set route_adjustment 0.25

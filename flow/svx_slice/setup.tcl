@@ -1,4 +1,4 @@
-set thread_count 4
+set thread_count 8
 set partitions {svx_bank svx_walker}
 set memories {}
 
@@ -41,13 +41,17 @@ set max_route_layer M7
 # The test pins, held constant by the constraints, are freed while their
 # buffer trees are built.
 set test_ports {scan_en test_mode}
+
+# chains of each clock domain, by bit of scan_in and scan_out
+set scan_chains {core_clk {12 13 14} ring_clk {15}}
 set place_density 0.60
 set setup_margin_ps 0
 set slack_reserves {}
 
-# The partitions' scan outputs are tied low until their chains are stitched,
-# so these ports have no path in the partitions' timing views yet.
-set unconstrained_allowed {
-  scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
-  scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
-}
+set unconstrained_allowed {}
+
+# clock tree and routing
+# Hold keeps 10 ps beyond the block's own analysis, because flat timing
+# across the levels reads hold inside a block a few ps worse.
+set hold_margin_ps 10
+set route_adjustment 0.25

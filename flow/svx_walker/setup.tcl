@@ -1,4 +1,4 @@
-set thread_count 4
+set thread_count 8
 set partitions {}
 set memories {fakeram7_64x256 4 fakeram_32x46 2}
 
@@ -33,6 +33,9 @@ set max_route_layer M6
 # The test pins, held constant by the constraints, are freed while their
 # buffer trees are built.
 set test_ports {scan_en test_mode}
+
+# chains of each clock domain, by bit of scan_in and scan_out
+set scan_chains {core_clk {0 1 2 3}}
 set unconstrained_allowed {}
 set place_density 0.60
 set setup_margin_ps 0
@@ -42,3 +45,9 @@ set setup_margin_ps 0
 set slack_reserves {
   {u_lookup.s2_*/CLK u_miss.*DFF*/CLK} {u_miss.*/D u_miss.*/ENA u_wait.*/D u_wait.*/ENA} 100
 }
+
+# clock tree and routing
+# Hold keeps 10 ps beyond the block's own analysis, because flat timing
+# across the levels reads hold inside a block a few ps worse.
+set hold_margin_ps 10
+set route_adjustment 0.25

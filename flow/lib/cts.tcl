@@ -1,0 +1,114 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_views_corners {slow fast}
+read_db $build_dir/3_place.odb
+read_constraints $::env(FUNC_SDC)
+set_estimated_rc
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+set_dont_use $dont_use_cells
+
+# memory clock pins
+# The tree builder puts the memories on a macro tree of their own, clocked well
+# ahead of the flops that load their addresses. Their clock pins are taken off
+# before the tree is built and hung on the register tree after it.
+set block [ord::get_db_block]
+set memory_clocks {}
+foreach inst [lsort -command compare_names [$block getInsts]] {
+  if {[lsearch -exact [used_memories] [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  set iterm [$inst findITerm clk]
+  lappend memory_clocks $iterm [$iterm getNet]
+  $iterm disconnect
+}
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# Each memory joins the leaf net of its own clock whose driver is nearest.
+proc leaf_nets {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] != "CLOCK"} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[string match BUF* [$master getName]] && [[$iterm getMTerm] getName] == "A"} {
+        # dummy loads of the tree drive no net
+        set output [[[$iterm getInst] findITerm Y] getNet]
+        if {$output != "NULL"} {
+          lappend pending $output
+        }
+      } else {
+        incr sinks
+      }
+    }
+    if {$sinks > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+foreach {iterm root} $memory_clocks {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf [leaf_nets $root] {
+    set driver [$leaf getFirstOutput]
+    if {$driver == "NULL"} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best == "" || $distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best == ""} {
+    fail "no leaf clock net for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  puts "memory [[$iterm getInst] getName] clocked from [$best getName]"
+}
+
+# electrical repair of the tree
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+# timing repair
+# The port budgets count from the registers' mean clock arrival, so the
+# constraints are read again once the tree is built.
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+reserve_slack 1
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+reserve_slack 0
+
+# Hold is repaired with the test pins free, so that the shift paths of the
+# chains are repaired too.
+unset_case_analysis [get_ports $test_ports]
+repair_timing -hold -hold_margin $hold_margin_ps
+set_case_analysis 0 [get_ports $test_ports]
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+global_connect
+check_macros
+check_supplies
+check_constraints
+save_stage 4_cts
+report_stage 4_cts
+report_clock_skew >> $report_dir/4_cts.txt
+report_checks -path_delay min -group_path_count 5 -format end -digits 1 >> $report_dir/4_cts.txt

@@ -1,0 +1,41 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_views_corners {slow fast}
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+set_estimated_rc
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+set_dont_use $dont_use_cells
+
+# global route
+set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
+save_stage 5_1_grt
+
+# repair on global routes
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+reserve_slack 1
+repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+reserve_slack 0
+unset_case_analysis [get_ports $test_ports]
+repair_timing -hold -hold_margin $hold_margin_ps
+set_case_analysis 0 [get_ports $test_ports]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repaired.rpt
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+
+if {[info exists ::env(STOP_AFTER_GLOBAL)] && $::env(STOP_AFTER_GLOBAL)} {
+  save_stage 5_1_grt
+  exit
+}
+
+# detailed route
+detailed_route -output_drc $report_dir/5_2_route_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+global_connect
+save_stage 5_route
