@@ -66,6 +66,19 @@ fence_instances north_centre [list $walker_left $north_half $walker_right $core_
 fence_instances south [list $core_left $core_bottom $core_right $south_half] \
   {u_master_ar.* fill_* meta_* cmd_*}
 
+# root clock gates
+# The channels between partitions have no rows, so each partition's gate is
+# held in a 4 um box in the north strip, just above the partition's halo and
+# over its clock pin.
+foreach {partition gate} {u_bank0 u_gate_bank0 u_bank1 u_gate_bank1 u_walker u_gate_walker u_bank2 u_gate_bank2 u_bank3 u_gate_bank3} {
+  set inst [$block findInst $partition]
+  set pin [[$inst findITerm core_clk] getBBox]
+  set x [expr {double([$pin xMin] + [$pin xMax]) / 2 / $dbu}]
+  set x [expr {min(max($x, double([[$inst getBBox] xMin]) / $dbu + 2), double([[$inst getBBox] xMax]) / $dbu - 2)}]
+  set bottom [expr {double([[$inst getBBox] yMax]) / $dbu + $macro_halo}]
+  fence_instances root_$partition [list [expr {$x - 2}] $bottom [expr {$x + 2}] [expr {$bottom + 4}]] [list $gate.*]
+}
+
 # pins
 # The slave port is on the north edge with the core clock and reset at its
 # centre, the master port on the south edge, the ring in from the west and
