@@ -50,7 +50,7 @@ cts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/4_cts.odb)
 route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/5_route.odb)
 final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/6_final.gds)
 abstracts: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/timing_slow.lib)
-images: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.png)
+images: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.png $(BUILD)/$(level)/final.png)
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 
 synth-%: $(BUILD)/%/synth.v ;
@@ -137,8 +137,8 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.odb
 	  --output $(@D)/klayout.lyt --reference-dir $(@D) --lef-files $(CELL_LEFS) $(call partition_lefs,$*)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$* -rd in_def=$(@D)/6_final.def \
 	  -rd in_files="$(CELL_GDS) $(call partition_gds,$*)" -rd seal_file="" -rd layer_map="" \
-	  -rd out_file=$@.tmp -rd tech_file=$(@D)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(@D)/6_gds.log 2>&1
-	mv $@.tmp $@
+	  -rd out_file=$(@D)/6_final.tmp.gds -rd tech_file=$(@D)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py > $(@D)/6_gds.log 2>&1
+	mv $(@D)/6_final.tmp.gds $@
 
 $(BUILD)/svx_slice/6_final.gds: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/6_final.gds)
 
@@ -165,6 +165,9 @@ $(foreach level,$(PARTITIONS),$(eval $(BUILD)/$(level)/$(level).lef: $(BUILD)/$(
 $(BUILD)/%/place.png: $(BUILD)/%/3_place.odb $(LIB)/image.tcl $(LIB)/image.py
 	$(stage_env) $(OPENROAD) -log $(@D)/image.log $(LIB)/image.tcl
 	$(PYTHON) $(LIB)/image.py $(@D) $@
+
+$(BUILD)/%/final.png: $(BUILD)/%/6_final.odb $(LIB)/image.py
+	$(PYTHON) $(LIB)/image.py $(@D) $@ 6_final
 
 # floorplan and scan check
 CHECK_STAGE ?= 3_place

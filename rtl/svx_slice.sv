@@ -237,8 +237,14 @@ module svx_slice (
   assign m_axi_arvalid = master_ar_valid & core_sync_rst_n;
   assign master_ar_ready = m_axi_arready & core_sync_rst_n;
 
+  // The low six address bits are constant and bypass the register, which has
+  // no reset and would show its power-up value before the first read.
+  logic [31:6] master_ar_line;
+
+  assign m_axi_araddr = {master_ar_line, 6'd0};
+
   svx_skid #(
-    .WIDTH (FETCH_WIDTH)
+    .WIDTH (FETCH_WIDTH - 6)
   ) u_master_ar (
     .clk         (core_clk),
     .rst_n       (top_rst_n),
@@ -246,10 +252,10 @@ module svx_slice (
     .enable      (ports_open),
     .in_valid    (walker_mem_ar_valid),
     .in_ready    (walker_mem_ar_ready),
-    .in_data     ({walker_mem_ar_addr, walker_mem_ar_id}),
+    .in_data     ({walker_mem_ar_addr[31:6], walker_mem_ar_id}),
     .out_valid   (master_ar_valid),
     .out_ready   (master_ar_ready),
-    .out_data    ({m_axi_araddr, m_axi_arid})
+    .out_data    ({master_ar_line, m_axi_arid})
   );
 
   assign m_axi_arlen = 8'd0;

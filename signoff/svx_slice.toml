@@ -87,8 +87,8 @@ reason = "the interface description marks these AXI4 fields as ignored; write bu
 
 [[allow]]
 what = "constant_output"
-names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst"]
-reason = "every master read is a single 64-byte INCR beat, so length, size and burst are fixed"
+names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst", "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]"]
+reason = "every master read is a single 64-byte INCR beat of an aligned line, so length, size, burst and the low six address bits are fixed"
 
 [[allow]]
 what = "constant_output"

@@ -6,6 +6,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 build_dir, picture = sys.argv[1], sys.argv[2]
+stage = sys.argv[3] if len(sys.argv) > 3 else "3_place"
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 # abstracts of the cells, memories and hardened partitions
@@ -24,7 +25,7 @@ config.lef_files = lefs
 config.macro_resolution_mode = 1
 
 view = lay.LayoutView()
-view.load_layout(os.path.join(build_dir, "3_place.def"), options, True)
+view.load_layout(os.path.join(build_dir, stage + ".def"), options, True)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
