@@ -227,4 +227,4 @@ signoff:
 	echo "make signoff: $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-include tb/bank.mk scripts/checks.mk scripts/scan.mk ci.mk
+include tb/bank.mk scripts/checks.mk scripts/scan.mk scripts/measure.mk ci.mk
