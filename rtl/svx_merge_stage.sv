@@ -86,10 +86,20 @@ module svx_merge_stage #(
     skid_data <= in_data;
   end
 
+  // The checks start at the first reset, because the state powers up at
+  // random.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // strict rotation
-  assert property (@(posedge clk) disable iff (!rst_n) !(first_ready && second_ready));
-  assert property (@(posedge clk) disable iff (!rst_n) !(first_valid && first_ready) || !second_turn);
-  assert property (@(posedge clk) disable iff (!rst_n) !(second_valid && second_ready) || second_turn);
-  assert property (@(posedge clk) disable iff (!rst_n) !skid_valid || out_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(first_ready && second_ready));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(first_valid && first_ready) || !second_turn);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(second_valid && second_ready) || second_turn);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !skid_valid || out_valid);
 
 endmodule

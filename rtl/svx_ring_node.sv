@@ -229,7 +229,17 @@ module svx_ring_node (
 
   assign out_valid = out_valid_reg & rst_n;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(accept && in_progress));
-  assert property (@(posedge clk) disable iff (!rst_n) !(complete && abandon));
+  // The checks start at the first reset, because the state powers up at
+  // random.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(accept && in_progress));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(complete && abandon));
 
 endmodule

@@ -67,8 +67,18 @@ module svx_skid #(
     skid_data <= in_data;
   end
 
+  // The checks start at the first reset, because the state powers up at
+  // random.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // the skid holds a beat only behind a valid output beat
-  assert property (@(posedge clk) disable iff (!rst_n) !skid_valid || out_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) !(in_ready && skid_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !skid_valid || out_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) !(in_ready && skid_valid));
 
 endmodule

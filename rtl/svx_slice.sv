@@ -655,13 +655,23 @@ module svx_slice (
   // the top's own chains are stitched by the flow
   assign scan_out[15:12] = '0;
 
+  // The checks start at the first reset, because the state powers up at
+  // random.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_sync_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // no transfer on any AXI channel unless the core is out of reset and the ports are open
-  assert property (@(posedge core_clk) !(s_axi_arvalid && s_axi_arready) || (core_sync_rst_n && ports_open));
-  assert property (@(posedge core_clk) !(s_axi_rvalid && s_axi_rready) || (core_sync_rst_n && ports_open));
-  assert property (@(posedge core_clk) !(s_axi_awvalid && s_axi_awready) || (core_sync_rst_n && ports_open));
-  assert property (@(posedge core_clk) !(s_axi_wvalid && s_axi_wready) || (core_sync_rst_n && ports_open));
-  assert property (@(posedge core_clk) !(s_axi_bvalid && s_axi_bready) || (core_sync_rst_n && ports_open));
-  assert property (@(posedge core_clk) !(m_axi_arvalid && m_axi_arready) || (core_sync_rst_n && ports_open));
-  assert property (@(posedge core_clk) !(m_axi_rvalid && m_axi_rready) || (core_sync_rst_n && ports_open));
+  assert property (@(posedge core_clk) disable iff (!checks_on) !(s_axi_arvalid && s_axi_arready) || (core_sync_rst_n && ports_open));
+  assert property (@(posedge core_clk) disable iff (!checks_on) !(s_axi_rvalid && s_axi_rready) || (core_sync_rst_n && ports_open));
+  assert property (@(posedge core_clk) disable iff (!checks_on) !(s_axi_awvalid && s_axi_awready) || (core_sync_rst_n && ports_open));
+  assert property (@(posedge core_clk) disable iff (!checks_on) !(s_axi_wvalid && s_axi_wready) || (core_sync_rst_n && ports_open));
+  assert property (@(posedge core_clk) disable iff (!checks_on) !(s_axi_bvalid && s_axi_bready) || (core_sync_rst_n && ports_open));
+  assert property (@(posedge core_clk) disable iff (!checks_on) !(m_axi_arvalid && m_axi_arready) || (core_sync_rst_n && ports_open));
+  assert property (@(posedge core_clk) disable iff (!checks_on) !(m_axi_rvalid && m_axi_rready) || (core_sync_rst_n && ports_open));
 
 endmodule

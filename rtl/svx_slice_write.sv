@@ -84,8 +84,18 @@ module svx_slice_write (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) unanswered <= 3'(DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) (balance <= 4'sd4) && (balance >= -4'sd4));
-  assert property (@(posedge clk) disable iff (!rst_n) paired <= unanswered);
+  // The checks start at the first reset, because the state powers up at
+  // random.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) unanswered <= 3'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) (balance <= 4'sd4) && (balance >= -4'sd4));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) paired <= unanswered);
 
 endmodule
