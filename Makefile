@@ -115,13 +115,27 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/route.stamp
 	rm -f $(@D)/reports/5_route.time
 	$(stage_env) $(TIME) $(@D)/reports/5_route.time $(OPENROAD) -log $(@D)/5_route.log $(LIB)/route.tcl
 
+# slew repair on the routed database, in the levels that need it
+ECO_LEVELS := svx_bank
+ECO_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/eco.tcl
+
+$(BUILD)/%/eco.stamp: $(BUILD)/%/5_route.odb FORCE
+	@$(call update_stamp,$< $(ECO_SCRIPTS) flow/$*/setup.tcl $(call CONSTRAINT_FILES,$*))
+
+$(BUILD)/%/5_eco.odb: $(BUILD)/%/eco.stamp
+	rm -f $(@D)/reports/5_eco.time
+	$(stage_env) $(TIME) $(@D)/reports/5_eco.time $(OPENROAD) -log $(@D)/5_eco.log $(LIB)/eco.tcl
+
 # fill, final database, netlist and parasitics
-$(BUILD)/%/finish.stamp: $(BUILD)/%/5_route.odb FORCE
+routed = $(BUILD)/$(1)/$(if $(filter $(1),$(ECO_LEVELS)),5_eco,5_route).odb
+
+.SECONDEXPANSION:
+$(BUILD)/%/finish.stamp: $$(call routed,$$*) FORCE
 	@$(call update_stamp,$< $(FINISH_SCRIPTS) flow/$*/setup.tcl $(call CONSTRAINT_FILES,$*))
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/finish.stamp
 	rm -f $(@D)/reports/6_final.time
-	$(stage_env) $(TIME) $(@D)/reports/6_final.time $(OPENROAD) -log $(@D)/6_final.log $(LIB)/finish.tcl
+	$(stage_env) ROUTED_DB=$(call routed,$*) $(TIME) $(@D)/reports/6_final.time $(OPENROAD) -log $(@D)/6_final.log $(LIB)/finish.tcl
 
 # GDS
 # KLayout reads the LEF paths of its technology file from the DEF's folder.

@@ -1,7 +1,12 @@
 source [file join [file dirname [info script]] common.tcl]
 
 read_views_corners {slow fast}
-read_db $build_dir/5_route.odb
+# The levels with a slew repair on the routed database start from its result.
+if {[info exists ::env(ROUTED_DB)]} {
+  read_db $::env(ROUTED_DB)
+} else {
+  read_db $build_dir/5_route.odb
+}
 
 # fill
 filler_placement $fill_cells
