@@ -174,25 +174,9 @@ module svx_walker_issue #(
   assign count_error = cmd_valid & (cmd_kind == KIND_ERROR);
 
   // invariants
-`ifndef SYNTHESIS
-  // The checks start at the first reset, because the state powers up at
-  // random.
-  logic checks_on = 1'b0;
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      checks_on <= 1'b1;
-    end
-  end
-`endif
-
   always_ff @(posedge core_clk) begin
     if (core_rst_n) begin
-`ifndef SYNTHESIS
-      if (checks_on) begin
-        queue_no_overflow : assert (!push || queue_count != 4'(DEPTH) || pop);
-      end
-`endif
+      queue_no_overflow : assert (!push || queue_count != 4'(DEPTH) || pop);
     end
   end
 

@@ -358,33 +358,17 @@ module svx_walker_miss (
   end
 
   // invariants
-`ifndef SYNTHESIS
-  // The checks start at the first reset, because the state powers up at
-  // random.
-  logic checks_on = 1'b0;
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      checks_on <= 1'b1;
-    end
-  end
-`endif
-
   always_ff @(posedge core_clk) begin
     if (core_rst_n) begin
-`ifndef SYNTHESIS
-      if (checks_on) begin
-        queue_no_overflow : assert (!fill_valid || queue_count != 4'd8 || update_write);
-        fill_expected : assert (!fill_valid || (entry_used[fill_entry] && entry_state[fill_entry] == PENDING && !entry_asked[fill_entry]));
-        update_expected : assert (!update_write || (entry_used[update_entry] && entry_state[update_entry] == FILLED));
-        count_no_underflow : assert (!leave || entry_count[s2_entry] != 6'd0);
-        count_no_overflow : assert (!(attach && !s2_member) || entry_count[match_index] != 6'd63);
-        member_entry : assert (!(s2_lookup && s2_member) || match[s2_entry]);
-        member_hit_installed : assert (!(complete && s2_member) || installed[s2_entry]);
-        update_head : assert (!(update_read || update_write) || update_onehot[update_entry]);
-        park_without_entry : assert (!(push_valid && push_mode == MODE_PARK) || !s2_member);
-      end
-`endif
+      queue_no_overflow : assert (!fill_valid || queue_count != 4'd8 || update_write);
+      fill_expected : assert (!fill_valid || (entry_used[fill_entry] && entry_state[fill_entry] == PENDING && !entry_asked[fill_entry]));
+      update_expected : assert (!update_write || (entry_used[update_entry] && entry_state[update_entry] == FILLED));
+      count_no_underflow : assert (!leave || entry_count[s2_entry] != 6'd0);
+      count_no_overflow : assert (!(attach && !s2_member) || entry_count[match_index] != 6'd63);
+      member_entry : assert (!(s2_lookup && s2_member) || match[s2_entry]);
+      member_hit_installed : assert (!(complete && s2_member) || installed[s2_entry]);
+      update_head : assert (!(update_read || update_write) || update_onehot[update_entry]);
+      park_without_entry : assert (!(push_valid && push_mode == MODE_PARK) || !s2_member);
     end
   end
 

@@ -238,27 +238,11 @@ module svx_walker_wait (
   end
 
   // invariants
-`ifndef SYNTHESIS
-  // The checks start at the first reset, because the state powers up at
-  // random.
-  logic checks_on = 1'b0;
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      checks_on <= 1'b1;
-    end
-  end
-`endif
-
   always_ff @(posedge core_clk) begin
     if (core_rst_n) begin
-`ifndef SYNTHESIS
-      if (checks_on) begin
-        push_has_room : assert (!stage_valid || (push_onehot & ~slot_valid) != 32'd0);
-        free_count : assert (!push_valid || wait_free != 6'd0);
-        pick_held : assert (!head_load || (pick_onehot & slot_valid) != 32'd0);
-      end
-`endif
+      push_has_room : assert (!stage_valid || (push_onehot & ~slot_valid) != 32'd0);
+      free_count : assert (!push_valid || wait_free != 6'd0);
+      pick_held : assert (!head_load || (pick_onehot & slot_valid) != 32'd0);
     end
   end
 
