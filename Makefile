@@ -124,7 +124,8 @@ $(BUILD)/%/eco.stamp: $(BUILD)/%/5_route.odb FORCE
 
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/eco.stamp
 	rm -f $(@D)/reports/5_eco.time
-	$(stage_env) $(TIME) $(@D)/reports/5_eco.time $(OPENROAD) -log $(@D)/5_eco.log $(LIB)/eco.tcl
+	$(stage_env) ECO_PASS=find $(TIME) $(@D)/reports/5_eco.time $(OPENROAD) -log $(@D)/5_eco_find.log $(LIB)/eco.tcl
+	$(stage_env) ECO_PASS=repair $(TIME) $(@D)/reports/5_eco.time $(OPENROAD) -log $(@D)/5_eco.log $(LIB)/eco.tcl
 
 # fill, final database, netlist and parasitics
 routed = $(BUILD)/$(1)/$(if $(filter $(1),$(ECO_LEVELS)),5_eco,5_route).odb

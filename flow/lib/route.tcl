@@ -21,7 +21,11 @@ reserve_slack 1
 repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
 reserve_slack 0
 unset_case_analysis [get_ports $test_ports]
-repair_timing -hold -hold_margin $hold_margin_ps
+# A repair that runs out of buffers (RSZ-0060) keeps what it inserted, and
+# the flow goes on, so that the misses are measured at sign-off.
+if {[catch {repair_timing -hold -hold_margin $hold_margin_ps} message]} {
+  puts "hold repair stopped: $message"
+}
 set_case_analysis 0 [get_ports $test_ports]
 global_route -start_incremental
 detailed_placement
