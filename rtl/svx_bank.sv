@@ -379,10 +379,20 @@ module svx_bank #(
     end
   end
 
+  // The checks start at the first reset, because the state powers up at
+  // random.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // checks
-  fill_not_waiting: assert property (@(posedge core_clk) disable iff (!core_rst_n) !fill_reg_valid || slot_waiting[fill_reg_slot]);
-  pointer_next: assert property (@(posedge core_clk) disable iff (!core_rst_n) next_slot == drain_slot + 6'd1);
-  pointer_state: assert property (@(posedge core_clk) disable iff (!core_rst_n) pointer_ready == slot_ready[drain_slot] && (!pointer_ready || (pointer_zero == slot_zero[drain_slot] && pointer_line == slot_line[drain_slot])));
-  command_not_empty: assert property (@(posedge core_clk) disable iff (!core_rst_n) !cmd_reg_valid || !(slot_waiting[cmd_reg_slot] || slot_ready[cmd_reg_slot]));
+  fill_not_waiting: assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_on) !fill_reg_valid || slot_waiting[fill_reg_slot]);
+  pointer_next: assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_on) next_slot == drain_slot + 6'd1);
+  pointer_state: assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_on) pointer_ready == slot_ready[drain_slot] && (!pointer_ready || (pointer_zero == slot_zero[drain_slot] && pointer_line == slot_line[drain_slot])));
+  command_not_empty: assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_on) !cmd_reg_valid || !(slot_waiting[cmd_reg_slot] || slot_ready[cmd_reg_slot]));
 
 endmodule

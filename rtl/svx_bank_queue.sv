@@ -89,6 +89,16 @@ module svx_bank_queue #(
   assign out_valid = entry_valid[0];
   assign {out_last, out_resp, out_id, out_data} = entry_line[0];
 
-  overflow: assert property (@(posedge core_clk) disable iff (!core_rst_n) !push || room);
+  // The checks start at the first reset, because the state powers up at
+  // random.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  overflow: assert property (@(posedge core_clk) disable iff (!core_rst_n || !checks_on) !push || room);
 
 endmodule

@@ -173,9 +173,19 @@ module svx_walker_issue #(
   assign count_zero = cmd_valid & (cmd_kind == KIND_ZERO);
   assign count_error = cmd_valid & (cmd_kind == KIND_ERROR);
 
+  // The checks start at the first reset, because the state powers up at
+  // random.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // invariants
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && checks_on) begin
       queue_no_overflow : assert (!push || queue_count != 4'(DEPTH) || pop);
     end
   end

@@ -374,9 +374,19 @@ module svx_walker_lookup #(
     end
   end
 
+  // The checks start at the first reset, because the state powers up at
+  // random.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // invariants
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && checks_on) begin
       one_way_hit : assert (!s1_lookup || (way_hit & (way_hit - 4'd1)) == 4'd0);
       credit_in_flight : assert (!credit_reg || flight_count != 9'd0);
     end

@@ -357,9 +357,19 @@ module svx_walker_miss (
       update_onehot[i] <= next_entry == i[2:0];
   end
 
+  // The checks start at the first reset, because the state powers up at
+  // random.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // invariants
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && checks_on) begin
       queue_no_overflow : assert (!fill_valid || queue_count != 4'd8 || update_write);
       fill_expected : assert (!fill_valid || (entry_used[fill_entry] && entry_state[fill_entry] == PENDING && !entry_asked[fill_entry]));
       update_expected : assert (!update_write || (entry_used[update_entry] && entry_state[update_entry] == FILLED));

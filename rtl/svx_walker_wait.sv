@@ -237,9 +237,19 @@ module svx_walker_wait (
       replay_valid <= head_load | (replay_valid & !replay_take);
   end
 
+  // The checks start at the first reset, because the state powers up at
+  // random.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // invariants
   always_ff @(posedge core_clk) begin
-    if (core_rst_n) begin
+    if (core_rst_n && checks_on) begin
       push_has_room : assert (!stage_valid || (push_onehot & ~slot_valid) != 32'd0);
       free_count : assert (!push_valid || wait_free != 6'd0);
       pick_held : assert (!head_load || (pick_onehot & slot_valid) != 32'd0);

@@ -42,7 +42,7 @@ T1    walker -7.2      +9.8      --           --            at the tree
 T1    walker -30.6     +9.9      --           --            at global route
 R1a   bank   +7.6      +10.0     1,690        43            stopped
 R1    bank   +7.6      +10.0     153          3
-R1    walker -0.2      +10.0     --           --            at the tree
+R1    walker -0.2      +10.0     3,624        3
 ===== ====== ========= ========= ============ ============= ==============
 
 Slack is at the slow corner and hold at the fast one, with estimated

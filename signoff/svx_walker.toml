@@ -22,6 +22,13 @@ sdc = ["constraints/svx_walker_shift.sdc"]
 name = ["busy"]
 output_pct = [0.0, 60.0]
 
+# the metadata bus, whose hold is repaired at the top
+[[timing.port]]
+name = ["meta_*"]
+input_pct = [10.0, 55.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
 # inputs from a top register near the partition
 [[timing.port]]
 name = ["mem_ar_ready", "reg_valid", "reg_write", "reg_addr*", "reg_wdata*"]
