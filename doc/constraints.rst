@@ -102,6 +102,13 @@ register block decodes ``reg_addr`` into the write enables of 400 flops.
 After the clock tree, both kinds of path missed the 55% budget by 30 to
 55 ps at the slow corner.
 
+Every input's least delay outside is 0, except the banks' ``fill_*`` and
+the walker's ``meta_*`` buses, which take 10% (94 ps). They are driven from
+the R register in the south strip, at least 100 um from the partition, and
+their hold is repaired at the top, where the wires are. With a least delay
+of 0 the bank's tree needed 1,690 hold buffers, 522 of them in chains at the
+fill pins, and global routing could not clear the pin edge.
+
 ``busy`` ends at a root clock gate, which is clocked ahead of the
 partition's own tree by the partition's insertion delay. The top therefore
 keeps 60% (566 ps), of which up to 200 ps may go to that insertion delay,

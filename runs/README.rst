@@ -8,16 +8,27 @@ gates and scan flops in. The SRAM views are typical only and derated by
 measured before the clock tree and routing. Cell area excludes macros, taps
 and fill.
 
-===== ================= ======= ======== ======== ==== ======== === ==========
-Run   Stage reached     Level   WNS (ps) TNS (ps) Hold Overflow DRC Cell area
-                                                                    (um2)
-===== ================= ======= ======== ======== ==== ======== === ==========
-P0    placement         walker  -109.0   -7520.4  --   --       --  4,419
-P0    placement         top     -50.0    -1073.9  --   --       --  3,369
-P1    placement         bank    +1.1     0        --   --       --  2,270
-P1    placement         walker  +0.1     0        --   --       --  4,162
-P1    placement         top     +29.1    0        --   --       --  3,318
-===== ================= ======= ======== ======== ==== ======== === ==========
+===== ================= ======= ======== ========= ====== ======== === ==========
+Run   Stage reached     Level   WNS (ps) TNS (ps)  Hold   Overflow DRC Cell area
+                                                   (ps)                (um2)
+===== ================= ======= ======== ========= ====== ======== === ==========
+P0    placement         walker  -109.0   -7520.4   --     --       --  4,419
+P0    placement         top     -50.0    -1073.9   --     --       --  3,369
+P1    placement         bank    +1.1     0         --     --       --  2,270
+P1    placement         walker  +0.1     0         --     --       --  4,162
+P1    placement         top     +29.1    0         --     --       --  3,318
+T1    global route      bank    -55.7    -292.1    +7.1   0        --  2,556
+T1    global route      walker  -30.6    -10161.5  +9.9   --       --  4,698
+S4    sign-off          bank    +24.6    0         +7.9   0        0   2,475
+S3    sign-off          walker  -21.4    -44.0     -3.7   0        0   4,700
+P2    placement         top     -18.0    -34.7     --     --       --  3,289
+K1    clock tree        top     -221.4   -801.7    -63.3  --       --  --
+G1    global route      top     --       --        --     stopped  --  --
+===== ================= ======= ======== ========= ====== ======== === ==========
+
+Sign-off rows are signoff's own figures, at the slow corner for setup and
+the fast one for hold, on extracted parasitics. Hold is only measured from
+the clock tree on.
 
 ====== ==============================================================
 Run    What was run
@@ -29,8 +40,22 @@ P1     ``make -j2 place`` from a clean build folder, flow of commit
 C1     ``.ci/run`` in a clean clone of commit 5b68eea with an empty
        build folder and HOME
 M0     ``signoff run --only mutants`` before the bench was extended
+T1     clock tree and global route on the P1 placements, before the
+       chains were stitched, flow of commit 2a3d3c8
+R1     ``make final`` of the bank and the walker from synthesis to GDS,
+       flow of 2a3d3c8 with the bank's fill bus constraint of 14f6d89,
+       bank slew repair and GDS of 644f828
+S1-S4  ``signoff run`` in full on R1's partitions (see Routing and the
+       first sign-off runs for each run's commit)
+P2, K1 the top's floorplan, placement and tree on R1's partition views,
+       each stage's flow script run by hand while the bank was built,
+       flow of 644f828
+G1     the top's routing stage, stopped in global routing
+K2     a tree without insertion delay on the P2 placement (probe)
+C2     ``.ci/run`` in a clean clone of commit 644f828
 ====== ==============================================================
 
 The records in this folder are Placement at 943 ps (P0 to P1), Mutants
-(M0 to C1) and CI run C1, with the layout pictures of the three levels as
-placed in P1.
+(M0 to C1), CI run C1, Clock trees and global routing (T1, R1) and Routing
+and the first sign-off runs (R1, S1 to S4, P2, K1, G1, K2). The pictures are
+the routed bank and walker of R1 and the top as placed in P2.

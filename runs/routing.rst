@@ -1,0 +1,134 @@
+Routing and the first sign-off runs
+===================================
+
+Both partitions were built from synthesis to GDS in run R1, each in its own
+build folder, the bank on 4 threads and the walker on 8. Detailed routing
+took 53 minutes for the bank and 114 minutes for the walker, which needed
+ten rounds to clear its last 15 markers. Both routed with no marker and no
+global-route overflow.
+
+===== ====== ========= ========= ========== ============== =========
+Run   Level  Setup     Hold      Slew       Router markers Route time
+             (ps)      (ps)      violations after rounds   (min)
+===== ====== ========= ========= ========== ============== =========
+R1    bank   +12.1     +7.1      35         0              53
+R1    walker -21.4     +2.7      0          0              114
+===== ====== ========= ========= ========== ============== =========
+
+These are the flow's own figures after extraction, slew at the slow corner.
+
+Bank slew repair
+----------------
+
+The bank's first sign-off run (S1) failed the slew limit on 35 pins at the
+slow corner and 67 at the fast one::
+
+    fail slew/func/SS: 35 pins over; worst _11957_/A1 0.3296 ns (at most 0.32)
+    fail slew/func/FF: 67 pins over; worst _11957_/A1 0.3354 ns (at most 0.32)
+
+All of them hang on two ``BUFx10`` placement buffers of 98 loads each,
+which the repair before routing had judged from estimated wires. The first
+repair swapped the two drivers to SLVT on the routed database. That left the
+fast corner 52 pins over, and, because the database was saved after
+extraction, it lost the router's patches: sign-off then counted 7,869
+minimum-area and 1,899 corner-spacing faults on M2 to M4 and three wires
+missing from the GDS. The repair stage now finds the drivers in one session
+and resizes them in another that reads the routed database afresh, with only
+the resized cells free to move and their nets routed again
+(``BUFx10`` to ``BUFx16f``).
+
+First sign-off runs
+-------------------
+
+Each run below is ``signoff run`` in full, in both modes, on the level's
+routed database as it stood.
+
+===== ====== ======= ============================================== =========
+Run   Level  Verdict Failed checks                                  Commit
+===== ====== ======= ============================================== =========
+S1    bank   FAIL    gatesim, electrical, record                    849e1d1
+S2    bank   FAIL    gatesim, electrical, routing, drc, lvs         b32eb14
+S1    walker FAIL    design, slack, ir                              274af54
+S2    walker FAIL    gatesim, slack, ir                             7156590
+S4    bank   PASS                                                   18e77f2
+S3    walker FAIL    slack, ir                                      18e77f2
+===== ====== ======= ============================================== =========
+
+S2 is the run on the SLVT swap that lost the router's patches. S3 of the
+bank passed, but the RTL was edited while it ran, so it was repeated as S4. S1 of the
+walker read an ``ifndef SYNTHESIS`` block that held a flag flop beside the
+assertions, which the design check counts as a tool switch. In S1 and S2
+the gate-level runs stopped at time 0 on assertions of the levels that the
+bench simulates as RTL (the write path's balance check, the bank's
+``pointer_next``, the walker's ``fill_expected``), because those levels
+start from random states. Every module's checks now wait for its first
+reset, with a flag flop that has no load and is removed in synthesis.
+
+The bank passes every check in S4:
+
+======================= =========== =======================================
+Figure                  Bank (S4)   Walker (S3)
+======================= =========== =======================================
+Setup slack, SS         +24.6 ps    -21.4 ps (7 endpoints)
+Hold slack, FF          +7.9 ps     -3.7 ps (1 endpoint, a scan input)
+Clock latency, SS       275 ps      321 ps
+Clock skew              70 ps       79 ps
+Port skew               26 ps       25 ps
+Clock slew              21.5 ps     47.5 ps
+Static drop             0.27%       2.03% (limit 1%)
+Power at 943 ps, TT     15.4 mW     39.7 mW
+Placed cells            15,420      31,162
+Utilization             48.0%       51.2%
+Router markers, DRC     0, 0        0, 0
+======================= =========== =======================================
+
+The walker's remaining setup misses run from ``u_lookup.s2_way`` into the
+offset count, and its drop peaks at the tag macro ``u_lookup.g_tag[1]``.
+Its metadata inputs now take 10% of the period as least delay outside, like
+the bank's fill bus, which cleared the three metadata hold misses of S2.
+The walker's routed database was built before that change, and both
+partitions before the reset flags were added, so both must be rebuilt.
+
+Scan shift runs through the routed netlists of both partitions pass: the
+bank's two chains of 1,793 and 1,792 flops and the walker's four of 1,388
+and 1,387.
+
+Top
+---
+
+The top was placed and its tree built on the partitions' views from R1
+(commit 644f828). The tree builder balanced the top's registers to the
+partitions' insertion delays (243 to 296 ps in their views) with chains of
+up to 17 delay buffers, and left the top's registers as late as 904 ps at the slow corner, while
+the root clock gates sit at 374 ps::
+
+    Clock core_clk
+     904.07 source latency g_holdoff[3].u_holdoff_bank.remaining[1]$_SDFFE_PP0P_/CLK ^
+    -374.55 target latency u_gate_bank3.u_cell/CLK ^
+    --------------
+     554.32 setup skew
+
+The slave port's inputs, whose least delay is 0 from the registers' mean
+arrival, then missed hold on 2,835 endpoints by up to 115 ps. The hold repair
+stopped after 4,631 buffers (RSZ-0060) at -63.3 ps on 1,680 endpoints, and
+global routing was still removing overflow after 17 extra rounds and 24
+minutes, so the run was stopped. A tree built without insertion delay was
+tried on the same placement and gave hold -186.3 ps on 939 endpoints and
+setup -176.1 ps before repair, since the partitions' registers then run
+about 230 ps behind the top's. The top needs a tree whose registers sit
+within the port skew of the partitions' at their pins, and shorter trees
+inside the partitions to balance against.
+
+===== ================= ========= ========= ============ ==================
+Run   Stage             Setup     Hold      Hold buffers Note
+                        (ps)      (ps)
+===== ================= ========= ========= ============ ==================
+K1    top tree          -221.4    -63.3     4,631        repair ran out
+G1    top global route  --        --        --           stopped, overflow
+K2    top tree, no      -176.1    -186.3    --           before repair
+      insertion delay
+===== ================= ========= ========= ============ ==================
+
+Not run: detailed routing, GDS and the layout checks of the top, flat timing
+across the levels, the clock-level, IR-share and idle-power scripts (each
+needs the top's sign-off run), and the scan shift run at the top.

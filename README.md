@@ -10,51 +10,69 @@ hardened partitions (one walker, four assembly banks) and 14 SRAMs.
 
 ![placed top level](runs/svx_slice_place.png)
 
-The design is **not signed off**. The RTL, the testbench and every level's
-placement exist at full size; clock trees, routing, GDS and the full
-`signoff` run are the next stage of work.
+The routed partitions are in `runs/svx_bank_final.png` and `runs/svx_walker_final.png`.
+
+The design is **not signed off**. The bank is routed and passes `signoff`
+in full (run S4). The walker is routed and its sign-off run lists setup,
+IR drop and, at the time of that run, gate-level failures (run S3). The top
+is placed, but its clock tree misses hold on over 1,600 endpoints and its
+global routing did not converge, so it has no routed database, GDS or full
+sign-off run yet. The RTL is not frozen.
 
 ## Targets and measured results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained rate, metadata hits | 1000 permille | 1000 permille | bench `test=workload`, run C1 |
-| Zero-line latency from AR | at most 18 cycles | 15 cycles | bench `test=workload`, run C1 |
-| Core clock, setup at SS after placement | 943 ps, within 47 ps | bank +1.1 ps, walker +0.1 ps, top +29.1 ps | run P1 |
-| Placed cells | about 110,000 | 102,884 (bank 14,114 x 4, walker 25,873, top 20,555) | run P1 |
-| SLVT share of cells | at most 28% | bank 1.3%, walker 5.4%, top 0.1% | run P1 |
-| Utilization | bank 46%, walker 48% | bank 46.3%, walker 48.7% | run P1 |
+| Sustained rate, metadata hits | 1000 permille | 1000 permille | bench `test=workload`, runs C1, S4 |
+| Zero-line latency from AR | at most 18 cycles | 15 cycles | bench `test=workload`, runs C1, S4 |
+| Core clock, setup at SS after routing | 943 ps | bank +24.6 ps, walker -21.4 ps (7 endpoints), top not routed | runs S4, S3 |
+| Hold at FF after routing | 0 ps | bank +7.9 ps, walker -3.7 ps (1 endpoint), top -63.3 ps at its tree | runs S4, S3, K1 |
+| Static drop, partition share | 1% | bank 0.27%, walker 2.03% | runs S4, S3 |
+| Sign-off verdict | SIGNOFF PASS | bank PASS, walker FAIL (slack, ir), top FAIL (not routed) | runs S4, S3, S1 of the top |
+| Placed cells | about 110,000 | bank 15,420 x 4 and walker 31,162 routed, top 20,262 placed | runs S4, S3, P2 |
+| SLVT share of cells | at most 28% | bank 1.5%, walker 6.2% | run R1, `make check-targets` at 6_final |
+| Utilization | bank 46%, walker 48% | bank 48.0%, walker 51.2% after routing (46.3% and 48.7% placed) | runs R1, P1 |
 | Channels between partitions | at most 12 um | 11.1 um | run P1 |
 | Top outline | 2.5:1 | 524.0 x 209.5 um (2.50:1) | run P1 |
-| Mutants caught (top) | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | run C1 |
-| Mutants caught (walker, bank) | 26 of 30, 14 of 20 | walker passes; bank 29 of 30, 19 of 20 | run C1 |
-| Line and branch coverage | 90% | passes at every level | separate coverage run |
-| Ring clock 200 MHz, hold, IR drop, idle power, DRC, LVS | see the limits | not measured yet | |
+| Power at TT on the workload | (none) | bank 15.4 mW, walker 39.7 mW | runs S4, S3 |
+| Scan shift through every chain | every chain | bank 2 of 2, walker 4 of 4 on the routed netlists; top not run | `make scan-shift-LEVEL` on R1 |
+| Mutants caught (top) | 26 of 30, 14 of 20 | passes | run S1 of the top |
+| Line and branch coverage | 90% | passes at every level | runs S4, S3, S1 of the top, C2 |
+| Ring clock 200 MHz, idle power, flat timing, clock levels, IR share | see the limits | not measured: they need the routed top | |
 
-Placement figures are with ideal clocks and estimated parasitics, before
-the clock tree and routing. The SRAM timing views are typical only and are
-derated by 10%, so every figure that passes through a macro is an estimate.
-The runs are described in `runs/`.
+Sign-off figures are `signoff`'s own, on extracted parasitics. The SRAM
+timing views are typical only and are derated by 10%, so every figure that
+passes through a macro is an estimate, and so are power and drop, which
+count each SRAM at the figure that the limits state. The runs are described
+in `runs/`.
 
 ## Building and testing
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs
-`signoff run --only lock,design,bench,mutants` at every level, synthesis and
-global placement of the walker with the floorplan and scan check, `signoff
-run --early` at every level, and the four-state simulation.
+`signoff run --only lock,design,bench,coverage,mutants` at every level,
+synthesis and global placement of the walker with the floorplan and scan
+chain check, `signoff run --early` at every level, and the four-state
+simulation.
 
 | Command | What it does |
 |---|---|
-| `make place` | synthesis, floorplan, power grid, scan swap and placement of every level into `build/LEVEL/` |
+| `make place` | synthesis, floorplan, power grid, scan swap, placement and scan stitching of every level into `build/LEVEL/` |
+| `make final` | clock tree, routing, the bank's slew repair, fill and GDS of every level, the top on the partitions' routed views |
+| `make signoff` | `make final` and the partitions' views, `signoff run` at every level, then `check-targets`, `scan-shift` and `measure` |
+| `make scan-shift` | a shift through every chain of each level's final netlist (Icarus) |
+| `make measure` | flat timing, clock skew and insertion across levels, IR share and idle power, from the sign-off runs |
 | `make sim` | the top-level testbench, every run |
 | `make model` | the two Murphi models of the miss path (needs rumur; outside CI) |
 | `make xcheck` | four-state simulation of the RTL (Icarus) |
-| `make check-targets` | SLVT share, utilization and channel widths of the placed levels |
+| `make check-targets` | SLVT share, utilization and channel widths (`CHECK_TARGETS_STAGE=6_final` for the routed levels) |
 | `make ci` | the CI checks |
 
 Tools: `signoff` (the project's sign-off command, which must be installed
-on the machine), Yosys with read_slang, OpenROAD, Verilator, Icarus Verilog,
-and rumur for `make model`. The ASAP7 platform is read where it lies in
+on the machine), Yosys with read_slang, OpenROAD with OpenSTA, KLayout,
+Verilator, Icarus Verilog, and rumur for `make model`. Each of the
+project's own checks has a target that shows it failing on a bad input:
+`check-floorplan-fails`, `check-targets-fails`, `xcheck-fails`,
+`scan-shift-fails` and `measure-fails`. The ASAP7 platform is read where it lies in
 `$FLOW_HOME/platforms/asap7`. `build/` holds every generated file and can
 be a link to a cache folder.
 
@@ -72,12 +90,27 @@ The documents are in `doc/`, in reStructuredText.
 
 ## Open items
 
-Every unmet sign-off item stands in `signoff/pending`. Beyond those:
+Every unmet sign-off item and target stands in `signoff/pending`. Beyond
+those:
 
-- Clock trees, routing, fill, GDS, abstracts from routed partitions and the
-  full `signoff run` at every level have not been run.
-- Scan chains are not yet stitched (flops are swapped for scan flops), so
-  the scan shift simulation does not exist yet.
+- The top has no routed database. Its tree, balanced to the partitions'
+  insertion delays with chains of delay buffers, leaves the top's registers
+  up to 530 ps after the root clock gates and misses hold at the slave
+  port, and its global routing did not converge with the hold buffers in
+  (runs K1, G1). The top's scan shift run, flat timing, clock levels, IR
+  share and idle power need that database.
+- Both partitions must be rebuilt before the next top run: their RTL gained
+  the reset flags of their checks, and the walker's metadata inputs a least
+  delay, after their databases were made. The bank passed in full on its
+  netlist, which the rtl check proves equal to the new RTL.
+- The walker misses setup by 21.4 ps and its drop is 2.03% against its 1%
+  share, at a tag macro.
+- The RTL is not frozen.
+- `measure-fails` was seen to fail each script only on stand-in data made
+  from placed databases; flat timing and the clock-level script have not
+  yet been seen to pass.
+- The scan shift simulation runs without delays, so it cannot show a missing
+  lockup latch; the floorplan check counts them instead.
 - Mutants that survive: in the top's draw, root-gate enables, hold-off
   counts and the walker's busy term, which only hold a clock gate open, and
   the pseudo-LRU reset, which changes only the replacement order that the
