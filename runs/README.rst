@@ -52,10 +52,12 @@ P2, K1 the top's floorplan, placement and tree on R1's partition views,
        flow of 644f828
 G1     the top's routing stage, stopped in global routing
 K2     a tree without insertion delay on the P2 placement (probe)
+K3     the root clock gates on the port's net and a delay chain ahead of
+       the rest of the tree, on the P2 placement (probe)
 C2     ``.ci/run`` in a clean clone of commit 644f828
 ====== ==============================================================
 
 The records in this folder are Placement at 943 ps (P0 to P1), Mutants
 (M0 to C1), CI run C1, Clock trees and global routing (T1, R1) and Routing
-and the first sign-off runs (R1, S1 to S4, P2, K1, G1, K2). The pictures are
+and the first sign-off runs (R1, S1 to S4, P2, K1, G1, K2, K3). The pictures are
 the routed bank and walker of R1 and the top as placed in P2.

@@ -115,9 +115,15 @@ global routing was still removing overflow after 17 extra rounds and 24
 minutes, so the run was stopped. A tree built without insertion delay was
 tried on the same placement and gave hold -186.3 ps on 939 endpoints and
 setup -176.1 ps before repair, since the partitions' registers then run
-about 230 ps behind the top's. The top needs a tree whose registers sit
-within the port skew of the partitions' at their pins, and shorter trees
-inside the partitions to balance against.
+about 230 ps behind the top's. A third probe (K3) hung the root clock gates on
+the clock port's net and put a chain of six or ten ``BUFx12`` between the
+port and the rest of the tree, which was built without insertion delay.
+Hold then read -151.0 ps on 1,672 endpoints and -244.5 ps on 2,707, because
+the top's own registers spread from about 240 ps (the merge stages) to
+500 ps (the fill registers behind ``u_gate_fill``) before any chain. The
+top therefore needs a tree of its own design, with its gated branches
+balanced across the die, before it can be balanced against the partitions,
+and shorter trees inside the partitions would leave less to balance.
 
 ===== ================= ========= ========= ============ ==================
 Run   Stage             Setup     Hold      Hold buffers Note
@@ -127,6 +133,8 @@ K1    top tree          -221.4    -63.3     4,631        repair ran out
 G1    top global route  --        --        --           stopped, overflow
 K2    top tree, no      -176.1    -186.3    --           before repair
       insertion delay
+K3    top tree, chain   -247.1    -151.0    --           six buffers,
+      to the root                                        before repair
 ===== ================= ========= ========= ============ ==================
 
 Not run: detailed routing, GDS and the layout checks of the top, flat timing
