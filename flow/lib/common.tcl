@@ -218,6 +218,22 @@ proc reserve_slack {on} {
   }
 }
 
+# Setup is repaired with the reserves on. Hold is repaired with the test pins
+# free, so that the shift paths of the chains are repaired too, and a repair
+# that runs out of buffers (RSZ-0060) keeps what it inserted, so that the
+# misses are measured at sign-off.
+proc repair_setup_and_hold {} {
+  global setup_margin_ps hold_margin_ps test_ports
+  reserve_slack 1
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
+  reserve_slack 0
+  unset_case_analysis [get_ports $test_ports]
+  if {[catch {repair_timing -hold -hold_margin $hold_margin_ps} message]} {
+    puts "hold repair stopped: $message"
+  }
+  set_case_analysis 0 [get_ports $test_ports]
+}
+
 # reports
 proc vt_share {} {
   global vt_flavours

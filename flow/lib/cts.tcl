@@ -91,19 +91,7 @@ set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-reserve_slack 1
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-reserve_slack 0
-
-# Hold is repaired with the test pins free, so that the shift paths of the
-# chains are repaired too.
-unset_case_analysis [get_ports $test_ports]
-# A repair that runs out of buffers (RSZ-0060) keeps what it inserted, and
-# the flow goes on, so that the misses are measured at sign-off.
-if {[catch {repair_timing -hold -hold_margin $hold_margin_ps} message]} {
-  puts "hold repair stopped: $message"
-}
-set_case_analysis 0 [get_ports $test_ports]
+repair_setup_and_hold
 detailed_placement
 check_placement -verbose
 

@@ -17,16 +17,7 @@ save_stage 5_1_grt
 # repair on global routes
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
-reserve_slack 1
-repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
-reserve_slack 0
-unset_case_analysis [get_ports $test_ports]
-# A repair that runs out of buffers (RSZ-0060) keeps what it inserted, and
-# the flow goes on, so that the misses are measured at sign-off.
-if {[catch {repair_timing -hold -hold_margin $hold_margin_ps} message]} {
-  puts "hold repair stopped: $message"
-}
-set_case_analysis 0 [get_ports $test_ports]
+repair_setup_and_hold
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repaired.rpt
