@@ -54,7 +54,9 @@ G1     the top's routing stage, stopped in global routing
 K2     a tree without insertion delay on the P2 placement (probe)
 K3     the root clock gates on the port's net and a delay chain ahead of
        the rest of the tree, on the P2 placement (probe)
-C2     ``.ci/run`` in a clean clone of commit 644f828
+C2     ``.ci/run`` in a clean clone of commit 644f828, repeated on
+       ad4a972 (C3) and ea236be (C4), each with an empty build folder
+       and HOME: 4 passed, 0 failed
 ====== ==============================================================
 
 The records in this folder are Placement at 943 ps (P0 to P1), Mutants
