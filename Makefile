@@ -20,7 +20,7 @@ SYNTH_SCRIPTS := $(LIB)/hierarchy.tcl $(LIB)/synth.tcl $(LIB)/platform.tcl
 STAGE_SCRIPTS := $(LIB)/common.tcl $(LIB)/platform.tcl
 FLOORPLAN_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/floorplan.tcl $(LIB)/pdn.tcl $(LIB)/scan.tcl
 PLACE_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/place.tcl $(LIB)/scan_stitch.tcl
-CTS_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/cts.tcl
+CTS_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/cts.tcl $(LIB)/clock_balance.tcl
 ROUTE_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/route.tcl
 FINISH_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/finish.tcl
 # FUNC_SDC_<level> can name another file for a level, for example one in
@@ -161,11 +161,11 @@ $(BUILD)/svx_slice/6_final.gds: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/
 # They come from the routed partitions, with extracted parasitics and the
 # clock trees' insertion delays.
 CORNERS := slow fast typical
-PARTITION_VIEWS_svx_slice := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef $(foreach corner,$(CORNERS),$(BUILD)/$(level)/timing_$(corner).lib))
+PARTITION_VIEWS_svx_slice := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef $(foreach corner,$(CORNERS),$(BUILD)/$(level)/timing_$(corner).lib $(BUILD)/$(level)/clock_latency_$(corner).txt))
 $(BUILD)/svx_slice/floorplan.stamp: $(PARTITION_VIEWS_svx_slice)
 
 $(BUILD)/%/abstract.stamp: $(BUILD)/%/6_final.odb FORCE
-	@$(call update_stamp,$< $(STAGE_SCRIPTS) $(LIB)/abstract.tcl $(call CONSTRAINT_FILES,$*))
+	@$(call update_stamp,$< $(STAGE_SCRIPTS) $(LIB)/abstract.tcl $(LIB)/clock_balance.tcl $(call CONSTRAINT_FILES,$*))
 
 $(BUILD)/%/timing_slow.lib: $(BUILD)/%/abstract.stamp
 	rm -f $(@D)/reports/abstract.time
@@ -174,6 +174,7 @@ $(BUILD)/%/timing_slow.lib: $(BUILD)/%/abstract.stamp
 	done
 
 $(BUILD)/%/timing_fast.lib $(BUILD)/%/timing_typical.lib: $(BUILD)/%/timing_slow.lib ;
+$(BUILD)/%/clock_latency_slow.txt $(BUILD)/%/clock_latency_fast.txt $(BUILD)/%/clock_latency_typical.txt: $(BUILD)/%/timing_slow.lib ;
 $(foreach level,$(PARTITIONS),$(eval $(BUILD)/$(level)/$(level).lef: $(BUILD)/$(level)/timing_slow.lib ;))
 
 # pictures

@@ -98,10 +98,13 @@ module svx_slice (
   logic [1:0] open_delay;
   logic       ports_open;
 
-  always_ff @(posedge core_clk) begin
-    top_rst_n <= core_sync_rst_n;
-    walker_rst_n <= core_sync_rst_n;
-    bank_rst_n <= {4{core_sync_rst_n}};
+  // One reset register a partition, placed beside the partition's root clock
+  // gate, whose enable it forces on. The registers are equal, so each is kept
+  // from being merged into one that would serve the whole die.
+  (* keep *) always_ff @(posedge core_clk) top_rst_n <= core_sync_rst_n;
+  (* keep *) always_ff @(posedge core_clk) walker_rst_n <= core_sync_rst_n;
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank_reset
+    (* keep *) always_ff @(posedge core_clk) bank_rst_n[bank] <= core_sync_rst_n;
   end
 
   // the ports open two cycles after the partition reset registers release, which leaves

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
 
 # One corner a session, because a view written with several corners loaded
 # takes the slow clock-to-output at every corner.
@@ -15,6 +16,29 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_timing_model -library_name ${design}_$corner $build_dir/timing_$corner.lib
+
+# The mean clock arrival at the partition's registers, late and early, which
+# the top's tree balances its own registers to.
+set late 0.0
+set early 0.0
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] != "NULL" && [balance_is_register $iterm]} {
+      set pin [get_pins [balance_pin_name $iterm]]
+      set late [expr {$late + [get_property $pin arrival_max_rise]}]
+      set early [expr {$early + [get_property $pin arrival_min_rise]}]
+      incr count
+    }
+  }
+}
+if {$count == 0} {
+  fail "no register clock pins found for the mean clock arrival"
+}
+set out [open $build_dir/clock_latency_$corner.txt w]
+puts $out [format "late %.1f early %.1f" [expr {$late / $count}] [expr {$early / $count}]]
+close $out
+puts [format "mean register clock arrival at %s: late %.1f ps, early %.1f ps, over %d pins" $corner [expr {$late / $count}] [expr {$early / $count}] $count]
 
 if {$corner == "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef

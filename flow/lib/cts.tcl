@@ -22,8 +22,16 @@ foreach inst [lsort -command compare_names [$block getInsts]] {
   $iterm disconnect
 }
 
+# Root clock gates of partitions are built by hand below, at levels that
+# balance their branches.
+set partition_gates {}
+if {[info exists clock_balance]} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  set partition_gates [detach_partition_clock_gates]
+}
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets
+  -sink_clustering_enable -repair_clock_nets {*}[expr {[info exists cts_args] ? $cts_args : {}}]
 set_propagated_clock [all_clocks]
 
 # Each memory joins the leaf net of its own clock whose driver is nearest.
@@ -79,10 +87,29 @@ foreach {iterm root} $memory_clocks {
   puts "memory [[$iterm getInst] getName] clocked from [$best getName]"
 }
 
+if {[info exists clock_balance]} {
+  attach_partition_clock_gates $partition_gates $clock_root_buffer
+}
+
 # electrical repair of the tree
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
+
+# branch balancing
+# The partitions' registers count with their own mean arrival at the corner
+# that the level balances at.
+if {[info exists clock_balance]} {
+  set ::clock_tree_built 1
+  read_constraints $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set balance_partition_latency [read_partition_latencies $balance_corner]
+  file delete $report_dir/clock_balance.txt
+  foreach clock_port $clock_balance {
+    balance_clock $clock_port $report_dir/clock_balance_$clock_port.txt
+  }
+}
 
 # timing repair
 # The port budgets count from the registers' mean clock arrival, so the

@@ -27,7 +27,17 @@ add_pdn_connect -grid core -layers {M1 M2}
 if {[llength [used_memories]] > 0} {
   define_pdn_grid -name memories -macro -cells [used_memories] \
     -halo [lrepeat 4 $macro_halo]
-  add_pdn_connect -grid memories -layers {M4 M5}
+  if {[info exists memory_straps]} {
+    # A level may lay straps of its own over the memories, closer than the
+    # core's, and join them to the core's straps on the layer above.
+    lassign $memory_straps layer strap upper
+    add_pdn_stripe -grid memories -layer $layer -width [dict get $strap width] \
+      -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+    add_pdn_connect -grid memories -layers [list M4 $layer]
+    add_pdn_connect -grid memories -layers [list $layer $upper]
+  } else {
+    add_pdn_connect -grid memories -layers {M4 M5}
+  }
 }
 
 # partitions

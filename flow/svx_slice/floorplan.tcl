@@ -68,15 +68,29 @@ fence_instances south [list $core_left $core_bottom $core_right $south_half] \
 
 # root clock gates
 # The channels between partitions have no rows, so each partition's gate is
-# held in a 4 um box in the north strip, just above the partition's halo and
-# over its clock pin.
-foreach {partition gate} {u_bank0 u_gate_bank0 u_bank1 u_gate_bank1 u_walker u_gate_walker u_bank2 u_gate_bank2 u_bank3 u_gate_bank3} {
+# held in a box in the north strip, just above the partition's halo and over
+# its clock pin. The gate's clock runs ahead of the top's registers by the
+# partition's own insertion delay, so the registers that its enable comes
+# from, the partition's reset register and its hold-off count, are held in
+# the same box (run K5: the enable from a reset register 190 um away missed
+# the gate's setup by 117 ps).
+set root_gates {
+  u_bank0 {u_gate_bank0.* {g_holdoff\\\[0\\\].*} {bank_rst_n\\\[0\\\]*}}
+  u_bank1 {u_gate_bank1.* {g_holdoff\\\[1\\\].*} {bank_rst_n\\\[1\\\]*}}
+  u_walker {u_gate_walker.* u_holdoff_walker.* walker_rst_n*}
+  u_bank2 {u_gate_bank2.* {g_holdoff\\\[2\\\].*} {bank_rst_n\\\[2\\\]*}}
+  u_bank3 {u_gate_bank3.* {g_holdoff\\\[3\\\].*} {bank_rst_n\\\[3\\\]*}}
+}
+set root_box_width 6.0
+set root_box_height 4.0
+foreach {partition patterns} $root_gates {
   set inst [$block findInst $partition]
   set pin [[$inst findITerm core_clk] getBBox]
+  set half [expr {$root_box_width / 2}]
   set x [expr {double([$pin xMin] + [$pin xMax]) / 2 / $dbu}]
-  set x [expr {min(max($x, double([[$inst getBBox] xMin]) / $dbu + 2), double([[$inst getBBox] xMax]) / $dbu - 2)}]
+  set x [expr {min(max($x, double([[$inst getBBox] xMin]) / $dbu + $half), double([[$inst getBBox] xMax]) / $dbu - $half)}]
   set bottom [expr {double([[$inst getBBox] yMax]) / $dbu + $macro_halo}]
-  fence_instances root_$partition [list [expr {$x - 2}] $bottom [expr {$x + 2}] [expr {$bottom + 4}]] [list $gate.*]
+  fence_instances root_$partition [list [expr {$x - $half}] $bottom [expr {$x + $half}] [expr {$bottom + $root_box_height}]] $patterns
 }
 
 # pins

@@ -50,6 +50,34 @@ set slack_reserves {}
 
 set unconstrained_allowed {}
 
+# clock tree
+# The tree builder cannot see when the partitions' registers are clocked, and
+# balances the top's gated branches only coarsely (run K3: the top's own
+# registers from 240 to 500 ps). The partitions' root gates are therefore
+# taken off the tree and fed from the clock port's net, and every branch is
+# then delayed to the latest by a chain of pad buffers at its root. The step
+# is kept above one pad buffer's delay (about 20 ps at the slow corner), so
+# that a round never overshoots.
+#
+# The branches do not scale alike between corners: balanced at the slow one
+# (run K4), the partitions' registers ran 30 to 60 ps ahead of the top's at
+# the fast one, and hold repair ran out of buffers (RSZ-0060) on the 512-bit
+# buses from the banks into the merge stages. The tree is balanced at the
+# fast corner instead, where hold is judged, and setup at the slow one keeps
+# the rest.
+#
+# The tree builder's own latency balancing is left out: it delayed the
+# gated branches without balancing them (run K4: 447 to 594 ps before the
+# pads), and the pads balance them after.
+set cts_args {-no_insertion_delay}
+set clock_balance {core_clk ring_clk}
+set balance_corner fast
+set balance_pad_cell BUFx2_ASAP7_75t_L
+set balance_pad_drivers {4 BUFx4_ASAP7_75t_L 12 BUFx8_ASAP7_75t_L}
+set balance_tolerance_ps 8
+set balance_rounds 5
+set balance_pad_step_ps 30
+
 # clock tree and routing
 # Hold keeps 10 ps beyond the block's own analysis, because flat timing
 # across the levels reads hold inside a block a few ps worse.

@@ -22,6 +22,13 @@ set pdn_straps {
   M5 {width 0.12 spacing 0.072 pitch 5.4 offset 1.2}
   M6 {width 0.288 spacing 0.096 pitch 5.4 offset 1.2}
 }
+# The tag memories are 6 um wide, so the core's M5 straps cross each of them
+# once, and run S3 read a 2% drop at their supply pins against 1% in the
+# cells beside them. The memories get M5 straps of their own at a fifth of
+# the core's pitch, joined to the M6 straps above.
+set memory_straps {
+  M5 {width 0.12 spacing 0.072 pitch 1.08 offset 0.3} M6
+}
 set pdn_partition_connects {}
 set pdn_pin_layer M6
 
@@ -38,7 +45,10 @@ set test_ports {scan_en test_mode}
 set scan_chains {core_clk {0 1 2 3}}
 set unconstrained_allowed {}
 set place_density 0.60
-set setup_margin_ps 0
+# Run S3 missed setup by 21.4 ps on the lookup's way select into the offset
+# count after extraction, which the placement had met by 0.1 ps: repair keeps
+# 20 ps in hand.
+set setup_margin_ps 20
 
 # The coalescing loop, from the S2 lookup registers and the table back into
 # the table and the wait buffer, keeps 100 ps for the first ECO.

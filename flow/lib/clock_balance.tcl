@@ -1,0 +1,302 @@
+# Balancing the branches of a clock tree after it is built.
+#
+# The tree builder balances gated branches against each other only coarsely,
+# and it cannot see when a hardened partition's own registers are clocked.
+# Here every branch of the clock is measured with the tree's propagated
+# arrivals, and the early ones are delayed to the latest by a chain of
+# buffers at their root, so that every register of the level and of the
+# partitions it holds is clocked at about the same time.
+#
+# A branch is one of:
+#   - a clock gate that drives registers: its root is the gate's clock pin;
+#   - a root clock gate that drives a partition: its root is the gate's clock
+#     pin, and its arrival is the partition pin's plus the partition's own
+#     mean register arrival, read from the file that the partition's view
+#     stage writes beside its timing views;
+#   - the registers on one net of the tree that no gate drives: their root is
+#     their own clock pins.
+
+proc balance_is_gate {master} {
+  return [string match ICG* [$master getName]]
+}
+
+proc balance_is_repeater {master} {
+  set name [$master getName]
+  return [expr {[string match BUF* $name] || [string match INV* $name] || [string match HB* $name]}]
+}
+
+proc balance_is_register {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock] || [balance_is_gate $master] || [balance_is_repeater $master]} {
+    return 0
+  }
+  return [expr {[[$iterm getMTerm] getSigType] == "CLOCK" || [[$iterm getMTerm] getName] == "CLK"}]
+}
+
+proc balance_pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# The register clock pins and partition clock pins at or below an input pin.
+proc balance_sinks {iterm} {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return [list [list partition $iterm]]
+  }
+  if {[balance_is_register $iterm]} {
+    return [list [list register $iterm]]
+  }
+  set output ""
+  if {[balance_is_gate $master]} {
+    set output [$inst findITerm GCLK]
+  } elseif {[balance_is_repeater $master]} {
+    set output [$inst findITerm Y]
+  }
+  if {$output == "" || $output == "NULL" || [$output getNet] == "NULL"} {
+    return {}
+  }
+  set sinks {}
+  foreach load [[$output getNet] getITerms] {
+    if {[$load isInputSignal] || [[$load getMTerm] getSigType] == "CLOCK"} {
+      if {[$load getInst] != $inst} {
+        lappend sinks {*}[balance_sinks $load]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Arrivals are read at the corner that balancing is set for: the slow one's
+# late arrival or the fast one's early arrival.
+proc balance_arrival {iterm} {
+  global balance_corner
+  set property [expr {[info exists balance_corner] && $balance_corner == "fast" ? "arrival_min_rise" : "arrival_max_rise"}]
+  return [get_property [get_pins [balance_pin_name $iterm]] $property]
+}
+
+# Mean arrival of a branch's registers, a partition counted by its own
+# registers' mean.
+proc balance_branch_arrival {sinks} {
+  global balance_partition_latency
+  set total 0.0
+  set count 0
+  foreach sink $sinks {
+    lassign $sink kind iterm
+    set arrival [balance_arrival $iterm]
+    if {$kind == "partition"} {
+      set master [[[$iterm getInst] getMaster] getName]
+      set arrival [expr {$arrival + [dict get $balance_partition_latency $master]}]
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  return [expr {$count > 0 ? $total / $count : ""}]
+}
+
+# The branches of a clock, as a list of {name root_pins sinks}.
+proc balance_branches {clock_port} {
+  set block [ord::get_db_block]
+  set branches {}
+  set pending [list [[$block findBTerm $clock_port] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set direct {}
+    foreach iterm [$net getITerms] {
+      if {!([$iterm isInputSignal] || [[$iterm getMTerm] getSigType] == "CLOCK")} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[balance_is_gate $master]} {
+        set sinks [balance_sinks $iterm]
+        if {[llength $sinks] > 0} {
+          lappend branches [list [$inst getName] [list $iterm] $sinks]
+        }
+      } elseif {[balance_is_repeater $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output != "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[balance_is_register $iterm]} {
+        lappend direct $iterm
+      }
+    }
+    if {[llength $direct] > 0} {
+      set sinks {}
+      foreach iterm $direct {
+        lappend sinks [list register $iterm]
+      }
+      lappend branches [list [$net getName] $direct $sinks]
+    }
+  }
+  return $branches
+}
+
+# A chain of count buffers ahead of the root pins; the one nearest the
+# registers is sized for them.
+proc balance_pad {tag root_pins count} {
+  global balance_pad_cell balance_pad_drivers
+  set loads {}
+  set x 0
+  set y 0
+  foreach iterm $root_pins {
+    lappend loads [get_pins [balance_pin_name $iterm]]
+    lassign [$iterm getAvgXY] found px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set location [list [expr {double($x) / [llength $root_pins] / $dbu}] [expr {double($y) / [llength $root_pins] / $dbu}]]
+  set first $balance_pad_cell
+  foreach {fanout cell} $balance_pad_drivers {
+    if {[llength $root_pins] > $fanout} {
+      set first $cell
+    }
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    incr ::balance_pad_count
+    set name clkpad_$::balance_pad_count
+    set cell [expr {$i == 0 ? $first : $balance_pad_cell}]
+    insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+      -buffer_name $name -net_name ${name}_net
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]]
+    set loads [get_pins -of_objects $driver -filter "direction == input"]
+  }
+}
+
+proc balance_report {branches file} {
+  set out [open $file a]
+  foreach branch [lsort -index 0 $branches] {
+    lassign $branch name root_pins sinks
+    puts $out [format "  %-48s %5d sinks  root %7.1f ps  registers %7.1f ps" $name [llength $sinks] \
+      [balance_arrival [lindex $root_pins 0]] [balance_branch_arrival $sinks]]
+  }
+  close $out
+}
+
+# Delay every branch of the clock to the latest, within the tolerance. A
+# round adds as many pad buffers as fit the shortfall at the step given,
+# which is kept above one buffer's delay so that no branch overshoots.
+proc balance_clock {clock_port report} {
+  global balance_tolerance_ps balance_rounds balance_pad_step_ps
+  set ::balance_pad_count 0
+  set step $balance_pad_step_ps
+  set out [open $report w]
+  puts $out "Clock $clock_port: branches before balancing"
+  close $out
+  set branches [balance_branches $clock_port]
+  balance_report $branches $report
+  for {set round 1} {$round <= $balance_rounds} {incr round} {
+    set branches [balance_branches $clock_port]
+    set arrivals {}
+    set latest 0.0
+    foreach branch $branches {
+      set arrival [balance_branch_arrival [lindex $branch 2]]
+      lappend arrivals $arrival
+      set latest [expr {max($latest, $arrival)}]
+    }
+    set padded 0
+    foreach branch $branches arrival $arrivals {
+      lassign $branch name root_pins sinks
+      set short [expr {$latest - $arrival}]
+      if {$short <= $balance_tolerance_ps} {
+        continue
+      }
+      set count [expr {max(1, int(floor($short / $step)))}]
+      balance_pad $name $root_pins $count
+      incr padded
+    }
+    set out [open $report a]
+    puts $out [format "round %d: latest branch %.1f ps, %d branches padded, %d pad buffers so far" \
+      $round $latest $padded $::balance_pad_count]
+    close $out
+    if {$padded == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  set out [open $report a]
+  puts $out "Clock $clock_port: branches after balancing"
+  close $out
+  balance_report [balance_branches $clock_port] $report
+}
+
+# Root clock gates of partitions: gates whose output drives a partition's
+# clock pin. They are taken off the clock before the tree is built, so that
+# the tree builder neither balances them nor puts them at the bottom of the
+# register tree, and put back on the clock port's net after it.
+proc partition_clock_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![balance_is_gate [$inst getMaster]]} {
+      continue
+    }
+    set output [$inst findITerm GCLK]
+    if {[$output getNet] == "NULL"} {
+      continue
+    }
+    foreach load [[$output getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        lappend gates $inst
+        break
+      }
+    }
+  }
+  return $gates
+}
+
+proc detach_partition_clock_gates {} {
+  set detached {}
+  foreach inst [partition_clock_gates] {
+    set iterm [$inst findITerm CLK]
+    lappend detached $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+  return $detached
+}
+
+# Each gate goes back on its net, and a buffer beside it drives the wire
+# down the channel to the partition's clock pin.
+proc attach_partition_clock_gates {detached driver} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach {iterm net} $detached {
+    $iterm connect $net
+    set inst [$iterm getInst]
+    set loads {}
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        lappend loads [get_pins [balance_pin_name $load]]
+      }
+    }
+    lassign [[$inst findITerm GCLK] getAvgXY] found x y
+    set name clkdrv_[string map {. _} [$inst getName]]
+    insert_buffer -buffer_cell $driver -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name $name -net_name ${name}_net
+  }
+}
+
+# Each partition's mean register arrival at a corner, late at the slow one
+# and early at the fast one, as its view stage wrote it.
+proc read_partition_latencies {corner} {
+  global partitions build_dir
+  set key [expr {$corner == "fast" ? "early" : "late"}]
+  set latencies {}
+  foreach master $partitions {
+    set file [file dirname $build_dir]/$master/clock_latency_$corner.txt
+    if {![file exists $file]} {
+      fail "missing $file, the mean register arrival of partition $master"
+    }
+    set in [open $file]
+    set values [string trim [read $in]]
+    close $in
+    if {[catch {dict get $values $key} value] || ![string is double -strict $value]} {
+      fail "no $key latency in $file: '$values'"
+    }
+    dict set latencies $master $value
+  }
+  return $latencies
+}
