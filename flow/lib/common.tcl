@@ -84,9 +84,104 @@ proc partition_views {corner} {
         fail "missing view $file of partition $master"
       }
     }
-    lappend views $master $folder/$master.lef $folder/timing_$corner.lib
+    lappend views $master [lifted_partition_lef $master $folder/$master.lef] $folder/timing_$corner.lib
   }
   return $views
+}
+
+# The global router also takes away most of the layer above a macro's
+# highest obstruction layer: with the walker's view obstructing M6, the top's
+# router found almost no M7 over the walker and drew the nets that cross it
+# on M3 (run G3). The level that holds the partitions therefore reads a copy
+# of each view without the obstruction on its highest metal layer, made at
+# run time in its build folder, and its floorplan puts that obstruction back
+# as a routing obstruction of its own over each instance, which blocks that
+# layer alone. The rectangles taken out are kept for the floorplan.
+proc lifted_partition_lef {master lef} {
+  global build_dir lifted_obstructions
+  set in [open $lef]
+  set lines [split [read $in] "\n"]
+  close $in
+  set in_obs 0
+  set top 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+M(\d+)\s*;} $line -> number]} {
+      set top [expr {max($top, $number)}]
+    }
+  }
+  if {$top == 0} {
+    fail "no metal obstruction in the view $lef"
+  }
+  set kept {}
+  set rects {}
+  set in_obs 0
+  set dropping 0
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+      set dropping 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      set dropping [expr {$layer == "M$top"}]
+    } elseif {$dropping && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      lappend rects [list $x0 $y0 $x1 $y1]
+    }
+    if {!$dropping} {
+      lappend kept $line
+    }
+  }
+  if {[llength $rects] == 0} {
+    fail "no rectangle of the M$top obstruction in the view $lef"
+  }
+  dict set lifted_obstructions $master [list M$top $rects]
+  file mkdir $build_dir/views
+  set copy $build_dir/views/$master.lef
+  set out [open $copy w]
+  puts -nonewline $out [join $kept "\n"]
+  close $out
+  return $copy
+}
+
+# The lifted obstructions as routing obstructions of the level, over every
+# instance of each partition.
+proc restore_partition_obstructions {} {
+  global lifted_obstructions
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![info exists lifted_obstructions] || ![dict exists $lifted_obstructions $master]} {
+      continue
+    }
+    lassign [dict get $lifted_obstructions $master] layer rects
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set ox [[$inst getBBox] xMin]
+    set oy [[$inst getBBox] yMin]
+    set orient [$inst getOrient]
+    foreach rect $rects {
+      lassign [lmap value $rect {expr {round($value * $dbu)}}] x0 y0 x1 y1
+      switch $orient {
+        R0 { set box [list $x0 $y0 $x1 $y1] }
+        MY { set box [list [expr {$width - $x1}] $y0 [expr {$width - $x0}] $y1] }
+        MX { set box [list $x0 [expr {$height - $y1}] $x1 [expr {$height - $y0}]] }
+        R180 { set box [list [expr {$width - $x1}] [expr {$height - $y1}] [expr {$width - $x0}] [expr {$height - $y0}]] }
+        default { fail "partition [$inst getName] has orientation $orient" }
+      }
+      lassign $box bx0 by0 bx1 by1
+      odb::dbObstruction_create $block [$tech findLayer $layer] [expr {$ox + $bx0}] [expr {$oy + $by0}] \
+        [expr {$ox + $bx1}] [expr {$oy + $by1}]
+      incr count
+    }
+  }
+  puts "partition obstructions restored: $count"
 }
 
 proc save_stage {stage} {

@@ -23,6 +23,10 @@ check_supplies
 check_power_grid -net VDD
 check_power_grid -net VSS
 
+# The partitions' obstructions that their views were read without come back
+# once the grid is joined to them, as routing obstructions of this level.
+restore_partition_obstructions
+
 check_constraints
 save_stage 2_floorplan
 report_stage 2_floorplan

@@ -36,6 +36,12 @@ if {[info exists ::env(STOP_AFTER_GLOBAL)] && $::env(STOP_AFTER_GLOBAL)} {
 estimate_parasitics -placement
 buffer_ports
 
+# repeaters at the channel mouths, in the levels that have channels
+if {[info exists channel_repeaters]} {
+  source $flow_dir/lib/channel_repeaters.tcl
+  insert_channel_repeaters $channel_repeaters $channel_repeater_cell $report_dir/channel_repeaters.txt
+}
+
 # The constraints hold the test pins by case analysis, and repair_design
 # leaves constant nets alone. The analysis is lifted while the scan enable
 # and test mode trees are buffered, and restored for timing repair.

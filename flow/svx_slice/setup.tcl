@@ -45,6 +45,14 @@ set test_ports {scan_en test_mode}
 # chains of each clock domain, by bit of scan_in and scan_out
 set scan_chains {core_clk {12 13 14} ring_clk {15}}
 set place_density 0.60
+
+# Nets from the strips to the banks on both sides of the walker get a
+# repeater at the mouth of each bank pair's channel. Without them the global
+# router drew the fill bus straight over the walker, where no horizontal
+# layer is free: after two rounds 14,201 of the 18,067 overflow items lay
+# there (run G2, stopped after 14 extra rounds).
+set channel_repeaters {west {u_bank0 u_bank1} east {u_bank2 u_bank3}}
+set channel_repeater_cell BUFx4_ASAP7_75t_R
 set setup_margin_ps 0
 set slack_reserves {}
 
