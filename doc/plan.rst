@@ -376,9 +376,23 @@ The two modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 reset, because ASAP7 scan flops have no reset pin. The two reset
 synchronizers use asynchronous-reset flops, which have no scan twin and are
 left out of the chains; ``test_mode`` holds their outputs inactive. The top
-delivers a registered ``core_rst_n`` to each partition. The root clock
-gates are forced on while the core reset is asserted, so that every
-partition sees reset edges.
+delivers a registered ``core_rst_n`` to each partition, from a register of
+its own that stands beside the partition's root clock gate together with
+the gate's hold-off count. The root clock gates are forced on while the
+core reset is asserted, so that every partition sees reset edges.
+
+The top's clock tree is built in two steps. The tree builder makes the tree
+of the top's own registers and clock gates; the partitions' root gates are
+kept off it and fed from the clock port's net, each with a buffer that
+drives the wire down the channel to its partition. Each branch of the clock
+(a clock gate with the registers below it, a root gate with its partition's
+registers at the mean arrival that the partition's view stage writes, or
+the registers on one net of the tree) is then measured, and every branch
+but the latest is delayed by a chain of pad buffers at its root. The
+branches are balanced at the fast corner, where hold is judged, because
+they do not scale alike between corners. A root gate is therefore clocked
+ahead of the top's registers by its partition's own insertion delay, which
+is why the registers that drive its enable stand beside it.
 
 Every READY and VALID output of the slice is gated with the core reset
 synchronizer's asynchronously asserted output, so no port completes a
@@ -425,3 +439,13 @@ differ by at most one flop. A ``DLLx1_ASAP7_75t_R`` latch, transparent while
 the clock is low, stands wherever a chain passes from one leaf net to
 another. ``SDFHx`` flops have an inverting output only, so a chain of odd
 length returns its input inverted.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 4267c1d, whose last change keeps one reset
+register a partition beside its root clock gate (the top's tree run K6
+missed the gates' enables by 377 ps with the six merged into one). A later
+change to the RTL needs a reason from a report, a review or a failing test,
+given in its commit.
+

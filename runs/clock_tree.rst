@@ -47,3 +47,96 @@ R1    walker -0.2      +10.0     3,624        3
 
 Slack is at the slow corner and hold at the fast one, with estimated
 parasitics, both with 10 ps of hold margin in the repair.
+
+The top's tree, balanced by branch
+----------------------------------
+
+Runs K4 to K7 built the top's tree on the P2 placement and the partition
+views of R1, each stage's script run by hand while the partitions were
+rebuilt. The partitions' root clock gates are taken off the clock before
+the tree is built and hung on the clock port's net after it, each with a
+``BUFx12`` beside it to drive the wire down the channel to its partition.
+Every branch of the clock (a clock gate and the registers below it, a root
+gate and its partition's registers at their own mean arrival, or the
+registers on one net of the tree) is then measured, and the early ones are
+delayed by a chain of pad buffers at their root until all are within 8 ps
+of the latest (``clock_balance.tcl``).
+
+===== ============================== ========== ========= ============ =========
+Run   Tree                           Setup (ps) Hold (ps) Hold buffers Pads
+===== ============================== ========== ========= ============ =========
+K1    balanced by the tree builder   -221.4     -63.3     4,631 (out)  --
+K4    pads, balanced at the slow     -238.5     -34.4     4,672 (out)  208
+      corner
+K5    pads, balanced at the fast     -254.2     +7.4      4,420        200
+      corner, no insertion delay
+K6    as K5, scan inputs static in   -377.3     +7.9      4,205        --
+      func, reset and hold-off
+      registers beside the root
+      gates
+K7    as K6, one reset register a    -4.6       +8.4      4,176        285
+      partition
+===== ============================== ========== ========= ============ =========
+
+Figures are the tree stage's own, after repair, with estimated parasitics.
+K4 balanced the branches to 630 to 652 ps at the slow corner, but at the
+fast one the partitions' registers then ran 30 to 60 ps ahead of the top's,
+because the branches do not scale alike between corners (the top's gated
+branches from 0.51 to 0.59 of their slow arrival, the partitions' from 0.49
+to 0.55), and hold repair ran out of buffers on the 512-bit buses from the
+banks into the merge stages. Balanced at the fast corner (K5), the branches
+lay within 249 to 283 ps of early arrival there, and hold was met.
+
+K5 still missed setup on two kinds of path. The scan inputs of the east
+banks' chains, which enter on the west edge, were timed in func with 30% of
+the period outside and a wire of up to 450 um (-254.2 ps); in func they
+carry nothing, and they are now timed as static inputs. The root gates'
+enables missed by up to 117 ps, because each gate is clocked ahead of the
+top's registers by its partition's own insertion delay, and the enable came
+from a reset register 190 um away::
+
+    Startpoint: bank_rst_n[0]$_DFF_P_
+    Endpoint: u_gate_bank0.u_cell (rising clock gating-check end-point clocked by core_clk)
+                      518.2  518.2   clock network delay (propagated)
+                             1076.9   data arrival time
+                      135.4 1078.4   clock network delay (propagated)
+                             -117.4   slack (VIOLATED)
+
+K6 held each partition's reset register and hold-off count in the root
+gate's box, and missed by 377 ps at the east banks: synthesis had merged the
+six equal reset registers into one, which the box of bank 0 then held. The
+RTL now keeps one reset register a partition (K7).
+
+The top's global routing
+------------------------
+
+Global routing of K7's tree (run G2) was stopped after 14 extra rounds, at
+about 45 s a round. After two rounds its overflow was 22,671, and 14,201 of
+the 18,067 items in the congestion report lay over the walker, where the
+router reported no capacity: the fill bus runs from the registers in the
+south strip to the banks on both sides of the walker, and each bit's
+Steiner tree had its trunk at the height of the bank pins, across the
+walker. Each net from a strip to both bank pairs now takes a repeater in
+the strip at the mouth of each pair's channel (1,006 repeaters on 507 nets),
+which cut the overflow after two rounds to 6,583 (G3). Of what was left,
+most lay on 17 nets that cross the walker from north to south, which the
+router laid on M3 and M5 over it.
+
+A probe showed why: with the walker's view obstructing M6, the router also
+took M7 over the walker out of its resources. Its M7 resources were 2,263,310
+with the view as written and 2,841,540 with the M6 obstruction lifted from
+the view and put back as a routing obstruction of the top, which blocks M6
+alone; the banks' M5 obstruction likewise halved M6 over them. The top now
+reads views without each partition's highest obstruction layer and restores
+it as its own obstruction after the power grid. Global routing of the same
+tree then ended with no overflow after 13 extra rounds (G4).
+
+===== ================================= ================= ================
+Run   Change                            Overflow after    Result
+                                        two rounds
+===== ================================= ================= ================
+G2    (K7 tree)                         22,671            stopped, round 14
+G3    channel repeaters                 6,583             stopped, round 25
+G4    partition obstructions lifted     2,536 (probe,     0 after 13 rounds
+                                        walker only)
+===== ================================= ================= ================

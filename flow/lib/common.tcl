@@ -317,11 +317,14 @@ proc reserve_slack {on} {
 # free, so that the shift paths of the chains are repaired too, and a repair
 # that runs out of buffers (RSZ-0060) keeps what it inserted, so that the
 # misses are measured at sign-off.
-proc repair_setup_and_hold {} {
+proc repair_setup_and_hold {{hold 1}} {
   global setup_margin_ps hold_margin_ps test_ports
   reserve_slack 1
   repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100
   reserve_slack 0
+  if {!$hold} {
+    return
+  }
   unset_case_analysis [get_ports $test_ports]
   if {[catch {repair_timing -hold -hold_margin $hold_margin_ps} message]} {
     puts "hold repair stopped: $message"

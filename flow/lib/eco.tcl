@@ -38,6 +38,12 @@ if {$::env(ECO_PASS) == "find"} {
   exit
 }
 
+# The repairs that a level makes here: slew alone by default, and timing
+# where the level sets it.
+if {![info exists eco_repairs]} {
+  set eco_repairs {slew}
+}
+
 # slew repair
 # The repair before routing judged these nets from estimated wires, which
 # read a few percent under extraction on long nets. Each driver of a pin over
@@ -47,7 +53,8 @@ set next_size {
   BUFx8 BUFx12 BUFx10 BUFx16f BUFx12 BUFx16f BUFx12f BUFx24 BUFx16f BUFx24
 }
 set resized {}
-foreach name [split [string trim [read [open $build_dir/5_eco_drivers.txt]]] "\n"] {
+set drivers [expr {[lsearch -exact $eco_repairs slew] >= 0 ? [read [open $build_dir/5_eco_drivers.txt]] : ""}]
+foreach name [split [string trim $drivers] "\n"] {
   if {$name == ""} {
     continue
   }
@@ -61,6 +68,42 @@ foreach name [split [string trim [read [open $build_dir/5_eco_drivers.txt]]] "\n
   $inst swapMaster $bigger
   lappend resized $inst
   puts "eco: $name $master to [$bigger getName]"
+}
+
+# timing repair
+# Setup and hold are repaired on the parasitics extracted in the first
+# session, which the new and resized cells' own nets replace with estimates.
+# Buffers are only added or resized, never removed, so that every changed
+# net is known.
+if {[lsearch -exact $eco_repairs timing] >= 0} {
+  read_spef $build_dir/5_route.spef
+  set_estimated_rc
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  report_worst_slack -max
+  report_worst_slack -min
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 \
+    -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+  unset_case_analysis [get_ports $test_ports]
+  if {[catch {repair_timing -hold -hold_margin $hold_margin_ps} message]} {
+    puts "hold repair stopped: $message"
+  }
+  set_case_analysis 0 [get_ports $test_ports]
+  report_worst_slack -max
+  report_worst_slack -min
+  set timing_changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] != [[$inst getMaster] getName]} {
+      if {[lsearch -exact $resized $inst] < 0} {
+        lappend resized $inst
+        incr timing_changed
+      }
+    }
+  }
+  puts "eco: $timing_changed cells added or resized for timing"
 }
 
 # legalize and reroute
@@ -92,5 +135,5 @@ global_connect
 save_stage 5_eco
 
 set out [open $report_dir/5_eco.txt w]
-puts $out "drivers resized for slew: [llength $resized]"
+puts $out "cells resized or added: [llength $resized]"
 close $out

@@ -17,7 +17,8 @@ save_stage 5_1_grt
 # repair on global routes
 estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
-repair_setup_and_hold
+# A level may leave hold to the repair on the routed database.
+repair_setup_and_hold [expr {![info exists route_hold_repair] || $route_hold_repair}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repaired.rpt

@@ -86,6 +86,14 @@ set balance_tolerance_ps 8
 set balance_rounds 5
 set balance_pad_step_ps 30
 
+# repairs on the routed database: the pins over their slew limit, then setup
+# and hold on extracted parasitics
+set eco_repairs {slew timing}
+# Hold repair on global routes took 20 minutes and added 7 buffers, leaving
+# 293 endpoints short by up to 26 ps (run G4): hold is left to the repair on
+# extracted parasitics after detailed routing.
+set route_hold_repair 0
+
 # clock tree and routing
 # Hold keeps 10 ps beyond the block's own analysis, because flat timing
 # across the levels reads hold inside a block a few ps worse.
