@@ -140,3 +140,41 @@ K3    top tree, chain   -247.1    -151.0    --           six buffers,
 Not run: detailed routing, GDS and the layout checks of the top, flat timing
 across the levels, the clock-level, IR-share and idle-power scripts (each
 needs the top's sign-off run), and the scan shift run at the top.
+
+Partitions rebuilt (R2)
+-----------------------
+
+Both partitions were rebuilt from synthesis with the RTL and constraints of
+commit 4267c1d (``make final-LEVEL abstract-LEVEL``, bank on 4 threads,
+walker on 8). The walker lays M5 straps over its memories at a fifth of the
+core's pitch, joined to its M6 straps, and its setup repair keeps 20 ps in
+hand. A slip in a shell command ended both routing runs 55 minutes in; they
+were started again from their tree databases, and their routing stages then
+took 83 minutes (bank) and 128 minutes (walker) beside the top's runs.
+
+The walker's second sign-off run on it (S6 of the walker, with
+``--record``) passed in full:
+
+======================= =========== =====================================
+Figure                  Walker (S6) Walker before (S3)
+======================= =========== =====================================
+Setup slack, SS         +0.9 ps     -21.4 ps (7 endpoints)
+Hold slack, FF          +4.1 ps     -3.7 ps (1 endpoint)
+Static drop             0.39%       2.03% (limit 1%)
+Clock latency, SS       322 ps      321 ps
+Clock skew              79 ps       79 ps
+Port skew               27 ps       25 ps
+Clock slew              50.8 ps     47.5 ps
+Power at 943 ps, TT     39.5 mW     39.7 mW
+Placed cells            30,212      31,162
+Router markers, DRC     0, 0        0, 0
+======================= =========== =====================================
+
+The bank's first run on its rebuilt database (S5 of the bank) passed every
+check but the slew limit at the fast corner::
+
+    fail slew/func/FF: 12 pins over; worst place2168/A 0.324 ns (at most 0.32), _11203_/A 0.3236 ns (at most 0.32)
+
+The flow's own extraction read those pins under the limit (at most 307 ps),
+so its slew repair had resized one driver only. The repair now looks for
+pins within 20 ps of the limit, at each corner in turn.

@@ -6,18 +6,18 @@ svx_bank,bench_line_rate_permille,1000
 svx_bank,bench_load_end_ns,4487
 svx_bank,bench_load_start_ns,2557
 svx_bank,bench_zero_line_latency_cycles,15
-svx_bank,cell_area_um2,2475.22
+svx_bank,cell_area_um2,2486.37
 svx_bank,core_area_um2,11726.5
 svx_bank,die_area_um2,12738
 svx_bank,excepted_endpoints,0
 svx_bank,exceptions,2
-svx_bank,hold_slack_ns,0.00791
+svx_bank,hold_slack_ns,0.008483
 svx_bank,period_ns,0.943
-svx_bank,power_mw,15.4176
-svx_bank,setup_slack_ns,0.024562
-svx_bank,synth_cells,13572
+svx_bank,power_mw,15.4732
+svx_bank,setup_slack_ns,0.002446
+svx_bank,synth_cells,13598
 svx_bank,timed_endpoints,16730
-svx_bank,wire_length_um,153741
+svx_bank,wire_length_um,154330
 svx_walker,bench_cycles,8161
 svx_walker,bench_idle_end_ns,6792
 svx_walker,bench_idle_start_ns,4813
@@ -25,15 +25,15 @@ svx_walker,bench_line_rate_permille,1000
 svx_walker,bench_load_end_ns,4487
 svx_walker,bench_load_start_ns,2557
 svx_walker,bench_zero_line_latency_cycles,15
-svx_walker,cell_area_um2,4700.05
+svx_walker,cell_area_um2,4635.35
 svx_walker,core_area_um2,21700.6
 svx_walker,die_area_um2,22992.1
 svx_walker,excepted_endpoints,0
 svx_walker,exceptions,2
-svx_walker,hold_slack_ns,-0.00369
+svx_walker,hold_slack_ns,0.004063
 svx_walker,period_ns,0.943
-svx_walker,power_mw,39.6545
-svx_walker,setup_slack_ns,-0.021412
-svx_walker,synth_cells,25189
+svx_walker,power_mw,39.5257
+svx_walker,setup_slack_ns,0.000918
+svx_walker,synth_cells,25221
 svx_walker,timed_endpoints,24968
-svx_walker,wire_length_um,313096
+svx_walker,wire_length_um,308331

@@ -19,9 +19,16 @@ if {$::env(ECO_PASS) == "find"} {
   write_spef $build_dir/5_route.spef
   read_spef $build_dir/5_route.spef
 
-  utl::teeStringBegin
-  report_check_types -max_slew -violators
-  set log [utl::teeStringEnd]
+  # The pins are looked for within 20 ps of the 320 ps limit, at each corner
+  # on its own: the sign-off run S5 of the bank found 12 pins at up to 0.324
+  # ns at the fast corner that this extraction read under the limit.
+  set_max_transition 300 [current_design]
+  set log ""
+  foreach corner {slow fast} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators -corner $corner
+    append log [utl::teeStringEnd] "\n"
+  }
   set drivers {}
   foreach line [split $log "\n"] {
     if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> instance pin]} {
