@@ -34,9 +34,16 @@ if {$::env(ECO_PASS) == "find"} {
     if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> instance pin]} {
       continue
     }
-    set driver [[[[$block findInst $instance] findITerm $pin] getNet] getFirstOutput]
-    if {$driver != "NULL" && [lsearch -exact $drivers [[$driver getInst] getName]] < 0} {
-      lappend drivers [[$driver getInst] getName]
+    # The names are the timer's, which may be escaped, so the driver is
+    # found through the timer too. A net driven from a port has none.
+    set net [get_nets -of_objects [get_pins $instance/$pin]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 0} {
+      continue
+    }
+    set name [get_full_name [get_cells -of_objects $driver]]
+    if {[lsearch -exact $drivers $name] < 0} {
+      lappend drivers $name
     }
   }
   set out [open $build_dir/5_eco_drivers.txt w]
@@ -66,6 +73,10 @@ foreach name [split [string trim $drivers] "\n"] {
     continue
   }
   set inst [$block findInst $name]
+  if {$inst == "NULL"} {
+    puts "eco: $name is not found in the database and is left"
+    continue
+  }
   set master [[$inst getMaster] getName]
   if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(\w+)$} $master -> size vt] || ![dict exists $next_size $size]} {
     puts "eco: $name ($master) is not a buffer and is left"

@@ -12,12 +12,14 @@ hardened partitions (one walker, four assembly banks) and 14 SRAMs.
 
 The routed partitions are in `runs/svx_bank_final.png` and `runs/svx_walker_final.png`.
 
-The design is **not signed off**. The bank is routed and passes `signoff`
-in full (run S4). The walker is routed and its sign-off run lists setup,
-IR drop and, at the time of that run, gate-level failures (run S3). The top
-is placed, but its clock tree misses hold on over 1,600 endpoints and its
-global routing did not converge, so it has no routed database, GDS or full
-sign-off run yet. The RTL is not frozen.
+The design is **not signed off**. Both partitions were rebuilt from the
+frozen RTL (run R2). The walker passes `signoff` in full (run S6 of the
+walker). The bank passes every check but the slew limit at the fast corner,
+on 12 pins up to 4 ps over (run S5 of the bank); its repair is being rerun.
+The top's clock tree is now balanced branch by branch, its global routing
+ends with no overflow and its detailed routing with no marker (run R4);
+its repair on the routed database, GDS and sign-off run follow. The RTL is
+frozen at commit 4267c1d (see RTL freeze in the slice specification).
 
 ## Targets and measured results
 
@@ -25,17 +27,17 @@ sign-off run yet. The RTL is not frozen.
 |---|---|---|---|
 | Sustained rate, metadata hits | 1000 permille | 1000 permille | bench `test=workload`, runs C1, S4 |
 | Zero-line latency from AR | at most 18 cycles | 15 cycles | bench `test=workload`, runs C1, S4 |
-| Core clock, setup at SS after routing | 943 ps | bank +24.6 ps, walker -21.4 ps (7 endpoints), top not routed | runs S4, S3 |
-| Hold at FF after routing | 0 ps | bank +7.9 ps, walker -3.7 ps (1 endpoint), top -63.3 ps at its tree | runs S4, S3, K1 |
-| Static drop, partition share | 1% | bank 0.27%, walker 2.03% | runs S4, S3 |
-| Sign-off verdict | SIGNOFF PASS | bank PASS, walker FAIL (slack, ir), top FAIL (not routed) | runs S4, S3, S1 of the top |
-| Placed cells | about 110,000 | bank 15,420 x 4 and walker 31,162 routed, top 20,262 placed | runs S4, S3, P2 |
-| SLVT share of cells | at most 28% | bank 1.5%, walker 6.2% | run R1, `make check-targets` at 6_final |
-| Utilization | bank 46%, walker 48% | bank 48.0%, walker 51.2% after routing (46.3% and 48.7% placed) | runs R1, P1 |
+| Core clock, setup at SS after routing | 943 ps | bank +2.4 ps, walker +0.9 ps, top +5.8 ps on the routed database before its repair | runs S5 (bank), S6 (walker), R4 |
+| Hold at FF after routing | 0 ps | bank +8.5 ps, walker +4.1 ps, top -57.5 ps on 441 endpoints before its repair | runs S5, S6, R4 |
+| Static drop, partition share | 1% | bank 0.20%, walker 0.39% | runs S5, S6 |
+| Sign-off verdict | SIGNOFF PASS | walker PASS, bank FAIL (slew at FF), top not run on a routed database yet | runs S6, S5 |
+| Placed cells | about 110,000 | bank 15,555 x 4 and walker 30,212 routed | runs S5, S6 |
+| SLVT share of cells | at most 28% | bank 1.1%, walker 7.4% | run R2, `make check-targets` at 6_final |
+| Utilization | bank 46%, walker 48% | bank 48.1%, walker 50.9% after routing | run R2, `make check-targets` at 6_final |
 | Channels between partitions | at most 12 um | 11.1 um | run P1 |
 | Top outline | 2.5:1 | 524.0 x 209.5 um (2.50:1) | run P1 |
-| Power at TT on the workload | (none) | bank 15.4 mW, walker 39.7 mW | runs S4, S3 |
-| Scan shift through every chain | every chain | bank 2 of 2, walker 4 of 4 on the routed netlists; top not run | `make scan-shift-LEVEL` on R1 |
+| Power at TT on the workload | (none) | bank 15.5 mW, walker 39.5 mW | runs S5, S6 |
+| Scan shift through every chain | every chain | walker 4 of 4 on the routed netlist of R2; bank 2 of 2 on R1's; top not run | `make scan-shift-LEVEL` |
 | Mutants caught (top) | 26 of 30, 14 of 20 | passes | run S1 of the top |
 | Line and branch coverage | 90% | passes at every level | runs S4, S3, S1 of the top, C2 |
 | Ring clock 200 MHz, idle power, flat timing, clock levels, IR share | see the limits | not measured: they need the routed top | |
@@ -93,19 +95,12 @@ The documents are in `doc/`, in reStructuredText.
 Every unmet sign-off item and target stands in `signoff/pending`. Beyond
 those:
 
-- The top has no routed database. Its tree, balanced to the partitions'
-  insertion delays with chains of delay buffers, leaves the top's registers
-  up to 530 ps after the root clock gates and misses hold at the slave
-  port, and its global routing did not converge with the hold buffers in
-  (runs K1, G1). The top's scan shift run, flat timing, clock levels, IR
-  share and idle power need that database.
-- Both partitions must be rebuilt before the next top run: their RTL gained
-  the reset flags of their checks, and the walker's metadata inputs a least
-  delay, after their databases were made. The bank passed in full on its
-  netlist, which the rtl check proves equal to the new RTL.
-- The walker misses setup by 21.4 ps and its drop is 2.03% against its 1%
-  share, at a tag macro.
-- The RTL is not frozen.
+- The top: repair on the routed database (setup and hold on extracted
+  parasitics, slew), fill, GDS and its sign-off run; then its scan shift
+  run, flat timing, clock levels, IR share and idle power, which need it.
+- The bank's slew repair on the routed database is being rerun for the 12
+  pins over the limit at the fast corner, which the flow's own extraction
+  read under it; the repair now looks within 20 ps of the limit.
 - `measure-fails` was seen to fail each script only on stand-in data made
   from placed databases; flat timing and the clock-level script have not
   yet been seen to pass.
