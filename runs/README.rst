@@ -24,6 +24,12 @@ S3    sign-off          walker  -21.4    -44.0     -3.7   0        0   4,700
 P2    placement         top     -18.0    -34.7     --     --       --  3,289
 K1    clock tree        top     -221.4   -801.7    -63.3  --       --  --
 G1    global route      top     --       --        --     stopped  --  --
+K7    clock tree        top     -4.6     -4.6      +8.4   --       --  --
+G4    global route      top     --       --        --     0        --  --
+K8    clock tree        top     +1.3     0         +8.3   --       --  --
+R4    detailed route    top     +0.7     0         -26.5  0        0   --
+S5    sign-off          bank    +2.4     0         +8.5   0        0   2,486
+S6    sign-off          walker  +0.9     0         +4.1   0        0   4,635
 ===== ================= ======= ======== ========= ====== ======== === ==========
 
 Sign-off rows are signoff's own figures, at the slow corner for setup and
@@ -54,6 +60,19 @@ G1     the top's routing stage, stopped in global routing
 K2     a tree without insertion delay on the P2 placement (probe)
 K3     the root clock gates on the port's net and a delay chain ahead of
        the rest of the tree, on the P2 placement (probe)
+K4-K7  the top's tree balanced by branch on the P2 placement and R1's
+       views, each stage's script run by hand (probes; see the clock tree
+       record)
+G2-G4  the top's global routing on the K7 tree: G2 as it stood, G3 with
+       channel repeaters, G4 with the partitions' obstructions lifted
+R2     ``make final-LEVEL abstract-LEVEL`` of the bank and the walker from
+       synthesis, RTL of commit 4267c1d, flow of 4a0ca21 from the slew
+       repair on
+K8, R4 the top from floorplan to detailed routing on R2's views, each
+       stage's script run by hand (flow of 4a0ca21); R4's hold figure is on
+       global routes, before the repair on the routed database
+S5, S6 ``signoff run`` in full on R2's bank (S5) and walker (S6, with
+       ``--record``)
 C2     ``.ci/run`` in a clean clone of commit 644f828, repeated on
        ad4a972 (C3) and ea236be (C4), each with an empty build folder
        and HOME: 4 passed, 0 failed
