@@ -74,11 +74,12 @@ for {set chain 0} {$chain < 15} {incr chain} {
 }
 # In shift the scan inputs take 30% of the period outside. In func they
 # carry nothing, since scan_en holds every chain's first flop on its
-# functional input, and the tester holds them steady: they keep the period
-# as a static input, so that a chain's first flop keeps a constraint. The
+# functional input, and the tester holds them steady: they take 5% of the
+# period outside, the least that the sign-off accepts for a timed input, so
+# that a chain's first flop keeps a constraint. The
 # bank chains' inputs on the west edge run up to 450 um to the east banks
 # (run K5: 254 ps short at 30%).
-set scan_input_pct [expr {$sdc_mode == "shift" ? 0.3 : 0.0}]
+set scan_input_pct [expr {$sdc_mode == "shift" ? 0.3 : 0.05}]
 set_input_delay -max [expr {$scan_input_pct * $core_period}] {*}$core_edge $core_scan_inputs
 set_input_delay -min 0 {*}$core_edge $core_scan_inputs
 set_output_delay -max [expr {0.3 * $core_period}] {*}$core_edge $core_scan_outputs

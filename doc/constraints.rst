@@ -50,9 +50,9 @@ Ports                                     Clock        ``func``  ``shift`` Drive
 ``s_axi_*``                               ``core_clk`` 470 ps    3 ns      ``BUFx2_ASAP7_75t_R``
 ``m_axi_*``                               ``core_clk`` 380 ps    3 ns      ``BUFx2_ASAP7_75t_R``
 ``ring_in_*``, ``ring_out_*``             ``ring_clk`` 2.2 ns    3 ns      ``BUFx2_ASAP7_75t_R``
-``scan_in[14:0]``                         ``core_clk`` 0         3 ns      ``BUFx2_ASAP7_75t_R``
+``scan_in[14:0]``                         ``core_clk`` 47 ps     3 ns      ``BUFx2_ASAP7_75t_R``
 ``scan_out[14:0]``                        ``core_clk`` not timed 3 ns      ``BUFx2_ASAP7_75t_R``
-``scan_in[15]``                           ``ring_clk`` 0         3 ns      ``BUFx2_ASAP7_75t_R``
+``scan_in[15]``                           ``ring_clk`` 250 ps    3 ns      ``BUFx2_ASAP7_75t_R``
 ``scan_out[15]``                          ``ring_clk`` not timed 3 ns      ``BUFx2_ASAP7_75t_R``
 ``core_rst_n``, ``ring_rst_n``            none         bounded   bounded   ``BUFx2_ASAP7_75t_R``
 ``core_clk``, ``ring_clk``                clock                            ``BUFx4_ASAP7_75t_R``
@@ -62,9 +62,9 @@ In ``shift`` the tester drives and samples every port, and 30% of the
 10 ns period is left outside the slice. Chain 15 is shifted by
 ``ring_clk``, so its ports are timed against that clock. In ``func`` the
 scan inputs carry nothing, since ``scan_en`` holds the first flop of every
-chain on its functional input, and the tester holds them steady: they are
-timed as static inputs, with no delay outside, so that each chain's first
-flop keeps a constraint. At 30% the inputs of the bank chains, which enter
+chain on its functional input, and the tester holds them steady: they take
+5% of the period outside, the least that the sign-off accepts for a timed
+input, so that each chain's first flop keeps a constraint. At 30% the inputs of the bank chains, which enter
 on the west edge and run up to 450 um to the east banks, missed the banks'
 setup by up to 254 ps in the top's tree run K5.
 

@@ -34,12 +34,12 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 # In func the scan inputs carry nothing (scan_en holds every chain's first
-# flop on its functional input) and are held steady, so they keep the whole
-# period as a static input.
+# flop on its functional input) and are held steady, so they take 5% of the
+# period outside, the least that the sign-off accepts for a timed input.
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
-input_pct = [0.0, 0.0]
+input_pct = [0.0, 5.0]
 output_pct = [0.0, 30.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0

@@ -148,7 +148,28 @@ foreach inst $resized {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# The router can stop with DRT-1231 on a pin of a net that was not touched,
+# whose access the new cells took (run R4 of the top:
+# u_ring_node.request_data[28]/SE). That net's wires are taken off too and
+# the routing is run again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+    fail "detailed routing stopped: $message"
+  }
+  set net [get_nets -of_objects [get_pins $pin]]
+  set net [$block findNet [get_full_name $net]]
+  if {$net == "NULL" || [$net getWire] == "NULL"} {
+    fail "detailed routing stopped at $pin, whose net has no wire to take off"
+  }
+  puts "eco: routing again without the wires of [$net getName], for $pin"
+  odb::dbWire_destroy [$net getWire]
+}
 global_connect
 save_stage 5_eco
 
