@@ -178,3 +178,20 @@ check but the slew limit at the fast corner::
 The flow's own extraction read those pins under the limit (at most 307 ps),
 so its slew repair had resized one driver only. The repair now looks for
 pins within 20 ps of the limit, at each corner in turn.
+
+The top routed and its first full sign-off (R4, S2 of the top)
+-------------------------------------------------------------------
+
+The top was built from its floorplan on R2's views (tree K8: setup +1.3 ps,
+hold +8.3 ps, 3,090 hold buffers, 248 pads). Global routing ended with no
+overflow and detailed routing with no marker in 53 minutes (08:36 to 09:29).
+Its repair on the routed database resized 116 slew drivers and added 145
+hold buffers (424 cells in all) on extracted parasitics; its first routing
+stopped with DRT-1231 on a pin whose net it had not touched, and the rerun,
+with that net unrouted, ended after 64 rounds with 587 markers. The flow's
+final figures: setup +7.0 ps, hold +5.6 ps, 29 slew violations.
+
+``signoff run`` in full on it (S2 of the top) passed 23 checks, slack among
+them, and failed macros, electrical, clocks, ir, drc, lvs and record, as
+listed in signoff/pending. The bank's rerun of its slew repair passed in
+full (S7 of the bank, with ``--record``).

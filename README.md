@@ -13,13 +13,15 @@ hardened partitions (one walker, four assembly banks) and 14 SRAMs.
 The routed partitions are in `runs/svx_bank_final.png` and `runs/svx_walker_final.png`.
 
 The design is **not signed off**. Both partitions were rebuilt from the
-frozen RTL (run R2). The walker passes `signoff` in full (run S6 of the
-walker). The bank passes every check but the slew limit at the fast corner,
-on 12 pins up to 4 ps over (run S5 of the bank); its repair is being rerun.
-The top's clock tree is now balanced branch by branch, its global routing
-ends with no overflow and its detailed routing with no marker (run R4);
-its repair on the routed database, GDS and sign-off run follow. The RTL is
+frozen RTL (run R2) and pass `signoff` in full: the walker in run S6 and the
+bank, after its slew repair was rerun, in run S7. The top was routed, repaired
+on its routed database and streamed (run R4); its first full sign-off run
+(S2 of the top) passes 23 checks, setup and hold among them, and fails
+macros, electrical (slew), clocks (port skew, clock slew), ir (feed points),
+drc, lvs (one short) and record, each listed in `signoff/pending`. The RTL is
 frozen at commit 4267c1d (see RTL freeze in the slice specification).
+
+![routed top level](runs/svx_slice_final.png)
 
 ## Targets and measured results
 
@@ -30,7 +32,7 @@ frozen at commit 4267c1d (see RTL freeze in the slice specification).
 | Core clock, setup at SS after routing | 943 ps | bank +2.4 ps, walker +0.9 ps, top +5.8 ps on the routed database before its repair | runs S5 (bank), S6 (walker), R4 |
 | Hold at FF after routing | 0 ps | bank +8.5 ps, walker +4.1 ps, top -57.5 ps on 441 endpoints before its repair | runs S5, S6, R4 |
 | Static drop, partition share | 1% | bank 0.20%, walker 0.39% | runs S5, S6 |
-| Sign-off verdict | SIGNOFF PASS | walker PASS, bank FAIL (slew at FF), top not run on a routed database yet | runs S6, S5 |
+| Sign-off verdict | SIGNOFF PASS | walker PASS, bank PASS, top FAIL (7 checks) | runs S6, S7, S2 of the top |
 | Placed cells | about 110,000 | bank 15,555 x 4 and walker 30,212 routed | runs S5, S6 |
 | SLVT share of cells | at most 28% | bank 1.1%, walker 7.4% | run R2, `make check-targets` at 6_final |
 | Utilization | bank 46%, walker 48% | bank 48.1%, walker 50.9% after routing | run R2, `make check-targets` at 6_final |
@@ -95,12 +97,13 @@ The documents are in `doc/`, in reStructuredText.
 Every unmet sign-off item and target stands in `signoff/pending`. Beyond
 those:
 
-- The top: repair on the routed database (setup and hold on extracted
-  parasitics, slew), fill, GDS and its sign-off run; then its scan shift
-  run, flat timing, clock levels, IR share and idle power, which need it.
-- The bank's slew repair on the routed database is being rerun for the 12
-  pins over the limit at the fast corner, which the flow's own extraction
-  read under it; the repair now looks within 20 ps of the limit.
+- The top: its routed repair left 587 router markers after 64 rounds,
+  which give the drc and lvs failures; slew, port skew, clock slew and the
+  IR feed points are open. Its scan shift run, flat timing, clock levels,
+  IR share and idle power were not run in this pass.
+- The top was built by running each stage's script by hand on the
+  partitions' views of R2 (flow of 03bf78e, scan inputs then at 0% in func);
+  `make signoff` from a clean checkout has not been run on this flow.
 - `measure-fails` was seen to fail each script only on stand-in data made
   from placed databases; flat timing and the clock-level script have not
   yet been seen to pass.
