@@ -67,31 +67,59 @@ proc balance_sinks {iterm} {
   return $sinks
 }
 
-# Arrivals are read at the corner that balancing is set for: the slow one's
-# late arrival or the fast one's early arrival.
-proc balance_arrival {iterm} {
-  global balance_corner
-  set property [expr {[info exists balance_corner] && $balance_corner == "fast" ? "arrival_min_rise" : "arrival_max_rise"}]
-  return [get_property [get_pins [balance_pin_name $iterm]] $property]
+# Arrivals are read at a corner: the slow one's late arrival, the fast
+# one's early arrival, or for "both" the mean of the two. A pad buffer slows
+# about two and a half times from the fast corner to the slow one and a
+# long branch's tree about twice, so a branch balanced at one corner is off
+# at the other; balanced on the mean, it is off by about as much at each,
+# one early and the other late.
+proc balance_arrival {iterm corner} {
+  set pin [get_pins [balance_pin_name $iterm]]
+  if {$corner == "both"} {
+    return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+  }
+  set property [expr {$corner == "fast" ? "arrival_min_rise" : "arrival_max_rise"}]
+  return [get_property $pin $property]
 }
 
-# Mean arrival of a branch's registers, a partition counted by its own
-# registers' mean.
-proc balance_branch_arrival {sinks} {
+# Mean arrival of a branch's registers at a corner, a partition counted by
+# its own registers' mean there.
+proc balance_branch_arrival {sinks corner} {
   global balance_partition_latency
   set total 0.0
   set count 0
   foreach sink $sinks {
     lassign $sink kind iterm
-    set arrival [balance_arrival $iterm]
+    set arrival [balance_arrival $iterm $corner]
     if {$kind == "partition"} {
       set master [[[$iterm getInst] getMaster] getName]
-      set arrival [expr {$arrival + [dict get $balance_partition_latency $master]}]
+      set arrival [expr {$arrival + [dict get $balance_partition_latency $corner $master]}]
     }
     set total [expr {$total + $arrival}]
     incr count
   }
   return [expr {$count > 0 ? $total / $count : ""}]
+}
+
+proc balance_is_partition_branch {sinks} {
+  foreach sink $sinks {
+    if {[lindex $sink 0] == "partition"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The corner that a branch is balanced at, and the pad step there.
+proc balance_branch_corner {sinks} {
+  global balance_corner
+  set kind [expr {[balance_is_partition_branch $sinks] ? "partitions" : "registers"}]
+  return [expr {[llength $balance_corner] == 1 ? $balance_corner : [dict get $balance_corner $kind]}]
+}
+
+proc balance_step {corner} {
+  global balance_pad_step_ps
+  return [expr {[llength $balance_pad_step_ps] == 1 ? $balance_pad_step_ps : [dict get $balance_pad_step_ps $corner]}]
 }
 
 # The branches of a clock, as a list of {name root_pins sinks}.
@@ -134,9 +162,48 @@ proc balance_branches {clock_port} {
   return $branches
 }
 
-# A chain of count buffers ahead of the root pins; the one nearest the
-# registers is sized for them.
+# Root pins that lie apart are split into clusters, each within the radius
+# of its first pin, so that no pad buffer drives a wire across the die: the
+# registers on one net of the upper tree may lie far apart (run S2 of the
+# top: one pad drove registers 185 um apart, and their clock slew reached
+# 153 ps).
+proc balance_clusters {root_pins radius} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set clusters {}
+  foreach iterm $root_pins {
+    lassign [$iterm getAvgXY] found x y
+    set placed 0
+    for {set i 0} {$i < [llength $clusters]} {incr i} {
+      lassign [lindex $clusters $i] cx cy pins
+      if {abs($x - $cx) + abs($y - $cy) <= $radius * $dbu} {
+        lappend pins $iterm
+        lset clusters $i [list $cx $cy $pins]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend clusters [list $x $y [list $iterm]]
+    }
+  }
+  set result {}
+  foreach cluster $clusters {
+    lappend result [lindex $cluster 2]
+  }
+  return $result
+}
+
+# A chain of count buffers ahead of each cluster of the root pins; the one
+# nearest the registers is sized for them.
 proc balance_pad {tag root_pins count} {
+  global balance_pad_radius_um
+  set radius [expr {[info exists balance_pad_radius_um] ? $balance_pad_radius_um : 1e9}]
+  foreach cluster [balance_clusters $root_pins $radius] {
+    balance_pad_chain $cluster $count
+  }
+}
+
+proc balance_pad_chain {root_pins count} {
   global balance_pad_cell balance_pad_drivers
   set loads {}
   set x 0
@@ -170,19 +237,25 @@ proc balance_report {branches file} {
   set out [open $file a]
   foreach branch [lsort -index 0 $branches] {
     lassign $branch name root_pins sinks
-    puts $out [format "  %-48s %5d sinks  root %7.1f ps  registers %7.1f ps" $name [llength $sinks] \
-      [balance_arrival [lindex $root_pins 0]] [balance_branch_arrival $sinks]]
+    set corner [balance_branch_corner $sinks]
+    puts $out [format "  %-48s %5d sinks  %-4s root %7.1f ps  registers %7.1f ps  (slow %7.1f  fast %7.1f)" \
+      $name [llength $sinks] $corner [balance_arrival [lindex $root_pins 0] $corner] \
+      [balance_branch_arrival $sinks $corner] [balance_branch_arrival $sinks slow] [balance_branch_arrival $sinks fast]]
   }
   close $out
 }
 
-# Delay every branch of the clock to the latest, within the tolerance. A
-# round adds as many pad buffers as fit the shortfall at the step given,
-# which is kept above one buffer's delay so that no branch overshoots.
+# Delay every branch of the clock to its target, within the tolerance. The
+# level's own registers are balanced at the corner set for them, and each
+# is delayed to the latest of them there. A partition's branch is balanced
+# at the corner set for partitions, to the mean arrival of the level's own
+# registers there; where both corners are the same, every branch goes to the
+# latest. A round adds as many pad buffers as fit the shortfall at the
+# corner's step, which is kept above one buffer's delay there so that no
+# branch overshoots.
 proc balance_clock {clock_port report} {
-  global balance_tolerance_ps balance_rounds balance_pad_step_ps
+  global balance_tolerance_ps balance_rounds
   set ::balance_pad_count 0
-  set step $balance_pad_step_ps
   set out [open $report w]
   puts $out "Clock $clock_port: branches before balancing"
   close $out
@@ -191,26 +264,43 @@ proc balance_clock {clock_port report} {
   for {set round 1} {$round <= $balance_rounds} {incr round} {
     set branches [balance_branches $clock_port]
     set arrivals {}
-    set latest 0.0
+    set latest [dict create slow 0.0 fast 0.0 both 0.0]
+    set register_sum [dict create slow 0.0 fast 0.0 both 0.0]
+    set register_count 0
     foreach branch $branches {
-      set arrival [balance_branch_arrival [lindex $branch 2]]
+      set sinks [lindex $branch 2]
+      set corner [balance_branch_corner $sinks]
+      set arrival [balance_branch_arrival $sinks $corner]
       lappend arrivals $arrival
-      set latest [expr {max($latest, $arrival)}]
+      dict set latest $corner [expr {max([dict get $latest $corner], $arrival)}]
+      if {![balance_is_partition_branch $sinks]} {
+        foreach c {slow fast both} {
+          dict set register_sum $c [expr {[dict get $register_sum $c] + [balance_branch_arrival $sinks $c] * [llength $sinks]}]
+        }
+        incr register_count [llength $sinks]
+      }
     }
+    set split [expr {[llength $::balance_corner] > 1 && [dict get $::balance_corner registers] != [dict get $::balance_corner partitions]}]
     set padded 0
     foreach branch $branches arrival $arrivals {
       lassign $branch name root_pins sinks
-      set short [expr {$latest - $arrival}]
+      set corner [balance_branch_corner $sinks]
+      if {$split && [balance_is_partition_branch $sinks]} {
+        set target [expr {$register_count > 0 ? [dict get $register_sum $corner] / $register_count : [dict get $latest $corner]}]
+      } else {
+        set target [dict get $latest $corner]
+      }
+      set short [expr {$target - $arrival}]
       if {$short <= $balance_tolerance_ps} {
         continue
       }
-      set count [expr {max(1, int(floor($short / $step)))}]
+      set count [expr {max(1, int(floor($short / [balance_step $corner])))}]
       balance_pad $name $root_pins $count
       incr padded
     }
     set out [open $report a]
-    puts $out [format "round %d: latest branch %.1f ps, %d branches padded, %d pad buffers so far" \
-      $round $latest $padded $::balance_pad_count]
+    puts $out [format "round %d: latest branch %.1f ps slow, %.1f ps fast, %.1f ps both, %d branches padded, %d pad buffers so far" \
+      $round [dict get $latest slow] [dict get $latest fast] [dict get $latest both] $padded $::balance_pad_count]
     close $out
     if {$padded == 0} {
       break
@@ -279,24 +369,30 @@ proc attach_partition_clock_gates {detached driver} {
   }
 }
 
-# Each partition's mean register arrival at a corner, late at the slow one
-# and early at the fast one, as its view stage wrote it.
-proc read_partition_latencies {corner} {
+# Each partition's mean register arrival at both corners, late at the slow
+# one and early at the fast one, as its view stage wrote it, and their mean:
+# a dictionary by corner (slow, fast, both) and partition.
+proc read_partition_latencies {} {
   global partitions build_dir
-  set key [expr {$corner == "fast" ? "early" : "late"}]
   set latencies {}
+  foreach corner {slow fast} {
+    set key [expr {$corner == "fast" ? "early" : "late"}]
+    foreach master $partitions {
+      set file [file dirname $build_dir]/$master/clock_latency_$corner.txt
+      if {![file exists $file]} {
+        fail "missing $file, the mean register arrival of partition $master"
+      }
+      set in [open $file]
+      set values [string trim [read $in]]
+      close $in
+      if {[catch {dict get $values $key} value] || ![string is double -strict $value]} {
+        fail "no $key latency in $file: '$values'"
+      }
+      dict set latencies $corner $master $value
+    }
+  }
   foreach master $partitions {
-    set file [file dirname $build_dir]/$master/clock_latency_$corner.txt
-    if {![file exists $file]} {
-      fail "missing $file, the mean register arrival of partition $master"
-    }
-    set in [open $file]
-    set values [string trim [read $in]]
-    close $in
-    if {[catch {dict get $values $key} value] || ![string is double -strict $value]} {
-      fail "no $key latency in $file: '$values'"
-    }
-    dict set latencies $master $value
+    dict set latencies both $master [expr {([dict get $latencies slow $master] + [dict get $latencies fast $master]) / 2.0}]
   }
   return $latencies
 }

@@ -313,6 +313,23 @@ proc reserve_slack {on} {
   }
 }
 
+# Electrical repair, by default with the test pins free so that the scan
+# enable and test mode trees are buffered too. A level may bound the length of a wire
+# that one driver takes: the placement estimates read long wires well under
+# their extraction (run S2 of the top: 195 um nets at 0.51 ns against the
+# limit of 0.32 ns).
+proc repair_design_level {{free_test_ports 1}} {
+  global test_ports max_wire_length_um
+  set length [expr {[info exists max_wire_length_um] ? [list -max_wire_length $max_wire_length_um] : {}}]
+  if {$free_test_ports} {
+    unset_case_analysis [get_ports $test_ports]
+  }
+  repair_design -slew_margin 10 -cap_margin 10 {*}$length
+  if {$free_test_ports} {
+    set_case_analysis 0 [get_ports $test_ports]
+  }
+}
+
 # Setup is repaired with the reserves on. Hold is repaired with the test pins
 # free, so that the shift paths of the chains are repaired too, and a repair
 # that runs out of buffers (RSZ-0060) keeps what it inserted, so that the

@@ -104,7 +104,7 @@ if {[info exists clock_balance]} {
   read_constraints $::env(FUNC_SDC)
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  set balance_partition_latency [read_partition_latencies $balance_corner]
+  set balance_partition_latency [read_partition_latencies]
   file delete $report_dir/clock_balance.txt
   foreach clock_port $clock_balance {
     balance_clock $clock_port $report_dir/clock_balance_$clock_port.txt

@@ -139,14 +139,70 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-foreach inst $resized {
+# The nets of the changed cells are routed again, and so are the nets of
+# the cells beside them: the router keeps a routed net as it is, so a wire of
+# a neighbour that the moved cell now meets stays a marker to the end (run
+# R4 of the top: 587 markers from the second round to the 64th, around the
+# resized and added cells).
+proc eco_destroy_wire {net} {
+  if {$net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    return 1
+  }
+  return 0
+}
+
+proc eco_destroy_inst_wires {inst} {
+  set count 0
   foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    incr count [eco_destroy_wire [$iterm getNet]]
+  }
+  return $count
+}
+
+proc eco_neighbours {changed reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bin [expr {int(10 * $dbu)}]
+  set grid [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend grid "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $inst
+  }
+  set margin [expr {int($reach * $dbu)}]
+  set found [dict create]
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $margin}]
+    set y0 [expr {[$box yMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set y1 [expr {[$box yMax] + $margin}]
+    for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+      for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+        if {![dict exists $grid "$bx,$by"]} {
+          continue
+        }
+        foreach other [dict get $grid "$bx,$by"] {
+          set obox [$other getBBox]
+          if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
+            dict set found $other 1
+          }
+        }
+      }
     }
   }
+  return [dict keys $found]
 }
+
+set neighbours [eco_neighbours $resized 0.3]
+set destroyed 0
+foreach inst $neighbours {
+  incr destroyed [eco_destroy_inst_wires $inst]
+}
+puts "eco: wires of $destroyed nets taken off, on [llength $resized] changed cells and [expr {[llength $neighbours] - [llength $resized]}] beside them"
 global_route -end_incremental
 # The router can stop with DRT-1231 on a pin of a net that was not touched,
 # whose access the new cells took (run R4 of the top:
@@ -169,6 +225,70 @@ for {set attempt 1} {1} {incr attempt} {
   }
   puts "eco: routing again without the wires of [$net getName], for $pin"
   odb::dbWire_destroy [$net getWire]
+}
+
+# Markers that the router leaves are routed once more without the wires of
+# the nets and cells that they name, up to three times.
+proc eco_marker_nets {report} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set in [open $report]
+  while {[gets $in line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    # The names keep their escapes, as the database holds them.
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        set net [$block findNet $name]
+        if {$net == "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net != "NULL" && ![$net isSpecial]} {
+          dict set nets $net 1
+        }
+      } elseif {[regexp {^inst:(.+)$} $source -> name]} {
+        set inst [$block findInst $name]
+        if {$inst == "NULL"} {
+          set inst [$block findInst [string map {\\ {}} $name]]
+        }
+        if {$inst != "NULL"} {
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net != "NULL" && ![$net isSpecial]} {
+              dict set nets $net 1
+            }
+          }
+        }
+      }
+    }
+  }
+  close $in
+  return [dict keys $nets]
+}
+
+proc eco_marker_count {report} {
+  set in [open $report]
+  set count [regexp -all {violation type} [read $in]]
+  close $in
+  return $count
+}
+
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set markers [eco_marker_count $report_dir/5_eco_drc.rpt]
+  if {$markers == 0} {
+    break
+  }
+  set nets [eco_marker_nets $report_dir/5_eco_drc.rpt]
+  set destroyed 0
+  foreach net $nets {
+    incr destroyed [eco_destroy_wire $net]
+  }
+  puts "eco: $markers markers left; routing again without the wires of $destroyed nets that they name"
+  if {$destroyed == 0} {
+    break
+  }
+  detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 global_connect
 save_stage 5_eco

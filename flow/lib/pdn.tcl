@@ -10,8 +10,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 set lower M2
 foreach {layer strap} $pdn_straps {
+  # A strap set may name the rail it starts with, so that the straps of each
+  # rail lie where the level's supply is fed.
+  set start [expr {[dict exists $strap starts_with] ? [list -starts_with [dict get $strap starts_with]] : {}}]
   add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
-    -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+    -pitch [dict get $strap pitch] -offset [dict get $strap offset] {*}$start
   if {[dict exists $strap cut_pitch]} {
     add_pdn_connect -grid core -layers [list $lower $layer] -cut_pitch [dict get $strap cut_pitch]
   } else {
@@ -42,10 +45,14 @@ if {[llength [used_memories]] > 0} {
 
 # partitions
 # A hardened partition brings its own grid, whose top straps are its supply
-# pins. The top's straps that pass over it are joined to them.
-foreach {partition layers} $pdn_partition_connects {
+# pins. The top's straps that pass over it are joined to them, with the cut
+# pitch given after the two layers where the default via arrays break the
+# kit's cut spacing.
+foreach {partition connect} $pdn_partition_connects {
   define_pdn_grid -name $partition -macro -cells $partition -halo [lrepeat 4 $macro_halo]
-  add_pdn_connect -grid $partition -layers $layers
+  lassign $connect lower upper cut_pitch
+  set pitch [expr {$cut_pitch == "" ? {} : [list -cut_pitch $cut_pitch]}]
+  add_pdn_connect -grid $partition -layers [list $lower $upper] {*}$pitch
 }
 
 pdngen

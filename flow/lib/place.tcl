@@ -45,17 +45,13 @@ if {[info exists channel_repeaters]} {
 # The constraints hold the test pins by case analysis, and repair_design
 # leaves constant nets alone. The analysis is lifted while the scan enable
 # and test mode trees are buffered, and restored for timing repair.
-unset_case_analysis [get_ports $test_ports]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports $test_ports]
+repair_design_level
 detailed_placement
 
 # Legalizing moves buffers that repair_design left over the partitions of the
 # top into the strips, so the electrical repair runs once more.
 estimate_parasitics -placement
-unset_case_analysis [get_ports $test_ports]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports $test_ports]
+repair_design_level
 detailed_placement
 
 # timing repair

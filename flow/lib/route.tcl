@@ -16,13 +16,25 @@ save_stage 5_1_grt
 
 # repair on global routes
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_level 0
 # A level may leave hold to the repair on the routed database.
 repair_setup_and_hold [expr {![info exists route_hold_repair] || $route_hold_repair}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repaired.rpt
 estimate_parasitics -global_routing
+
+# Legalizing moves the buffers that the repair put over a partition out to
+# its edge, which leaves a long wire behind them (run S2 of the top: a
+# buffer pushed from over a bank to its foot drove 163 um up to an output).
+# A level may run the electrical repair once more on the new routes.
+if {[info exists route_design_passes] && $route_design_passes > 1} {
+  repair_design_level
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/5_1_congestion_repaired.rpt
+  estimate_parasitics -global_routing
+}
 report_stage 5_1_grt
 
 if {[info exists ::env(STOP_AFTER_GLOBAL)] && $::env(STOP_AFTER_GLOBAL)} {

@@ -22,15 +22,24 @@ set tap_distance 30
 # M5 and M6 feed the strips' rails, M6 crosses the banks to join their M5
 # straps, and M7 crosses the walker to join its M6 straps. M8 and M9 carry
 # power alone. The cut pitches keep the vias on V6 and V8 apart by the
-# kit's spacing, which pdngen's default arrays break.
+# kit's spacing, which pdngen's default arrays break; over the walker too,
+# where the first sign-off of the top (run S2) found 3,456 V6 spacing and
+# width faults in the default arrays of the partition's grid.
+#
+# The M9 straps lie under the bumps of the floorplan: VDD at x = 25 um and
+# every 50 um after, VSS 25 um to the right of each. The core starts 2.16 um
+# into the die and pdngen measures the offset to the first strap's centre,
+# so the first VDD strap takes an offset of 22.84 um, and the spacing of
+# 23.4 um puts VSS 25 um from it. The first run of the top had them 2.4 um
+# apart (run S2: the feed points lay on no M9 wire).
 set pdn_straps {
   M5 {width 0.12 spacing 0.072 pitch 10.8 offset 1.2}
   M6 {width 0.288 spacing 0.096 pitch 10.8 offset 1.2}
   M7 {width 0.544 spacing 0.128 pitch 21.6 offset 2.4 cut_pitch 0.078}
   M8 {width 1.6 spacing 0.8 pitch 50.0 offset 6.0}
-  M9 {width 1.6 spacing 0.8 pitch 50.0 offset 6.0 cut_pitch 0.114}
+  M9 {width 1.6 spacing 23.4 pitch 50.0 offset 22.84 starts_with POWER cut_pitch 0.114}
 }
-set pdn_partition_connects {svx_bank {M5 M6} svx_walker {M6 M7}}
+set pdn_partition_connects {svx_bank {M5 M6} svx_walker {M6 M7 0.078}}
 set pdn_pin_layer M9
 
 # routing layers
@@ -54,6 +63,14 @@ set place_density 0.60
 set channel_repeaters {west {u_bank0 u_bank1} east {u_bank2 u_bank3}}
 set channel_repeater_cell BUFx4_ASAP7_75t_R
 set setup_margin_ps 0
+
+# The placement and global routing estimates read long wires far under their
+# extraction (run S2 of the top: 163 um from a BUFx24 to an output buffer
+# read 0.21 ns estimated and 0.43 ns extracted), so one driver takes at most
+# 100 um of wire, and the electrical repair runs again after the buffers of
+# the global routing repair are legalized.
+set max_wire_length_um 100
+set route_design_passes 2
 set slack_reserves {}
 
 set unconstrained_allowed {}
@@ -77,14 +94,29 @@ set unconstrained_allowed {}
 # The tree builder's own latency balancing is left out: it delayed the
 # gated branches without balancing them (run K4: 447 to 594 ps before the
 # pads), and the pads balance them after.
+#
+# Balanced at the fast corner alone (run K8), the top's own branches drifted
+# apart at the slow one, where a pad buffer is slower against the wire of a
+# long branch: the fill registers ran 30 ps ahead of the mean and the AXI
+# slave's 35 ps behind, so the port registers spread over 84 ps against the
+# 47 ps limit (run S2 of the top). Balanced at the slow corner instead (run
+# K9, after placement), the top's branches spread over 18 ps there and 43 ps
+# at the fast one, and the rounds chased the latest branch upward as pads
+# overshot. The top's own branches are therefore balanced on the mean of the
+# slow and fast arrivals, which leaves a branch about as far off at each
+# corner, and each partition's branch at the fast corner, to the mean of the
+# top's registers there, which keeps hold across the partition pins where K8
+# had it. The registers of one upper tree net get a pad chain for each 20 um
+# cluster.
 set cts_args {-no_insertion_delay}
 set clock_balance {core_clk ring_clk}
-set balance_corner fast
+set balance_corner {registers both partitions fast}
 set balance_pad_cell BUFx2_ASAP7_75t_L
 set balance_pad_drivers {4 BUFx4_ASAP7_75t_L 12 BUFx8_ASAP7_75t_L}
+set balance_pad_radius_um 20
 set balance_tolerance_ps 8
-set balance_rounds 5
-set balance_pad_step_ps 30
+set balance_rounds 6
+set balance_pad_step_ps {slow 30 fast 12 both 22}
 
 # repairs on the routed database: the pins over their slew limit, then setup
 # and hold on extracted parasitics
