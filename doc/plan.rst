@@ -388,11 +388,16 @@ drives the wire down the channel to its partition. Each branch of the clock
 (a clock gate with the registers below it, a root gate with its partition's
 registers at the mean arrival that the partition's view stage writes, or
 the registers on one net of the tree) is then measured, and every branch
-but the latest is delayed by a chain of pad buffers at its root. The
-branches are balanced at the fast corner, where hold is judged, because
-they do not scale alike between corners. A root gate is therefore clocked
-ahead of the top's registers by its partition's own insertion delay, which
-is why the registers that drive its enable stand beside it.
+but the latest is delayed by a chain of pad buffers at its root, one chain
+for each cluster of registers within 20 um. The branches do not scale alike
+between corners: a pad buffer slows more from the fast corner to the slow
+one than a long branch's tree does. The top's own branches are therefore
+balanced on the mean of their slow and fast arrivals, which leaves each
+about as far off at both corners, and each partition's branch at the fast
+corner, where hold is judged, to the mean of the top's registers there. A
+root gate is clocked ahead of the top's registers by its partition's own
+insertion delay, which is why the registers that drive its enable stand
+beside it.
 
 Every READY and VALID output of the slice is gated with the core reset
 synchronizer's asynchronously asserted output, so no port completes a
@@ -410,8 +415,10 @@ Power grid and drop
 The banks' grid ends with M5 straps and the walker's with M6; the top ties
 them from M7, M8 and M9. The 3% static drop limit is shared out between the
 levels, since their drops add: 1% inside each partition and 2% at the top.
-The top is fed from bumps at a 50 um pitch per rail, modelled as source
-points along the M9 strap under each 16 um bump pad. The SRAMs are counted
+The top is fed from bumps at a 50 um pitch per rail, VDD at x = 25 um and
+every 50 um after, VSS 25 um to the right of each and half a pitch higher,
+modelled as source points along the M9 strap under each 16 um bump pad; the
+top's M9 straps are laid at those x positions. The SRAMs are counted
 at 3 mW for each 64x256 and 1 mW for each 32x46 at the core clock.
 
 Scan

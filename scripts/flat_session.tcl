@@ -130,11 +130,20 @@ proc read_constraints {} {
 
 # The SPEF is read after the constraints, because a load set later would be
 # timed without it.
+# The sign-off names its parasitics by corner as SS, TT and FF.
+proc spef_name {corner} {
+  set names {slow SS typical TT fast FF}
+  if {![dict exists $names $corner]} {
+    error "no parasitics for corner $corner"
+  }
+  return [dict get $names $corner].spef
+}
+
 proc read_parasitics {} {
   global signoff_dir corner top partition_copies
-  read_spef [need_file $signoff_dir/$top/parasitics/$corner.spef]
+  read_spef [need_file $signoff_dir/$top/parasitics/[spef_name $corner]]
   foreach {instance master} $partition_copies {
-    read_spef -path $instance [need_file $signoff_dir/$master/parasitics/$corner.spef]
+    read_spef -path $instance [need_file $signoff_dir/$master/parasitics/[spef_name $corner]]
   }
 }
 

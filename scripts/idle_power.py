@@ -247,7 +247,8 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
 
     netlists = [signoff / level / "layout/final.v" for level in LEVELS]
-    parasitics = [signoff / level / "parasitics/typical.spef" for level in LEVELS]
+    # The sign-off names the typical corner's parasitics TT.
+    parasitics = [signoff / level / "parasitics/TT.spef" for level in LEVELS]
     for path in netlists + parasitics:
         if not path.is_file():
             raise Failure(f"missing {path}")

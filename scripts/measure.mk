@@ -47,11 +47,11 @@ measure-fails:
 	for level in svx_bank svx_walker svx_slice; do \
 	  mkdir -p $(MEASURE_BAD)/no_spef/$$level/parasitics; \
 	  ln -s $(abspath $(MEASURE_SIGNOFF))/$$level/layout $(MEASURE_BAD)/no_spef/$$level/layout; \
-	  for corner in slow fast typical; do \
+	  for corner in SS FF TT; do \
 	    ln -s $(abspath $(MEASURE_SIGNOFF))/$$level/parasitics/$$corner.spef $(MEASURE_BAD)/no_spef/$$level/parasitics/; \
 	  done; \
 	done
-	rm $(MEASURE_BAD)/no_spef/svx_bank/parasitics/slow.spef
+	rm $(MEASURE_BAD)/no_spef/svx_bank/parasitics/SS.spef
 	$(MEASURE_PYTHON) tests/cases/measure/raise_drop.py --signoff $(MEASURE_SIGNOFF) --out $(MEASURE_BAD)/ir_over \
 	  --level svx_bank --net VDD --pct 1.4
 	$(MEASURE_PYTHON) tests/cases/measure/raise_drop.py --signoff $(MEASURE_SIGNOFF) --out $(MEASURE_BAD)/ir_missing \
@@ -59,7 +59,7 @@ measure-fails:
 	$(call expect_measure_failure,scripts/flat_timing.sh -d $(MEASURE_SIGNOFF) -o $(MEASURE_BAD)/flat_period -c slow -m func \
 	  -j $(MEASURE_THREADS) -s func=$(MEASURE_BAD)/constraints/svx_slice_func.sdc,flat_period,^flat_timing: FAIL .*setup slack -)
 	$(call expect_measure_failure,scripts/flat_timing.sh -d $(MEASURE_BAD)/no_spef -o $(MEASURE_BAD)/flat_no_spef -c slow -m func \
-	  -j $(MEASURE_THREADS),flat_no_spef,^flat_timing: FAIL .*missing .*svx_bank/parasitics/slow.spef)
+	  -j $(MEASURE_THREADS),flat_no_spef,^flat_timing: FAIL .*missing .*svx_bank/parasitics/SS.spef)
 	$(call expect_measure_failure,scripts/clock_levels.sh -d $(MEASURE_SIGNOFF) -o $(MEASURE_BAD)/clock_late -c slow \
 	  -j $(MEASURE_THREADS) -s tests/cases/measure/bank0_clock_late.sdc,clock_late,^clock_levels: FAIL .*u_bank0 port skew)
 	$(call expect_measure_failure,$(MEASURE_PYTHON) scripts/ir_share.py --signoff $(MEASURE_BAD)/ir_over,ir_over,^ir_share: FAIL .*svx_bank VDD 1.400% over 1%)

@@ -17,6 +17,27 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_timing_model -library_name ${design}_$corner $build_dir/timing_$corner.lib
 
+# The timing model gives its pins no slew limit, so the level above would
+# neither repair nor report the slew at a partition's inputs, which the
+# sign-off judges against the kit's cells' limit of 320 ps (run S2 of the
+# top: 22 partition pins up to 0.56 ns, none seen by the timer). Each input
+# pin of the model takes that limit, as the kit's cells' inputs do; the
+# timer applies a library's default limit to outputs alone.
+set in [open $build_dir/timing_$corner.lib]
+set text [read $in]
+close $in
+if {![regexp {\n\s*time_unit\s*:\s*"1ps"\s*;} $text]} {
+  fail "no time unit of 1ps in $build_dir/timing_$corner.lib"
+}
+set inputs [regsub -all {\n(\s*)direction\s*:\s*input\s*;} $text "&\n\\1max_transition : 320;" text]
+if {$inputs == 0} {
+  fail "no input pin in $build_dir/timing_$corner.lib"
+}
+set out [open $build_dir/timing_$corner.lib w]
+puts -nonewline $out $text
+close $out
+puts "slew limit of 320 ps on $inputs input pins of the timing model"
+
 # The mean clock arrival at the partition's registers, late and early, which
 # the top's tree balances its own registers to.
 set late 0.0

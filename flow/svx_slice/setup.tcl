@@ -67,9 +67,11 @@ set setup_margin_ps 0
 # The placement and global routing estimates read long wires far under their
 # extraction (run S2 of the top: 163 um from a BUFx24 to an output buffer
 # read 0.21 ns estimated and 0.43 ns extracted), so one driver takes at most
-# 100 um of wire, and the electrical repair runs again after the buffers of
-# the global routing repair are legalized.
-set max_wire_length_um 100
+# 150 um of wire, and the electrical repair runs again after the buffers of
+# the global routing repair are legalized. A bound of 100 um added 2,200
+# buffers at placement, most on the fill buses, and the global router of
+# run R5 was still past its 19th extra round when it was stopped.
+set max_wire_length_um 150
 set route_design_passes 2
 set slack_reserves {}
 
