@@ -26,7 +26,12 @@ FINISH_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/finish.tcl
 # FUNC_SDC_<level> can name another file for a level, for example one in
 # its build folder while the committed constraints are being changed.
 func_sdc = $(or $(FUNC_SDC_$(1)),$(CONSTRAINTS)/$(1)_func.sdc)
-CONSTRAINT_FILES = $(call func_sdc,$(1)) $(wildcard $(CONSTRAINTS)/*.tcl)
+# A level's stamps hold the constraint files that its constraints source, so
+# that a change to another level's file leaves its databases alone.
+CONSTRAINT_TCL_svx_bank := svx_partition.tcl svx_derate.tcl
+CONSTRAINT_TCL_svx_walker := svx_partition.tcl svx_derate.tcl
+CONSTRAINT_TCL_svx_slice := svx_slice.tcl svx_derate.tcl
+CONSTRAINT_FILES = $(call func_sdc,$(1)) $(addprefix $(CONSTRAINTS)/,$(CONSTRAINT_TCL_$(1)))
 
 stage_env = DESIGN=$* BUILD_DIR=$(BUILD)/$* FUNC_SDC=$(call func_sdc,$*)
 

@@ -28,9 +28,18 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk ring_cl
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 4 [all_outputs]
 
+# The port budgets count from the register nearest the mean clock arrival.
+# A flat session across the levels, where the partitions' registers are no
+# longer inside blocks, names the top's own register instead, as the
+# sign-off of the top sees them (scripts/flat_session.tcl).
 source /opt/signoff/sdc.tcl
-set core_edge [at_mean_arrival core_clk]
-set ring_edge [at_mean_arrival ring_clk]
+if {[info commands ::svx_port_edge] ne ""} {
+  set core_edge [::svx_port_edge core_clk]
+  set ring_edge [::svx_port_edge ring_clk]
+} else {
+  set core_edge [at_mean_arrival core_clk]
+  set ring_edge [at_mean_arrival ring_clk]
+}
 
 # The tester drives and samples every port in shift, with 30% of the period
 # outside the slice.

@@ -109,6 +109,47 @@ proc read_levels {} {
   }
 }
 
+# The reference of the top's port budgets. At sign-off the partitions are
+# blocks, whose registers the mean clock arrival leaves out, so the budgets
+# count from the top's own registers; the flat session keeps that reference
+# rather than the mean of the whole hierarchy, which the partitions' later
+# trees pull about 50 ps later at the slow corner (a trial on the first
+# sign-off of the top: 30 port paths short of setup by up to 60 ps and 118
+# of hold, every one to or from a port). The constraints call this in place
+# of the sign-off's own choice when a session defines it: the register clock
+# pin of the top nearest the mean of the top's registers, midway between
+# early and late arrival.
+proc ::svx_port_edge {clock_name} {
+  set_propagated_clock [get_clocks $clock_name]
+  set arrivals {}
+  foreach pin [all_registers -clock $clock_name -clock_pins -edge_triggered] {
+    set name [get_full_name $pin]
+    if {[llength [split $name /]] != 2} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "" || $late eq ""} {
+      continue
+    }
+    lappend arrivals [list $name [expr {($early + $late) / 2.0}]]
+  }
+  if {[llength $arrivals] == 0} {
+    fail "no register of the top on $clock_name for the port budgets"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
+  set best ""
+  foreach entry [lsort -index 0 $arrivals] {
+    lassign $entry name arrival
+    if {$best eq "" || abs($arrival - $mean) < $best_off} {
+      set best $name
+      set best_off [expr {abs($arrival - $mean)}]
+    }
+  }
+  puts "port budgets of $clock_name count from $best, [format %.1f $best_off] from the mean of [llength $arrivals] registers of the top"
+  return [list -clock $clock_name -reference_pin [get_pins $best]]
+}
+
 proc read_constraints {} {
   global project_dir top mode partition_copies
   set sdc $project_dir/constraints/${top}_$mode.sdc
@@ -120,7 +161,7 @@ proc read_constraints {} {
   }
 
   # The clocks are propagated through the built trees, as at sign-off, and
-  # the port budgets count from the mean arrival of the whole hierarchy.
+  # the port budgets count from the top's own registers (see port_edge).
   set ::clock_tree_built 1
   read_sdc [need_file $sdc]
   set_propagated_clock [all_clocks]

@@ -38,28 +38,62 @@ puts -nonewline $out $text
 close $out
 puts "slew limit of 320 ps on $inputs input pins of the timing model"
 
-# The mean clock arrival at the partition's registers, late and early, which
-# the top's tree balances its own registers to.
+# The mean clock arrival at the partition's port registers, late and early,
+# which the top's tree balances its own registers to: the registers that
+# take an input port or drive an output port, since those alone meet the
+# top's registers across the partition pins. The mean over all registers
+# read 60 ps earlier than the port registers in the bank, and the flat
+# clock check of the first top sign-off found the top's registers and the
+# partitions' port registers 89 to 184 ps apart.
+set port_registers [dict create]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set inputs {}
+foreach port [all_inputs] {
+  if {[lsearch -exact $clock_ports [get_full_name $port]] < 0} {
+    lappend inputs $port
+  }
+}
+proc add_port_register {pin} {
+  upvar port_registers port_registers
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set iterm [$inst findITerm CLK]
+  if {$iterm != "NULL" && [$iterm getNet] != "NULL" && [balance_is_register $iterm]} {
+    dict set port_registers [balance_pin_name $iterm] 1
+  }
+}
+foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set pin [get_property $path endpoint]
+  if {![get_property $pin is_port]} {
+    add_port_register $pin
+  }
+}
+foreach path [find_timing_paths -to [all_outputs] -group_path_count 100000 -endpoint_path_count 100000] {
+  set pin [get_property $path startpoint]
+  if {![get_property $pin is_port]} {
+    add_port_register $pin
+  }
+}
 set late 0.0
 set early 0.0
 set count 0
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] != "NULL" && [balance_is_register $iterm]} {
-      set pin [get_pins [balance_pin_name $iterm]]
-      set late [expr {$late + [get_property $pin arrival_max_rise]}]
-      set early [expr {$early + [get_property $pin arrival_min_rise]}]
-      incr count
-    }
-  }
+foreach name [dict keys $port_registers] {
+  set pin [get_pins $name]
+  set late [expr {$late + [get_property $pin arrival_max_rise]}]
+  set early [expr {$early + [get_property $pin arrival_min_rise]}]
+  incr count
 }
 if {$count == 0} {
-  fail "no register clock pins found for the mean clock arrival"
+  fail "no port register clock pins found for the mean clock arrival"
 }
 set out [open $build_dir/clock_latency_$corner.txt w]
 puts $out [format "late %.1f early %.1f" [expr {$late / $count}] [expr {$early / $count}]]
 close $out
-puts [format "mean register clock arrival at %s: late %.1f ps, early %.1f ps, over %d pins" $corner [expr {$late / $count}] [expr {$early / $count}] $count]
+puts [format "mean port register clock arrival at %s: late %.1f ps, early %.1f ps, over %d pins" $corner [expr {$late / $count}] [expr {$early / $count}] $count]
 
 if {$corner == "slow"} {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
