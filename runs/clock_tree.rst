@@ -140,3 +140,41 @@ G3    channel repeaters                 6,583             stopped, round 25
 G4    partition obstructions lifted     2,536 (probe,     0 after 13 rounds
                                         walker only)
 ===== ================================= ================= ================
+
+Balancing at both corners (K9, K10, R6)
+---------------------------------------
+
+The top's first sign-off run (S2 of the top) measured a port skew of 83.8 ps
+at SS on 446 of its 1,294 port registers, the fill registers early: K8 had
+balanced the tree at the fast corner, and the branches' delays do not scale
+alike between corners. It also measured 152.6 ps of clock slew at TT on 20
+pins of ``u_merge_centre``, where one delay pad drove registers 185 um
+apart. Each branch now gets one pad chain for every 20 um cluster of its
+root pins.
+
+K9 balanced the tree at the slow corner alone. The top's branches then
+spread 18 ps at SS but 43 ps at FF, and the rounds that bring the
+partitions' clock pins to the top's registers kept chasing each other. K10
+balanced the top's registers on the mean of the slow corner's late arrival
+and the fast corner's early arrival, and the partitions at the fast corner
+to the top registers' mean. The port registers then lay within -11 to
++22 ps of the mean at SS and -12 to +17 ps at FF, on the tree's estimated
+parasitics.
+
+===== ========================= ================= ================= =====
+Run   Balanced at               Port registers    Port registers    Pads
+                                at SS (ps)        at FF (ps)
+===== ========================= ================= ================= =====
+K8    FF                        (84 ps skew at    --                248
+                                sign-off, S2)
+K9    SS                        18 spread on the  43 spread on the  --
+                                top's branches    top's branches
+K10   mean of SS late, FF early -11 to +22        -12 to +17        --
+R6    mean of SS late, FF early -17 to +22        -11 to +13        528
+===== ========================= ================= ================= =====
+
+R6 is K10's balancing in a full top run with the pads per cluster: its tree
+stage ended with setup -1.9 ps on 2 endpoints and hold +7.1 ps, with 27,929
+cells, the partitions' registers about 15 ps early at FF. K9 and K10 were
+tree stages run by hand on the placement of R4; their figures are the
+stage's own.

@@ -195,3 +195,72 @@ final figures: setup +7.0 ps, hold +5.6 ps, 29 slew violations.
 them, and failed macros, electrical, clocks, ir, drc, lvs and record, as
 listed in signoff/pending. The bank's rerun of its slew repair passed in
 full (S7 of the bank, with ``--record``).
+
+The top's second routing (R5, R6)
+---------------------------------
+
+S2 of the top also left 3,456 V6 spacing and width faults over the walker,
+where the top's M6 to M7 connects of the grid fell on the walker's own
+straps; the connect over the walker now takes a cut pitch of 0.078 um. Its
+IR check found no M9 wire under the bump feed points of the configuration:
+the top's M9 straps now lie under the bumps (VDD at x = 25 + 50k um, VSS at
+50 + 50k um, checked on the floorplan database). Its 29 slew pins at SS lay
+on long wires in the channels, so the top's repair now bounds wires at
+150 um, and repairs again after the routed database is legalized. The
+repair on the routed database destroys the wires of the nets on cells
+within 0.3 um of each changed cell before it routes again, and then routes
+the nets of any remaining marker again, up to three times (S2 had kept 587
+markers from the router's second round to its 64th).
+
+R5 bounded wires at 100 um, which added about 2,200 buffers; its global
+routing was stopped past its 19th extra round. R6, with the 150 um bound,
+ended global routing with no overflow after 26 extra rounds (9 minutes,
+956,914 um of wire) and was in detailed routing when the session's stop
+ended it. The machine was then replaced, so R6's databases were lost, and
+run R7 rebuilt every level from the checkout (see below).
+
+A clean rebuild of the bank
+---------------------------
+
+A bank built from a clean checkout of commit aa71267 on 4 threads gave
+floorplan, placement, tree and routed databases byte-identical to those of
+R2. Its repair on the routed database, with the neighbours' wires rerouted,
+resized two drivers (``BUFx10`` to ``BUFx16f``), routed 61 nets again and
+ended with no marker. Its sign-off run was ended by the session's stop
+before it reported; R7 repeated the build and S8 signed it off (below).
+
+The own scripts on S2 (trial)
+-----------------------------
+
+The measure scripts were run once on the data of S2 of the top, as a trial.
+Flat timing failed only on port paths: setup -60.2 ps (30 endpoints) and
+hold -47.7 ps (118) at SS, hold -31.8 ps (173) at FF, all in ``func``. The
+flat session had counted the ports' budgets from the mean arrival of every
+register in the hierarchy, where the top's constraints count from the
+top's registers; it now takes the top's register nearest their mean. The
+cross-level check failed: the port registers of the partitions lay 136 to
+184 ps apart from the top's at SS and 89 to 139 ps at FF (limit 47.2 ps); in
+the flat netlist the partitions' registers arrived 40 to 50 ps later than
+their pin's arrival plus the model's latency, whose cause was not found in
+that session. The partitions' models now report their port registers' mean
+arrival rather than every register's. The IR share failed for want of the
+top's figure; the idle power share passed at 4.43% (1.804 mW idle against
+40.751 mW at full load, limit 15%).
+
+Every level rebuilt on a new machine (R7, S8)
+---------------------------------------------
+
+The machine was replaced, with an empty cache, so run R7 built every level
+from the checkout of commit cd2465c (``make final-svx_bank
+abstract-svx_bank`` on 4 threads and ``make final-svx_walker
+abstract-svx_walker`` on 8, side by side, then ``make final-svx_slice`` on
+8). The partitions' figures repeat R2's: the bank's repair on the routed
+database resized the same two drivers and routed 61 nets again to no
+marker, and the mean port register arrivals of both models are those of the
+lost run to 0.1 ps (bank SS 203.2 ps late, walker 238.1 ps). Detailed
+routing took about 90 minutes for the bank and 165 for the walker, with the
+machine shared between both runs and a CI run.
+
+``signoff run --record`` on R7's bank (S8 of the bank, 3 cores) passed in
+full: setup +2.4 ps at SS, hold +8.2 ps at FF, 15.47 mW. The scan shift on
+its final netlist passed on both chains (1,793 and 1,792 cycles).

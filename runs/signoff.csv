@@ -11,13 +11,13 @@ svx_bank,core_area_um2,11726.5
 svx_bank,die_area_um2,12738
 svx_bank,excepted_endpoints,0
 svx_bank,exceptions,2
-svx_bank,hold_slack_ns,0.00844
+svx_bank,hold_slack_ns,0.008213
 svx_bank,period_ns,0.943
-svx_bank,power_mw,15.4736
-svx_bank,setup_slack_ns,0.0021
+svx_bank,power_mw,15.4734
+svx_bank,setup_slack_ns,0.002397
 svx_bank,synth_cells,13598
 svx_bank,timed_endpoints,16730
-svx_bank,wire_length_um,154336
+svx_bank,wire_length_um,154310
 svx_walker,bench_cycles,8161
 svx_walker,bench_idle_end_ns,6792
 svx_walker,bench_idle_start_ns,4813
