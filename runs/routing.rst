@@ -257,10 +257,13 @@ abstract-svx_walker`` on 8, side by side, then ``make final-svx_slice`` on
 8). The partitions' figures repeat R2's: the bank's repair on the routed
 database resized the same two drivers and routed 61 nets again to no
 marker, and the mean port register arrivals of both models are those of the
-lost run to 0.1 ps (bank SS 203.2 ps late, walker 238.1 ps). Detailed
-routing took about 90 minutes for the bank and 165 for the walker, with the
-machine shared between both runs and a CI run.
+lost run to 0.1 ps (bank SS 203.2 ps late, walker 238.1 ps). The routing
+stage took 96 minutes for the bank and 153 for the walker, and the bank's
+repair on the routed database 55, with the machine shared between both runs
+and a CI run.
 
 ``signoff run --record`` on R7's bank (S8 of the bank, 3 cores) passed in
 full: setup +2.4 ps at SS, hold +8.2 ps at FF, 15.47 mW. The scan shift on
 its final netlist passed on both chains (1,793 and 1,792 cycles).
+``signoff run --record`` on R7's walker (S8 of the walker, 4 cores) passed
+in full as well: setup +0.9 ps, hold +4.1 ps, 39.53 mW, as in S6.
