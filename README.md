@@ -12,9 +12,9 @@ hardened partitions (one walker, four assembly banks) and 14 SRAMs.
 
 The routed partitions are in `runs/svx_bank_final.png` and `runs/svx_walker_final.png`.
 
-The design is **not signed off**. Both partitions were rebuilt from the
-frozen RTL (run R2) and pass `signoff` in full: the walker in run S6 and the
-bank, after its slew repair was rerun, in run S7. The top was routed, repaired
+The design is **not signed off**. Every level was rebuilt from the
+checkout on a new machine (run R7); both partitions pass `signoff` in full
+on it (runs S8 of the bank and of the walker), with the figures of R2. The top was routed, repaired
 on its routed database and streamed (run R4); its first full sign-off run
 (S2 of the top) passes 23 checks, setup and hold among them, and fails
 macros, electrical (slew), clocks (port skew, clock slew), ir (feed points),
@@ -29,17 +29,17 @@ frozen at commit 4267c1d (see RTL freeze in the slice specification).
 |---|---|---|---|
 | Sustained rate, metadata hits | 1000 permille | 1000 permille | bench `test=workload`, runs C1, S4 |
 | Zero-line latency from AR | at most 18 cycles | 15 cycles | bench `test=workload`, runs C1, S4 |
-| Core clock, setup at SS after routing | 943 ps | bank +2.4 ps, walker +0.9 ps, top +5.8 ps on the routed database before its repair | runs S5 (bank), S6 (walker), R4 |
-| Hold at FF after routing | 0 ps | bank +8.5 ps, walker +4.1 ps, top -57.5 ps on 441 endpoints before its repair | runs S5, S6, R4 |
-| Static drop, partition share | 1% | bank 0.20%, walker 0.39% | runs S5, S6 |
-| Sign-off verdict | SIGNOFF PASS | walker PASS, bank PASS, top FAIL (7 checks) | runs S6, S7, S2 of the top |
-| Placed cells | about 110,000 | bank 15,555 x 4 and walker 30,212 routed | runs S5, S6 |
+| Core clock, setup at SS after routing | 943 ps | bank +2.4 ps, walker +0.9 ps (S8), top +5.8 ps on the routed database before its repair | runs S8 of the bank and walker, R4 |
+| Hold at FF after routing | 0 ps | bank +8.2 ps, walker +4.1 ps (S8), top -57.5 ps on 441 endpoints before its repair | runs S8, R4 |
+| Static drop, partition share | 1% | bank 0.20%, walker 0.39% | runs S8 |
+| Sign-off verdict | SIGNOFF PASS | walker PASS, bank PASS, top FAIL (7 checks) | runs S8 of the walker and bank, S2 of the top |
+| Placed cells | about 110,000 | bank 15,555 x 4 and walker 30,212 routed | runs S8 |
 | SLVT share of cells | at most 28% | bank 1.1%, walker 7.4% | run R2, `make check-targets` at 6_final |
 | Utilization | bank 46%, walker 48% | bank 48.1%, walker 50.9% after routing | run R2, `make check-targets` at 6_final |
 | Channels between partitions | at most 12 um | 11.1 um | run P1 |
 | Top outline | 2.5:1 | 524.0 x 209.5 um (2.50:1) | run P1 |
-| Power at TT on the workload | (none) | bank 15.5 mW, walker 39.5 mW | runs S5, S6 |
-| Scan shift through every chain | every chain | walker 4 of 4 on the routed netlist of R2; bank 2 of 2 on R1's; top not run | `make scan-shift-LEVEL` |
+| Power at TT on the workload | (none) | bank 15.5 mW, walker 39.5 mW | runs S8 |
+| Scan shift through every chain | every chain | walker 4 of 4 and bank 2 of 2 on the final netlists of R7; top not run | `make scan-shift-LEVEL` |
 | Mutants caught (top) | 26 of 30, 14 of 20 | passes | run S1 of the top |
 | Line and branch coverage | 90% | passes at every level | runs S4, S3, S1 of the top, C2 |
 | Ring clock 200 MHz, idle power, flat timing, clock levels, IR share | see the limits | not measured: they need the routed top | |
