@@ -267,3 +267,30 @@ full: setup +2.4 ps at SS, hold +8.2 ps at FF, 15.47 mW. The scan shift on
 its final netlist passed on both chains (1,793 and 1,792 cycles).
 ``signoff run --record`` on R7's walker (S8 of the walker, 4 cores) passed
 in full as well: setup +0.9 ps, hold +4.1 ps, 39.53 mW, as in S6.
+
+R7's top (``make final-svx_slice`` on 8 threads, on R7's views) repeated
+R6 to the end of global routing: 22,610 cells placed with setup +4.9 ps,
+a tree with setup -1.9 ps on 2 endpoints and hold +7.1 ps (27,929 cells),
+and global routing with no overflow after 26 extra rounds (956,914 um, 18
+minutes beside the partitions' sign-off runs). The repair on global routes
+added 949 buffers on 716 nets, and its second pass after legalization 171
+buffers on 160 long wires, after which the stage read setup -99.5 ps on 43
+endpoints and hold -35.3 ps on 189, both left to the repair on the routed
+database::
+
+    u_gate_bank3.u_cell/ENA (ICGx1_ASAP7_75t_R)                1171.6 1271.0  -99.5 (VIOLATED)
+    u_merge_west.out_data[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)    1490.6 1588.8  -98.2 (VIOLATED)
+    u_merge_east.out_data[515]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  1518.2 1607.3  -89.1 (VIOLATED)
+
+The same endpoints on the tree database with placement parasitics show
+why. The root gate of bank 3 takes its clock at 150 ps, ahead of the tree,
+while the register ``bank_rst_n[3]`` that drives its enable is balanced to
+bank 3's port registers and takes its clock at 561 ps, so the enable has
+411 ps less than a period, and its wire crosses the die through two
+repeaters whose inputs see 208 and 223 ps of slew. The merge stages' select
+(``turn``) fans out across the bank pairs over three such repeaters. Both
+met by 0.4 and 22.6 ps on placement parasitics, and lost about 100 ps on
+global routes. The enable's budget is set by the partitions' insertion
+delay, which the top's registers are balanced to; a shorter wire or an
+enable register beside each root gate is for the next pass.
+
