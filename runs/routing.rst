@@ -286,8 +286,8 @@ The same endpoints on the tree database with placement parasitics show
 why. The root gate of bank 3 takes its clock at 150 ps, ahead of the tree,
 while the register ``bank_rst_n[3]`` that drives its enable is balanced to
 bank 3's port registers and takes its clock at 561 ps, so the enable has
-411 ps less than a period, and its wire crosses the die through two
-repeaters whose inputs see 208 and 223 ps of slew. The merge stages' select
+411 ps less than a period, and its path runs over two long wires whose
+far ends see 208 and 223 ps of slew. The merge stages' select
 (``turn``) fans out across the bank pairs over three such repeaters. Both
 met by 0.4 and 22.6 ps on placement parasitics, and lost about 100 ps on
 global routes. The enable's budget is set by the partitions' insertion
