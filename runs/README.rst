@@ -30,6 +30,13 @@ K8    clock tree        top     +1.3     0         +8.3   --       --  --
 R4    detailed route    top     +0.7     0         -26.5  0        0   --
 S5    sign-off          bank    +2.4     0         +8.5   0        0   2,486
 S6    sign-off          walker  +0.9     0         +4.1   0        0   4,635
+K9    clock tree        top     --       --        --     --       --  --
+K10   clock tree        top     --       --        --     --       --  --
+R5    global route      top     --       --        --     stopped  --  --
+R6    global route      top     -1.9     -2.4      +7.1   0        --  --
+S8    sign-off          bank    +2.4     0         +8.2   0        0   2,487
+S8    sign-off          walker  +0.9     0         +4.1   0        0   4,635
+R7    global route      top     -99.5    -1819.8   -35.3  0        --  4,397
 ===== ================= ======= ======== ========= ====== ======== === ==========
 
 Sign-off rows are signoff's own figures, at the slow corner for setup and
@@ -76,6 +83,17 @@ S5, S6 ``signoff run`` in full on R2's bank (S5) and walker (S6, with
 C2     ``.ci/run`` in a clean clone of commit 644f828, repeated on
        ad4a972 (C3) and ea236be (C4), each with an empty build folder
        and HOME: 4 passed, 0 failed
+K9,    the top's tree balanced at SS (K9) and on the mean of SS late
+K10    and FF early arrivals (K10), on R4's placement, the tree stage's
+       script run by hand (figures in the clock tree record)
+R5, R6 ``make build/svx_slice/6_final.gds`` on R2's views, flow of
+       aa71267: R5 with a 100 um wire bound (stopped in global routing),
+       R6 with 150 um (ended by the session's stop in detailed routing;
+       its setup and hold figures are at the tree)
+R7     every level from the checkout of cd2465c on a new machine with an
+       empty build folder: ``make final-LEVEL abstract-LEVEL`` of the
+       partitions side by side, then ``make final-svx_slice``
+S8     ``signoff run --record`` in full on R7's bank and walker
 ====== ==============================================================
 
 The records in this folder are Placement at 943 ps (P0 to P1), Mutants

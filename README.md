@@ -12,16 +12,21 @@ hardened partitions (one walker, four assembly banks) and 14 SRAMs.
 
 The routed partitions are in `runs/svx_bank_final.png` and `runs/svx_walker_final.png`.
 
-The design is **not signed off**. Every level was rebuilt from the
-checkout on a new machine (run R7); both partitions pass `signoff` in full
-on it (runs S8 of the bank and of the walker), with the figures of R2. The top was routed, repaired
-on its routed database and streamed (run R4); its first full sign-off run
-(S2 of the top) passes 23 checks, setup and hold among them, and fails
-macros, electrical (slew), clocks (port skew, clock slew), ir (feed points),
-drc, lvs (one short) and record, each listed in `signoff/pending`. The RTL is
+The design is **not signed off**. Run R7 built every level again from the
+checkout on a new machine; both partitions pass `signoff` in full
+on it (runs S8 of the bank and of the walker), with the figures of R2. The
+top's last routed, repaired and streamed database (run R4) and its only full
+sign-off run (S2 of the top: 23 checks pass, setup and hold among them;
+macros, electrical, clocks, ir, drc, lvs and record fail, as listed in
+`signoff/pending`) were lost with the old machine. Its rebuild on the
+current flow (R7) reached detailed routing in this pass, with setup
+-99.5 ps and hold -35.3 ps left after the repair on global routes for the
+repair on the routed database (see the routing record). The RTL is
 frozen at commit 4267c1d (see RTL freeze in the slice specification).
 
-![routed top level](runs/svx_slice_final.png)
+![routed top level, run R4](runs/svx_slice_final.png)
+
+The routed top above is R4's, the last that was routed to the end.
 
 ## Targets and measured results
 
@@ -97,13 +102,19 @@ The documents are in `doc/`, in reStructuredText.
 Every unmet sign-off item and target stands in `signoff/pending`. Beyond
 those:
 
-- The top: its routed repair left 587 router markers after 64 rounds,
-  which give the drc and lvs failures; slew, port skew, clock slew and the
-  IR feed points are open. Its scan shift run, flat timing, clock levels,
-  IR share and idle power were not run in this pass.
-- The top was built by running each stage's script by hand on the
-  partitions' views of R2 (flow of 03bf78e, scan inputs then at 0% in func);
-  `make signoff` from a clean checkout has not been run on this flow.
+- The top: R7 has not yet been routed to the end and signed off. The
+  flow's fixes for S2's failures (M9 straps under the bumps, a cut pitch
+  over the walker, clock pads per cluster balanced on both corners, a wire
+  bound and a second electrical repair, neighbours rerouted in the routed
+  repair, the slew limit on partition pins) are not yet judged by a
+  sign-off run. The root gates' enable paths and the merge stages' select
+  lose about 100 ps on global routes (routing record, R7).
+- The top's scan shift run, flat timing, clock levels, IR share and idle
+  power have run only as a trial on S2's data, which failed flat timing,
+  clock levels and IR share.
+- `make signoff` has not been run as one command; R7 ran its steps from an
+  empty build folder, the partitions to sign-off and the top to detailed
+  routing.
 - `measure-fails` was seen to fail each script only on stand-in data made
   from placed databases; flat timing and the clock-level script have not
   yet been seen to pass.
