@@ -99,4 +99,5 @@ S8     ``signoff run --record`` in full on R7's bank and walker
 The records in this folder are Placement at 943 ps (P0 to P1), Mutants
 (M0 to C1), CI run C1, Clock trees and global routing (T1, R1) and Routing
 and the first sign-off runs (R1, S1 to S4, P2, K1, G1, K2, K3). The pictures are
-the routed bank and walker of R1 and the top as placed in P2.
+the final bank and walker of R7 (``make build/LEVEL/final.png``), the top
+as placed in P2 and the top as routed in R4.
