@@ -37,6 +37,7 @@ R6    global route      top     -1.9     -2.4      +7.1   0        --  --
 S8    sign-off          bank    +2.4     0         +8.2   0        0   2,487
 S8    sign-off          walker  +0.9     0         +4.1   0        0   4,635
 R7    global route      top     -99.5    -1819.8   -35.3  0        --  4,397
+R7    detailed route    top     -109.5   --        -16.8  0        0   --
 ===== ================= ======= ======== ========= ====== ======== === ==========
 
 Sign-off rows are signoff's own figures, at the slow corner for setup and

@@ -294,3 +294,11 @@ global routes. The enable's budget is set by the partitions' insertion
 delay, which the top's registers are balanced to; a shorter wire or an
 enable register beside each root gate is for the next pass.
 
+Detailed routing of R7's top ended with no marker after 10 rounds (the
+routing stage took 105 minutes from global routing on). On the parasitics
+extracted from the routed database, the repair's first pass read setup
+-109.5 ps at SS, hold -16.8 ps at FF and slew up to 362 ps (``place13292/A``)
+against the flow's 300 ps aim, worst on the merge stages' data and select
+wires. Its repair was started at 19:56 and had not ended when this record
+was written.
+
