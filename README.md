@@ -19,9 +19,10 @@ top's last routed, repaired and streamed database (run R4) and its only full
 sign-off run (S2 of the top: 23 checks pass, setup and hold among them;
 macros, electrical, clocks, ir, drc, lvs and record fail, as listed in
 `signoff/pending`) were lost with the old machine. Its rebuild on the
-current flow (R7) reached detailed routing in this pass, with setup
--99.5 ps and hold -35.3 ps left after the repair on global routes for the
-repair on the routed database (see the routing record). The RTL is
+current flow (R7) was routed with no router marker; on extracted
+parasitics it reads setup -109.5 ps, hold -16.8 ps and slew up to 362 ps
+ahead of its repair on the routed database, which had not ended in this
+pass (see the routing record). The RTL is
 frozen at commit 4267c1d (see RTL freeze in the slice specification).
 
 ![routed top level, run R4](runs/svx_slice_final.png)
