@@ -299,6 +299,11 @@ routing stage took 105 minutes from global routing on). On the parasitics
 extracted from the routed database, the repair's first pass read setup
 -109.5 ps at SS, hold -16.8 ps at FF and slew up to 362 ps (``place13292/A``)
 against the flow's 300 ps aim, worst on the merge stages' data and select
-wires. Its repair was started at 19:56 and had not ended when this record
-was written.
+wires. Its repair was started at 19:56 and was still repairing timing at
+20:35, when the session's landing time ended the run. Its slew step had
+resized 8 of the 28 drivers of pins over the aim: it resizes buffers
+alone, so it left nine ``AO21x1`` gates and the outputs of banks 0 and 3,
+and it did not find nine registers of the merge stages (``out_data``),
+whose names the timer gives unescaped while the database holds their
+brackets escaped. Both are weaknesses of the routed repair for the top.
 

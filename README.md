@@ -110,6 +110,10 @@ those:
   repair, the slew limit on partition pins) are not yet judged by a
   sign-off run. The root gates' enable paths and the merge stages' select
   lose about 100 ps on global routes (routing record, R7).
+- The repair on the routed database resizes buffers only and looks
+  drivers up by the timer's unescaped names: on R7's top it left 20 of
+  28 slew drivers (gates, partition outputs, and registers whose names
+  hold brackets).
 - The top's scan shift run, flat timing, clock levels, IR share and idle
   power have run only as a trial on S2's data, which failed flat timing,
   clock levels and IR share.
