@@ -34,16 +34,19 @@ if {$::env(ECO_PASS) == "find"} {
     if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> instance pin]} {
       continue
     }
-    # The names are the timer's, which may be escaped, so the driver is
-    # found through the timer too. A net driven from a port has none.
+    # The timer gives names without the escapes that the database keeps on
+    # brackets (run R7 of the top: nine registers of the merge stages were
+    # not found by the timer's name), so each driver is written under its
+    # database name, with its output pin. A net driven from a port has none.
     set net [get_nets -of_objects [get_pins $instance/$pin]]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {[llength $driver] == 0} {
       continue
     }
-    set name [get_full_name [get_cells -of_objects $driver]]
-    if {[lsearch -exact $drivers $name] < 0} {
-      lappend drivers $name
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    set entry "[$inst getName] [get_property $driver lib_pin_name]"
+    if {[lsearch -exact $drivers $entry] < 0} {
+      lappend drivers $entry
     }
   }
   set out [open $build_dir/5_eco_drivers.txt w]
@@ -60,32 +63,94 @@ if {![info exists eco_repairs]} {
 
 # slew repair
 # The repair before routing judged these nets from estimated wires, which
-# read a few percent under extraction on long nets. Each driver of a pin over
-# its slew limit takes a buffer at least half as strong again.
+# read a few percent under extraction on long nets. Each buffer that drives a
+# pin over its slew limit takes a buffer at least half as strong again; any
+# other gate takes the next drive of its own function. A register, a
+# partition's output or a gate of the largest drive gets a buffer at its
+# output instead (run R7 of the top: 20 of 28 drivers were left, nine of
+# them AO21x1 gates and two of them partition outputs).
 set next_size {
   BUFx2 BUFx4 BUFx3 BUFx5 BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx8 BUFx6f BUFx10
   BUFx8 BUFx12 BUFx10 BUFx16f BUFx12 BUFx16f BUFx12f BUFx24 BUFx16f BUFx24
 }
+set eco_buffer_size BUFx8
+
+proc eco_dont_use {name} {
+  foreach pattern $::dont_use_cells {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The next drive of a combinational gate's own function and threshold, or
+# nothing.
+proc eco_stronger_gate {master} {
+  if {[regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC|BUF|TIE|FILL|TAP|DECAP)} $master]
+      || ![regexp {^(\w+?)x(\d+)f?_ASAP7_75t_(\w+)$} $master -> function drive vt]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {![regexp "^${function}x(\\d+)f?_ASAP7_75t_${vt}\$" $name -> size] || $size <= $drive || [eco_dont_use $name]} {
+        continue
+      }
+      if {$best == "" || $size < $best_drive} {
+        set best $candidate
+        set best_drive $size
+      }
+    }
+  }
+  return $best
+}
+
 set resized {}
+set eco_buffers 0
 set drivers [expr {[lsearch -exact $eco_repairs slew] >= 0 ? [read [open $build_dir/5_eco_drivers.txt]] : ""}]
-foreach name [split [string trim $drivers] "\n"] {
-  if {$name == ""} {
+foreach line [split [string trim $drivers] "\n"] {
+  if {$line == ""} {
     continue
   }
+  lassign [split $line " "] name pin
   set inst [$block findInst $name]
   if {$inst == "NULL"} {
-    puts "eco: $name is not found in the database and is left"
-    continue
+    fail "eco: driver $name is not found in the database"
   }
   set master [[$inst getMaster] getName]
-  if {![regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(\w+)$} $master -> size vt] || ![dict exists $next_size $size]} {
-    puts "eco: $name ($master) is not a buffer and is left"
+  if {[regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(\w+)$} $master -> size vt] && [dict exists $next_size $size]} {
+    set bigger [[ord::get_db] findMaster [dict get $next_size $size]_ASAP7_75t_$vt]
+    $inst swapMaster $bigger
+    lappend resized $inst
+    puts "eco: $name $master to [$bigger getName]"
     continue
   }
-  set bigger [[ord::get_db] findMaster [dict get $next_size $size]_ASAP7_75t_$vt]
-  $inst swapMaster $bigger
-  lappend resized $inst
-  puts "eco: $name $master to [$bigger getName]"
+  set bigger [expr {[[$inst getMaster] isBlock] ? "" : [eco_stronger_gate $master]}]
+  if {$bigger != ""} {
+    $inst swapMaster $bigger
+    lappend resized $inst
+    puts "eco: $name $master to [$bigger getName]"
+    continue
+  }
+  # a buffer beside the output pin, which legalization moves to a free site
+  set iterm [$inst findITerm $pin]
+  if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
+    fail "eco: output $pin of $name is not found or has no net"
+  }
+  set vt [expr {[regexp {_ASAP7_75t_(\w+)$} $master -> driver_vt] ? $driver_vt : "R"}]
+  set box [$iterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set buffer [insert_buffer -buffer_cell ${eco_buffer_size}_ASAP7_75t_$vt \
+    -net [get_nets [[$iterm getNet] getName]] -location [list $x $y] -buffer_name eco_slew_$eco_buffers]
+  set buffer [sta::sta_to_db_inst $buffer]
+  incr eco_buffers
+  lappend resized $buffer
+  puts "eco: $name/$pin ($master) takes buffer [$buffer getName]"
 }
 
 # timing repair
