@@ -93,6 +93,110 @@ foreach {partition patterns} $root_gates {
   fence_instances root_$partition [list [expr {$x - $half}] $bottom [expr {$x + $half}] [expr {$bottom + $root_box_height}]] $patterns
 }
 
+# Gates made by the synthesis carry no module name, so the regions above
+# hold only named cells, and the placer put gates that feed them in the
+# south strip, past the channels that have no rows. In run R8 the enable of
+# bank 3 ran from its box 165 um south and back (a gate that merged the reset
+# register's output with the work terms from the south strip), and the
+# merge stages' select did the same through their multiplexers (0.4 and
+# 22.6 ps of setup slack on the tree; both about -100 ps on global routes
+# in R7). Each region's gates are therefore found by their place in the
+# netlist: every gate in the fan-in cones of the data inputs of the
+# region's registers (and of a root gate's enable) whose output goes only to
+# those cones, the region's cells or a partition pin.
+proc data_cone {group extra_nets} {
+  set members [dict create]
+  foreach inst [$group getInsts] {
+    dict set members $inst 1
+  }
+  set cone [dict create]
+  set nets $extra_nets
+  foreach inst [dict keys $members] {
+    set data [$inst findITerm D]
+    if {$data != "NULL" && [$data getNet] != "NULL"} {
+      lappend nets [$data getNet]
+    }
+  }
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [dict exists $cone $inst] || [dict exists $members $inst]} {
+        continue
+      }
+      dict set cone $inst 1
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] != "NULL"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  # Gates whose output also goes elsewhere stay out, until none is left.
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [dict keys $cone] {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          set other [$load getInst]
+          if {$other == $inst || [dict exists $cone $other] || [dict exists $members $other] || [[$other getMaster] isBlock]} {
+            continue
+          }
+          dict unset cone $inst
+          set changed 1
+          break
+        }
+        break
+      }
+    }
+  }
+  return [lsort -command compare_names [dict keys $cone]]
+}
+
+# The root boxes take their gates themselves.
+foreach {partition patterns} $root_gates {
+  set group [$block findGroup root_$partition]
+  set enable [[$block findInst [string map {u_ u_gate_} $partition].u_cell] findITerm ENA]
+  set cone [data_cone $group [list [$enable getNet]]]
+  if {[llength $cone] == 0 || [llength $cone] > 48} {
+    fail "the enable cone of $partition holds [llength $cone] gates"
+  }
+  foreach inst $cone {
+    $group addInst $inst
+  }
+  puts "region root_$partition takes [llength $cone] gates"
+}
+
+# The merge stages' gates take the inner half of the strip above their
+# registers' region, which the placer kept for them, above the root boxes,
+# since cells outside a region may not enter it.
+set north_bottom [expr {$bank_bottom + $bank_height + $macro_halo + $root_box_height}]
+foreach {region left right} [list north_west $core_left $pair_west_right north_east $pair_east_left $core_right \
+    north_centre $walker_left $walker_right] {
+  set cone [data_cone [$block findGroup $region] {}]
+  if {[llength $cone] == 0} {
+    fail "region $region has no gates in its registers' cones"
+  }
+  set logic [odb::dbRegion_create $block ${region}_logic]
+  $logic setRegionType INCLUSIVE
+  odb::dbBox_create $logic [expr {round($left * $dbu)}] [expr {round($north_bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($north_half * $dbu)}]
+  set group [odb::dbGroup_create $logic ${region}_logic]
+  foreach inst $cone {
+    $group addInst $inst
+  }
+  puts "region ${region}_logic holds [llength $cone] gates"
+}
+
 # pins
 # The slave port is on the north edge with the core clock and reset at its
 # centre, the master port on the south edge, the ring in from the west and
