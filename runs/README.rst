@@ -38,6 +38,11 @@ S8    sign-off          bank    +2.4     0         +8.2   0        0   2,487
 S8    sign-off          walker  +0.9     0         +4.1   0        0   4,635
 R7    global route      top     -99.5    -1819.8   -35.3  0        --  4,397
 R7    detailed route    top     -109.5   --        -16.8  0        0   --
+R8    clock tree        top     -1.9     -2.4      +7.1   --       --  4,151
+S9    sign-off          bank    +2.4     0         +8.2   0        0   2,487
+S9    sign-off          walker  +0.9     0         +4.1   0        0   4,635
+G5    placement         top     +9.7     0         --     --       --  3,677
+G5    clock tree        top     +0.7     0         +6.9   --       --  4,177
 ===== ================= ======= ======== ========= ====== ======== === ==========
 
 Sign-off rows are signoff's own figures, at the slow corner for setup and
@@ -95,6 +100,13 @@ R7     every level from the checkout of cd2465c on a new machine with an
        empty build folder: ``make final-LEVEL abstract-LEVEL`` of the
        partitions side by side, then ``make final-svx_slice``
 S8     ``signoff run --record`` in full on R7's bank and walker
+R8     every level from the checkout of 0710b65 on a new machine with an
+       empty build folder, as R7; the top's routing stage was stopped in
+       global routing
+S9     ``signoff run`` in full on R8's bank and walker
+G5     the top's floorplan, placement, tree and global routing stages
+       of commit ac980e8 on R8's synthesis and partition views, run with
+       the flow's scripts into a folder of their own
 ====== ==============================================================
 
 The records in this folder are Placement at 943 ps (P0 to P1), Mutants

@@ -307,3 +307,62 @@ and it did not find nine registers of the merge stages (``out_data``),
 whose names the timer gives unescaped while the database holds their
 brackets escaped. Both are weaknesses of the routed repair for the top.
 
+
+Every level rebuilt again (R8, S9)
+----------------------------------
+
+The machine was replaced once more, with an empty cache, so run R8 built
+every level from the checkout of commit 0710b65, whose routed repair now
+finds its slew drivers under their database names, takes the next drive of
+a gate's own function and puts a buffer after a register, a partition
+output or a gate of the largest drive. The bank (4 threads) and the walker
+(8 threads) ran side by side, as in R7, and repeated R7: the bank's repair
+on the routed database found the same two drivers (``place1435`` and
+``place2169``, ``BUFx10`` to ``BUFx16f``) and routed 61 nets again, and the
+models' mean port register arrivals at SS are again 203.2 and 238.1 ps. The
+routing stage took 115 minutes for the bank and 171 for the walker, and
+the bank's routed repair 56.
+
+``signoff run`` in full on R8's bank (S9 of the bank, 3 cores) and walker
+(S9 of the walker, 4 cores) passed with S8's figures: bank setup +2.4 ps,
+hold +8.2 ps, 15.473 mW; walker setup +0.9 ps, hold +4.1 ps, 39.526 mW.
+
+R8's top repeated R7 to the clock tree (22,610 cells placed at +4.9 ps; a
+tree at -1.9 ps on 2 endpoints and +7.1 ps hold). Its routing stage was
+stopped in global routing once the tree database had shown the cause of
+R7's losses (below).
+
+Gates that synthesis names, in the strips (G5)
+----------------------------------------------
+
+On R8's tree database with placement parasitics, the enable of bank 3's
+root gate leaves the reset register in the root box, runs 165 um down to
+the south strip, where an ``AND4x1`` merges it with the work terms that
+come up from the commands and fills, and returns 165 um to the gate::
+
+    bank_rst_n[3]$_DFF_P_/QN     (441.5, 186.0)   628.2
+    wire17125/Y  BUFx12f         (441.5,  23.2)   789.2
+    _24357_/Y    AND4x1          (440.7,  22.7)   850.3
+    wire17080/Y  BUFx12f         (447.1, 186.0)  1003.2
+    u_gate_bank3.u_cell/ENA      (441.7, 187.4)  1061.9   slack +0.4
+
+The merge stages' select does the same: ``u_merge_west.turn`` at y = 196.6
+um reaches its multiplexer ``_23252_`` at y = 13.2 um and comes back to
+``u_merge_west.out_data[0]`` at y = 197.1 um (slack +22.6 ps). The regions
+of the floorplan hold cells by name, and the gates that synthesis makes
+carry none, so the placer was free to put them past the channels, where
+legalization moved them into whichever strip lay nearer. Both families
+are R7's worst endpoints on global routes (-99.5 and -98.2 ps).
+
+The top's floorplan now gives each region the gates of its registers'
+fan-in cones that feed nothing else (and, for a root box, those of the
+enable): 17 gates to each bank's root box and 18 to the walker's, and
+2,329, 2,329 and 4,822 gates to new regions in the inner half of the north
+strip above the west, east and centre merge stages. Run G5 took R8's views
+and synthesis through floorplan, placement, clock tree and global routing
+on 8 threads, outside the make flow (with the same scripts), so that the
+partitions were not judged again. Placement read +9.7 ps (22,586 cells)
+and the tree +0.7 ps setup and +6.9 ps hold with no failing endpoint. The
+reset terms of every enable left the list of its worst paths; the worst
+enables are now the work terms, which come up from the south strip once
+(+19.0 to +27.5 ps for the banks, +78.8 ps for the walker).

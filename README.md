@@ -12,18 +12,19 @@ hardened partitions (one walker, four assembly banks) and 14 SRAMs.
 
 The routed partitions are in `runs/svx_bank_final.png` and `runs/svx_walker_final.png`.
 
-The design is **not signed off**. Run R7 built every level again from the
-checkout on a new machine; both partitions pass `signoff` in full
-on it (runs S8 of the bank and of the walker), with the figures of R2. The
+The design is **not signed off**. Run R8 built every level again from the
+checkout on a new machine; both partitions pass `signoff` in full on it
+(runs S9 of the bank and of the walker), with the figures of R2 and R7. The
 top's last routed, repaired and streamed database (run R4) and its only full
 sign-off run (S2 of the top: 23 checks pass, setup and hold among them;
 macros, electrical, clocks, ir, drc, lvs and record fail, as listed in
-`signoff/pending`) were lost with the old machine. Its rebuild on the
-current flow (R7) was routed with no router marker; on extracted
-parasitics it reads setup -109.5 ps, hold -16.8 ps and slew up to 362 ps
-ahead of its repair on the routed database, which had not ended in this
-pass (see the routing record). The RTL is
-frozen at commit 4267c1d (see RTL freeze in the slice specification).
+`signoff/pending`) were lost with an earlier machine. R7 routed the top on
+the current flow with no router marker but lost about 100 ps of setup on
+global routes; R8's tree database showed why (gates that synthesis names
+were placed in the far strip, see the routing record), and run G5 of the
+top with those gates held in the regions of their registers is the flow's
+current state of the top. The RTL is frozen at commit 4267c1d (see RTL
+freeze in the slice specification).
 
 ![routed top level, run R4](runs/svx_slice_final.png)
 
@@ -35,17 +36,17 @@ The routed top above is R4's, the last that was routed to the end.
 |---|---|---|---|
 | Sustained rate, metadata hits | 1000 permille | 1000 permille | bench `test=workload`, runs C1, S4 |
 | Zero-line latency from AR | at most 18 cycles | 15 cycles | bench `test=workload`, runs C1, S4 |
-| Core clock, setup at SS after routing | 943 ps | bank +2.4 ps, walker +0.9 ps (S8), top +5.8 ps on the routed database before its repair | runs S8 of the bank and walker, R4 |
-| Hold at FF after routing | 0 ps | bank +8.2 ps, walker +4.1 ps (S8), top -57.5 ps on 441 endpoints before its repair | runs S8, R4 |
-| Static drop, partition share | 1% | bank 0.20%, walker 0.39% | runs S8 |
-| Sign-off verdict | SIGNOFF PASS | walker PASS, bank PASS, top FAIL (7 checks) | runs S8 of the walker and bank, S2 of the top |
+| Core clock, setup at SS after routing | 943 ps | bank +2.4 ps, walker +0.9 ps (S8, S9), top +5.8 ps on the routed database before its repair | runs S8 and S9 of the bank and walker, R4 |
+| Hold at FF after routing | 0 ps | bank +8.2 ps, walker +4.1 ps (S8, S9), top -57.5 ps on 441 endpoints before its repair | runs S8, S9, R4 |
+| Static drop, partition share | 1% | bank 0.20%, walker 0.39% | runs S8 (S9 passed the same check) |
+| Sign-off verdict | SIGNOFF PASS | walker PASS, bank PASS, top FAIL (7 checks) | runs S8 and S9 of the walker and bank, S2 of the top |
 | Placed cells | about 110,000 | bank 15,555 x 4 and walker 30,212 routed | runs S8 |
 | SLVT share of cells | at most 28% | bank 1.1%, walker 7.4% | run R2, `make check-targets` at 6_final |
 | Utilization | bank 46%, walker 48% | bank 48.1%, walker 50.9% after routing | run R2, `make check-targets` at 6_final |
 | Channels between partitions | at most 12 um | 11.1 um | run P1 |
 | Top outline | 2.5:1 | 524.0 x 209.5 um (2.50:1) | run P1 |
 | Power at TT on the workload | (none) | bank 15.5 mW, walker 39.5 mW | runs S8 |
-| Scan shift through every chain | every chain | walker 4 of 4 and bank 2 of 2 on the final netlists of R7; top not run | `make scan-shift-LEVEL` |
+| Scan shift through every chain | every chain | walker 4 of 4 and bank 2 of 2 on the final netlists of R7 and of R8; top not run | `make scan-shift-LEVEL` |
 | Mutants caught (top) | 26 of 30, 14 of 20 | passes | run S1 of the top |
 | Line and branch coverage | 90% | passes at every level | runs S4, S3, S1 of the top, C2 |
 | Ring clock 200 MHz, idle power, flat timing, clock levels, IR share | see the limits | not measured: they need the routed top | |
