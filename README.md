@@ -104,23 +104,26 @@ The documents are in `doc/`, in reStructuredText.
 Every unmet sign-off item and target stands in `signoff/pending`. Beyond
 those:
 
-- The top: R7 has not yet been routed to the end and signed off. The
+- The top has not been routed and signed off on the current flow. The
   flow's fixes for S2's failures (M9 straps under the bumps, a cut pitch
   over the walker, clock pads per cluster balanced on both corners, a wire
   bound and a second electrical repair, neighbours rerouted in the routed
   repair, the slew limit on partition pins) are not yet judged by a
-  sign-off run. The root gates' enable paths and the merge stages' select
-  lose about 100 ps on global routes (routing record, R7).
-- The repair on the routed database resizes buffers only and looks
-  drivers up by the timer's unescaped names: on R7's top it left 20 of
-  28 slew drivers (gates, partition outputs, and registers whose names
-  hold brackets).
+  sign-off run. R7 lost about 100 ps of setup on global routes on the root
+  gates' enables and the merge stages' select, whose gates the placer had
+  put in the far strip; G5 holds those gates in their regions (routing
+  record). The enables' work terms still come up from the south strip
+  once (+19.0 to +27.5 ps on G5's tree).
+- The routed repair's slew step now finds its drivers under their database
+  names and upsizes gates or buffers registers and partition outputs; on
+  R8's bank it did what the old step did, and it has not yet run on a
+  routed top.
 - The top's scan shift run, flat timing, clock levels, IR share and idle
   power have run only as a trial on S2's data, which failed flat timing,
   clock levels and IR share.
-- `make signoff` has not been run as one command; R7 ran its steps from an
-  empty build folder, the partitions to sign-off and the top to detailed
-  routing.
+- `make signoff` has not been run as one command; R7 and R8 ran its steps
+  from an empty build folder, the partitions to sign-off and the top to
+  detailed routing (R7) or global routing (R8).
 - `measure-fails` was seen to fail each script only on stand-in data made
   from placed databases; flat timing and the clock-level script have not
   yet been seen to pass.
