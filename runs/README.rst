@@ -43,6 +43,7 @@ S9    sign-off          bank    +2.4     0         +8.2   0        0   2,487
 S9    sign-off          walker  +0.9     0         +4.1   0        0   4,635
 G5    placement         top     +9.7     0         --     --       --  3,677
 G5    clock tree        top     +0.7     0         +6.9   --       --  4,177
+G5    global route      top     --       --        --     stopped  --  --
 ===== ================= ======= ======== ========= ====== ======== === ==========
 
 Sign-off rows are signoff's own figures, at the slow corner for setup and
@@ -113,4 +114,4 @@ The records in this folder are Placement at 943 ps (P0 to P1), Mutants
 (M0 to C1), CI run C1, Clock trees and global routing (T1, R1) and Routing
 and the first sign-off runs (R1, S1 to S4, P2, K1, G1, K2, K3). The pictures are
 the final bank and walker of R7 (``make build/LEVEL/final.png``), the top
-as placed in P2 and the top as routed in R4.
+as placed in P2 and in G5 and the top as routed in R4.

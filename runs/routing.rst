@@ -366,3 +366,17 @@ and the tree +0.7 ps setup and +6.9 ps hold with no failing endpoint. The
 reset terms of every enable left the list of its worst paths; the worst
 enables are now the work terms, which come up from the south strip once
 (+19.0 to +27.5 ps for the banks, +78.8 ps for the walker).
+
+G5's global routing did not converge. It needed more than R7's 26 extra
+rounds, each longer than the last (about 3 minutes by the 45th), ended the
+50 rounds with overflow, disabled the clock nets' non-default rules and
+started its rounds again; it was stopped at the 29th round of that second
+series, 92 minutes after the stage began, before any repair on global
+routes. The placement picture (``svx_slice_g5_place.png``) shows why: the
+gates of the north strip are packed into the narrow band of the new
+regions (the inner half of the strip less the 4 um of the root boxes,
+about 7 um high), where R7 had them spread over the strip, in both strips.
+The regions' gates are right to stay in the north strip, but they need
+its full height: the next pass gives each merge stage's registers and
+gates one region over the strip's full height above its pair, cut around
+the root boxes, instead of two stacked halves.

@@ -111,8 +111,9 @@ those:
   repair, the slew limit on partition pins) are not yet judged by a
   sign-off run. R7 lost about 100 ps of setup on global routes on the root
   gates' enables and the merge stages' select, whose gates the placer had
-  put in the far strip; G5 holds those gates in their regions (routing
-  record). The enables' work terms still come up from the south strip
+  put in the far strip; G5 holds those gates in their regions, but its
+  regions packed the north strip's gates into a 7 um band and its global
+  routing did not converge (stopped; routing record). The enables' work terms still come up from the south strip
   once (+19.0 to +27.5 ps on G5's tree).
 - The routed repair's slew step now finds its drivers under their database
   names and upsizes gates or buffers registers and partition outputs; on
