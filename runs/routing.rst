@@ -375,7 +375,7 @@ series, 92 minutes after the stage began, before any repair on global
 routes. The placement picture (``svx_slice_g5_place.png``) shows why: the
 gates of the north strip are packed into the narrow band of the new
 regions (the inner half of the strip less the 4 um of the root boxes,
-about 7 um high), where R7 had them spread over the strip, in both strips.
+about 7 um high), where R7 had them spread over the strip.
 The regions' gates are right to stay in the north strip, but they need
 its full height: the next pass gives each merge stage's registers and
 gates one region over the strip's full height above its pair, cut around
