@@ -46,22 +46,26 @@ foreach inst [list [lindex $banks 0] [lindex $banks 1] $walker [lindex $banks 2]
 # Each merge stage sits in the north strip above its bank pair, and the
 # centre stage, the final R register and the slave front end above the
 # walker. The master AR register and the registers that distribute fills,
-# metadata beats and commands take the south strip. Only the flops are named
-# after their module, so each region takes the outer half of its strip, and
-# the placer keeps the inner half for the logic that follows them, since
-# cells outside a region may not enter it.
+# metadata beats and commands take the south strip. A north region spans the
+# strip from the root clock gates' boxes (below) to the core's top edge, and
+# takes its registers' logic too (further below), since cells outside a
+# region may not enter it. The south region takes the outer half of its
+# strip, and the placer keeps the inner half for the logic that follows its
+# registers.
+set root_box_width 6.0
+set root_box_height 4.0
 set core_top [expr {double([$core yMax]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
-set north_half [expr {($bank_bottom + $bank_height + $macro_halo + $core_top) / 2}]
+set north_bottom [expr {$bank_bottom + $bank_height + $macro_halo + $root_box_height}]
 set south_half [expr {($core_bottom + $bank_bottom - $macro_halo) / 2}]
 set walker_left [expr {double([[$walker getBBox] xMin]) / $dbu}]
 set walker_right [expr {double([[$walker getBBox] xMax]) / $dbu}]
 set pair_west_right [expr {double([[[lindex $banks 1] getBBox] xMax]) / $dbu}]
 set pair_east_left [expr {double([[[lindex $banks 2] getBBox] xMin]) / $dbu}]
-fence_instances north_west [list $core_left $north_half $pair_west_right $core_top] {u_merge_west.*}
-fence_instances north_east [list $pair_east_left $north_half $core_right $core_top] {u_merge_east.*}
-fence_instances north_centre [list $walker_left $north_half $walker_right $core_top] \
+fence_instances north_west [list $core_left $north_bottom $pair_west_right $core_top] {u_merge_west.*}
+fence_instances north_east [list $pair_east_left $north_bottom $core_right $core_top] {u_merge_east.*}
+fence_instances north_centre [list $walker_left $north_bottom $walker_right $core_top] \
   {u_merge_centre.* u_slave_r.* u_slave_ar.* u_slave_write.*}
 fence_instances south [list $core_left $core_bottom $core_right $south_half] \
   {u_master_ar.* fill_* meta_* cmd_*}
@@ -81,8 +85,6 @@ set root_gates {
   u_bank2 {u_gate_bank2.* {g_holdoff\\\[2\\\].*} {bank_rst_n\\\[2\\\]*}}
   u_bank3 {u_gate_bank3.* {g_holdoff\\\[3\\\].*} {bank_rst_n\\\[3\\\]*}}
 }
-set root_box_width 6.0
-set root_box_height 4.0
 foreach {partition patterns} $root_gates {
   set inst [$block findInst $partition]
   set pin [[$inst findITerm core_clk] getBBox]
@@ -176,25 +178,20 @@ foreach {partition patterns} $root_gates {
   puts "region root_$partition takes [llength $cone] gates"
 }
 
-# The merge stages' gates take the inner half of the strip above their
-# registers' region, which the placer kept for them, above the root boxes,
-# since cells outside a region may not enter it.
-set north_bottom [expr {$bank_bottom + $bank_height + $macro_halo + $root_box_height}]
-foreach {region left right} [list north_west $core_left $pair_west_right north_east $pair_east_left $core_right \
-    north_centre $walker_left $walker_right] {
-  set cone [data_cone [$block findGroup $region] {}]
+# The merge stages' gates join their registers' region. Run G5 gave them a
+# region of their own in the inner half of the strip, between the root
+# boxes and the registers, and packed them into a band about 7 um high,
+# where global routing did not converge.
+foreach region {north_west north_east north_centre} {
+  set group [$block findGroup $region]
+  set cone [data_cone $group {}]
   if {[llength $cone] == 0} {
     fail "region $region has no gates in its registers' cones"
   }
-  set logic [odb::dbRegion_create $block ${region}_logic]
-  $logic setRegionType INCLUSIVE
-  odb::dbBox_create $logic [expr {round($left * $dbu)}] [expr {round($north_bottom * $dbu)}] \
-    [expr {round($right * $dbu)}] [expr {round($north_half * $dbu)}]
-  set group [odb::dbGroup_create $logic ${region}_logic]
   foreach inst $cone {
     $group addInst $inst
   }
-  puts "region ${region}_logic holds [llength $cone] gates"
+  puts "region $region takes [llength $cone] gates"
 }
 
 # pins
