@@ -44,6 +44,10 @@ S9    sign-off          walker  +0.9     0         +4.1   0        0   4,635
 G5    placement         top     +9.7     0         --     --       --  3,677
 G5    clock tree        top     +0.7     0         +6.9   --       --  4,177
 G5    global route      top     --       --        --     stopped  --  --
+G6    placement         top     +1.8     0         --     --       --  3,614
+G6    clock tree        top     +3.1     0         +4.7   --       --  4,270
+G6    global route      top     -70.7    -225.9    -53.9  0        --  4,378
+G6    detailed route    top     -60.3    --        -46.2  0        0   --
 ===== ================= ======= ======== ========= ====== ======== === ==========
 
 Sign-off rows are signoff's own figures, at the slow corner for setup and
@@ -108,10 +112,14 @@ S9     ``signoff run`` in full on R8's bank and walker
 G5     the top's floorplan, placement, tree and global routing stages
        of commit ac980e8 on R8's synthesis and partition views, run with
        the flow's scripts into a folder of their own
+G6     the same stages of commit f9f3a53 (one region for each merge
+       stage's registers and gates) on the same views, then detailed
+       routing; the detailed route row is the routed repair's first
+       reading on extracted parasitics
 ====== ==============================================================
 
 The records in this folder are Placement at 943 ps (P0 to P1), Mutants
 (M0 to C1), CI run C1, Clock trees and global routing (T1, R1) and Routing
 and the first sign-off runs (R1, S1 to S4, P2, K1, G1, K2, K3). The pictures are
 the final bank and walker of R7 (``make build/LEVEL/final.png``), the top
-as placed in P2 and in G5 and the top as routed in R4.
+as placed in G6 (``svx_slice_place.png``) and in G5 and the top as routed in R4.

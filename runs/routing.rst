@@ -380,3 +380,33 @@ The regions' gates are right to stay in the north strip, but they need
 its full height: the next pass gives each merge stage's registers and
 gates one region over the strip's full height above its pair, cut around
 the root boxes, instead of two stacked halves.
+
+The top routed on the current flow (G6, R9)
+-------------------------------------------
+
+Commit f9f3a53 gives each merge stage one region, from the root boxes to
+the core's top edge, holding its registers and the gates of their cones.
+Run G6 took R8's synthesis and partition views through the top's
+floorplan, placement, tree and routing stages on 8 threads, with the
+flow's scripts, into a folder of its own; run R9 took G6's routed database
+on through the repair on the routed database, fill and GDS in the build
+folder. Placement read +1.8 ps (21,953 cells, 3,613.9 um2) and the tree
++3.1 ps setup and +4.7 ps hold with no failing endpoint. Global routing
+converged in 3.6 minutes without overflow (903,298 um; R7 needed 26 extra
+rounds for 956,914 um), and the repair on global routes left setup -70.7
+ps on 7 endpoints, all clock gate enables, and hold -53.9 ps on 735, which
+the flow leaves to the repair on the routed database. Detailed routing
+ended with no marker after its eighth round (825,403 um, 91 minutes).
+
+The worst enables are the merge stages' own gates (``u_merge_east.u_gate_main``
+-70.7 ps). Their enable comes from a gate that merges the stage's ready
+registers with the banks' ``out_valid``; the cones of the floorplan start
+at the registers' data pins, not at a clock gate's enable, so that gate
+was left free and was placed in the south strip (``_24601_`` at y = 22.1
+um), and the enable runs down the channel and back up. The root gates'
+enables (bank 3 -28.3 ps, bank 0 -17.0, bank 2 -12.4) come from
+``fill_valid`` and ``cmd_valid``, which the placer put near the middle of
+the south strip (``fill_valid[3]`` at x = 276.0 um, bank 3's gate at
+x = 441.3 um). Starting the cones at the clock gates' enables too, and
+holding each bank's ``fill_valid`` and ``cmd_valid`` under its channel,
+are for the next pass.
