@@ -129,7 +129,10 @@ proc ::svx_port_edge {clock_name} {
     }
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    if {$early eq "" || $late eq ""} {
+    # In shift a register that the test clock path leaves unclocked reads an
+    # infinite arrival, which would make the mean undefined.
+    if {![string is double -strict $early] || ![string is double -strict $late]
+        || abs($early) >= 1e20 || abs($late) >= 1e20} {
       continue
     }
     lappend arrivals [list $name [expr {($early + $late) / 2.0}]]
