@@ -410,3 +410,62 @@ the south strip (``fill_valid[3]`` at x = 276.0 um, bank 3's gate at
 x = 441.3 um). Starting the cones at the clock gates' enables too, and
 holding each bank's ``fill_valid`` and ``cmd_valid`` under its channel,
 are for the next pass.
+
+The routed repair read setup -60.3 ps and hold -46.2 ps on the parasitics
+extracted from G6's routed database (run R9, in the build folder). Its slew
+step found 14 drivers under their database names: it took nine ``AO21x1``
+gates to ``AO21x2``, two inverters and two ``BUFx10`` buffers to the next
+drive, and put a buffer after ``u_merge_west.out_data[411]``. Its timing
+repair resized 13 cells for setup and added 1,417 hold buffers, and read
+setup +0.4 ps and hold +10.0 ps (the flow's hold margin) on its own
+estimates, which leave the new nets on wire load models (``EST-0027``),
+since the repair reads the extracted parasitics without estimating. The
+wires of 11,096 nets were taken off, on the 1,443 changed cells and the
+7,075 beside them. Detailed routing stopped once in its third round with
+``DRT-1231`` on ``u_merge_east.out_data[129]/SE`` (about 55 minutes in);
+the script took that net's wire off and routed again, and the second run
+went from 13,807 markers to 748 after eight rounds and stayed at 748 to
+the 64th (70 minutes). The markers lie in the north strip: 338 of them
+over x = 250 to 300 um, above the walker, where the centre stage and its
+new hold buffers sit, and 139 over x = 50 to 100 um (370 metal spacing,
+210 end-of-line keep-out, 96 shorts). The first marker pass (1,543 nets'
+wires taken off) was stopped in its first round, so that the session's
+work could land; R9 has no repaired database.
+
+Run S10 of the top took G6's routed database without the repair through
+the flow's fill, final database and GDS stages (``finish.tcl`` and the
+GDS commands of the make flow, with the routed database named in place of
+the repaired one), from a second checkout of commit 324f27b, and ran
+``signoff run`` in full on it (6 cores). It is the top's first full
+sign-off on the current flow, and it is the routed database before its
+repair, so its slack and slew are those that the repair starts from.
+
+S10 of the top passed size, structure, crossings, design, equiv, bench,
+coverage, grid, placement, parasitics, corners, rtl, routing, power,
+gatesim, constrained, exceptions, sdc and mutants. Slack failed: setup
+-60.3 ps at SS on 4 endpoints, the main and skid clock gates' enables of
+the west and east merge stages (-60.3, -36.2, -21.3, -12.1 ps; the root
+gates' enables pass), and hold -46.4 ps at FF on 645 endpoints, -21.7 ps
+at TT on 249 and -3.6 ps at SS on 8, worst from ``u_merge_east.out_data``
+to ``u_merge_centre.skid_data``, which the repair was to take. The ring
+clock's worst setup is +1,752.2 ps. Open, with their rows in the pending
+list: electrical (slew over 0.32 ns on 111 pins at SS, worst
+``place9327/A`` 0.391 ns), macros (the views' restored M5 and M6
+obstructions, as in S2), clocks (port skew 50.7 ps at SS against 47.2 ps,
+2 of 1,294 port registers, where S2 read 83.8 ps on 446; clock slew now
+passes), ir (6.51% on VDD and 5.64% on VSS against 2%, now measured at the
+bump feed points, which S2 could not find) and lvs (one short, VDD to VSS
+to two nets that run to the pins of banks 0 and 1 in their channel).
+
+The top's final netlist of S10 shifts through all 16 chains (``make
+scan-shift-svx_slice``, 1,712 cycles on the core chains and 186 on the
+ring chain). ``make measure`` on S10's data with the partitions' S9 runs:
+standard-cell idle power 5.42% of full load (2.227 mW idle against 41.074
+mW, limit 15%); flat timing fails (func setup -63.8 ps on 14 endpoints and
+hold -37.9 ps on 110 at SS, hold -46.4 ps on 863 at FF); its shift
+sessions stopped on a Tcl domain error, an infinite clock arrival in the
+port reference, and after the fix (commit 28526ad) read hold -0.3 ps on 1
+endpoint at SS and -29.8 ps on 15 at FF; the clock levels fail (the
+partitions' port registers 115.4 to 142.8 ps from the top's at SS and 55.8
+to 105.5 ps at FF, limit 47.2 ps); IR share needs the sign-off's report,
+which a failing run also writes at its end.

@@ -14,21 +14,23 @@ The routed partitions are in `runs/svx_bank_final.png` and `runs/svx_walker_fina
 
 The design is **not signed off**. Run R8 built every level again from the
 checkout on a new machine; both partitions pass `signoff` in full on it
-(runs S9 of the bank and of the walker), with the figures of R2 and R7. The
-top's last routed, repaired and streamed database (run R4) and its only full
-sign-off run (S2 of the top: 23 checks pass, setup and hold among them;
-macros, electrical, clocks, ir, drc, lvs and record fail, as listed in
-`signoff/pending`) were lost with an earlier machine. R7 routed the top on
-the current flow with no router marker but lost about 100 ps of setup on
-global routes; R8's tree database showed why (gates that synthesis names
-were placed in the far strip, see the routing record), and run G5 of the
-top with those gates held in the regions of their registers is the flow's
-current state of the top. The RTL is frozen at commit 4267c1d (see RTL
-freeze in the slice specification).
+(runs S9 of the bank and of the walker), with the figures of R2 and R7.
+The top was placed and routed on the current flow in run G6 (one region for
+each merge stage's registers and gates; global routing without overflow,
+detailed routing with no marker), and its routed database went through
+fill and GDS and a full `signoff run` before its routed repair (run S10 of
+the top): 21 checks pass; slack fails (setup -60.3 ps on 4 clock gate
+enables, hold -46.4 ps at FF on 645 endpoints) and electrical, macros,
+clocks, ir, lvs and drc are open, as listed in `signoff/pending`. The routed
+repair of that database (run R9) met setup and hold on its own estimates
+but left 748 router markers in the north strip, and was stopped in its
+marker passes. The RTL is frozen at commit 4267c1d (see RTL freeze in the
+slice specification).
 
-![routed top level, run R4](runs/svx_slice_final.png)
+![routed top level, run S10](runs/svx_slice_final.png)
 
-The routed top above is R4's, the last that was routed to the end.
+The routed top above is G6's routed database with fill, as S10 signed it
+off, before the routed repair.
 
 ## Targets and measured results
 
@@ -36,8 +38,8 @@ The routed top above is R4's, the last that was routed to the end.
 |---|---|---|---|
 | Sustained rate, metadata hits | 1000 permille | 1000 permille | bench `test=workload`, runs C1, S4 |
 | Zero-line latency from AR | at most 18 cycles | 15 cycles | bench `test=workload`, runs C1, S4 |
-| Core clock, setup at SS after routing | 943 ps | bank +2.4 ps, walker +0.9 ps (S8, S9), top +5.8 ps on the routed database before its repair | runs S8 and S9 of the bank and walker, R4 |
-| Hold at FF after routing | 0 ps | bank +8.2 ps, walker +4.1 ps (S8, S9), top -57.5 ps on 441 endpoints before its repair | runs S8, S9, R4 |
+| Core clock, setup at SS after routing | 943 ps | bank +2.4 ps, walker +0.9 ps (S8, S9), top -60.3 ps on 4 clock gate enables of the merge stages, on the routed database before its repair | runs S8 and S9 of the bank and walker, S10 of the top |
+| Hold at FF after routing | 0 ps | bank +8.2 ps, walker +4.1 ps (S8, S9), top -46.4 ps on 645 endpoints before its repair | runs S8, S9, S10 of the top |
 | Static drop, partition share | 1% | bank 0.20%, walker 0.39% | runs S8 (S9 passed the same check) |
 | Sign-off verdict | SIGNOFF PASS | walker PASS, bank PASS, top FAIL (7 checks) | runs S8 and S9 of the walker and bank, S2 of the top |
 | Placed cells | about 110,000 | bank 15,555 x 4 and walker 30,212 routed | runs S8 |
@@ -46,10 +48,14 @@ The routed top above is R4's, the last that was routed to the end.
 | Channels between partitions | at most 12 um | 11.1 um | run P1 |
 | Top outline | 2.5:1 | 524.0 x 209.5 um (2.50:1) | run P1 |
 | Power at TT on the workload | (none) | bank 15.5 mW, walker 39.5 mW | runs S8 |
-| Scan shift through every chain | every chain | walker 4 of 4 and bank 2 of 2 on the final netlists of R7 and of R8; top not run | `make scan-shift-LEVEL` |
+| Scan shift through every chain | every chain | walker 4 of 4 and bank 2 of 2 on the final netlists of R7 and of R8; top 16 of 16 on the final netlist of S10 | `make scan-shift-LEVEL` |
 | Mutants caught (top) | 26 of 30, 14 of 20 | passes | run S1 of the top |
 | Line and branch coverage | 90% | passes at every level | runs S4, S3, S1 of the top, C2 |
-| Ring clock 200 MHz, idle power, flat timing, clock levels, IR share | see the limits | not measured: they need the routed top | |
+| Ring clock 200 MHz, setup at SS | 5000 ps | top +1,752.2 ps | run S10 of the top |
+| Standard-cell idle power against full load, TT | at most 15% | 5.42% (2.227 mW idle, 41.074 mW at full load) | `make measure-idle-power` on the data of S10 |
+| Flat timing across the levels | 0 ps | fails: func setup -63.8 ps at SS, hold -46.4 ps at FF; shift hold -29.8 ps at FF | `make measure-flat-timing` on the data of S10 |
+| Clock levels across boundaries | at most 47.2 ps | fails: 115.4 to 142.8 ps at SS, 55.8 to 105.5 ps at FF | `make measure-clock-levels` on the data of S10 |
+| IR share of each level | see the limits | IRSHARE | `make measure-ir-share` on the data of S10 |
 
 Sign-off figures are `signoff`'s own, on extracted parasitics. The SRAM
 timing views are typical only and are derated by 10%, so every figure that
@@ -104,27 +110,32 @@ The documents are in `doc/`, in reStructuredText.
 Every unmet sign-off item and target stands in `signoff/pending`. Beyond
 those:
 
-- The top has not been routed and signed off on the current flow. The
-  flow's fixes for S2's failures (M9 straps under the bumps, a cut pitch
-  over the walker, clock pads per cluster balanced on both corners, a wire
-  bound and a second electrical repair, neighbours rerouted in the routed
-  repair, the slew limit on partition pins) are not yet judged by a
-  sign-off run. R7 lost about 100 ps of setup on global routes on the root
-  gates' enables and the merge stages' select, whose gates the placer had
-  put in the far strip; G5 holds those gates in their regions, but its
-  regions packed the north strip's gates into a 7 um band and its global
-  routing did not converge (stopped; routing record). The enables' work terms still come up from the south strip
-  once (+19.0 to +27.5 ps on G5's tree).
-- The routed repair's slew step now finds its drivers under their database
-  names and upsizes gates or buffers registers and partition outputs; on
-  R8's bank it did what the old step did, and it has not yet run on a
-  routed top.
-- The top's scan shift run, flat timing, clock levels, IR share and idle
-  power have run only as a trial on S2's data, which failed flat timing,
-  clock levels and IR share.
+- The top's routed repair does not finish on the current flow: on G6's
+  routed database (run R9) its 1,417 hold buffers and 13 resized cells
+  left 748 router markers in the north strip, over the centre stage above
+  the walker and the west stage, which eight rounds of the router did not
+  reduce; its marker passes were stopped. The repair judges the new nets on
+  wire load models (it reads the extracted parasitics without estimating),
+  and one of its routing runs stopped on a pin without access
+  (`DRT-1231`), which cost about 55 minutes. The top's sign-off (S10) is
+  therefore of the routed database before the repair.
+- The four setup failures of S10 are the merge stages' clock gate enables.
+  The floorplan's cones start at the registers' data pins and not at a
+  clock gate's enable, so the gate that merges the stage's ready registers
+  with the banks' `out_valid` stays free and was placed in the south strip;
+  the root gates' enables pass at sign-off but take `fill_valid` and
+  `cmd_valid` from near the middle of the south strip (routing record).
+- S10's LVS short (VDD to VSS to two signal nets that run to the pins of
+  banks 0 and 1 in their channel) appeared on a database whose detailed
+  routing ended with no marker, and has not been traced further.
+- The top's IR drop (6.51% on VDD against 2%) is worst at the north edge
+  over the centre stage; the grid of the strips has not been revisited.
+- S10 was run from a second checkout of the same commit outside the
+  project's own folder, where `signoff` found no locked limits to compare
+  (lock not applicable); CI compares them at every commit.
 - `make signoff` has not been run as one command; R7 and R8 ran its steps
-  from an empty build folder, the partitions to sign-off and the top to
-  detailed routing (R7) or global routing (R8).
+  from an empty build folder, the partitions to sign-off, and G6, R9 and
+  S10 ran the top's stages by hand with the flow's scripts.
 - `measure-fails` was seen to fail each script only on stand-in data made
   from placed databases; flat timing and the clock-level script have not
   yet been seen to pass.
