@@ -48,6 +48,8 @@ G6    placement         top     +1.8     0         --     --       --  3,614
 G6    clock tree        top     +3.1     0         +4.7   --       --  4,270
 G6    global route      top     -70.7    -225.9    -53.9  0        --  4,378
 G6    detailed route    top     -60.3    --        -46.2  0        0   --
+R9    routed repair     top     --       --        --     --       748 --
+S10   sign-off          top     -60.3    -129.9    -46.4  0        DRC --
 ===== ================= ======= ======== ========= ====== ======== === ==========
 
 Sign-off rows are signoff's own figures, at the slow corner for setup and
@@ -116,6 +118,12 @@ G6     the same stages of commit f9f3a53 (one region for each merge
        stage's registers and gates) on the same views, then detailed
        routing; the detailed route row is the routed repair's first
        reading on extracted parasitics
+R9     the repair on G6's routed database in the build folder (slew,
+       timing, rerouting); stopped in its marker passes with 748 router
+       markers, so it has no figures on extracted parasitics
+S10    fill, final database and GDS of G6's routed database without the
+       repair, then ``signoff run`` in full on it (6 cores), from a second
+       checkout of commit 324f27b
 ====== ==============================================================
 
 The records in this folder are Placement at 943 ps (P0 to P1), Mutants
