@@ -469,3 +469,17 @@ endpoint at SS and -29.8 ps on 15 at FF; the clock levels fail (the
 partitions' port registers 115.4 to 142.8 ps from the top's at SS and 55.8
 to 105.5 ps at FF, limit 47.2 ps); IR share needs the sign-off's report,
 which a failing run also writes at its end.
+
+The end of S10: drc is open with 51 faults in the top's own wiring on the
+223 windows that the deck ran (16 M5 bends, 14 M5 spacing, 20 M6 spacing,
+one M6 bend; S2's 3,456 V6 faults over the walker are gone), and record
+is open (no row for the top). Levels failed because the run was started
+before the partitions' S9 runs were linked into that checkout's build
+folder; ``signoff run --only levels`` with them in place passed 2 of 2.
+The verdict was ``SIGNOFF FAIL svx_slice``: 20 passed; failed slack and
+levels; open macros, ir, drc, lvs, clocks, electrical and record. Its
+figures: 16,858 cells from synthesis, 4,378.1 um2 of cells, 825,400 um of
+wire, 18.072 mW at TT (the partitions only as their views state), 28,245
+timed endpoints. ``make measure-ir-share`` on it: the top's own drop
+6.51% on VDD and 5.64% on VSS against 2%, bank with top 6.70% and walker
+with top 6.90% against 3%; the partitions' own shares pass.

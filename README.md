@@ -19,9 +19,11 @@ The top was placed and routed on the current flow in run G6 (one region for
 each merge stage's registers and gates; global routing without overflow,
 detailed routing with no marker), and its routed database went through
 fill and GDS and a full `signoff run` before its routed repair (run S10 of
-the top): 21 checks pass; slack fails (setup -60.3 ps on 4 clock gate
+the top): 20 checks pass; slack fails (setup -60.3 ps on 4 clock gate
 enables, hold -46.4 ps at FF on 645 endpoints) and electrical, macros,
-clocks, ir, lvs and drc are open, as listed in `signoff/pending`. The routed
+clocks, ir, lvs and drc are open, as listed in `signoff/pending`; levels
+failed there only because the partitions' own runs were not yet in that
+checkout's build folder, and passed when run alone with them. The routed
 repair of that database (run R9) met setup and hold on its own estimates
 but left 748 router markers in the north strip, and was stopped in its
 marker passes. The RTL is frozen at commit 4267c1d (see RTL freeze in the
@@ -41,13 +43,13 @@ off, before the routed repair.
 | Core clock, setup at SS after routing | 943 ps | bank +2.4 ps, walker +0.9 ps (S8, S9), top -60.3 ps on 4 clock gate enables of the merge stages, on the routed database before its repair | runs S8 and S9 of the bank and walker, S10 of the top |
 | Hold at FF after routing | 0 ps | bank +8.2 ps, walker +4.1 ps (S8, S9), top -46.4 ps on 645 endpoints before its repair | runs S8, S9, S10 of the top |
 | Static drop, partition share | 1% | bank 0.20%, walker 0.39% | runs S8 (S9 passed the same check) |
-| Sign-off verdict | SIGNOFF PASS | walker PASS, bank PASS, top FAIL (7 checks) | runs S8 and S9 of the walker and bank, S2 of the top |
+| Sign-off verdict | SIGNOFF PASS | walker PASS, bank PASS, top FAIL (slack and levels fail; electrical, macros, clocks, ir, drc, lvs and record open) | runs S8 and S9 of the walker and bank, S10 of the top |
 | Placed cells | about 110,000 | bank 15,555 x 4 and walker 30,212 routed | runs S8 |
 | SLVT share of cells | at most 28% | bank 1.1%, walker 7.4% | run R2, `make check-targets` at 6_final |
 | Utilization | bank 46%, walker 48% | bank 48.1%, walker 50.9% after routing | run R2, `make check-targets` at 6_final |
 | Channels between partitions | at most 12 um | 11.1 um | run P1 |
 | Top outline | 2.5:1 | 524.0 x 209.5 um (2.50:1) | run P1 |
-| Power at TT on the workload | (none) | bank 15.5 mW, walker 39.5 mW | runs S8 |
+| Power at TT on the workload | (none) | bank 15.5 mW, walker 39.5 mW, top 18.1 mW with the partitions counted only as far as their views state | runs S8, S10 of the top |
 | Scan shift through every chain | every chain | walker 4 of 4 and bank 2 of 2 on the final netlists of R7 and of R8; top 16 of 16 on the final netlist of S10 | `make scan-shift-LEVEL` |
 | Mutants caught (top) | 26 of 30, 14 of 20 | passes | run S1 of the top |
 | Line and branch coverage | 90% | passes at every level | runs S4, S3, S1 of the top, C2 |
@@ -55,7 +57,7 @@ off, before the routed repair.
 | Standard-cell idle power against full load, TT | at most 15% | 5.42% (2.227 mW idle, 41.074 mW at full load) | `make measure-idle-power` on the data of S10 |
 | Flat timing across the levels | 0 ps | fails: func setup -63.8 ps at SS, hold -46.4 ps at FF; shift hold -29.8 ps at FF | `make measure-flat-timing` on the data of S10 |
 | Clock levels across boundaries | at most 47.2 ps | fails: 115.4 to 142.8 ps at SS, 55.8 to 105.5 ps at FF | `make measure-clock-levels` on the data of S10 |
-| IR share of each level | see the limits | IRSHARE | `make measure-ir-share` on the data of S10 |
+| IR share of each level | partition 1%, top 2%, top with a partition 3% | fails for the top: 6.51% on VDD, 6.90% with the walker; bank 0.20%, walker 0.39% | `make measure-ir-share` on the data of S10 |
 
 Sign-off figures are `signoff`'s own, on extracted parasitics. The SRAM
 timing views are typical only and are derated by 10%, so every figure that
