@@ -49,7 +49,7 @@ G6    clock tree        top     +3.1     0         +4.7   --       --  4,270
 G6    global route      top     -70.7    -225.9    -53.9  0        --  4,378
 G6    detailed route    top     -60.3    --        -46.2  0        0   --
 R9    routed repair     top     --       --        --     --       748 --
-S10   sign-off          top     -60.3    -129.9    -46.4  0        DRC --
+S10   sign-off          top     -60.3    -129.9    -46.4  0        51  4,378
 ===== ================= ======= ======== ========= ====== ======== === ==========
 
 Sign-off rows are signoff's own figures, at the slow corner for setup and
