@@ -191,7 +191,8 @@ if {[lsearch -exact $eco_repairs timing] >= 0} {
 
 # legalize and reroute
 # Only the resized cells may move, and the nets on them are routed again.
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+set clock_bottom [expr {[info exists clock_min_route_layer] ? $clock_min_route_layer : $min_route_layer}]
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_bottom-$max_route_layer
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] == "PLACED" && [lsearch -exact $resized $inst] < 0} {

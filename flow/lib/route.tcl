@@ -6,7 +6,10 @@ set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 set_estimated_rc
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_route_layer-$max_route_layer
+# A level may keep its clock nets off the lowest layers, whose resistance
+# the tree's estimates do not assume.
+set clock_bottom [expr {[info exists clock_min_route_layer] ? $clock_min_route_layer : $min_route_layer}]
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_bottom-$max_route_layer
 set_dont_use $dont_use_cells
 
 # global route

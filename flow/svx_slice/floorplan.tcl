@@ -104,8 +104,11 @@ foreach {partition patterns} $root_gates {
 # 22.6 ps of setup slack on the tree; both about -100 ps on global routes
 # in R7). Each region's gates are therefore found by their place in the
 # netlist: every gate in the fan-in cones of the data inputs of the
-# region's registers (and of a root gate's enable) whose output goes only to
-# those cones, the region's cells or a partition pin.
+# region's registers and of its clock gates' enables whose output goes only
+# to those cones, the region's cells or a partition pin. The cones started
+# at data inputs alone in run G6, and the gate that merges a merge stage's
+# ready terms with the banks' out_valid for its clock gate's enable went to
+# the south strip (setup -60.3 ps on that enable, run S10 of the top).
 proc data_cone {group extra_nets} {
   set members [dict create]
   foreach inst [$group getInsts] {
@@ -114,9 +117,11 @@ proc data_cone {group extra_nets} {
   set cone [dict create]
   set nets $extra_nets
   foreach inst [dict keys $members] {
-    set data [$inst findITerm D]
-    if {$data != "NULL" && [$data getNet] != "NULL"} {
-      lappend nets [$data getNet]
+    foreach pin {D ENA} {
+      set data [$inst findITerm $pin]
+      if {$data != "NULL" && [$data getNet] != "NULL"} {
+        lappend nets [$data getNet]
+      }
     }
   }
   while {[llength $nets] > 0} {

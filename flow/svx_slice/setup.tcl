@@ -43,8 +43,18 @@ set pdn_partition_connects {svx_bank {M5 M6} svx_walker {M6 M7 0.078}}
 set pdn_pin_layer M9
 
 # routing layers
+# The tree is built and balanced on the wire of M5, but the global router put
+# the top's clock nets on M2 and M3 as well, whose resistance is twice and
+# more: from the west pair's upper tree to the centre stage's skid gate,
+# 137 um of wire read 54 ps at FF on the estimate and 72 ps on global routes
+# (79 ps extracted), and the centre stage's skid registers ran 110 ps behind
+# the east stage's output registers (hold -46.4 ps at FF on 645 endpoints,
+# run S10 of the top). Held to M4 and above, the same segment reads 58 ps on
+# global routes and that path's hold at FF goes from -36.6 to +6.5 ps
+# (probes on G6's tree).
 set min_route_layer M2
 set max_route_layer M7
+set clock_min_route_layer M4
 
 # placement
 # The test pins, held constant by the constraints, are freed while their
