@@ -43,15 +43,10 @@ set pdn_partition_connects {svx_bank {M5 M6} svx_walker {M6 M7 0.078}}
 set pdn_pin_layer M9
 
 # routing layers
-# The tree is built and balanced on the wire of M5, but the global router put
-# the top's clock nets on M2 and M3 as well, whose resistance is twice and
-# more: from the west pair's upper tree to the centre stage's skid gate,
-# 137 um of wire read 54 ps at FF on the estimate and 72 ps on global routes
-# (79 ps extracted), and the centre stage's skid registers ran 110 ps behind
-# the east stage's output registers (hold -46.4 ps at FF on 645 endpoints,
-# run S10 of the top). Held to M4 and above, the same segment reads 58 ps on
-# global routes and that path's hold at FF goes from -36.6 to +6.5 ps
-# (probes on G6's tree).
+# The tree is balanced on M5's wire. On M2 and M3, where the global router
+# also put the top's clock nets, a 137 um branch read 72 ps at FF against
+# 54 ps estimated, and the centre stage's skid registers ran 110 ps late
+# (hold -46.4 ps, run S10 of the top), so clock nets keep to M4 and above.
 set min_route_layer M2
 set max_route_layer M7
 set clock_min_route_layer M4
