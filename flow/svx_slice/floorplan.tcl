@@ -75,15 +75,17 @@ fence_instances south [list $core_left $core_bottom $core_right $south_half] \
 # held in a box in the north strip, just above the partition's halo and over
 # its clock pin. The gate's clock runs ahead of the top's registers by the
 # partition's own insertion delay, so the registers that its enable comes
-# from, the partition's reset register and its hold-off count, are held in
-# the same box (run K5: the enable from a reset register 190 um away missed
-# the gate's setup by 117 ps).
+# from, the partition's reset register, its hold-off count and a bank's
+# fill and command valid registers, are held in the same box (run K5: the
+# enable from a reset register 190 um away missed the gate's setup by
+# 117 ps; run G7: the valid registers in the south strip missed it by
+# 60 ps). A later box takes a register out of the south region.
 set root_gates {
-  u_bank0 {u_gate_bank0.* {g_holdoff\\\[0\\\].*} {bank_rst_n\\\[0\\\]*}}
-  u_bank1 {u_gate_bank1.* {g_holdoff\\\[1\\\].*} {bank_rst_n\\\[1\\\]*}}
+  u_bank0 {u_gate_bank0.* {g_holdoff\\\[0\\\].*} {bank_rst_n\\\[0\\\]*} {fill_valid\\\[0\\\]*} {cmd_valid\\\[0\\\]*}}
+  u_bank1 {u_gate_bank1.* {g_holdoff\\\[1\\\].*} {bank_rst_n\\\[1\\\]*} {fill_valid\\\[1\\\]*} {cmd_valid\\\[1\\\]*}}
   u_walker {u_gate_walker.* u_holdoff_walker.* walker_rst_n*}
-  u_bank2 {u_gate_bank2.* {g_holdoff\\\[2\\\].*} {bank_rst_n\\\[2\\\]*}}
-  u_bank3 {u_gate_bank3.* {g_holdoff\\\[3\\\].*} {bank_rst_n\\\[3\\\]*}}
+  u_bank2 {u_gate_bank2.* {g_holdoff\\\[2\\\].*} {bank_rst_n\\\[2\\\]*} {fill_valid\\\[2\\\]*} {cmd_valid\\\[2\\\]*}}
+  u_bank3 {u_gate_bank3.* {g_holdoff\\\[3\\\].*} {bank_rst_n\\\[3\\\]*} {fill_valid\\\[3\\\]*} {cmd_valid\\\[3\\\]*}}
 }
 foreach {partition patterns} $root_gates {
   set inst [$block findInst $partition]

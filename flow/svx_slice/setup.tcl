@@ -128,10 +128,11 @@ set balance_pad_step_ps {slow 30 fast 12 both 22}
 # repairs on the routed database: the pins over their slew limit, then setup
 # and hold on extracted parasitics
 set eco_repairs {slew timing}
-# Hold repair on global routes took 20 minutes and added 7 buffers, leaving
-# 293 endpoints short by up to 26 ps (run G4): hold is left to the repair on
-# extracted parasitics after detailed routing.
-set route_hold_repair 0
+# With the clock nets on M4 and above, hold repair on global routes needs
+# 42 buffers (run G7), so the routed repair is left with little to insert
+# where the north strip is full (run R9: 1,417 hold buffers there left 748
+# router markers).
+set route_hold_repair 1
 
 # clock tree and routing
 # Hold keeps 10 ps beyond the block's own analysis, because flat timing
