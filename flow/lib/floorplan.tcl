@@ -17,15 +17,18 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # scan
 replace_scan_flops scan_en [synchronizer_prefixes]
 
+# The partitions' obstructions that their views were read without come back
+# as routing obstructions of this level before the grid is built, so that
+# the core's straps stop at the partitions instead of lying on their own
+# wiring (run S10 of the top: M5 straps over the banks and M6 straps over
+# the walker gave the short from VDD to VSS and all 51 DRC faults).
+restore_partition_obstructions
+
 # power grid
 source $flow_dir/lib/pdn.tcl
 check_supplies
 check_power_grid -net VDD
 check_power_grid -net VSS
-
-# The partitions' obstructions that their views were read without come back
-# once the grid is joined to them, as routing obstructions of this level.
-restore_partition_obstructions
 
 check_constraints
 save_stage 2_floorplan

@@ -26,6 +26,10 @@ set tap_distance 30
 # where the first sign-off of the top (run S2) found 3,456 V6 spacing and
 # width faults in the default arrays of the partition's grid.
 #
+# The M8 pairs lie 48 um apart, so that one crosses the north strip too. At
+# 50 um the last pair lay 26 um below the strip, whose cells over the walker
+# then drew through M7 (run S10 of the top: 6.51% drop on VDD).
+#
 # The M9 straps lie under the bumps of the floorplan: VDD at x = 25 um and
 # every 50 um after, VSS 25 um to the right of each. The core starts 2.16 um
 # into the die and pdngen measures the offset to the first strap's centre,
@@ -36,7 +40,7 @@ set pdn_straps {
   M5 {width 0.12 spacing 0.072 pitch 10.8 offset 1.2}
   M6 {width 0.288 spacing 0.096 pitch 10.8 offset 1.2}
   M7 {width 0.544 spacing 0.128 pitch 21.6 offset 2.4 cut_pitch 0.078}
-  M8 {width 1.6 spacing 0.8 pitch 50.0 offset 6.0}
+  M8 {width 1.6 spacing 0.8 pitch 48.0 offset 6.0}
   M9 {width 1.6 spacing 23.4 pitch 50.0 offset 22.84 starts_with POWER cut_pitch 0.114}
 }
 set pdn_partition_connects {svx_bank {M5 M6} svx_walker {M6 M7 0.078}}
