@@ -418,7 +418,10 @@ levels, since their drops add: 1% inside each partition and 2% at the top.
 The top is fed from bumps at a 50 um pitch per rail, VDD at x = 25 um and
 every 50 um after, VSS 25 um to the right of each and half a pitch higher,
 modelled as source points along the M9 strap under each 16 um bump pad; the
-top's M9 straps are laid at those x positions. The SRAMs are counted
+top's M9 straps are laid at those x positions. The top's own M5 straps
+stop at the banks and its M6 straps at the walker, whose own wiring uses
+those layers, and its M8 pairs are laid 48 um apart, so that one pair
+crosses each strip of top logic. The SRAMs are counted
 at 3 mW for each 64x256 and 1 mW for each 32x46 at the core clock.
 
 Scan

@@ -50,6 +50,14 @@ G6    global route      top     -70.7    -225.9    -53.9  0        --  4,378
 G6    detailed route    top     -60.3    --        -46.2  0        0   --
 R9    routed repair     top     --       --        --     --       748 --
 S10   sign-off          top     -60.3    -129.9    -46.4  0        51  4,378
+G7    placement         top     +1.8     0         --     --       --  3,597
+G7    clock tree        top     +0.7     0         +7.9   --       --  4,168
+G7    global route      top     -60.1    -137.5    -1.9   0        --  4,268
+G7b   global route      top     -68.7    -214.1    +9.5   0        --  4,297
+G8    placement         top     +6.4     0         --     --       --  3,626
+G8    clock tree        top     -0.7     -0.7      +6.1   --       --  4,203
+G8    global route      top     -14.0    -27.8     +9.2   0        --  4,342
+G9    global route      top     -27.8    -64.1     +6.3   0        --  4,337
 ===== ================= ======= ======== ========= ====== ======== === ==========
 
 Sign-off rows are signoff's own figures, at the slow corner for setup and
@@ -124,6 +132,14 @@ R9     the repair on G6's routed database in the build folder (slew,
 S10    fill, final database and GDS of G6's routed database without the
        repair, then ``signoff run`` in full on it (6 cores), from a second
        checkout of commit 324f27b
+G7     the top's stages of commit a5c3758 (clock nets on M4 and above,
+       enable cones in the merge regions) on R8's synthesis and views, to
+       global routing, in a folder of their own
+G7b    G7's tree routed again with hold repair on global routes
+G8     the same stages of commit e2dbeb6 (valid registers in the root
+       boxes, hold repair on global routes), to global routing
+G9     the same stages of commit 8da0960 (partition obstructions before
+       the grid, M8 pitch 48 um); placement and tree as G8's
 ====== ==============================================================
 
 The records in this folder are Placement at 943 ps (P0 to P1), Mutants

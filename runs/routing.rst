@@ -483,3 +483,58 @@ wire, 18.072 mW at TT (the partitions only as their views state), 28,245
 timed endpoints. ``make measure-ir-share`` on it: the top's own drop
 6.51% on VDD and 5.64% on VSS against 2%, bank with top 6.70% and walker
 with top 6.90% against 3%; the partitions' own shares pass.
+
+Clock layers, root boxes and the top's grid (G7 to G9)
+------------------------------------------------------
+
+S10's hold failures came from the clock tree, not from the data paths. At
+FF the centre stage's skid registers were clocked 110 ps after the east
+stage's output registers, and most of it sat on one branch: a repair buffer
+of the upper tree at x = 123 um drove 137 um of wire to the pad chain of
+the centre stage's skid gate. The tree is built and balanced on M5's wire,
+but the global router put the top's clock nets on M2 and M3 as well, with
+two to three times the resistance. Probes on G6's tree read that segment at
+FF as follows.
+
+================================= ============= ===================
+Parasitics                        Segment (ps)  Hold of the path (ps)
+================================= ============= ===================
+placement estimate (M5 wire)      54.0          +11.3
+global routes, clocks on M2-M7    72.0          -36.6
+global routes, clocks on M4-M7    58.5          +6.5
+extracted (S10)                   78.8          -46.4
+================================= ============= ===================
+
+Commit a5c3758 keeps the top's clock nets on M4 and above, and starts the
+merge regions' gate cones at their clock gates' enables as well as at
+their registers' data inputs (11 more gates in each side region, 23 in the
+centre one). G7 ran the top's stages of that commit on R8's synthesis and
+views to global routing. Hold on global routes went from -53.9 ps on 735
+endpoints (G6) to -1.9 ps on 7, and the merge stages' enables passed. The
+setup misses moved to the banks' root gate enables (-60.1 ps on banks 0 and
+1, -12.5 ps on bank 3): the fill and command valid registers sat in the
+south strip and reached the root boxes through 200 um of repeaters. A
+variant of G7 with hold repair on global routes added 42 hold buffers and
+met hold (+9.5 ps).
+
+Commit e2dbeb6 holds each bank's two valid registers in its root box and
+turns hold repair on global routes back on. Its G8 run read setup -14.0 ps
+on 4 endpoints on global routes, now from the master port's read inputs
+(``m_axi_rid[0]``, ``m_axi_rvalid``) to the valid registers in the north
+strip, and hold +9.2 ps.
+
+S10's short from VDD to VSS and all 51 of its DRC faults lie inside the
+partitions, within 30 nm of a top-level strap: the core grid was built
+while the views still lacked their highest obstruction, so its M5 straps
+ran across the banks and its M6 straps across the walker, on the
+partitions' own wiring (for the short, bank 0's M5 routes from
+``cmd_slot[2]`` and ``fill_data[293]`` under the VSS strap at x = 78.96
+um). The router took the straps as fixed wires and did not flag them.
+Built with the obstructions in place, the grid keeps 2 to 0 M5 straps over
+each bank (in its unobstructed edge strip) and none over the walker, with
+the same via arrays on the partitions' supply pins. No M8 pair crossed the
+north strip at a 50 um pitch, so its cells over the walker drew through up
+to 38 um of M7. A solver probe on S10's inputs, with the grid rebuilt by
+the flow's script, read 24.9 mV on VDD and 23.8 mV on VSS at a 48 um pitch
+against 45.5 and 39.5 mV, still above the 2% limit (14 mV). Commit 8da0960
+makes both changes, and G9 runs its stages to detailed routing.
