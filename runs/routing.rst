@@ -538,3 +538,9 @@ to 38 um of M7. A solver probe on S10's inputs, with the grid rebuilt by
 the flow's script, read 24.9 mV on VDD and 23.8 mV on VSS at a 48 um pitch
 against 45.5 and 39.5 mV, still above the 2% limit (14 mV). Commit 8da0960
 makes both changes, and G9 runs its stages to detailed routing.
+
+G9's detailed routing ended with no marker after 6 rounds (823,129 um, 88
+minutes for global and detailed routing together). Its setup miss on global
+routes, from ``m_axi_rvalid`` to the valid registers, did not come back
+after extraction: the routed repair's first reading (run R10) was setup
++4.7 ps and hold -10.6 ps on SPEF, against -60.3 and -46.2 ps for G6.

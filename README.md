@@ -29,10 +29,11 @@ but left 748 router markers in the north strip, and was stopped in its
 marker passes. The RTL is frozen at commit 4267c1d (see RTL freeze in the
 slice specification).
 
-![routed top level, run S10](runs/svx_slice_final.png)
+![routed top level, run S11](runs/svx_slice_final.png)
 
-The routed top above is G6's routed database with fill, as S10 signed it
-off, before the routed repair.
+The routed top above is G9's routed database with fill, as S11 signed it
+off, before the routed repair. The placed top at the head of this page is
+G9's placement.
 
 ## Targets and measured results
 
