@@ -58,6 +58,9 @@ G8    placement         top     +6.4     0         --     --       --  3,626
 G8    clock tree        top     -0.7     -0.7      +6.1   --       --  4,203
 G8    global route      top     -14.0    -27.8     +9.2   0        --  4,342
 G9    global route      top     -27.8    -64.1     +6.3   0        --  4,337
+G9    detailed route    top     +4.7     --        -10.6  0        0   --
+R10   routed repair     top     --       --        --     --       764 --
+S11   sign-off          top     +11.3    0         -8.9   0        0   4,337
 ===== ================= ======= ======== ========= ====== ======== === ==========
 
 Sign-off rows are signoff's own figures, at the slow corner for setup and
@@ -140,6 +143,13 @@ G8     the same stages of commit e2dbeb6 (valid registers in the root
        boxes, hold repair on global routes), to global routing
 G9     the same stages of commit 8da0960 (partition obstructions before
        the grid, M8 pitch 48 um); placement and tree as G8's
+       and then detailed routing; the detailed route row is the routed
+       repair's first reading on extracted parasitics
+R10    the routed repair on G9's routed database, in G9's folder; stopped
+       in its third rerouting round with 764 markers after the second
+S11    fill, final database and GDS of G9's routed database without the
+       repair, then ``signoff run`` in full on it (6 cores), in the
+       project's checkout at commit 8da0960's flow
 ====== ==============================================================
 
 The records in this folder are Placement at 943 ps (P0 to P1), Mutants

@@ -544,3 +544,50 @@ minutes for global and detailed routing together). Its setup miss on global
 routes, from ``m_axi_rvalid`` to the valid registers, did not come back
 after extraction: the routed repair's first reading (run R10) was setup
 +4.7 ps and hold -10.6 ps on SPEF, against -60.3 and -46.2 ps for G6.
+
+R10 ran the routed repair on G9's routed database. Its slew step resized 14
+drivers and put a buffer after one register, and its timing repair found
+no setup violation and inserted 227 hold buffers (hold -10.6 to +10.0 ps on
+its estimates). Rerouting the 3,084 nets on and beside the changed cells
+went from 7,244 markers to 764 after its second round, and the run was
+stopped in its third round so that the sign-off below could finish in the
+session. R10 has no repaired database.
+
+S11 took G9's routed database without the repair through fill, final
+database and GDS, and ran ``signoff run`` in full on it (6 cores) in the
+project's checkout, with the partitions' S9 runs in place.
+
+============================== ================== ==================
+Item                           S10 (G6)           S11 (G9)
+============================== ================== ==================
+setup at SS (func)             -60.3 ps, 4        +11.3 ps
+hold at FF (func)              -46.4 ps, 645      -8.9 ps, 7
+hold at SS (func)              -3.6 ps, 8         -9.5 ps, 1
+port skew at SS (limit 47.2)   50.7 ps            39.9 ps
+slew over 0.32 ns at SS        111 pins           213 pins
+static drop on VDD (limit 2%)  6.51%              11.24%
+LVS shorts                     1                  0
+DRC faults (223 windows)       51                 0
+wire                           825,403 um         823,130 um
+============================== ================== ==================
+
+The verdict was ``SIGNOFF FAIL svx_slice``, with 22 passed. Drc, lvs and
+clocks failed only because their pending rows, written for S10, had no
+fault left under them, and the rows were removed. Open: slack (hold only, on scan inputs:
+``scan_in[12]`` to ``u_merge_west.skid_data[21]/SI`` at SS and seven of
+the ring node's chain at FF), electrical (slew on 213 pins, worst
+``_21411_/A1`` 0.378 ns at SS), ir, macros and record. The static drop is
+now worst at bank 3 (78.7 mV at 483.2, 104.8 um): the banks draw only
+through the top's M6 straps now that the top's M5 no longer lies on their
+own wiring, which is the likely cause but has not been probed. Power at TT
+on the workload is 119.2 mW with the partitions counted at their own runs'
+figures (101.4 mW of it).
+
+``make measure-flat-timing``, ``measure-clock-levels`` and
+``measure-ir-share`` on S11 with the partitions' S9 runs: flat timing
+fails (func setup -40.0 ps on 4 endpoints and hold -16.7 ps on 27 at SS,
+hold -9.7 ps on 47 at FF, shift hold -8.9 ps on 3 at FF); the clock levels
+fail (the partitions' port registers 100.8 to 115.5 ps from the top's at SS
+and 60.8 to 77.3 ps at FF, limit 47.2 ps, worst from the merge stages'
+ready registers to the banks' memories); IR share fails for the top
+(11.24% on VDD, 11.43% with a bank and 11.63% with the walker).
