@@ -591,3 +591,5 @@ fail (the partitions' port registers 100.8 to 115.5 ps from the top's at SS
 and 60.8 to 77.3 ps at FF, limit 47.2 ps, worst from the merge stages'
 ready registers to the banks' memories); IR share fails for the top
 (11.24% on VDD, 11.43% with a bank and 11.63% with the walker).
+``make measure-idle-power`` passes: 5.19% (2.116 mW idle against 40.772
+mW at full load, limit 15%).

@@ -54,7 +54,7 @@ G9's placement.
 | Mutants caught (top) | 26 of 30, 14 of 20 | passes | run S1 of the top |
 | Line and branch coverage | 90% | passes at every level | runs S4, S3, S1 of the top, C2 |
 | Ring clock 200 MHz, setup at SS | 5000 ps | top +1,599.0 ps | run S11 of the top |
-| Standard-cell idle power against full load, TT | at most 15% | 5.42% (2.227 mW idle, 41.074 mW at full load) | `make measure-idle-power` on the data of S10 |
+| Standard-cell idle power against full load, TT | at most 15% | 5.19% (2.116 mW idle, 40.772 mW at full load) | `make measure-idle-power` on the data of S11 |
 | Flat timing across the levels | 0 ps | fails: func setup -40.0 ps and hold -16.7 ps at SS, hold -9.7 ps at FF; shift hold -8.9 ps at FF | `make measure-flat-timing` on the data of S11 |
 | Clock levels across boundaries | at most 47.2 ps | fails: 100.8 to 115.5 ps at SS, 60.8 to 77.3 ps at FF | `make measure-clock-levels` on the data of S11 |
 | IR share of each level | partition 1%, top 2%, top with a partition 3% | fails for the top: 11.24% on VDD, 11.63% with the walker; bank 0.20%, walker 0.39% | `make measure-ir-share` on the data of S11 |
