@@ -593,3 +593,8 @@ ready registers to the banks' memories); IR share fails for the top
 (11.24% on VDD, 11.43% with a bank and 11.63% with the walker).
 ``make measure-idle-power`` passes: 5.19% (2.116 mW idle against 40.772
 mW at full load, limit 15%).
+
+``make scan-shift-svx_slice`` on S11's final netlist: 15 of 16 chains
+pass; chain 15 (the ring clock's chain) returns ``scan_in[15]`` after 183
+cycles against its 186 stages. It passed on S10's netlist and has not been
+traced.
