@@ -26,24 +26,37 @@ set tap_distance 30
 # where the first sign-off of the top (run S2) found 3,456 V6 spacing and
 # width faults in the default arrays of the partition's grid.
 #
-# The M8 pairs lie 48 um apart, so that one crosses the north strip too. At
-# 50 um the last pair lay 26 um below the strip, whose cells over the walker
-# then drew through M7 (run S10 of the top: 6.51% drop on VDD).
-#
 # The M9 straps lie under the bumps of the floorplan: VDD at x = 25 um and
 # every 50 um after, VSS 25 um to the right of each. The core starts 2.16 um
 # into the die and pdngen measures the offset to the first strap's centre,
 # so the first VDD strap takes an offset of 22.84 um, and the spacing of
 # 23.4 um puts VSS 25 um from it. The first run of the top had them 2.4 um
-# apart (run S2: the feed points lay on no M9 wire).
+# apart (run S2: the feed points lay on no M9 wire). Two more sets lie
+# 12.5 um to the right and 6.25 um to the left of them, so that each rail
+# has three M9 straps in every 50 um.
+#
+# The M8 pairs lie every 12.5 um, VDD centred under each row of VDD bumps
+# (y = 25 um and every 50 um after) and VSS under the outer feed points of
+# each VSS bump (y = 44 and 56 um). With pairs every 48 um, a bump's current
+# ran up to 24 um along its 1.6 um M9 strap to the next M8 crossing (run
+# S11 of the top: 6.8 mA along one such strap, 11.24% drop on VDD). M7
+# pairs lie every 10.8 um, and each bank gets M6 pairs of its own every
+# 5.4 um, since the banks' current reaches the top only through their thin
+# M5 straps. A probe of the solver on S11's database and instance powers
+# read 2.87% on VDD and 2.80% on VSS with these straps, against 11.24% with
+# the old ones; the rest lies at the banks and at the north strip's VSS, the
+# farthest from the VSS bumps.
 set pdn_straps {
   M5 {width 0.12 spacing 0.072 pitch 10.8 offset 1.2}
   M6 {width 0.288 spacing 0.096 pitch 10.8 offset 1.2}
-  M7 {width 0.544 spacing 0.128 pitch 21.6 offset 2.4 cut_pitch 0.078}
-  M8 {width 1.6 spacing 0.8 pitch 48.0 offset 6.0}
+  M7 {width 0.544 spacing 0.128 pitch 10.8 offset 2.4 cut_pitch 0.078}
+  M8 {width 1.6 spacing 4.65 pitch 12.5 offset 10.34 starts_with POWER}
   M9 {width 1.6 spacing 23.4 pitch 50.0 offset 22.84 starts_with POWER cut_pitch 0.114}
+  M9/between {width 1.6 spacing 23.4 pitch 50.0 offset 35.34 starts_with POWER}
+  M9/third {width 1.6 spacing 23.4 pitch 50.0 offset 16.59 starts_with POWER}
 }
 set pdn_partition_connects {svx_bank {M5 M6} svx_walker {M6 M7 0.078}}
+set pdn_partition_straps {svx_bank {{width 0.288 spacing 0.096 pitch 5.4 offset 3.9} M7 0.078}}
 set pdn_pin_layer M9
 
 # routing layers

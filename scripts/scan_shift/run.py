@@ -70,9 +70,38 @@ def expected_chains(build, level):
     return chains, sorted(partitions)
 
 
+# The kit's models have no delays, so a clock tree's buffers order the flops'
+# edges only by simulation steps: a flop clocked a few buffers later than the
+# flop before it in a chain takes that flop's new output on the same edge
+# (the top's netlist of run S11: the ring chain of 186 flops returned after
+# 183 cycles, its balance pads putting some flops several buffers behind
+# their neighbours). The flops and latches are therefore given a clock to
+# output delay of 50 ps, far longer than any number of zero-delay steps and
+# far shorter than the shift clock's half period; the clock gates keep none,
+# since their outputs are clocks.
+SEQUENTIAL_OUTPUT = re.compile(r"^(\s*)buf \((QN?), ", re.M)
+DELAYED_CELLS = re.compile(r"^(DFF|SDF|DHL|DLL)")
+
+
+def delay_sequential_outputs(text):
+    """Return the models' text with the flops' and latches' outputs delayed."""
+    parts = re.split(r"(?m)^(?=module )", text)
+    delayed = 0
+    for index, part in enumerate(parts):
+        name = re.match(r"module (\w+)", part)
+        if name and DELAYED_CELLS.match(name.group(1)):
+            part, count = SEQUENTIAL_OUTPUT.subn(r"\1buf #0.05 (\2, ", part)
+            if count != 1:
+                raise NotRun(f"model {name.group(1)} has {count} output buffers, not one")
+            parts[index] = part
+            delayed += 1
+    return "".join(parts), delayed
+
+
 def cell_models(work):
     """The kit models the RVT cells alone. The LVT and SLVT cells have the
-    same functions and pins, so their models are renamed copies."""
+    same functions and pins, so their models are renamed copies. The flops
+    and latches get a clock to output delay (see above)."""
     kit = Path(os.environ.get("FLOW_HOME", "")) / "platforms/asap7/verilog/stdcell"
     sources = sorted(kit.glob("asap7sc7p5t_*.v"))
     if not sources:
@@ -80,12 +109,17 @@ def cell_models(work):
     folder = work / "cells"
     folder.mkdir(parents=True, exist_ok=True)
     models = []
+    delayed = 0
     for source in sources + [kit / "empty.v"]:
         text = source.read_text()
+        text, count = delay_sequential_outputs(text)
+        delayed += count
         for flavour in ("R", "L", "SL"):
             model = folder / f"{source.stem}_{flavour}.v"
             model.write_text(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text))
             models.append(model)
+    if delayed == 0:
+        raise NotRun(f"no flop or latch model found to delay in {kit}")
     return models
 
 
