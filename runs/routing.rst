@@ -598,3 +598,58 @@ mW at full load, limit 15%).
 pass; chain 15 (the ring clock's chain) returns ``scan_in[15]`` after 183
 cycles against its 186 stages. It passed on S10's netlist and has not been
 traced.
+
+The top's grid under the bumps and the scan shift's flop delay (G10)
+--------------------------------------------------------------------
+
+S11's drop was not at the banks' M6 straps. Its solver's current map put
+6.8 mA along 24 um of a single 1.6 um M9 strap: each bump feeds its M9
+strap at three points, and the current ran along the strap to the next M8
+crossing, up to 24 um away with the M8 pairs every 48 um (about 0.25 ohm a
+micron of strap). The strips' cells read 27 mV at the west edge rising to
+67 mV under the walker, with no cell near a bump below 12 mV, and the banks
+read 64 to 79 mV.
+
+A solver probe took S11's database with its signal wires removed, rebuilt
+the top's grid with the flow's script and each variant's straps, and solved
+it with S11's instance powers, layer resistances and feed points. It read
+11.24% on VDD with the old straps, as S11 did, and:
+
+============================================================ ======= =======
+Straps (changes from S11's grid)                             VDD     VSS
+============================================================ ======= =======
+none (VSS as S11 read it)                                    11.24%  8.79%
+M8 pairs every 50 um, VDD under the VDD bump rows            8.03%   --
+M8 pairs every 12.5 um, 2 um wide, M9 2 um wide              5.19%   5.70%
+and M6 pairs every 5.4 um                                    4.22%   --
+and M7 pairs every 10.8 um                                   3.21%   --
+the same with M8 and M9 1.6 um wide                          3.47%   3.22%
+M7 every 10.8 um, M6 every 5.4 um over the banks only,
+M8 every 12.5 um, 1.6 um wide                                3.37%   --
+and a second M9 set between the bumps' straps                3.14%   3.01%
+and a third M9 set (commit 5a73955)                          2.87%   2.80%
+two M9 sets and M6 every 2.7 um over the banks               2.90%   --
+============================================================ ======= =======
+
+M8 and M9 carry power alone, so their extra straps cost no routing track;
+the kit allows them 2 um at most, and the 1.6 um straps keep the via arrays
+that S11's DRC passed. M6 over the banks carries few of the top's wires, so
+its denser pairs lie there only (a macro grid of the bank's own), and the
+pitch of 2.7 um gained too little to pay for a quarter of the layer. M7
+pairs every 10.8 um take about 11% of M7's tracks against 6%; G9's global
+routes used 8% of M7. What remains lies at the banks, whose whole current
+the solver draws along one row of their thin M5 supply straps, and at the
+north strip's VSS (about 20 mV), 35 um and more from the nearest VSS bump
+row. The probe is a diagnosis only; the sign-off of G10 below judges the
+grid.
+
+S11's scan shift failure on chain 15 was a race of the simulation, not of
+the netlist. The kit's cell models have no delays, so a flop whose clock
+passes a few more zero-delay buffers than its chain neighbour's (the ring
+tree's balance pads) takes that neighbour's new output on the same edge.
+Commit 5a73955 gives the flops and latches, in the simulation's own copies
+of the models, a 50 ps clock to output delay, and leaves the clock gates
+without one. ``make scan-shift-svx_slice`` on S11's final netlist then
+passed all 16 chains, chain 15 after 186 cycles, and ``make
+scan-shift-fails`` still failed the bank's broken chain (1 passed, 1
+failed).

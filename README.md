@@ -50,7 +50,7 @@ G9's placement.
 | Channels between partitions | at most 12 um | 11.1 um | run P1 |
 | Top outline | 2.5:1 | 524.0 x 209.5 um (2.50:1) | run P1 |
 | Power at TT on the workload | (none) | bank 15.5 mW, walker 39.5 mW, top 119.2 mW with the partitions at their own runs' figures | runs S8, S11 of the top |
-| Scan shift through every chain | every chain | walker 4 of 4 and bank 2 of 2 on the final netlists of R7 and of R8; top 16 of 16 on the final netlist of S10; 15 of 16 on S11's (chain 15, the ring chain, returns after 183 cycles against 186) | `make scan-shift-LEVEL` |
+| Scan shift through every chain | every chain | walker 4 of 4 and bank 2 of 2 on the final netlists of R7 and of R8; top 16 of 16 on the final netlists of S10 and S11 (S11's with the flops' 50 ps clock to output delay of commit 5a73955; without it chain 15 returned after 183 cycles against 186) | `make scan-shift-LEVEL` |
 | Mutants caught (top) | 26 of 30, 14 of 20 | passes | run S1 of the top |
 | Line and branch coverage | 90% | passes at every level | runs S4, S3, S1 of the top, C2 |
 | Ring clock 200 MHz, setup at SS | 5000 ps | top +1,599.0 ps | run S11 of the top |
@@ -122,11 +122,6 @@ those:
   S10), worst at bank 3, once the top's M5 straps stopped lying on the
   banks' own wiring. The banks are now fed only through the top's M6
   straps; this is the likely cause and has not been probed.
-- The top's scan shift on S11's final netlist fails on chain 15 (the ring
-  clock's chain): `scan_out[15]` returns `scan_in[15]` after 183 cycles
-  where the stitched chain has 186 stages. The same chain passed on S10's
-  netlist. It has not been traced; the simulation has no delays, so a race
-  between clock branches of different depth is one possible cause.
 - The root boxes' registers are clocked about 40 ps ahead of the top's
   mean at SS (port skew 39.9 ps against 47.2 ps), because the tree is
   balanced on the mean of the SS and FF arrivals.
@@ -141,8 +136,9 @@ those:
 - `measure-fails` was seen to fail each script only on stand-in data made
   from placed databases; flat timing and the clock-level script have not
   yet been seen to pass.
-- The scan shift simulation runs without delays, so it cannot show a missing
-  lockup latch; the floorplan check counts them instead.
+- The scan shift simulation has no clock tree delays (its flops and latches
+  get a 50 ps clock to output delay, the rest none), so it cannot show a
+  missing lockup latch; the floorplan check counts them instead.
 - Mutants that survive: in the top's draw, root-gate enables, hold-off
   counts and the walker's busy term, which only hold a clock gate open, and
   the pseudo-LRU reset, which changes only the replacement order that the
