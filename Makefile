@@ -170,7 +170,7 @@ PARTITION_VIEWS_svx_slice := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(l
 $(BUILD)/svx_slice/floorplan.stamp: $(PARTITION_VIEWS_svx_slice)
 
 $(BUILD)/%/abstract.stamp: $(BUILD)/%/6_final.odb FORCE
-	@$(call update_stamp,$< $(STAGE_SCRIPTS) $(LIB)/abstract.tcl $(LIB)/clock_balance.tcl $(call CONSTRAINT_FILES,$*))
+	@$(call update_stamp,$< $(@D)/6_final.spef $(STAGE_SCRIPTS) $(LIB)/abstract.tcl $(LIB)/clock_balance.tcl $(call CONSTRAINT_FILES,$*))
 
 $(BUILD)/%/timing_slow.lib: $(BUILD)/%/abstract.stamp
 	rm -f $(@D)/reports/abstract.time

@@ -13,8 +13,14 @@ set ::svx_timing_view 1
 set ::clock_tree_built 1
 read_constraints $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
+
+# parasitics of the final database
+# Extraction alone does not annotate the timer until its SPEF is read back,
+# so the views were once made without the partition's wires (flat timing of
+# the top's run S11: the port registers of the walker 59 to 69 ps and of the
+# banks 53 to 61 ps later at SS than their latency files, and the walker's
+# arc to cmd_seq[0] 90 ps short).
+read_spef $build_dir/6_final.spef
 write_timing_model -library_name ${design}_$corner $build_dir/timing_$corner.lib
 
 # The timing model gives its pins no slew limit, so the level above would
