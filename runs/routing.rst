@@ -653,3 +653,47 @@ without one. ``make scan-shift-svx_slice`` on S11's final netlist then
 passed all 16 chains, chain 15 after 186 cycles, and ``make
 scan-shift-fails`` still failed the bank's broken chain (1 passed, 1
 failed).
+
+Partition views without the partitions' wires
+---------------------------------------------
+
+The flat timing and clock level failures of S11 share one cause. The
+abstract stage extracted each partition's parasitics but never read them
+into the timer (the finish and repair stages write the SPEF and read it
+back), so the timing models and the clock latency files were timed with no
+wire inside the partition. A session of the walker alone without
+parasitics gave its latency file to the digit, and with the final SPEF:
+
+=================== ======================= =======================
+Partition, corner   Latency file, late /     With the final SPEF (ps)
+                    early (ps)
+=================== ======================= =======================
+walker, SS          238.1 / 207.5            306.6 / 267.0
+walker, FF          140.7 / 123.8            190.9 / 166.9
+bank, SS            203.2 / 172.7            264.5 / 226.1
+bank, FF            117.2 / 101.3            161.1 / 138.9
+=================== ======================= =======================
+
+On S11's data the path from ``u_walker/u_issue.cmd_seq[0]`` to the top's
+``cmd_valid[2]`` read +74.5 ps through the old model (as the sign-off did),
+-62.1 ps through a model made with the SPEF and -40.0 ps flat: the walker's
+clock to output arc was 94 ps short and its clock pin's load 20 ps light.
+The hold from the top's ``fill_data`` registers into the walker's
+``meta_data`` pins read +78.0, -10.8 and -16.7 ps in the same three views,
+because the model's hold arc was 82 ps short. The model made with the SPEF
+reads worse than flat because the top derates the model's arcs a second
+time (about 18 ps on this arc) and gives them no reconvergence credit.
+
+The top's tree had balanced each partition at FF on the early latency of
+the old files, 38 to 43 ps short, so the partitions' registers landed 27 to
+44 ps late at FF and 31 to 47 ps late at SS, where the top's own
+``fill_data`` registers were 32 ps early. Apart from that, each bank's
+``u_line_high`` memory hangs on a leaf of the ungated main tree, ahead of
+the register tree's delay buffers, and is clocked 86 to 102 ps ahead of the
+top's registers at SS. The latency mean leaves memories out, but the clock
+level script counts them. Setup into those memories holds +139.8 ps.
+
+Commit 871d262 reads the final database's SPEF in the abstract stage, and
+the views of R8's partitions were made again with it (the latency files
+above). G10 was then already past its tree on the old views; G11 runs the
+same top on the new ones.
