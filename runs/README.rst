@@ -61,6 +61,14 @@ G9    global route      top     -27.8    -64.1     +6.3   0        --  4,337
 G9    detailed route    top     +4.7     --        -10.6  0        0   --
 R10   routed repair     top     --       --        --     --       764 --
 S11   sign-off          top     +11.3    0         -8.9   0        0   4,337
+G10   placement         top     +6.4     0         --     --       --  3,626
+G10   clock tree        top     -0.7     -0.7      +6.1   --       --  4,203
+G10   global route      top     -4.1     -5.3      +8.5   0        --  4,350
+G10   detailed route    top     +4.5     --        -19.7  0        0   --
+G11   placement         top     +0.4     0         --     --       --  3,650
+G11   clock tree        top     -40.2    -91.5     -31.7  --       --  4,248
+G11   global route      top     -32.5    -39.8     +3.9   0        --  4,407
+G11   detailed route    top     --       --        --     0        2   --
 ===== ================= ======= ======== ========= ====== ======== === ==========
 
 Sign-off rows are signoff's own figures, at the slow corner for setup and
@@ -145,11 +153,21 @@ G9     the same stages of commit 8da0960 (partition obstructions before
        the grid, M8 pitch 48 um); placement and tree as G8's
        and then detailed routing; the detailed route row is the routed
        repair's first reading on extracted parasitics
-R10    the routed repair on G9's routed database, in G9's folder; stopped
-       in its third rerouting round with 764 markers after the second
+R10    the routed repair on G9's routed database, in G9's folder; its
+       router read 764 markers after two rounds, stopped in the third on a
+       pin without access (DRT-1231), and the run was stopped in the
+       router's second start
 S11    fill, final database and GDS of G9's routed database without the
        repair, then ``signoff run`` in full on it (6 cores), in the
        project's checkout at commit 8da0960's flow
+G10    the top's stages of commit 5a73955 (the grid under the bumps) on
+       R8's synthesis and on the partition views as R8 made them, in a
+       folder of their own, then the routed repair, fill, final database
+       and GDS; the detailed route row is the routed repair's first
+       reading on extracted parasitics
+G11    the same stages of commit 871d262, on R8's partitions with their
+       views made again with their parasitics; the detailed router ended
+       its 64 rounds with 2 markers, on M2 at bank 1's west edge
 ====== ==============================================================
 
 The records in this folder are Placement at 943 ps (P0 to P1), Mutants
