@@ -69,6 +69,8 @@ G11   placement         top     +0.4     0         --     --       --  3,650
 G11   clock tree        top     -40.2    -91.5     -31.7  --       --  4,248
 G11   global route      top     -32.5    -39.8     +3.9   0        --  4,407
 G11   detailed route    top     --       --        --     0        2   --
+S12   sign-off          top     -9.6     --        -19.4  0        34  4,350
+S13   sign-off          top     -1.0     --        -6.6   0        32  4,407
 ===== ================= ======= ======== ========= ====== ======== === ==========
 
 Sign-off rows are signoff's own figures, at the slow corner for setup and
@@ -167,7 +169,16 @@ G10    the top's stages of commit 5a73955 (the grid under the bumps) on
        reading on extracted parasitics
 G11    the same stages of commit 871d262, on R8's partitions with their
        views made again with their parasitics; the detailed router ended
-       its 64 rounds with 2 markers, on M2 at bank 1's west edge
+       its 64 rounds with 2 markers, on M2 at bank 1's west edge; its
+       routed repair was stopped in its first rerouting
+S12    fill, final database and GDS of G10's routed database without the
+       repair, then ``signoff run`` in full on it (5 cores) in the
+       project's checkout, with the partition views made with their
+       parasitics; its DRC row is the deck's 34 markers, its hold row the
+       worst at FF
+S13    the same for G11's routed database, in a second checkout of commit
+       de81d05 (4 cores); its DRC row is the deck's 32 markers, beside
+       the router's 2
 ====== ==============================================================
 
 The records in this folder are Placement at 943 ps (P0 to P1), Mutants

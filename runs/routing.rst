@@ -697,3 +697,77 @@ Commit 871d262 reads the final database's SPEF in the abstract stage, and
 the views of R8's partitions were made again with it (the latency files
 above). G10 was then already past its tree on the old views; G11 runs the
 same top on the new ones.
+
+Sign-off of the top on the new grid and views (S12, S13)
+--------------------------------------------------------
+
+G10 ran the top's stages of commit 5a73955 on R8's synthesis and on the
+partition views as R8 had made them. G11 ran the same stages of commit
+871d262 on the views made again with the partitions' parasitics. Both
+routed without overflow (890,026 and 904,331 um on global routes). G10's
+detailed routing ended with no marker (824,816 um, 85 minutes for global and
+detailed routing together). G11's ended its 64 rounds with 2 M2 spacing
+markers, where two ``bank_beat`` nets meet bank 1's west edge.
+
+On the new views the top's placement and tree read worse, as the flat
+timing of S11 foretold: setup -40.2 ps after the tree (the partitions'
+clock to output arcs are now 60 to 90 ps longer) and 2,538 hold endpoints,
+whose repair stopped at the resizer's buffer limit (RSZ-0060, 5,106 hold
+buffers) with -31.7 ps on 204 of them. Hold repair on global routes then met
+hold (+3.9 ps, 155 more buffers), with setup -32.5 ps on the fill valid
+registers.
+
+The routed repair ran on both. On G10 it read setup +4.5 ps and hold -19.7
+ps on SPEF, resized or buffered 19 slew drivers and inserted 139 hold
+buffers. Its router stopped in the third round on a pin without access
+(DRT-1231, a scan enable pin beside a new cell, as in R10), started again
+without that net's wires, and ended its 64 rounds at 417 markers, 130 on M1
+and 210 on M2, most in the north strip. M1 markers lie between cells, where
+the router cannot help, so the placement of the new cells against their
+neighbours is the first suspect; it has not been traced. On G11 the repair
+read setup -13.8 ps and hold -2.9 ps, and took 619 cells and 6,993 nets to
+reroute; it was stopped, so that both routed databases could be signed off
+without their repair in the session.
+
+S12 and S13 are full ``signoff run`` of G10's and G11's routed databases
+with fill, before the repair, the first in the project's checkout (5
+cores) and the second in a second checkout of commit de81d05 (4 cores,
+where the lock check had no lock to compare). Both judge the partitions
+through the views made with their parasitics.
+
+============================== ============== ============== ==============
+Item                           S11 (G9)       S12 (G10)      S13 (G11)
+============================== ============== ============== ==============
+views the top was built on     old            old            with wires
+setup at SS (func)             +11.3 ps       -9.6 ps, 1     -1.0 ps, 1
+hold at SS (func)              -9.5 ps, 1     -24.1 ps, 60   -6.1 ps, 1
+hold at FF (func)              -8.9 ps, 7     -19.4 ps, 144  -6.6 ps, 1
+port skew at SS (limit 47.2)   39.9 ps        passes         81.8 ps
+slew over 0.32 ns at SS        213 pins       123 pins       304 pins
+static drop, VDD (limit 2%)    11.24%         2.87%          2.87%
+static drop, VSS               8.79%          2.83%          2.87%
+LVS                            passes         passes         passes
+router markers                 0              0              2
+DRC markers (223 windows)      0              34             32
+============================== ============== ============== ==============
+
+Both DRC runs fail on one rule, 'M6 may not bend' (M6.AUX.3), at y =
+181.26 um every 5.4 um over the banks: the last of each bank's new M6
+supply pairs lies across the upper ends of the bank's M5 supply pins and
+0.1 um past them, where the grid builder also left 28 M5 to M6 vias out
+(PDN-0110). Via enclosures sticking out below that strap are the likely
+bend; the markers have not been viewed in the layout. The pairs'
+offset is to be moved so that the last pair lies inside the pins.
+
+The grid did what the probe said: 2.87% on VDD at bank 3 and 2.83 to 2.87%
+on VSS in the north strip, from 11.24%. S12 shows what the corrected views
+reveal in a top built on the old ones: hold from the top's ``fill_data``
+registers into the walker's ``meta_data`` pins (-24.1 ps at SS) and the
+ring node's registers at FF (-19.4 ps), and setup from the walker's
+``cmd_seq[0]`` to the top's ``cmd_valid[2]`` (-9.6 ps). Built on the new
+views, G11 closes those paths and is left with one setup path (``m_axi_rid[0]``
+to ``fill_valid[0]``, -1.0 ps) and one hold path from ``scan_in[12]``. Its
+tree, balanced on the larger partition latencies, put the root boxes'
+``fill_valid`` registers 81.8 ps ahead of the mean of the port registers,
+against 39.9 ps in S11. Why the tree's balancing left them there has not
+been traced.

@@ -15,24 +15,25 @@ The routed partitions are in `runs/svx_bank_final.png` and `runs/svx_walker_fina
 The design is **not signed off**. Run R8 built every level again from the
 checkout on a new machine; both partitions pass `signoff` in full on it
 (runs S9 of the bank and of the walker), with the figures of R2 and R7.
-The top was placed and routed on the current flow in run G9 (clock nets
-on M4 and above, the banks' valid registers in their root gates' boxes,
-the top's grid built around the partitions' obstructions), and its routed
-database went through fill and GDS and a full `signoff run` before its
-routed repair (run S11 of the top): 22 checks pass, including setup
-(+11.3 ps at SS), drc, lvs, clocks and levels; slack is open on hold
-alone (-8.9 ps at FF on 7 scan inputs, -9.5 ps at SS on one), and
-electrical, ir, macros and record are open, as listed in `signoff/pending`.
-The routed repair of that database (run R10) met hold on its own
-estimates, but its rerouting still had 764 markers after two rounds and
-was stopped. The RTL is frozen at commit 4267c1d (see RTL freeze in the
-slice specification).
+The top was placed and routed twice on the current flow, with its power
+grid under the bumps: G10 on the partition views as R8 made them, and G11
+on views made again with the partitions' parasitics (the earlier views had
+none, which hid 60 to 90 ps inside the partitions from the top). Both
+routed databases went through fill and GDS and a full `signoff run` before
+their routed repair (runs S12 and S13 of the top). On G11 (S13) setup
+misses by 1.0 ps on one path and hold by 6.6 ps on one scan input; the
+static drop is 2.87% on each rail against 2% (11.24% in S11). DRC fails on
+32 M6 bends at the ends of the banks' new M6 supply pairs, routing on 2
+router markers and clocks on port skew; these and slew, macros and record
+are listed in `signoff/pending`. The routed repair does not yet finish on the top. The
+RTL is frozen at commit 4267c1d (see RTL freeze in the slice
+specification).
 
-![routed top level, run S11](runs/svx_slice_final.png)
+![routed top level, run S12](runs/svx_slice_final.png)
 
-The routed top above is G9's routed database with fill, as S11 signed it
+The routed top above is G10's routed database with fill, as S12 signed it
 off, before the routed repair. The placed top at the head of this page is
-G9's placement.
+G9's placement, which G10 repeated.
 
 ## Targets and measured results
 
@@ -40,16 +41,16 @@ G9's placement.
 |---|---|---|---|
 | Sustained rate, metadata hits | 1000 permille | 1000 permille | bench `test=workload`, runs C1, S4 |
 | Zero-line latency from AR | at most 18 cycles | 15 cycles | bench `test=workload`, runs C1, S4 |
-| Core clock, setup at SS after routing | 943 ps | bank +2.4 ps, walker +0.9 ps (S8, S9), top +11.3 ps on the routed database before its repair | runs S8 and S9 of the bank and walker, S11 of the top |
-| Hold at FF after routing | 0 ps | bank +8.2 ps, walker +4.1 ps (S8, S9), top -8.9 ps on 7 scan inputs before its repair | runs S8, S9, S11 of the top |
+| Core clock, setup at SS after routing | 943 ps | bank +2.4 ps, walker +0.9 ps (S8, S9), top -1.0 ps on 1 path on the routed database before its repair | runs S8 and S9 of the bank and walker, S13 of the top |
+| Hold at FF after routing | 0 ps | bank +8.2 ps, walker +4.1 ps (S8, S9), top -6.6 ps on 1 scan input before its repair | runs S8, S9, S13 of the top |
 | Static drop, partition share | 1% | bank 0.20%, walker 0.39% | runs S8 (S9 passed the same check) |
-| Sign-off verdict | SIGNOFF PASS | walker PASS, bank PASS, top FAIL (slack on hold, electrical, ir, macros and record open) | runs S8 and S9 of the walker and bank, S11 of the top |
+| Sign-off verdict | SIGNOFF PASS | walker PASS, bank PASS, top FAIL (drc, routing and clocks failed; slack, electrical, ir, macros and record open) | runs S8 and S9 of the walker and bank, S13 of the top |
 | Placed cells | about 110,000 | bank 15,555 x 4 and walker 30,212 routed | runs S8 |
 | SLVT share of cells | at most 28% | bank 1.1%, walker 7.4% | run R2, `make check-targets` at 6_final |
 | Utilization | bank 46%, walker 48% | bank 48.1%, walker 50.9% after routing | run R2, `make check-targets` at 6_final |
 | Channels between partitions | at most 12 um | 11.1 um | run P1 |
 | Top outline | 2.5:1 | 524.0 x 209.5 um (2.50:1) | run P1 |
-| Power at TT on the workload | (none) | bank 15.5 mW, walker 39.5 mW, top 119.2 mW with the partitions at their own runs' figures | runs S8, S11 of the top |
+| Power at TT on the workload | (none) | bank 15.5 mW, walker 39.5 mW, top 119.5 mW with the partitions at their own runs' figures | runs S8, S13 of the top |
 | Scan shift through every chain | every chain | walker 4 of 4 and bank 2 of 2 on the final netlists of R7 and of R8; top 16 of 16 on the final netlists of S10 and S11 (S11's with the flops' 50 ps clock to output delay of commit 5a73955; without it chain 15 returned after 183 cycles against 186) | `make scan-shift-LEVEL` |
 | Mutants caught (top) | 26 of 30, 14 of 20 | passes | run S1 of the top |
 | Line and branch coverage | 90% | passes at every level | runs S4, S3, S1 of the top, C2 |
@@ -57,7 +58,7 @@ G9's placement.
 | Standard-cell idle power against full load, TT | at most 15% | 5.19% (2.116 mW idle, 40.772 mW at full load) | `make measure-idle-power` on the data of S11 |
 | Flat timing across the levels | 0 ps | fails: func setup -40.0 ps and hold -16.7 ps at SS, hold -9.7 ps at FF; shift hold -8.9 ps at FF | `make measure-flat-timing` on the data of S11 |
 | Clock levels across boundaries | at most 47.2 ps | fails: 100.8 to 115.5 ps at SS, 60.8 to 77.3 ps at FF | `make measure-clock-levels` on the data of S11 |
-| IR share of each level | partition 1%, top 2%, top with a partition 3% | fails for the top: 11.24% on VDD, 11.63% with the walker; bank 0.20%, walker 0.39% | `make measure-ir-share` on the data of S11 |
+| IR share of each level | partition 1%, top 2%, top with a partition 3% | fails for the top: 2.87% on VDD and VSS, 3.26% with the walker, 3.07% with a bank; bank 0.20%, walker 0.39% | `make measure-ir-share` on the data of S13 |
 
 Sign-off figures are `signoff`'s own, on extracted parasitics. The SRAM
 timing views are typical only and are derated by 10%, so every figure that
@@ -112,27 +113,38 @@ The documents are in `doc/`, in reStructuredText.
 Every unmet sign-off item and target stands in `signoff/pending`. Beyond
 those:
 
-- The top's routed repair does not finish. On G9's routed database (run
-  R10) it met hold on its estimates with 227 hold buffers, but rerouting
-  3,084 nets still left 764 router markers after two rounds and was
-  stopped; on G6's (run R9) 1,417 buffers left 748 markers for 56 rounds.
-  The repair judges the new nets on wire load models. The top's sign-off
-  (S11) is therefore of the routed database before the repair.
-- The top's static drop rose to 11.24% on VDD (S11, against 6.51% in
-  S10), worst at bank 3, once the top's M5 straps stopped lying on the
-  banks' own wiring. The banks are now fed only through the top's M6
-  straps; this is the likely cause and has not been probed.
-- The root boxes' registers are clocked about 40 ps ahead of the top's
-  mean at SS (port skew 39.9 ps against 47.2 ps), because the tree is
-  balanced on the mean of the SS and FF arrivals.
-- The clock levels across the partition boundaries (100 to 116 ps at SS)
-  are not yet balanced by the partitions' own insertion delays.
+- The top's routed repair does not finish. On G10's routed database it
+  inserted 139 hold buffers and resized or buffered 19 slew drivers, and
+  its router stopped in the third round on a scan enable pin without
+  access (DRT-1231, as in R10), started again and ended 64 rounds with
+  417 markers, 130 of them on M1 between cells in the north strip. The
+  top's sign-off (S12, S13) is therefore of the routed databases before
+  the repair.
+- The top's static drop is 2.87% on VDD and VSS against its 2% share (S13).
+  The worst points are bank 3, whose whole current the solver draws along
+  one row of the bank's thin M5 supply straps, and the north strip's VSS,
+  35 um and more from the nearest VSS bump row.
+- Built on the corrected partition views, the top's tree put the root
+  boxes' `fill_valid` registers 81.8 ps ahead of the port registers' mean
+  at SS (S13, limit 47.2 ps); G10's tree, on the old views, passed. Not yet
+  traced.
+- Each bank's `u_line_high` memory hangs on a leaf of the bank's ungated
+  main tree, ahead of the register tree's delay buffers, and is clocked
+  about 110 ps ahead of the bank's registers at SS. Setup into it holds
+  +139.8 ps, but the clock level script counts it. A bank rebuild is needed
+  to move it.
+- The partition views carry the partitions' 5% derates in their arcs, and
+  the top derates them again (about 18 ps on a 370 ps arc), which is
+  pessimistic.
 - The partitions' stamps now differ from those of R8, because the routing
   and floorplan scripts changed (for the top only), so the next `make`
   rebuilds them from routing and floorplan on.
-- `make signoff` has not been run as one command; R7 and R8 ran its steps
-  from an empty build folder, the partitions to sign-off, and G9, R10 and
-  S11 ran the top's stages by hand with the flow's scripts.
+- `make signoff` has not been run as one command. It needs about three
+  hours for the partitions side by side, two to three for the top and one
+  for each sign-off, more than one working session, so it will run across
+  sessions on the build cache, which its content stamps allow. R7 and R8
+  ran its steps from an empty build folder, the partitions to sign-off,
+  and G10 and G11 ran the top's stages by hand with the flow's scripts.
 - `measure-fails` was seen to fail each script only on stand-in data made
   from placed databases; flat timing and the clock-level script have not
   yet been seen to pass.
