@@ -771,3 +771,16 @@ tree, balanced on the larger partition latencies, put the root boxes'
 ``fill_valid`` registers 81.8 ps ahead of the mean of the port registers,
 against 39.9 ps in S11. Why the tree's balancing left them there has not
 been traced.
+
+The project's own scripts on S13's data (in the second checkout):
+``make measure-flat-timing`` reads func setup -7.7 ps at SS on 9
+endpoints and hold -2.7 ps at FF on one, with SS hold and shift mode
+passing, against -40.0 and -16.7 ps on S11's; the top's own view (S13) and
+the flat one now agree within 7 ps. ``make measure-ir-share`` reads the top
+at 2.87% on each rail, 3.07% with a bank and 3.26% with the walker.
+``make measure-clock-levels`` reads 136.4 to 186.0 ps across the banks'
+boundaries at SS, each from a merge stage's ready register to the bank's
+``u_line_high`` memory, and 72.1 ps at the walker (its ``cmd_seq[1]`` to
+``cmd_valid[3]`` in bank 3's root box). The same scripts on S12's data read
+flat setup -11.3 ps and hold -30.4 ps at SS and -31.7 ps at FF, since G10's
+tree was balanced on the old views.

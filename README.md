@@ -56,8 +56,8 @@ G9's placement, which G10 repeated.
 | Line and branch coverage | 90% | passes at every level | runs S4, S3, S1 of the top, C2 |
 | Ring clock 200 MHz, setup at SS | 5000 ps | top +1,599.0 ps | run S11 of the top |
 | Standard-cell idle power against full load, TT | at most 15% | 5.19% (2.116 mW idle, 40.772 mW at full load) | `make measure-idle-power` on the data of S11 |
-| Flat timing across the levels | 0 ps | fails: func setup -40.0 ps and hold -16.7 ps at SS, hold -9.7 ps at FF; shift hold -8.9 ps at FF | `make measure-flat-timing` on the data of S11 |
-| Clock levels across boundaries | at most 47.2 ps | fails: 100.8 to 115.5 ps at SS, 60.8 to 77.3 ps at FF | `make measure-clock-levels` on the data of S11 |
+| Flat timing across the levels | 0 ps | fails: func setup -7.7 ps at SS on 9 endpoints, hold -2.7 ps at FF on 1; shift passes | `make measure-flat-timing` on the data of S13 |
+| Clock levels across boundaries | at most 47.2 ps | fails: 136.4 to 186.0 ps at the banks (to their `u_line_high` memories) and 72.1 ps at the walker at SS, 54.5 to 90.4 ps at FF | `make measure-clock-levels` on the data of S13 |
 | IR share of each level | partition 1%, top 2%, top with a partition 3% | fails for the top: 2.87% on VDD and VSS, 3.26% with the walker, 3.07% with a bank; bank 0.20%, walker 0.39% | `make measure-ir-share` on the data of S13 |
 
 Sign-off figures are `signoff`'s own, on extracted parasitics. The SRAM
