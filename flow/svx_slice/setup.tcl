@@ -56,7 +56,10 @@ set pdn_straps {
   M9/third {width 1.6 spacing 23.4 pitch 50.0 offset 16.59 starts_with POWER}
 }
 set pdn_partition_connects {svx_bank {M5 M6} svx_walker {M6 M7 0.078}}
-set pdn_partition_straps {svx_bank {{width 0.288 spacing 0.096 pitch 5.4 offset 3.9} M7 0.078}}
+# The banks' pairs keep 0.2 um inside the ends of the banks' M5 supply pins.
+# At an offset of 3.9 um the last pair lay 0.1 um past them, the grid left
+# 28 M5 to M6 vias out, and DRC found 32 M6 bends there (run S13 of the top).
+set pdn_partition_straps {svx_bank {{width 0.288 spacing 0.096 pitch 5.4 offset 3.6} M7 0.078}}
 set pdn_pin_layer M9
 
 # routing layers
