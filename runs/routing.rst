@@ -784,3 +784,4 @@ boundaries at SS, each from a merge stage's ready register to the bank's
 ``cmd_valid[3]`` in bank 3's root box). The same scripts on S12's data read
 flat setup -11.3 ps and hold -30.4 ps at SS and -31.7 ps at FF, since G10's
 tree was balanced on the old views.
+``make scan-shift-svx_slice`` on S13's final netlist passed all 16 chains.

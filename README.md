@@ -51,7 +51,7 @@ G9's placement, which G10 repeated.
 | Channels between partitions | at most 12 um | 11.1 um | run P1 |
 | Top outline | 2.5:1 | 524.0 x 209.5 um (2.50:1) | run P1 |
 | Power at TT on the workload | (none) | bank 15.5 mW, walker 39.5 mW, top 119.5 mW with the partitions at their own runs' figures | runs S8, S13 of the top |
-| Scan shift through every chain | every chain | walker 4 of 4 and bank 2 of 2 on the final netlists of R7 and of R8; top 16 of 16 on the final netlists of S10 and S11 (S11's with the flops' 50 ps clock to output delay of commit 5a73955; without it chain 15 returned after 183 cycles against 186) | `make scan-shift-LEVEL` |
+| Scan shift through every chain | every chain | walker 4 of 4 and bank 2 of 2 on the final netlists of R7 and of R8; top 16 of 16 on the final netlists of S10, S11 and S13 (S11's and S13's with the flops' 50 ps clock to output delay of commit 5a73955; without it chain 15 returned after 183 cycles on S11's against 186) | `make scan-shift-LEVEL` |
 | Mutants caught (top) | 26 of 30, 14 of 20 | passes | run S1 of the top |
 | Line and branch coverage | 90% | passes at every level | runs S4, S3, S1 of the top, C2 |
 | Ring clock 200 MHz, setup at SS | 5000 ps | top +1,599.0 ps | run S11 of the top |
