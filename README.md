@@ -136,9 +136,13 @@ those:
 - The partition views carry the partitions' 5% derates in their arcs, and
   the top derates them again (about 18 ps on a 370 ps arc), which is
   pessimistic.
-- The partitions' stamps now differ from those of R8, because the routing
-  and floorplan scripts changed (for the top only), so the next `make`
-  rebuilds them from routing and floorplan on.
+- The partitions' stamps now differ from those of R8, because the
+  floorplan, grid, routing and abstract scripts changed, so the next
+  `make` rebuilds them from their floorplans on. Their views in the build
+  cache were made again by hand with the corrected abstract script.
+- The banks' M6 supply pairs were moved inside the banks' M5 pins after
+  S13's DRC; a floorplan of the top shows the grid's missing vias gone, but
+  DRC has not been run on it.
 - `make signoff` has not been run as one command. It needs about three
   hours for the partitions side by side, two to three for the top and one
   for each sign-off, more than one working session, so it will run across
