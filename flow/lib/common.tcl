@@ -319,8 +319,12 @@ proc reserve_slack {on} {
 # their extraction (run S2 of the top: 195 um nets at 0.51 ns against the
 # limit of 0.32 ns).
 proc repair_design_level {{free_test_ports 1}} {
-  global test_ports max_wire_length_um
+  global test_ports max_wire_length_um max_fanout
   set length [expr {[info exists max_wire_length_um] ? [list -max_wire_length $max_wire_length_um] : {}}]
+  # A level may cap the loads of a net, which the repair then splits.
+  if {[info exists max_fanout]} {
+    set_max_fanout $max_fanout [current_design]
+  }
   if {$free_test_ports} {
     unset_case_analysis [get_ports $test_ports]
   }

@@ -34,7 +34,16 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets {*}[expr {[info exists cts_args] ? $cts_args : {}}]
 set_propagated_clock [all_clocks]
 
-# Each memory joins the leaf net of its own clock whose driver is nearest.
+# Each memory joins the nearest leaf net of its own clock that clocks
+# registers. A leaf that drives clock gates alone sits ahead of the delay
+# buffers that the tree puts in front of the registers (sign-off run S11 of
+# the top, read flat: each bank's u_line_high memory, hung on such a leaf of
+# the bank's main tree, was clocked 110 to 130 ps ahead of its registers at SS).
+# The nearest leaf of any kind serves only where no leaf clocks a register.
+proc leaf_is_register_pin {iterm} {
+  return [regexp {^(ASYNC_)?(DFF|SDF|DHL|DLL)} [[[$iterm getInst] getMaster] getName]]
+}
+
 proc leaf_nets {net} {
   set leaves {}
   set pending [list $net]
@@ -42,6 +51,7 @@ proc leaf_nets {net} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
     set sinks 0
+    set registers 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] != "CLOCK"} {
         continue
@@ -55,10 +65,11 @@ proc leaf_nets {net} {
         }
       } else {
         incr sinks
+        incr registers [leaf_is_register_pin $iterm]
       }
     }
     if {$sinks > 0} {
-      lappend leaves $net
+      lappend leaves [list $net $registers]
     }
   }
   return $leaves
@@ -66,25 +77,32 @@ proc leaf_nets {net} {
 
 foreach {iterm root} $memory_clocks {
   lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 0
+  set best [dict create]
   foreach leaf [leaf_nets $root] {
-    set driver [$leaf getFirstOutput]
+    lassign $leaf net registers
+    set driver [$net getFirstOutput]
     if {$driver == "NULL"} {
       continue
     }
     lassign [[$driver getInst] getLocation] dx dy
     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$best == "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
+    set kind [expr {$registers > 0 ? "registers" : "any"}]
+    foreach key [lsort -unique [list $kind any]] {
+      if {![dict exists $best $key] || $distance < [lindex [dict get $best $key] 1]} {
+        dict set best $key [list $net $distance]
+      }
     }
   }
-  if {$best == ""} {
+  if {![dict exists $best any]} {
     fail "no leaf clock net for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
-  puts "memory [[$iterm getInst] getName] clocked from [$best getName]"
+  set kind [expr {[dict exists $best registers] ? "registers" : "any"}]
+  lassign [dict get $best $kind] net distance
+  $iterm connect $net
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  puts [format "memory %s clocked from %s, a leaf of %s, %.1f um away (nearest leaf %s, %.1f um)" \
+    [[$iterm getInst] getName] [$net getName] $kind [expr {double($distance) / $dbu}] \
+    [[lindex [dict get $best any] 0] getName] [expr {double([lindex [dict get $best any] 1]) / $dbu}]]
 }
 
 if {[info exists clock_balance]} {

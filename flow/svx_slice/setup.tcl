@@ -98,6 +98,12 @@ set setup_margin_ps 0
 # run R5 was still past its 19th extra round when it was stopped.
 set max_wire_length_um 150
 set route_design_passes 2
+# The repairs left three nets of 161 to 184 loads each, driven by single
+# BUFx6f and BUFx10 buffers, whose extracted wires took 302 of the 304 input
+# pins over the 320 ps slew limit at SS (sign-off run S13 of the top, 0.366
+# ns at worst). A net takes at most 32 loads, so that such a net becomes a
+# tree of short branches.
+set max_fanout 32
 set slack_reserves {}
 
 set unconstrained_allowed {}
