@@ -261,6 +261,12 @@ proc balance_clock {clock_port report} {
   close $out
   set branches [balance_branches $clock_port]
   balance_report $branches $report
+  # The registers' target is the latest branch of the first round. A target
+  # taken afresh each round climbs, because a padded branch can overshoot and
+  # the pads load the nets above the latest branch (run G11 of the top: the
+  # latest branch rose from 407.2 to 440.9 ps over six rounds, with 41
+  # branches still padded in the last).
+  set target_latest ""
   for {set round 1} {$round <= $balance_rounds} {incr round} {
     set branches [balance_branches $clock_port]
     set arrivals {}
@@ -280,15 +286,18 @@ proc balance_clock {clock_port report} {
         incr register_count [llength $sinks]
       }
     }
+    if {$target_latest == ""} {
+      set target_latest $latest
+    }
     set split [expr {[llength $::balance_corner] > 1 && [dict get $::balance_corner registers] != [dict get $::balance_corner partitions]}]
     set padded 0
     foreach branch $branches arrival $arrivals {
       lassign $branch name root_pins sinks
       set corner [balance_branch_corner $sinks]
       if {$split && [balance_is_partition_branch $sinks]} {
-        set target [expr {$register_count > 0 ? [dict get $register_sum $corner] / $register_count : [dict get $latest $corner]}]
+        set target [expr {$register_count > 0 ? [dict get $register_sum $corner] / $register_count : [dict get $target_latest $corner]}]
       } else {
-        set target [dict get $latest $corner]
+        set target [dict get $target_latest $corner]
       }
       set short [expr {$target - $arrival}]
       if {$short <= $balance_tolerance_ps} {
@@ -299,8 +308,9 @@ proc balance_clock {clock_port report} {
       incr padded
     }
     set out [open $report a]
-    puts $out [format "round %d: latest branch %.1f ps slow, %.1f ps fast, %.1f ps both, %d branches padded, %d pad buffers so far" \
-      $round [dict get $latest slow] [dict get $latest fast] [dict get $latest both] $padded $::balance_pad_count]
+    puts $out [format "round %d: latest branch %.1f ps slow, %.1f ps fast, %.1f ps both (target %.1f, %.1f, %.1f), %d branches padded, %d pad buffers so far" \
+      $round [dict get $latest slow] [dict get $latest fast] [dict get $latest both] \
+      [dict get $target_latest slow] [dict get $target_latest fast] [dict get $target_latest both] $padded $::balance_pad_count]
     close $out
     if {$padded == 0} {
       break

@@ -78,11 +78,18 @@ foreach vt $vt_flavours {
 
 # wire parasitics before extraction
 # Clock nets are estimated on M5, whose resistance is a third of the kit's
-# default clock estimate, because the tree is routed on M5 and above.
+# default clock estimate, because the tree is routed on M5 and above. A level
+# may give its own clock wire figures instead, as a dictionary of resistance
+# (kohm/um) and capacitance (fF/um), in the units of the kit's layer figures.
 proc set_estimated_rc {} {
-  global platform_dir
+  global platform_dir clock_wire_rc
   source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer M5
+  if {[info exists clock_wire_rc]} {
+    set_wire_rc -clock -resistance [dict get $clock_wire_rc resistance] \
+      -capacitance [dict get $clock_wire_rc capacitance]
+  } else {
+    set_wire_rc -clock -layer M5
+  }
 }
 
 # grid pitches

@@ -70,6 +70,15 @@ set pdn_pin_layer M9
 set min_route_layer M2
 set max_route_layer M7
 set clock_min_route_layer M4
+# On M4 and above the long clock wires extract lighter than the kit's M5
+# estimate of 0.172 fF/um: the 18 clock nets over 100 um of run G11 read
+# 0.121 fF/um and 17.8 ohm/um, the 15 over 150 um 0.114 fF/um. The trunk to
+# the root boxes' fill_valid registers, estimated 60 ps later than extracted,
+# was under-padded, and those registers reached the sign-off 82 ps ahead of
+# the port registers' mean at SS (run S13, limit 47.2 ps). The estimate takes
+# 0.12 fF/um and 0.018 kohm/um; the short leaf nets, which extract heavier,
+# lose a few ps alike.
+set clock_wire_rc {resistance 0.018 capacitance 0.12}
 
 # placement
 # The test pins, held constant by the constraints, are freed while their
