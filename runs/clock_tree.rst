@@ -178,3 +178,55 @@ stage ended with setup -1.9 ps on 2 endpoints and hold +7.1 ps, with 27,929
 cells, the partitions' registers about 15 ps early at FF. K9 and K10 were
 tree stages run by hand on the placement of R4; their figures are the
 stage's own.
+
+Clock wire estimate and a fixed target (K11)
+--------------------------------------------
+
+S13 of the top measured the root boxes' ``fill_valid`` registers 81.8 ps
+ahead of the port registers' mean at SS (5 of 1,295 over the 47.2 ps
+limit), though the tree stage of G11 had balanced their branch within 33 ps
+of the others at the slow corner. Their clock comes down a trunk of its
+own: ``clkbuf_3_7_0_core_clk`` drives 159 um of M5 to ``clkbuf_4_15_0``,
+which drives 203 um to a wire buffer ahead of four pads. Read again with
+the tree stage's estimate and with G11's extracted parasitics at the slow
+corner, the register's clock arrives at 490.1 ps and 430.4 ps: the two
+trunk stages alone read 56 ps slower estimated, because the estimate loads
+their drivers with 29.0 and 36.7 fF where the extracted nets load them with
+13.7 and 23.7 fF (wire and pins, as the timer reports them). The merge stages' registers, on short trunks, read the same both ways
+(588.4 ps estimated, 591.5 ps extracted for
+``u_merge_centre.out_data[204]``), so the estimate left the ``fill_valid``
+branch under-padded.
+
+Measured over G11's routed clock nets (the routed length of each net from
+its wires, its capacitance and resistance from the final SPEF), the 18
+clock nets over 100 um read 0.121 fF/um and 17.8 ohm/um, the 15 over 150 um
+0.114 fF/um, against the kit's M5 figures of 0.172 fF/um and 19.3 ohm/um
+that the tree was estimated with. All 1,326 clock nets together read 0.173
+fF/um, so the kit's figure holds for the short leaf nets but not for the
+trunks. The top now estimates its clock wires at 0.12 fF/um and 0.018
+kohm/um (``clock_wire_rc`` in the top's settings); a 30 um leaf net loses
+about 1.5 fF by it.
+
+The balancing rounds of G11 also chased their own target: the latest
+branch, the registers' target, rose from 407.2 ps to 440.9 ps over the six
+rounds, with 41 branches still padded in the last. The target is now the
+latest branch of the first round.
+
+K11 ran the tree stage of commit 310d263 on G11's placement and partition
+views, in a folder of its own:
+
+===== ============== ========== ======= ========= ========== ==============
+Run   Rounds to      Pads       Setup   Hold      Hold       Top branches
+      converge                  (ps)    (ps)      buffers    at SS (ps)
+===== ============== ========== ======= ========= ========== ==============
+G11   not in 6       445        -40.2   -31.7     5,106      552.8 to 595.0
+                                                  (limit)
+K11   5              310        -28.4   +7.1      4,421      450.7 to 485.4
+===== ============== ========== ======= ========= ========== ==============
+
+Setup and hold are the tree stage's own figures after its repair, on
+estimated parasitics; the branch figures are its balance report's. K11's
+three failing endpoints are ``fill_valid[0]``, ``fill_valid[1]`` and
+``u_slave_r.u_gate_skid``'s enable. Whether the ``fill_valid`` registers now
+meet the port skew limit after routing is measured only by the next
+sign-off of the top.
