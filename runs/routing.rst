@@ -785,3 +785,32 @@ boundaries at SS, each from a merge stage's ready register to the bank's
 flat setup -11.3 ps and hold -30.4 ps at SS and -31.7 ps at FF, since G10's
 tree was balanced on the old views.
 ``make scan-shift-svx_slice`` on S13's final netlist passed all 16 chains.
+
+Causes found on G10's and G11's data, and the next full run (E1, R11)
+---------------------------------------------------------------------
+
+Of the 417 markers that G10's routed repair kept from its fourth round to
+its 64th, 248 name a clock net (``clknet_*``, the balancer's ``clkpad_*``
+nets and the merge stages' gated clocks), 228 of them on M1 and M2 and 141
+against VDD or VSS, in the north strip. The repair had taken off the wires of every net
+on every cell within 0.3 um of a changed cell, clock nets among them, and
+the router could not bring them back where the new cells stood. The repair
+now leaves the clock nets of those neighbours routed; a changed cell's own
+nets are still taken off. E1 ran the repair of commit e8e3e6b on R8's
+routed bank, in a folder of its own: it resized the same two drivers,
+took off 58 nets' wires where R8 took 61, and its router ended with no
+marker, as R8's did (49 minutes on 4 threads).
+
+Of S13's 304 slew pins at SS, 302 lie on three nets of 161 to 184 loads
+each (``place9268``, ``place9269`` and ``place9334``, driven by ``BUFx6f``
+and ``BUFx10``), which the electrical repair had left as single nets. The
+top's repair now caps a net at 32 loads; on G11's placement that split 113
+nets with 269 buffers.
+
+The ``fill_valid`` registers' port skew is traced in the clock tree
+record (K11): the tree's clock wire estimate read the long trunks 60 ps
+slow, so their branch was under-padded.
+
+R11 is ``make -j2 signoff`` in a clean clone of commit 310d263 with an empty
+build folder, which carries these three changes, the memories hung on
+register leaves, and the banks' M6 pairs inside their pins.
