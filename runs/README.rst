@@ -71,6 +71,11 @@ G11   global route      top     -32.5    -39.8     +3.9   0        --  4,407
 G11   detailed route    top     --       --        --     0        2   --
 S12   sign-off          top     -9.6     --        -19.4  0        34  4,350
 S13   sign-off          top     -1.0     --        -6.6   0        32  4,407
+K11   clock tree        top     -28.4    -70.5     +7.1   --       --  --
+G12   placement         top     +0.6     0         --     --       --  3,649
+G12   clock tree        top     -17.3    -22.1     +9.1   --       --  4,204
+G12   global route      top     -80.1    -204.5    -3.5   0        --  4,332
+S14   sign-off          walker  +0.9     0         +4.1   0        0   4,635
 ===== ================= ======= ======== ========= ====== ======== === ==========
 
 Sign-off rows are signoff's own figures, at the slow corner for setup and
@@ -179,6 +184,17 @@ S12    fill, final database and GDS of G10's routed database without the
 S13    the same for G11's routed database, in a second checkout of commit
        de81d05 (4 cores); its DRC row is the deck's 32 markers, beside
        the router's 2
+K11    the top's tree stage of commit 310d263 (clock wires estimated at
+       G11's extracted figures, balancing to a fixed target) on G11's
+       placement and views, in a folder of its own
+E1     the routed repair of commit e8e3e6b (neighbours' clock nets kept)
+       on R8's routed bank, in a folder of its own
+R11    ``make -j2 signoff`` in a clean clone of commit 310d263 with an
+       empty build folder: the partitions side by side, then the top
+G12    the top's stages of commit 310d263 on 3 threads, on R8's synthesis
+       and the views of G11, in a folder of its own, beside R11's
+       partitions
+S14    ``signoff run`` in full on R11's walker (4 cores), in R11's clone
 ====== ==============================================================
 
 The records in this folder are Placement at 943 ps (P0 to P1), Mutants
