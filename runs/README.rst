@@ -75,7 +75,11 @@ K11   clock tree        top     -28.4    -70.5     +7.1   --       --  --
 G12   placement         top     +0.6     0         --     --       --  3,649
 G12   clock tree        top     -17.3    -22.1     +9.1   --       --  4,204
 G12   global route      top     -80.1    -204.5    -3.5   0        --  4,332
+R11   placement         top     +1.4     0         --     --       --  3,642
+R11   clock tree        top     -29.7    -71.5     +9.5   --       --  4,102
+R11   global route      top     -21.2    -47.1     +9.2   0        --  4,271
 S14   sign-off          walker  +0.9     0         +4.1   0        0   4,635
+S15   sign-off          bank    +0.9     0         +0.5   0        0   2,567
 ===== ================= ======= ======== ========= ====== ======== === ==========
 
 Sign-off rows are signoff's own figures, at the slow corner for setup and
@@ -195,6 +199,11 @@ G12    the top's stages of commit 310d263 on 3 threads, on R8's synthesis
        and the views of G11, in a folder of its own, beside R11's
        partitions
 S14    ``signoff run`` in full on R11's walker (4 cores), in R11's clone
+S15    ``signoff run --record`` in full on R11's bank (4 cores), in R11's
+       clone; the same run without ``--record`` just before it failed on
+       its record alone (cell area 2,567.3 against 2,486.5 um2 and wire
+       170,490 against 154,310 um), since the bank's memories moved to the
+       register tree, so the bank's figures were recorded again
 ====== ==============================================================
 
 The records in this folder are Placement at 943 ps (P0 to P1), Mutants

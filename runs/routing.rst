@@ -814,3 +814,29 @@ slow, so their branch was under-padded.
 R11 is ``make -j2 signoff`` in a clean clone of commit 310d263 with an empty
 build folder, which carries these three changes, the memories hung on
 register leaves, and the banks' M6 pairs inside their pins.
+
+R11's partitions (S14, S15)
+---------------------------
+
+R11 built the partitions side by side from an empty build folder (the bank
+on 4 threads, the walker on 8). The walker repeated R8 to the figure: its
+memories already hung on register leaves, its mean port register arrivals
+are R8's (SS 306.6 ps late, 267.0 ps early), and ``signoff run`` (S14)
+passed in full with setup +0.9 ps, hold +4.1 ps and 39.53 mW, as in S9.
+
+In the bank both memories now hang on leaves of the register tree, 25.0
+and 34.6 um from their clock pins, where the nearest leaf of any kind was
+21.9 and 13.1 um away on the ungated main tree. The register paths into
+the memories now see the memories' clock about 110 ps later than before,
+so the hold repair padded the write data: the worst hold at FF is now
++0.5 ps from ``fill_reg_data[367]`` to ``u_line_high``'s ``wd_in[111]``
+(+8.2 ps in S9), setup +0.9 ps at SS (``out_ready`` to
+``fill_at_pointer``), the cell area 2,567.3 um2 against 2,486.5 and the
+wire 170,490 um against 154,310. The bank's routing stage took 170
+minutes and its routed repair 76, which resized two drivers
+(``place1429`` and ``place1435``, ``BUFx10`` to ``BUFx16f``), routed 53
+nets again and ended with no marker after its marker pass. The bank's mean
+port register arrivals moved by 2.6 ps at most (SS 267.1 ps late, 228.5
+ps early). ``signoff run`` on it failed on its record alone, and
+``signoff run --record`` (S15) passed in full and wrote the bank's new
+figures to the record.

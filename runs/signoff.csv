@@ -6,18 +6,18 @@ svx_bank,bench_line_rate_permille,1000
 svx_bank,bench_load_end_ns,4487
 svx_bank,bench_load_start_ns,2557
 svx_bank,bench_zero_line_latency_cycles,15
-svx_bank,cell_area_um2,2486.49
+svx_bank,cell_area_um2,2567.32
 svx_bank,core_area_um2,11726.5
 svx_bank,die_area_um2,12738
 svx_bank,excepted_endpoints,0
 svx_bank,exceptions,2
-svx_bank,hold_slack_ns,0.008213
+svx_bank,hold_slack_ns,0.000497
 svx_bank,period_ns,0.943
-svx_bank,power_mw,15.4734
-svx_bank,setup_slack_ns,0.002397
+svx_bank,power_mw,15.58
+svx_bank,setup_slack_ns,0.000906
 svx_bank,synth_cells,13598
 svx_bank,timed_endpoints,16730
-svx_bank,wire_length_um,154310
+svx_bank,wire_length_um,170490
 svx_walker,bench_cycles,8161
 svx_walker,bench_idle_end_ns,6792
 svx_walker,bench_idle_start_ns,4813

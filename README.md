@@ -12,20 +12,22 @@ hardened partitions (one walker, four assembly banks) and 14 SRAMs.
 
 The routed partitions are in `runs/svx_bank_final.png` and `runs/svx_walker_final.png`.
 
-The design is **not signed off**. Run R8 built every level again from the
-checkout on a new machine; both partitions pass `signoff` in full on it
-(runs S9 of the bank and of the walker), with the figures of R2 and R7.
-The top was placed and routed twice on the current flow, with its power
-grid under the bumps: G10 on the partition views as R8 made them, and G11
-on views made again with the partitions' parasitics (the earlier views had
-none, which hid 60 to 90 ps inside the partitions from the top). Both
-routed databases went through fill and GDS and a full `signoff run` before
-their routed repair (runs S12 and S13 of the top). On G11 (S13) setup
-misses by 1.0 ps on one path and hold by 6.6 ps on one scan input; the
-static drop is 2.87% on each rail against 2% (11.24% in S11). DRC fails on
-32 M6 bends at the ends of the banks' new M6 supply pairs, routing on 2
-router markers and clocks on port skew; these and slew, macros and record
-are listed in `signoff/pending`. The routed repair does not yet finish on the top. The
+The design is **not signed off**. Run R11 is `make -j2 signoff` from a
+clean clone of commit 310d263 with an empty build folder. It rebuilt both
+partitions, and both pass `signoff` in full on it: the walker with the
+figures of R8 (run S14), the bank with its memories now clocked from the
+register tree and its figures recorded again (run S15). The top was in
+detailed routing in R11 at this commit; the session's stop
+ends the run, and `make signoff` resumes it from its content stamps. The
+last full sign-off of the top is S13, on G11's routed database before its
+routed repair: setup misses by 1.0 ps on one path and hold by 6.6 ps on
+one scan input, the static drop is 2.87% on each rail against 2%, DRC
+fails on 32 M6 bends at the ends of the banks' M6 supply pairs (moved
+since), routing on 2 router markers and clocks on port skew; these and
+slew, macros and record are listed in `signoff/pending`. The causes of the
+port skew, of most slew pins and of the routed repair's markers were found
+on G10's and G11's data and fixed in the flow (see Open items); R11's top
+carries the fixes, and G12 ran the top's stages with them beside R11. The
 RTL is frozen at commit 4267c1d (see RTL freeze in the slice
 specification).
 
@@ -41,16 +43,16 @@ G9's placement, which G10 repeated.
 |---|---|---|---|
 | Sustained rate, metadata hits | 1000 permille | 1000 permille | bench `test=workload`, runs C1, S4 |
 | Zero-line latency from AR | at most 18 cycles | 15 cycles | bench `test=workload`, runs C1, S4 |
-| Core clock, setup at SS after routing | 943 ps | bank +2.4 ps, walker +0.9 ps (S8, S9), top -1.0 ps on 1 path on the routed database before its repair | runs S8 and S9 of the bank and walker, S13 of the top |
-| Hold at FF after routing | 0 ps | bank +8.2 ps, walker +4.1 ps (S8, S9), top -6.6 ps on 1 scan input before its repair | runs S8, S9, S13 of the top |
-| Static drop, partition share | 1% | bank 0.20%, walker 0.39% | runs S8 (S9 passed the same check) |
-| Sign-off verdict | SIGNOFF PASS | walker PASS, bank PASS, top FAIL (drc, routing and clocks failed; slack, electrical, ir, macros and record open) | runs S8 and S9 of the walker and bank, S13 of the top |
-| Placed cells | about 110,000 | bank 15,555 x 4 and walker 30,212 routed | runs S8 |
+| Core clock, setup at SS after routing | 943 ps | bank +0.9 ps (S15), walker +0.9 ps (S14), top -1.0 ps on 1 path on the routed database before its repair (S13) | runs S14 and S15 of the walker and bank, S13 of the top |
+| Hold at FF after routing | 0 ps | bank +0.5 ps (S15), walker +4.1 ps (S14), top -6.6 ps on 1 scan input before its repair (S13) | runs S14, S15, S13 of the top |
+| Static drop, partition share | 1% | bank 0.20%, walker 0.39% | runs S15 and S14 |
+| Sign-off verdict | SIGNOFF PASS | walker PASS, bank PASS, top FAIL (drc, routing and clocks failed; slack, electrical, ir, macros and record open) | runs S14 and S15 of the walker and bank, S13 of the top |
+| Placed cells | about 110,000 | bank 16,666 x 4 and walker 30,218 routed, without fill and taps | run R11, counted from the final netlists |
 | SLVT share of cells | at most 28% | bank 1.1%, walker 7.4% | run R2, `make check-targets` at 6_final |
 | Utilization | bank 46%, walker 48% | bank 48.1%, walker 50.9% after routing | run R2, `make check-targets` at 6_final |
 | Channels between partitions | at most 12 um | 11.1 um | run P1 |
 | Top outline | 2.5:1 | 524.0 x 209.5 um (2.50:1) | run P1 |
-| Power at TT on the workload | (none) | bank 15.5 mW, walker 39.5 mW, top 119.5 mW with the partitions at their own runs' figures | runs S8, S13 of the top |
+| Power at TT on the workload | (none) | bank 15.6 mW, walker 39.5 mW, top 119.5 mW with the partitions at their own runs' figures | runs S15, S14, S13 of the top |
 | Scan shift through every chain | every chain | walker 4 of 4 and bank 2 of 2 on the final netlists of R7 and of R8; top 16 of 16 on the final netlists of S10, S11 and S13 (S11's and S13's with the flops' 50 ps clock to output delay of commit 5a73955; without it chain 15 returned after 183 cycles on S11's against 186) | `make scan-shift-LEVEL` |
 | Mutants caught (top) | 26 of 30, 14 of 20 | passes | run S1 of the top |
 | Line and branch coverage | 90% | passes at every level | runs S4, S3, S1 of the top, C2 |
@@ -113,42 +115,43 @@ The documents are in `doc/`, in reStructuredText.
 Every unmet sign-off item and target stands in `signoff/pending`. Beyond
 those:
 
-- The top's routed repair does not finish. On G10's routed database it
-  inserted 139 hold buffers and resized or buffered 19 slew drivers, and
-  its router stopped in the third round on a scan enable pin without
-  access (DRT-1231, as in R10), started again and ended 64 rounds with
-  417 markers, 130 of them on M1 between cells in the north strip. The
-  top's sign-off (S12, S13) is therefore of the routed databases before
-  the repair.
+- The top's routed repair has not yet finished on a top. On G10's routed
+  database its router ended 64 rounds with 417 markers, 248 of them on
+  clock nets whose wires the repair had taken off around its new cells;
+  the repair now leaves the neighbours' clock nets routed (on R8's bank,
+  run E1, it still ends with no marker). On G12's routed database, which
+  the detailed router left with no marker, the repair resized or buffered
+  9 slew drivers and added or resized 229 cells for timing; it was still
+  routing at this commit. The top's sign-off (S12, S13) is therefore of
+  routed databases before the repair.
 - The top's static drop is 2.87% on VDD and VSS against its 2% share (S13).
   The worst points are bank 3, whose whole current the solver draws along
   one row of the bank's thin M5 supply straps, and the north strip's VSS,
   35 um and more from the nearest VSS bump row.
-- Built on the corrected partition views, the top's tree put the root
-  boxes' `fill_valid` registers 81.8 ps ahead of the port registers' mean
-  at SS (S13, limit 47.2 ps); G10's tree, on the old views, passed. Not yet
-  traced.
-- Each bank's `u_line_high` memory hangs on a leaf of the bank's ungated
-  main tree, ahead of the register tree's delay buffers, and is clocked
-  about 110 ps ahead of the bank's registers at SS. Setup into it holds
-  +139.8 ps, but the clock level script counts it. A bank rebuild is needed
-  to move it.
+- The root boxes' `fill_valid` registers were 81.8 ps ahead of the port
+  registers' mean at SS (S13, limit 47.2 ps), because the tree's clock
+  wire estimate read their long trunk 60 ps slow and the balancer chased
+  a rising target. The top now estimates its clock wires at the figures
+  extracted from G11 and balances to a fixed target (run K11); the port
+  skew after routing is measured only by the top's next sign-off. The
+  input paths from `m_axi_rid` to these registers cross a bank unbuffered
+  and read -80.1 ps on G12's global routes and -21.2 ps on R11's.
+- Each bank's memories now hang on leaves of the register tree (R11); the
+  clock level script has not yet been run on them.
 - The partition views carry the partitions' 5% derates in their arcs, and
   the top derates them again (about 18 ps on a 370 ps arc), which is
   pessimistic.
-- The partitions' stamps now differ from those of R8, because the
-  floorplan, grid, routing and abstract scripts changed, so the next
-  `make` rebuilds them from their floorplans on. Their views in the build
-  cache were made again by hand with the corrected abstract script.
 - The banks' M6 supply pairs were moved inside the banks' M5 pins after
   S13's DRC; a floorplan of the top shows the grid's missing vias gone, but
   DRC has not been run on it.
-- `make signoff` has not been run as one command. It needs about three
-  hours for the partitions side by side, two to three for the top and one
-  for each sign-off, more than one working session, so it will run across
-  sessions on the build cache, which its content stamps allow. R7 and R8
-  ran its steps from an empty build folder, the partitions to sign-off,
-  and G10 and G11 ran the top's stages by hand with the flow's scripts.
+- `make signoff` has not yet ended as one command. R11 started it from a
+  clean clone with an empty build folder; its partitions took about four
+  hours side by side (the bank's routing 170 minutes and its routed repair
+  76, on 4 threads), and the top takes two to three more before the three
+  sign-off runs, so it runs across sessions on the build cache, which its
+  content stamps allow. S14 and S15 are the partitions' sign-off runs made
+  by hand in R11's clone while its top was built, into the folders that
+  `make signoff` uses.
 - `measure-fails` was seen to fail each script only on stand-in data made
   from placed databases; flat timing and the clock-level script have not
   yet been seen to pass.
