@@ -10,7 +10,7 @@ hardened partitions (one walker, four assembly banks) and 14 SRAMs.
 
 ![placed top level](runs/svx_slice_place.png)
 
-The routed partitions are in `runs/svx_bank_final.png` and `runs/svx_walker_final.png`.
+The routed partitions of run R11 are in `runs/svx_bank_final.png` and `runs/svx_walker_final.png`.
 
 The design is **not signed off**. Run R11 is `make -j2 signoff` from a
 clean clone of commit 310d263 with an empty build folder. It rebuilt both
