@@ -209,5 +209,8 @@ S15    ``signoff run --record`` in full on R11's bank (4 cores), in R11's
 The records in this folder are Placement at 943 ps (P0 to P1), Mutants
 (M0 to C1), CI run C1, Clock trees and global routing (T1, R1) and Routing
 and the first sign-off runs (R1, S1 to S4, P2, K1, G1, K2, K3). The pictures are
-the final bank and walker of R11 (``flow/lib/image.py`` on their final databases, as ``make build/LEVEL/final.png`` runs it), the top
-as placed in G6 (``svx_slice_place.png``) and in G5 and the top as routed in G6 with the fill of S10 (``svx_slice_final.png``).
+the final bank and walker of R11 (``flow/lib/image.py`` on their final
+databases, as ``make build/LEVEL/final.png`` runs it), the top as placed
+in R11 (``svx_slice_place.png``, the same script on its placed database)
+and in G5, and the top as routed in G10 with the fill of S12
+(``svx_slice_final.png``).

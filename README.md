@@ -35,7 +35,7 @@ specification).
 
 The routed top above is G10's routed database with fill, as S12 signed it
 off, before the routed repair. The placed top at the head of this page is
-G9's placement, which G10 repeated.
+R11's placement.
 
 ## Targets and measured results
 
