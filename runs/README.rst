@@ -78,6 +78,8 @@ G12   global route      top     -80.1    -204.5    -3.5   0        --  4,332
 R11   placement         top     +1.4     0         --     --       --  3,642
 R11   clock tree        top     -29.7    -71.5     +9.5   --       --  4,102
 R11   global route      top     -21.2    -47.1     +9.2   0        --  4,271
+R11   detailed route    top     --       --        --     --       2   --
+G12   detailed route    top     -74.0    --        -14.0  0        0   --
 S14   sign-off          walker  +0.9     0         +4.1   0        0   4,635
 S15   sign-off          bank    +0.9     0         +0.5   0        0   2,567
 ===== ================= ======= ======== ========= ====== ======== === ==========
@@ -194,10 +196,14 @@ K11    the top's tree stage of commit 310d263 (clock wires estimated at
 E1     the routed repair of commit e8e3e6b (neighbours' clock nets kept)
        on R8's routed bank, in a folder of its own
 R11    ``make -j2 signoff`` in a clean clone of commit 310d263 with an
-       empty build folder: the partitions side by side, then the top
+       empty build folder: the partitions side by side, then the top,
+       whose detailed routing was ended by the out-of-memory killer with
+       2 markers in its stubborn-tile rounds (its DRC column), unsaved
 G12    the top's stages of commit 310d263 on 3 threads, on R8's synthesis
        and the views of G11, in a folder of its own, beside R11's
-       partitions
+       partitions, then its routed repair; the detailed route row is the
+       repair's first reading on extracted parasitics (hold the worst of
+       the slow and fast corners)
 S14    ``signoff run`` in full on R11's walker (4 cores), in R11's clone
 S15    ``signoff run --record`` in full on R11's bank (4 cores), in R11's
        clone; the same run without ``--record`` just before it failed on

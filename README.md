@@ -16,9 +16,11 @@ The design is **not signed off**. Run R11 is `make -j2 signoff` from a
 clean clone of commit 310d263 with an empty build folder. It rebuilt both
 partitions, and both pass `signoff` in full on it: the walker with the
 figures of R8 (run S14), the bank with its memories now clocked from the
-register tree and its figures recorded again (run S15). The top was in
-detailed routing in R11 at this commit; the session's stop
-ends the run, and `make signoff` resumes it from its content stamps. The
+register tree and its figures recorded again (run S15). R11's top routed
+globally without overflow and its detailed router was down to 2 markers
+when the kernel's out-of-memory killer ended it (32.3 GB, with a second
+top session beside it), so `make signoff` stopped there and resumes from
+the top's routing stage on its content stamps. The
 last full sign-off of the top is S13, on G11's routed database before its
 routed repair: setup misses by 1.0 ps on one path and hold by 6.6 ps on
 one scan input, the static drop is 2.87% on each rail against 2%, DRC
@@ -121,8 +123,11 @@ those:
   the repair now leaves the neighbours' clock nets routed (on R8's bank,
   run E1, it still ends with no marker). On G12's routed database, which
   the detailed router left with no marker, the repair resized or buffered
-  9 slew drivers and added or resized 229 cells for timing; it was still
-  routing at this commit. The top's sign-off (S12, S13) is therefore of
+  9 slew drivers and added or resized 229 cells for timing; its router
+  stopped again on a pin without access (DRT-1231, a scan input beside the
+  new cells) and was routing again when the session ended. 139 of its 238
+  changed cells abut a neighbour after legalization, which pads no cell,
+  so padding the new cells is the next thing to try. The top's sign-off (S12, S13) is therefore of
   routed databases before the repair.
 - The top's static drop is 2.87% on VDD and VSS against its 2% share (S13).
   The worst points are bank 3, whose whole current the solver draws along
@@ -147,7 +152,8 @@ those:
 - `make signoff` has not yet ended as one command. R11 started it from a
   clean clone with an empty build folder; its partitions took about four
   hours side by side (the bank's routing 170 minutes and its routed repair
-  76, on 4 threads), and the top takes two to three more before the three
+  76, on 4 threads), and the top takes two to three more (its routing stage alone needs about
+  32 GB) before the three
   sign-off runs, so it runs across sessions on the build cache, which its
   content stamps allow. S14 and S15 are the partitions' sign-off runs made
   by hand in R11's clone while its top was built, into the folders that
