@@ -201,6 +201,14 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+
+# Each changed cell keeps a free site on both sides. Without padding, 139 of
+# the 238 changed cells of the top's run G12 abutted a neighbour after
+# legalization, and the router stopped on a scan input beside them that had
+# no access point left (DRT-1231).
+foreach inst $resized {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -385,6 +393,22 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 global_connect
 save_stage 5_eco
 
+# changed cells that abut a neighbour in their row
+set abutting 0
+set touching [eco_neighbours $resized 0]
+foreach inst $resized {
+  set box [$inst getBBox]
+  foreach other $touching {
+    set obox [$other getBBox]
+    if {$other != $inst && [$obox yMin] == [$box yMin]
+        && ([$obox xMax] == [$box xMin] || [$obox xMin] == [$box xMax])} {
+      incr abutting
+      break
+    }
+  }
+}
+
 set out [open $report_dir/5_eco.txt w]
 puts $out "cells resized or added: [llength $resized]"
+puts $out "changed cells abutting a neighbour: $abutting"
 close $out
