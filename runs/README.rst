@@ -210,6 +210,15 @@ S15    ``signoff run --record`` in full on R11's bank (4 cores), in R11's
        its record alone (cell area 2,567.3 against 2,486.5 um2 and wire
        170,490 against 154,310 um), since the bank's memories moved to the
        register tree, so the bank's figures were recorded again
+E2     the routed repair of commit dd5694b (changed cells padded by a
+       site on each side) on G12's routed database, to legalization and
+       the sweep of wires, with and without the padding, in a folder of
+       its own
+E3     the whole routed repair of commit dd5694b on G12's routed
+       database, in a folder of its own
+D1, D2 the bank's slow timing model written from R11's final bank with
+       and without derates (D1), and the paths between each partition's
+       ports and memories (D2), by probe scripts
 ====== ==============================================================
 
 The records in this folder are Placement at 943 ps (P0 to P1), Mutants

@@ -126,9 +126,11 @@ those:
   9 slew drivers and added or resized 229 cells for timing; its router
   stopped again on a pin without access (DRT-1231, a scan input beside the
   new cells) and was routing again when the session ended. 139 of its 238
-  changed cells abut a neighbour after legalization, which pads no cell,
-  so padding the new cells is the next thing to try. The top's sign-off (S12, S13) is therefore of
-  routed databases before the repair.
+  changed cells abutted a neighbour after legalization, which padded no
+  cell. The repair now keeps a free site on each side of every changed
+  cell (commit dd5694b; none abut in run E2), but no repair of a top has
+  yet been seen to finish with it. The top's sign-off (S12, S13) is
+  therefore of routed databases before the repair.
 - The top's static drop is 2.87% on VDD and VSS against its 2% share (S13).
   The worst points are bank 3, whose whole current the solver draws along
   one row of the bank's thin M5 supply straps, and the north strip's VSS,
@@ -143,9 +145,11 @@ those:
   and read -80.1 ps on G12's global routes and -21.2 ps on R11's.
 - Each bank's memories now hang on leaves of the register tree (R11); the
   clock level script has not yet been run on them.
-- The partition views carry the partitions' 5% derates in their arcs, and
-  the top derates them again (about 18 ps on a 370 ps arc), which is
-  pessimistic.
+- The partition views carry no derate: a late cell derate of 1.5 set before
+  the bank's slow model was written left the model unchanged, so the top's
+  5% is applied once, and no path from a port runs through a memory in
+  either partition, so the memories' extra 5% is not lost in the views
+  (probes D1 and D2 in `runs/`).
 - The banks' M6 supply pairs were moved inside the banks' M5 pins after
   S13's DRC; a floorplan of the top shows the grid's missing vias gone, but
   DRC has not been run on it.
