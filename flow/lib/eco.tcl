@@ -108,6 +108,14 @@ proc eco_stronger_gate {master} {
   return $best
 }
 
+# The incremental global routing starts before any cell changes. Started
+# only after the repairs, as before, the router's callback crashed on the
+# timing repair's first resize in R11's top (signal 11 in addDirtyNet), and
+# it follows every resize and buffer from here on.
+set clock_bottom [expr {[info exists clock_min_route_layer] ? $clock_min_route_layer : $min_route_layer}]
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_bottom-$max_route_layer
+global_route -start_incremental
+
 set resized {}
 set eco_buffers 0
 set drivers [expr {[lsearch -exact $eco_repairs slew] >= 0 ? [read [open $build_dir/5_eco_drivers.txt]] : ""}]
@@ -191,8 +199,6 @@ if {[lsearch -exact $eco_repairs timing] >= 0} {
 
 # legalize and reroute
 # Only the resized cells may move, and the nets on them are routed again.
-set clock_bottom [expr {[info exists clock_min_route_layer] ? $clock_min_route_layer : $min_route_layer}]
-set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_bottom-$max_route_layer
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] == "PLACED" && [lsearch -exact $resized $inst] < 0} {
@@ -200,7 +206,6 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-global_route -start_incremental
 
 # Each changed cell keeps a free site on both sides. Without padding, 139 of
 # the 238 changed cells of the top's run G12 abutted a neighbour after
