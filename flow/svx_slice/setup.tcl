@@ -26,40 +26,58 @@ set tap_distance 30
 # where the first sign-off of the top (run S2) found 3,456 V6 spacing and
 # width faults in the default arrays of the partition's grid.
 #
+# The M5 offset puts a pair of straps inside each channel. At 1.2 um the
+# VDD strap at bank 2's west edge was left out, and the rows under the
+# walker's south edge ended 8.3 um from the next one, which put 12 mV on
+# their rails at two clock buffers there. The M6 pitch and offset put a pair
+# in each ledge of rows along the walker's north and south edges, and the
+# last pair 3.4 um below the core's top edge. At 10.8 um from 1.2 um the top
+# 9 um of the north strip hung from the last pair on the thin M5 straps,
+# which took 7.7 mV of the north strip's 19.7 mV on VSS.
+#
 # The M9 straps lie under the bumps of the floorplan: VDD at x = 25 um and
 # every 50 um after, VSS 25 um to the right of each. The core starts 2.16 um
 # into the die and pdngen measures the offset to the first strap's centre,
 # so the first VDD strap takes an offset of 22.84 um, and the spacing of
-# 23.4 um puts VSS 25 um from it. The first run of the top had them 2.4 um
-# apart (run S2: the feed points lay on no M9 wire). Two more sets lie
-# 12.5 um to the right and 6.25 um to the left of them, so that each rail
-# has three M9 straps in every 50 um.
+# 23 um puts VSS 25 um from it. The first run of the top had them 2.4 um
+# apart (run S2: the feed points lay on no M9 wire). Three more sets lie
+# 12.5 um to the right, 6.25 um to the left and 6.25 um to the right of
+# them, so that each rail has four M9 straps in every 50 um. M8 and M9 are
+# 2 um wide, the kit's limit.
 #
-# The M8 pairs lie every 12.5 um, VDD centred under each row of VDD bumps
-# (y = 25 um and every 50 um after) and VSS under the outer feed points of
-# each VSS bump (y = 44 and 56 um). With pairs every 48 um, a bump's current
-# ran up to 24 um along its 1.6 um M9 strap to the next M8 crossing (run
-# S11 of the top: 6.8 mA along one such strap, 11.24% drop on VDD). M7
-# pairs lie every 10.8 um, and each bank gets M6 pairs of its own every
-# 5.4 um, since the banks' current reaches the top only through their thin
-# M5 straps. A probe of the solver on S11's database and instance powers
-# read 2.87% on VDD and 2.80% on VSS with these straps, against 11.24% with
-# the old ones; the rest lies at the banks and at the north strip's VSS, the
-# farthest from the VSS bumps.
+# The M8 pairs lie every 6.25 um, VDD centred under each row of VDD bumps
+# (y = 25 um and every 50 um after). With pairs every 48 um, a bump's current
+# ran up to 24 um along its M9 strap to the next M8 crossing (run S11 of the
+# top: 6.8 mA along one such strap, 11.24% drop on VDD). M7 pairs lie every
+# 10.8 um, and each bank gets M6 pairs of its own every 5.4 um, since the
+# banks' current reaches the top only through their thin M5 straps.
+#
+# The solver ties a bank's supply to the middle of each of its M5 pins and
+# draws the bank's whole current there. The pins are 0.12 um wide (3.9 ohm
+# a micron), so nearly all of it entered the pair nearest that row, whose
+# VDD strap lay 0.74 um away: 4.3 mV of bank 3's 19.3 mV on VDD. The banks'
+# pairs are therefore centred on the pins' middle, and stay more than
+# 0.2 um inside the pins' ends. At an offset of 3.9 um the last pair lay
+# 0.1 um past them, the grid left 28 M5 to M6 vias out, and DRC found 32 M6
+# bends there (run S13 of the top).
+#
+# A probe of the solver on S13's database and instance powers read 1.49% on
+# VDD and 1.81% on VSS with these straps, against 2.75% and 2.82% with the
+# straps before. VSS peaks at the output buffers in the middle of the north
+# strip, on their rails and M5 straps, and at bank 3, which has no VSS bump
+# column to its east.
 set pdn_straps {
-  M5 {width 0.12 spacing 0.072 pitch 10.8 offset 1.2}
-  M6 {width 0.288 spacing 0.096 pitch 10.8 offset 1.2}
+  M5 {width 0.12 spacing 0.072 pitch 10.8 offset 8.7}
+  M6 {width 0.288 spacing 0.096 pitch 10.5 offset 1.94}
   M7 {width 0.544 spacing 0.128 pitch 10.8 offset 2.4 cut_pitch 0.078}
-  M8 {width 1.6 spacing 4.65 pitch 12.5 offset 10.34 starts_with POWER}
-  M9 {width 1.6 spacing 23.4 pitch 50.0 offset 22.84 starts_with POWER cut_pitch 0.114}
-  M9/between {width 1.6 spacing 23.4 pitch 50.0 offset 35.34 starts_with POWER}
-  M9/third {width 1.6 spacing 23.4 pitch 50.0 offset 16.59 starts_with POWER}
+  M8 {width 2.0 spacing 1.125 pitch 6.25 offset 4.09 starts_with POWER}
+  M9 {width 2.0 spacing 23.0 pitch 50.0 offset 22.84 starts_with POWER cut_pitch 0.114}
+  M9/between {width 2.0 spacing 23.0 pitch 50.0 offset 35.34 starts_with POWER}
+  M9/third {width 2.0 spacing 23.0 pitch 50.0 offset 16.59 starts_with POWER}
+  M9/fourth {width 2.0 spacing 23.0 pitch 50.0 offset 29.09 starts_with POWER}
 }
 set pdn_partition_connects {svx_bank {M5 M6} svx_walker {M6 M7 0.078}}
-# The banks' pairs keep 0.2 um inside the ends of the banks' M5 supply pins.
-# At an offset of 3.9 um the last pair lay 0.1 um past them, the grid left
-# 28 M5 to M6 vias out, and DRC found 32 M6 bends there (run S13 of the top).
-set pdn_partition_straps {svx_bank {{width 0.288 spacing 0.096 pitch 5.4 offset 3.6} M7 0.078}}
+set pdn_partition_straps {svx_bank {{width 0.288 spacing 0.096 pitch 5.4 offset 3.048} M7 0.078}}
 set pdn_pin_layer M9
 
 # routing layers
