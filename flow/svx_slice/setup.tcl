@@ -26,14 +26,16 @@ set tap_distance 30
 # where the first sign-off of the top (run S2) found 3,456 V6 spacing and
 # width faults in the default arrays of the partition's grid.
 #
-# The M5 offset puts a pair of straps inside each channel. At 1.2 um the
-# VDD strap at bank 2's west edge was left out, and the rows under the
-# walker's south edge ended 8.3 um from the next one, which put 12 mV on
-# their rails at two clock buffers there. The M6 pitch and offset put a pair
-# in each ledge of rows along the walker's north and south edges, and the
-# last pair 3.4 um below the core's top edge. At 10.8 um from 1.2 um the top
-# 9 um of the north strip hung from the last pair on the thin M5 straps,
-# which took 7.7 mV of the north strip's 19.7 mV on VSS.
+# The M5 offset puts a pair of straps inside each channel. At 1.2 um the VDD
+# strap at bank 2's west edge was left out, and the rows under the walker's
+# south edge ended 8.3 um from the next one, which put 12 mV on their rails
+# at two clock buffers there. The M6 pairs lie every 7.2 um, so that three
+# cross each strip, one lies in each ledge of rows along the walker's north
+# and south edges, and the last ends 1.8 um below the core's top edge. At
+# 10.8 um from 1.2 um the top 9 um of the north strip hung from the last
+# pair on the thin M5 straps, which took 7.7 mV of the north strip's 19.7 mV
+# on VSS. At 10.5 um the output buffers in the middle of the north strip
+# still read 12.7 mV on VSS, 6.2 mV of it on their rails and M5 straps.
 #
 # The M9 straps lie under the bumps of the floorplan: VDD at x = 25 um and
 # every 50 um after, VSS 25 um to the right of each. The core starts 2.16 um
@@ -50,7 +52,10 @@ set tap_distance 30
 # ran up to 24 um along its M9 strap to the next M8 crossing (run S11 of the
 # top: 6.8 mA along one such strap, 11.24% drop on VDD). M7 pairs lie every
 # 10.8 um, and each bank gets M6 pairs of its own every 5.4 um, since the
-# banks' current reaches the top only through their thin M5 straps.
+# banks' current reaches the top only through their thin M5 straps. The M7
+# offset puts a VSS strap within 0.3 um of every other VSS pin of banks 0
+# and 3, which lie at the die's ends with no VSS bump column on their outer
+# side. That took 2 mV off bank 3's VSS.
 #
 # The solver ties a bank's supply to the middle of each of its M5 pins and
 # draws the bank's whole current there. The pins are 0.12 um wide (3.9 ohm
@@ -62,14 +67,13 @@ set tap_distance 30
 # bends there (run S13 of the top).
 #
 # A probe of the solver on S13's database and instance powers read 1.49% on
-# VDD and 1.81% on VSS with these straps, against 2.75% and 2.82% with the
-# straps before. VSS peaks at the output buffers in the middle of the north
-# strip, on their rails and M5 straps, and at bank 3, which has no VSS bump
-# column to its east.
+# VDD and 1.63% on VSS with these straps, against 2.75% and 2.82% with the
+# straps before. VDD now peaks at the walker and VSS at an output buffer in
+# the middle of the north strip.
 set pdn_straps {
   M5 {width 0.12 spacing 0.072 pitch 10.8 offset 8.7}
-  M6 {width 0.288 spacing 0.096 pitch 10.5 offset 1.94}
-  M7 {width 0.544 spacing 0.128 pitch 10.8 offset 2.4 cut_pitch 0.078}
+  M6 {width 0.288 spacing 0.096 pitch 7.2 offset 1.24}
+  M7 {width 0.544 spacing 0.128 pitch 10.8 offset 3.072 cut_pitch 0.078}
   M8 {width 2.0 spacing 1.125 pitch 6.25 offset 4.09 starts_with POWER}
   M9 {width 2.0 spacing 23.0 pitch 50.0 offset 22.84 starts_with POWER cut_pitch 0.114}
   M9/between {width 2.0 spacing 23.0 pitch 50.0 offset 35.34 starts_with POWER}
