@@ -78,8 +78,11 @@ G12   global route      top     -80.1    -204.5    -3.5   0        --  4,332
 R11   placement         top     +1.4     0         --     --       --  3,642
 R11   clock tree        top     -29.7    -71.5     +9.5   --       --  4,102
 R11   global route      top     -21.2    -47.1     +9.2   0        --  4,271
-R11   detailed route    top     --       --        --     --       2   --
+R11   detailed route    top     -85.9    --        -13.7  0        0   --
 G12   detailed route    top     -74.0    --        -14.0  0        0   --
+G13   placement         top     +1.4     0         --     --       --  3,642
+G13   clock tree        top     -29.7    -71.5     +9.5   --       --  4,102
+G13   global route      top     -27.5    -56.0     +6.8   0        --  4,272
 S14   sign-off          walker  +0.9     0         +4.1   0        0   4,635
 S15   sign-off          bank    +0.9     0         +0.5   0        0   2,567
 ===== ================= ======= ======== ========= ====== ======== === ==========
@@ -197,8 +200,13 @@ E1     the routed repair of commit e8e3e6b (neighbours' clock nets kept)
        on R8's routed bank, in a folder of its own
 R11    ``make -j2 signoff`` in a clean clone of commit 310d263 with an
        empty build folder: the partitions side by side, then the top,
-       whose detailed routing was ended by the out-of-memory killer with
-       2 markers in its stubborn-tile rounds (its DRC column), unsaved
+       whose first detailed routing was ended by the out-of-memory killer
+       with 2 markers in its stubborn-tile rounds, unsaved; resumed in the
+       next session, its routing ended with no marker, and its detailed
+       route row is the routed repair's first reading on extracted
+       parasitics (hold the worst of the slow and fast corners); the
+       repair of commit 310d263 crashed, and the top's repair was run by
+       hand with that of commit 72487c6, the rest by ``make``
 G12    the top's stages of commit 310d263 on 3 threads, on R8's synthesis
        and the views of G11, in a folder of its own, beside R11's
        partitions, then its routed repair; the detailed route row is the
@@ -219,6 +227,12 @@ E3     the whole routed repair of commit dd5694b on G12's routed
 D1, D2 the bank's slow timing model written from R11's final bank with
        and without derates (D1), and the paths between each partition's
        ports and memories (D2), by probe scripts
+I1     a solver probe of the top's grid variants on S13's routed
+       database with its signal wires removed and its instance powers
+       (4 threads), then a floorplan of the top with the chosen settings
+G13    the top's stages of commit 6ab31f6 (the new grid, the routed
+       repair's fixes) on 4 threads, on R11's partitions, in a folder of
+       its own
 ====== ==============================================================
 
 The records in this folder are Placement at 943 ps (P0 to P1), Mutants

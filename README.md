@@ -132,9 +132,12 @@ those:
   yet been seen to finish with it. The top's sign-off (S12, S13) is
   therefore of routed databases before the repair.
 - The top's static drop is 2.87% on VDD and VSS against its 2% share (S13).
-  The worst points are bank 3, whose whole current the solver draws along
-  one row of the bank's thin M5 supply straps, and the north strip's VSS,
-  35 um and more from the nearest VSS bump row.
+  The top's grid now lays M6 pairs every 7.2 um, M8 pairs every 6.25 um,
+  four M9 sets in every 50 um, M8 and M9 2 um wide, and centres the banks'
+  M6 pairs on their pins' middle rows; a solver probe on S13's database
+  reads 1.49% on VDD and 1.63% on VSS with it (run I1). DRC has not been
+  run on it, and its first routed top (G13) is not yet built past global
+  routing.
 - The root boxes' `fill_valid` registers were 81.8 ps ahead of the port
   registers' mean at SS (S13, limit 47.2 ps), because the tree's clock
   wire estimate read their long trunk 60 ps slow and the balancer chased
