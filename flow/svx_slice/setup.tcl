@@ -118,7 +118,11 @@ set place_density 0.60
 # there (run G2, stopped after 14 extra rounds).
 set channel_repeaters {west {u_bank0 u_bank1} east {u_bank2 u_bank3}}
 set channel_repeater_cell BUFx4_ASAP7_75t_R
-set setup_margin_ps 0
+
+# The repairs aim 10 ps past zero. R11's routed repair left setup at +2.5 ps
+# on its estimates, which its sign-off (S16) read as -2.4 ps from
+# s_axi_rready to the read port's clock gate.
+set setup_margin_ps 10
 
 # The placement and global routing estimates read long wires far under their
 # extraction (run S2 of the top: 163 um from a BUFx24 to an output buffer
