@@ -85,6 +85,7 @@ G13   clock tree        top     -29.7    -71.5     +9.5   --       --  4,102
 G13   global route      top     -27.5    -56.0     +6.8   0        --  4,272
 S14   sign-off          walker  +0.9     0         +4.1   0        0   4,635
 S15   sign-off          bank    +0.9     0         +0.5   0        0   2,567
+S16   sign-off          top     -2.4     -2.9      +7.3   0        0   4,291
 ===== ================= ======= ======== ========= ====== ======== === ==========
 
 Sign-off rows are signoff's own figures, at the slow corner for setup and
@@ -223,7 +224,16 @@ E2     the routed repair of commit dd5694b (changed cells padded by a
        the sweep of wires, with and without the padding, in a folder of
        its own
 E3     the whole routed repair of commit dd5694b on G12's routed
-       database, in a folder of its own
+       database, in a folder of its own; ended twice, once by the kernel's
+       out-of-memory killer beside R11's routing and once by hand in its
+       second round (5,286 markers after the first) to free the cores for
+       S16, so it gives no result
+S16    ``signoff run`` in full on R11's top after its routed repair, in
+       R11's clone, followed by ``check-targets``, ``scan-shift`` and
+       ``measure``
+R12    ``make -j2 signoff`` in a clone of commit e48a60f with R11's
+       partition folders as its build cache, so that only the bank's
+       routed repair and what follows it, and the top, are built again
 D1, D2 the bank's slow timing model written from R11's final bank with
        and without derates (D1), and the paths between each partition's
        ports and memories (D2), by probe scripts
