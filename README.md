@@ -135,9 +135,13 @@ those:
   port register is 65.7 ps from the top's at SS, bank 3's `busy` 55.4 ps,
   and at FF the banks' `u_line_low` memories sit 48.3 to 54.7 ps from the
   merge stages' ready registers.
-- Flat timing misses hold at FF by 6.0 ps on 7 endpoints (S16), which the
-  top's sign-off on the partition views does not see (its FF hold is
-  +7.3 ps).
+- Flat timing misses hold at FF by 6.0 ps on 7 endpoints (S16), all inside
+  the banks, from `fill_reg_data[367]` and `[431]` to `u_line_high`'s
+  write data: the bank's own sign-off read +0.5 ps on the same path
+  (S15), with the memory's clock 73 ps later than the fill registers'
+  through the register tree's delay buffers. The bank's hold margin on its
+  memories' inputs is the place to fix it; the bank's stages before its
+  routed repair are not being built again yet.
 - The partition views carry no derate: a late cell derate of 1.5 set before
   the bank's slow model was written left the model unchanged, so the top's
   5% is applied once, and no path from a port runs through a memory in
