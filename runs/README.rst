@@ -231,6 +231,8 @@ E3     the whole routed repair of commit dd5694b on G12's routed
 S16    ``signoff run`` in full on R11's top after its routed repair, in
        R11's clone, followed by ``check-targets``, ``scan-shift`` and
        ``measure``
+S17    ``signoff run --only drc`` on G13's global-routed top, finished
+       with fill and no signal wires, in a clone of commit e48a60f
 R12    ``make -j2 signoff`` in a clone of commit e48a60f with R11's
        partition folders as its build cache, so that only the bank's
        routed repair and what follows it, and the top, are built again

@@ -125,9 +125,10 @@ those:
   S13's database reads 1.49% on VDD and 1.63% on VSS with it (run I1).
   The centred bank pairs and the M7 offset help mainly because the solver
   lumps a bank's current at the middle row of its M5 pins, so that part
-  of the gain says less about the silicon than the rest. DRC has not been run
-  on the new grid, and G13 built a top on it only to global routing (no
-  overflow, setup -27.5 ps before the routed repair).
+  of the gain says less about the silicon than the rest. G13 built a top
+  on it to global routing (no overflow, setup -27.5 ps before the routed
+  repair), and the DRC deck found nothing on that top without its signal
+  wires (S17); no routed top on it has been signed off yet.
 - The top's port skew passes (44.1 ps at SS in S16 against 47.2 ps, with
   `fill_valid[3]` the earliest), so the clock wire figures and the fixed
   balancing target of K11 hold after routing. Across the partition
