@@ -311,9 +311,10 @@ puts "eco: wires of $destroyed nets taken off, on [llength $resized] changed cel
 # The incremental global routing may end over capacity in a few cells where
 # the repair's cells gather: in run R12 of the top it stopped with GRT-0116
 # after 573 cells changed for timing and 5,582 nets were taken off, and the
-# repair was lost. The detailed router works from the guides all the same,
-# its markers are the check, and the report shows where the overflow lay.
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/5_eco_congestion.rpt
+# repair was lost. The detailed router works from the guides all the same
+# and its markers are the check; the router logs the overflow as GRT-0115
+# (the incremental routing writes no congestion report).
+global_route -end_incremental -allow_congestion
 # The router can stop with DRT-1231 on a pin of a net that was not touched,
 # whose access the new cells took (run R4 of the top:
 # u_ring_node.request_data[28]/SE). That net's wires are taken off too and
