@@ -56,7 +56,11 @@ if {$::env(ECO_PASS) == "find"} {
 }
 
 # The repairs that a level makes here: slew alone by default, and timing
-# where the level sets it.
+# where the level sets it, in its setup or in its own eco.tcl, which only
+# this stage reads, so that a change there leaves the earlier stages alone.
+if {[file exists $flow_dir/$design/eco.tcl]} {
+  source $flow_dir/$design/eco.tcl
+}
 if {![info exists eco_repairs]} {
   set eco_repairs {slew}
 }
