@@ -86,6 +86,15 @@ G13   global route      top     -27.5    -56.0     +6.8   0        --  4,272
 S14   sign-off          walker  +0.9     0         +4.1   0        0   4,635
 S15   sign-off          bank    +0.9     0         +0.5   0        0   2,567
 S16   sign-off          top     -2.4     -2.9      +7.3   0        0   4,291
+R12   placement         top     +16.2    0         --     --       --  3,638
+R12   clock tree        top     +9.7     0         +8.6   --       --  4,146
+R12   global route      top     -14.4    -38.6     +9.9   0        --  4,304
+R12   detailed route    top     +3.7     --        -19.2  0        0   --
+S18   sign-off          bank    +2.3     0         +0.6   0        0   2,567
+S19   sign-off          walker  +0.9     0         +4.1   0        0   4,635
+S20   sign-off          top     +7.9     0         +8.8   0        0   4,363
+E4    routed repair     bank    +1.3     --        +10.0  --       0   --
+S21   sign-off          bank    +1.7     0         +9.9   0        0   2,575
 ===== ================= ======= ======== ========= ====== ======== === ==========
 
 Sign-off rows are signoff's own figures, at the slow corner for setup and
@@ -235,7 +244,12 @@ S17    ``signoff run --only drc`` on G13's global-routed top, finished
        with fill and no signal wires, in a clone of commit e48a60f
 R12    ``make -j2 signoff`` in a clone of commit e48a60f with R11's
        partition folders as its build cache, so that only the bank's
-       routed repair and what follows it, and the top, are built again
+       routed repair and what follows it, and the top, are built again;
+       the top's routed repair stopped in its incremental global routing
+       (GRT-0116) and was run again by hand with the script of commit
+       bad446b, the rest by ``make``; the detailed route row is the
+       repair's first reading on extracted parasitics (hold the worst of
+       the slow and fast corners)
 D1, D2 the bank's slow timing model written from R11's final bank with
        and without derates (D1), and the paths between each partition's
        ports and memories (D2), by probe scripts
@@ -245,13 +259,28 @@ I1     a solver probe of the top's grid variants on S13's routed
 G13    the top's stages of commit 6ab31f6 (the new grid, the routed
        repair's fixes) on 4 threads, on R11's partitions, in a folder of
        its own
+S18,   ``signoff run`` in full on R12's bank (S18) and walker (S19), in
+S19    R12's clone, as ``make signoff`` runs it
+E4     the routed repair of commit 91d2ed8 (the bank's timing repair on
+       its routed database) on R12's routed bank, with its finish and
+       abstracts, in a folder of its own; its row is the repair's reading
+       on its estimates after the repair, and the router's markers at its
+       end
+S20    ``signoff run`` in full on R12's top after its routed repair, in
+       R12's clone, as ``make signoff`` runs it, followed by
+       ``check-targets``, ``scan-shift`` and ``measure``; the same run
+       with ``--record``, against the pending rows of commit 3419b34, in
+       a clone of its own (S20r)
+S21    ``signoff run`` in full on E4's bank, in E4's folder
 ====== ==============================================================
 
 The records in this folder are Placement at 943 ps (P0 to P1), Mutants
 (M0 to C1), CI run C1, Clock trees and global routing (T1, R1) and Routing
-and the first sign-off runs (R1, S1 to S4, P2, K1, G1, K2, K3). The pictures are
-the final bank and walker of R11 (``flow/lib/image.py`` on their final
-databases, as ``make build/LEVEL/final.png`` runs it), the top as placed
-in R11 (``svx_slice_place.png``, the same script on its placed database)
-and in G5, and the top as routed in G10 with the fill of S12
-(``svx_slice_final.png``).
+and the first sign-off runs (R1, S1 to S4, P2, K1, G1, K2, K3, and every
+run since). The pictures are made by ``flow/lib/image.py``, as ``make
+build/LEVEL/final.png`` and ``make build/LEVEL/place.png`` run it: the
+final bank of R12 (``svx_bank_final.png``), the final walker of R11, which
+R12 took from its cache unchanged (``svx_walker_final.png``), the top as
+placed in R12 (``svx_slice_place.png``) and in G5, the top as routed,
+repaired and filled in R12 (``svx_slice_final.png``), and the partitions
+as placed in P1 (``svx_bank_place.png``, ``svx_walker_place.png``).

@@ -10,27 +10,29 @@ hardened partitions (one walker, four assembly banks) and 14 SRAMs.
 
 ![placed top level](runs/svx_slice_place.png)
 
-The routed partitions of run R11 are in `runs/svx_bank_final.png` and `runs/svx_walker_final.png`.
+The routed bank of run R12 and the routed walker of R11 (which R12 took
+unchanged from its cache) are in `runs/svx_bank_final.png` and
+`runs/svx_walker_final.png`.
 
-The design is **not signed off**. Run R11 built every level from a clean
-clone of commit 310d263 with an empty build folder. Both partitions pass
-`signoff` in full on it (runs S14 and S15). Its top routed with no marker,
-and after its routed repair (run by hand with the repair script of commit
-72487c6, since the old one crashed) its sign-off, S16, passes routing, DRC,
-clocks, electrical and hold. What the top still misses is setup at SS by
-2.4 ps on two endpoints (`s_axi_rready` to the read port's clock gate) and
-the static drop, 2.77% on VDD and 2.92% on VSS against its 2% share, with
-`macros` and `record` open as listed in `signoff/pending`. The top's
-repairs now keep 10 ps of setup margin, and a new top grid read 1.49% and
-1.63% in a solver probe (run I1). Run R12, `make -j2 signoff` of commit
-e48a60f on R11's partition folders as build cache, carries both and was
-still building when this was written. The RTL is frozen at commit 4267c1d
-(see RTL freeze in the slice specification).
+The design is **not signed off**. Run R12, `make -j2 signoff` of commit
+e48a60f on R11's partition folders as build cache, built the bank again
+from its routed repair and the top from its floorplan. Both partitions
+pass `signoff` in full on it (S18 and S19). The top's routed repair
+stopped in its incremental global routing (GRT-0116) and was run again by
+hand with the script of commit bad446b, which lets that routing end over
+capacity and leaves the check to the detailed router; the rest ran as
+`make signoff` runs it. The top's sign-off, S20, passes setup (+7.9 ps at
+SS), hold (+8.8 ps at FF), the static drop on the new grid (1.49% on VDD,
+1.57% on VSS against 2%), routing, DRC and electrical. What the top still
+misses is the port skew at SS, TT and FF, from one register
+(`fill_valid[3]`, 49.6 ps after the mean at SS against 47.2 ps), with
+`macros` and `record` open as listed in `signoff/pending`. The RTL is
+frozen at commit 4267c1d (see RTL freeze in the slice specification).
 
-![routed top level, run R11](runs/svx_slice_final.png)
+![routed top level, run R12](runs/svx_slice_final.png)
 
-The routed top above is R11's final database with fill, as S16 signed it
-off. The placed top at the head of this page is R11's placement.
+The routed top above is R12's final database with fill, as S20 judged
+it. The placed top at the head of this page is R12's placement.
 
 ## Targets and measured results
 
@@ -38,24 +40,25 @@ off. The placed top at the head of this page is R11's placement.
 |---|---|---|---|
 | Sustained rate, metadata hits | 1000 permille | 1000 permille | bench `test=workload`, runs C1, S4 |
 | Zero-line latency from AR | at most 18 cycles | 15 cycles | bench `test=workload`, runs C1, S4 |
-| Core clock, setup at SS after routing | 943 ps | bank +0.9 ps (S15), walker +0.9 ps (S14), top -2.4 ps on 2 paths after its routed repair (S16) | runs S14, S15 and S16 |
-| Hold at FF after routing | 0 ps | bank +0.5 ps (S15), walker +4.1 ps (S14), top +7.3 ps (S16) | runs S14, S15 and S16 |
-| Static drop, partition share | 1% | bank 0.20%, walker 0.39% | runs S15 and S14 |
-| Sign-off verdict | SIGNOFF PASS | walker PASS, bank PASS, top FAIL (routing, drc, clocks and electrical failed only on pending rows with nothing left under them, since removed; slack, ir, macros and record open) | runs S14, S15 and S16 |
-| Placed cells | about 110,000 | bank 16,666 x 4 and walker 30,218 routed, without fill and taps | run R11, counted from the final netlists |
-| SLVT share of cells | at most 28% | bank 1.0%, walker 7.4%, top 0.5% | run S16's data (R11), `make check-targets` at 6_final |
-| Utilization | bank 46%, walker 48% | bank 48.8%, walker 50.9% after routing | run S16's data (R11), `make check-targets` at 6_final |
-| Channels between partitions | at most 12 um | 11.10 to 11.15 um | run S16's data (R11), `make check-targets` |
+| Core clock, setup at SS after routing | 943 ps | bank +2.3 ps (S18), walker +0.9 ps (S19), top +7.9 ps after its routed repair (S20) | runs S18, S19 and S20 (R12) |
+| Hold at FF after routing | 0 ps | bank +0.6 ps (S18; +9.9 ps with the bank's routed hold repair, S21), walker +4.1 ps (S19), top +8.8 ps (S20) | runs S18 to S21 |
+| Static drop, partition share | 1% | bank 0.20%, walker 0.39% | runs S18 and S19 |
+| Static drop, top | 2% | 1.49% on VDD, 1.57% on VSS, worst at the walker | run S20 |
+| Sign-off verdict | SIGNOFF PASS | walker PASS, bank PASS, top FAIL (S20 ran against its commit's pending rows: routing, drc, electrical, slack and ir failed only on rows with nothing left under them, since removed; clocks open on the port skew, whose row is back; macros and record open) | runs S18, S19 and S20 |
+| Placed cells | about 110,000 | bank 16,664 x 4, walker 30,212 and top 29,679 standard cells routed, without fill and taps (126,547 in all) | run R12, as `make check-targets` counts them at 6_final |
+| SLVT share of cells | at most 28% | bank 1.0%, walker 7.4%, top 0.4% | run S20's data (R12), `make check-targets` at 6_final |
+| Utilization | bank 46%, walker 48% | bank 48.8%, walker 50.9% after routing | run S20's data (R12), `make check-targets` at 6_final |
+| Channels between partitions | at most 12 um | 11.10 to 11.15 um | run S20's data (R12), `make check-targets` |
 | Top outline | 2.5:1 | 524.0 x 209.5 um (2.50:1) | run P1 |
-| Power at TT on the workload | (none) | bank 15.6 mW, walker 39.5 mW, top 119.5 mW with the partitions at their own runs' figures | runs S15, S14 and S16 |
-| Scan shift through every chain | every chain | top 16 of 16, walker 4 of 4 and bank 2 of 2 on R11's final netlists (the flops with the 50 ps clock to output delay of commit 5a73955) | `make scan-shift` on the data of S16 |
+| Power at TT on the workload | (none) | bank 15.6 mW, walker 39.5 mW, top 119.7 mW with the partitions at their own runs' figures | runs S18, S19 and S20 |
+| Scan shift through every chain | every chain | top 16 of 16, walker 4 of 4 and bank 2 of 2 on R12's final netlists (the flops with the 50 ps clock to output delay of commit 5a73955) | `make scan-shift` on the data of S20 |
 | Mutants caught (top) | 26 of 30, 14 of 20 | passes | run S1 of the top |
 | Line and branch coverage | 90% | passes at every level | runs S4, S3, S1 of the top, C2 |
 | Ring clock 200 MHz, setup at SS | 5000 ps | top +1,599.0 ps | run S11 of the top |
 | Standard-cell idle power against full load, TT | at most 15% | 4.39% (3.604 mW idle, 82.773 mW at full load) | `make measure-idle-power` on the data of S16 |
-| Flat timing across the levels | 0 ps | fails: func hold -6.0 ps at FF on 7 endpoints; func setup +2.4 ps at SS, shift passes | `make measure-flat-timing` on the data of S16 |
-| Clock levels across boundaries | at most 47.2 ps | fails: 55.4 ps at bank 3 and 65.7 ps at the walker at SS, 48.3 to 54.7 ps at banks 0, 1 and 3 at FF (to their `u_line_low` memories) | `make measure-clock-levels` on the data of S16 |
-| IR share of each level | partition 1%, top 2%, top with a partition 3% | fails for the top: 2.77% on VDD and 2.92% on VSS, 3.31% with the walker, 3.12% with a bank; bank 0.20%, walker 0.39% | `make measure-ir-share` on the data of S16 |
+| Flat timing across the levels | 0 ps | fails: func hold -3.9 ps at FF on 4 endpoints, one in each bank, at `u_line_high`'s write data; func setup +2.7 ps at SS, shift passes; with the bank's routed hold repair (E4) in place of R12's bank, func hold at FF passes at +5.0 ps (probe) | `make measure-flat-timing` on the data of S20; the probe by `scripts/flat_timing.sh` on S21's bank with S20's top and S19's walker |
+| Clock levels across boundaries | at most 47.2 ps | fails: 106.4 ps at the walker (its `u_issue.cmd_valid` to the top's `cmd_valid[2]`), 58.2 to 62.2 ps at banks 2 and 3 and 59.5 ps at bank 0 at SS; 107.2 ps at the walker and 63.8 to 67.5 ps at banks 2 and 3 at FF | `make measure-clock-levels` on the data of S20 |
+| IR share of each level | partition 1%, top 2%, top with a partition 3% | passes: top 1.49% on VDD and 1.57% on VSS, 1.96% with the walker, 1.77% with a bank; bank 0.20%, walker 0.39% | `make measure-ir-share` on the data of S20 |
 
 Sign-off figures are `signoff`'s own, on extracted parasitics. The SRAM
 timing views are typical only and are derated by 10%, so every figure that
@@ -74,7 +77,7 @@ simulation.
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and scan stitching of every level into `build/LEVEL/` |
-| `make final` | clock tree, routing, the bank's slew repair, fill and GDS of every level, the top on the partitions' routed views |
+| `make final` | clock tree, routing, the routed repairs (the bank's slew and timing, the top's slew and timing), fill and GDS of every level, the top on the partitions' routed views |
 | `make signoff` | `make final` and the partitions' views, `signoff run` at every level, then `check-targets`, `scan-shift` and `measure` |
 | `make scan-shift` | a shift through every chain of each level's final netlist (Icarus) |
 | `make measure` | flat timing, clock skew and insertion across levels, IR share and idle power, from the sign-off runs |
@@ -110,55 +113,53 @@ The documents are in `doc/`, in reStructuredText.
 Every unmet sign-off item and target stands in `signoff/pending`. Beyond
 those:
 
-- The routed repair finished on a top for the first time in R11: 217
-  changed cells, none abutting a neighbour, no router marker and no pin
-  without access (S16). Its script changed twice on the way, to pad the
-  changed cells (commit dd5694b) and to start the incremental global
-  routing before any change (commit 72487c6), after the old script crashed
-  in the router's callback on R11's database. Both changes reach the
-  bank's repair as well, so R12 builds the bank's repair and everything
-  after it again.
-- The top's static drop is 2.77% on VDD and 2.92% on VSS against its 2%
-  share (S16). The top's grid now lays M6 pairs every 7.2 um, M8 pairs
-  every 6.25 um, four M9 sets in every 50 um, M8 and M9 2 um wide, and
-  centres the banks' M6 pairs on their pins' middle rows; a solver probe on
-  S13's database reads 1.49% on VDD and 1.63% on VSS with it (run I1).
+- The top's routed repair in R12 changed 584 cells (573 for timing, most
+  of them for hold at 612 endpoints, the worst at a scan input) and took the
+  wires off 5,582 nets, twice R11's. Its incremental global routing then
+  ended over capacity, which stopped the first try (GRT-0116); since
+  commit bad446b it may end so, and the detailed router cleared the
+  8,040 markers that followed in seven rounds. Where the overflow lay was
+  not reported, since the incremental routing writes no congestion report.
+- The top's grid of commit 6ab31f6 (M6 pairs every 7.2 um, M8 pairs every
+  6.25 um, four M9 sets in every 50 um, M8 and M9 2 um wide, the banks' M6
+  pairs centred on their pins' middle rows) meets the 2% share in S20.
   The centred bank pairs and the M7 offset help mainly because the solver
   lumps a bank's current at the middle row of its M5 pins, so that part
-  of the gain says less about the silicon than the rest. G13 built a top
-  on it to global routing (no overflow, setup -27.5 ps before the routed
-  repair), and the DRC deck found nothing on that top without its signal
-  wires (S17); no routed top on it has been signed off yet.
-- The top's port skew passes (44.1 ps at SS in S16 against 47.2 ps, with
-  `fill_valid[3]` the earliest), so the clock wire figures and the fixed
-  balancing target of K11 hold after routing. Across the partition
-  boundaries the clock levels still fail (S16): the walker's `cmd_valid`
-  port register is 65.7 ps from the top's at SS, bank 3's `busy` 55.4 ps,
-  and at FF the banks' `u_line_low` memories sit 48.3 to 54.7 ps from the
-  merge stages' ready registers.
-- Flat timing misses hold at FF by 6.0 ps on 7 endpoints (S16), all inside
-  the banks, from `fill_reg_data[367]` and `[431]` to `u_line_high`'s
-  write data: the bank's own sign-off read +0.5 ps on the same path
-  (S15), with the memory's clock 73 ps later than the fill registers'
-  through the register tree's delay buffers. The bank's hold margin on its
-  memories' inputs is the place to fix it; the bank's stages before its
-  routed repair are not being built again yet.
+  of the gain says less about the silicon than the rest.
+- The top's port skew fails in S20 at a single register, `fill_valid[3]`,
+  now the latest of 1,295 (49.6 ps at SS, 76.5 ps at FF), where R11's top
+  on the old grid passed at 44.1 ps with the same register the earliest.
+  Its arrival scales less from SS to FF than the others', so more of its
+  path is wire; why the new grid lengthened it is not known yet. Across the
+  partition boundaries the clock levels fail more widely than in S16: the
+  top's registers sit 48 ps later on average than the walker's at SS, and
+  the walker's `u_issue.cmd_valid` is 106.4 ps from the top's
+  `cmd_valid[2]`. The top's tree is not yet balanced to the partitions'
+  insertion delays closely enough.
+- Flat timing misses hold at FF by 3.9 ps on 4 endpoints in R12 (S20's
+  data), one in each bank, from `fill_reg_data[367]` or `[431]` to
+  `u_line_high`'s write data. The bank's routed repair now repairs hold on
+  its extracted parasitics (commit 91d2ed8); on R12's bank it took the
+  bank's own hold at FF from +0.6 to +9.9 ps (E4, S21), and flat timing
+  with that bank in R12's place passes at +5.0 ps. No top has been built on
+  that bank yet: R13, `make -j2 signoff` of commit 91d2ed8 on R12's
+  partition folders, was building its bank's repair when this was written.
 - The partition views carry no derate: a late cell derate of 1.5 set before
   the bank's slow model was written left the model unchanged, so the top's
   5% is applied once, and no path from a port runs through a memory in
   either partition, so the memories' extra 5% is not lost in the views
   (probes D1 and D2 in `runs/`).
-- `make signoff` has not yet ended as one command on one commit. R11 ran
-  every stage of it from a clean clone, but its top's routed repair was
-  run by hand with a later script, and its partitions' sign-off runs (S14,
-  S15) and the top's (S16) were started by hand into the folders that
-  `make signoff` uses. R12 runs `make -j2 signoff` of commit e48a60f on
-  R11's partition folders: the walker is taken from the cache whole, the
-  bank from its routed repair on. Its top's routing alone needs about
-  41 GB, so nothing else of size can run beside it.
+- `make signoff` has not yet ended as one command on one commit. R12 ran
+  it on commit e48a60f with R11's partition folders as cache, and it
+  stopped in the top's routed repair (GRT-0116); the repair was run again
+  by hand with commit bad446b's script, and the three sign-off runs and
+  the scripts were started by hand with the commands that `make signoff`
+  uses. The top's routing alone needs about 36 to 41 GB, so nothing else
+  of size can run beside it.
 - `measure-fails` was seen to fail each script only on stand-in data made
-  from placed databases; flat timing and the clock-level script have not
-  yet been seen to pass.
+  from placed databases. Flat timing was seen to pass once, at FF in
+  `func` on the E4 probe's data, and the IR share on S20's; the
+  clock-level script has not yet been seen to pass.
 - The scan shift simulation has no clock tree delays (its flops and latches
   get a 50 ps clock to output delay, the rest none), so it cannot show a
   missing lockup latch; the floorplan check counts them instead.
