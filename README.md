@@ -55,7 +55,7 @@ it. The placed top at the head of this page is R12's placement.
 | Mutants caught (top) | 26 of 30, 14 of 20 | passes | run S1 of the top |
 | Line and branch coverage | 90% | passes at every level | runs S4, S3, S1 of the top, C2 |
 | Ring clock 200 MHz, setup at SS | 5000 ps | top +1,599.0 ps | run S11 of the top |
-| Standard-cell idle power against full load, TT | at most 15% | 4.39% (3.604 mW idle, 82.773 mW at full load) | `make measure-idle-power` on the data of S16 |
+| Standard-cell idle power against full load, TT | at most 15% | 4.55% (3.676 mW idle, 82.955 mW at full load) | `make measure-idle-power` on the data of S20 |
 | Flat timing across the levels | 0 ps | fails: func hold -3.9 ps at FF on 4 endpoints, one in each bank, at `u_line_high`'s write data; func setup +2.7 ps at SS, shift passes; with the bank's routed hold repair (E4) in place of R12's bank, func hold at FF passes at +5.0 ps (probe) | `make measure-flat-timing` on the data of S20; the probe by `scripts/flat_timing.sh` on S21's bank with S20's top and S19's walker |
 | Clock levels across boundaries | at most 47.2 ps | fails: 106.4 ps at the walker (its `u_issue.cmd_valid` to the top's `cmd_valid[2]`), 58.2 to 62.2 ps at banks 2 and 3 and 59.5 ps at bank 0 at SS; 107.2 ps at the walker and 63.8 to 67.5 ps at banks 2 and 3 at FF | `make measure-clock-levels` on the data of S20 |
 | IR share of each level | partition 1%, top 2%, top with a partition 3% | passes: top 1.49% on VDD and 1.57% on VSS, 1.96% with the walker, 1.77% with a bank; bank 0.20%, walker 0.39% | `make measure-ir-share` on the data of S20 |
@@ -130,12 +130,16 @@ those:
   now the latest of 1,295 (49.6 ps at SS, 76.5 ps at FF), where R11's top
   on the old grid passed at 44.1 ps with the same register the earliest.
   Its arrival scales less from SS to FF than the others', so more of its
-  path is wire; why the new grid lengthened it is not known yet. Across the
-  partition boundaries the clock levels fail more widely than in S16: the
-  top's registers sit 48 ps later on average than the walker's at SS, and
-  the walker's `u_issue.cmd_valid` is 106.4 ps from the top's
-  `cmd_valid[2]`. The top's tree is not yet balanced to the partitions'
-  insertion delays closely enough.
+  path is wire. What made it later is not known yet: R12's top differs
+  from R11's in its grid and in its repairs' setup margin, which moved its
+  placement. The tree's clock wire figures (0.12 fF/um, 0.018 kohm/um)
+  were taken from G11's extraction on the old grid, and R12's long clock
+  nets have not been measured against them. Across the partition
+  boundaries the clock levels fail more widely than in S16: the top's
+  registers sit 48 ps later on average than the walker's at SS, and the
+  walker's `u_issue.cmd_valid` is 106.4 ps from the top's `cmd_valid[2]`.
+  The top's tree is not yet balanced to the partitions' insertion delays
+  closely enough.
 - Flat timing misses hold at FF by 3.9 ps on 4 endpoints in R12 (S20's
   data), one in each bank, from `fill_reg_data[367]` or `[431]` to
   `u_line_high`'s write data. The bank's routed repair now repairs hold on
