@@ -274,6 +274,10 @@ S20    ``signoff run`` in full on R12's top after its routed repair, in
 S21    ``signoff run`` in full on E4's bank, in E4's folder
 ====== ==============================================================
 
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote for
+each level, which its ``record`` check compares every later run with: the
+walker's from S8, the bank's from S15 and the top's from S20r.
+
 The records in this folder are Placement at 943 ps (P0 to P1), Mutants
 (M0 to C1), CI run C1, Clock trees and global routing (T1, R1) and Routing
 and the first sign-off runs (R1, S1 to S4, P2, K1, G1, K2, K3, and every

@@ -25,8 +25,10 @@ capacity and leaves the check to the detailed router; the rest ran as
 SS), hold (+8.8 ps at FF), the static drop on the new grid (1.49% on VDD,
 1.57% on VSS against 2%), routing, DRC and electrical. What the top still
 misses is the port skew at SS, TT and FF, from one register
-(`fill_valid[3]`, 49.6 ps after the mean at SS against 47.2 ps), with
-`macros` and `record` open as listed in `signoff/pending`. The RTL is
+(`fill_valid[3]`, 49.6 ps after the mean at SS against 47.2 ps). The same
+run again with `--record` against the current pending rows (S20r) passed
+27 items and recorded the top's figures for the first time, leaving
+`clocks` and `macros` open as listed in `signoff/pending`. The RTL is
 frozen at commit 4267c1d (see RTL freeze in the slice specification).
 
 ![routed top level, run R12](runs/svx_slice_final.png)
@@ -44,7 +46,7 @@ it. The placed top at the head of this page is R12's placement.
 | Hold at FF after routing | 0 ps | bank +0.6 ps (S18; +9.9 ps with the bank's routed hold repair, S21), walker +4.1 ps (S19), top +8.8 ps (S20) | runs S18 to S21 |
 | Static drop, partition share | 1% | bank 0.20%, walker 0.39% | runs S18 and S19 |
 | Static drop, top | 2% | 1.49% on VDD, 1.57% on VSS, worst at the walker | run S20 |
-| Sign-off verdict | SIGNOFF PASS | walker PASS, bank PASS, top FAIL (S20 ran against its commit's pending rows: routing, drc, electrical, slack and ir failed only on rows with nothing left under them, since removed; clocks open on the port skew, whose row is back; macros and record open) | runs S18, S19 and S20 |
+| Sign-off verdict | SIGNOFF PASS | walker PASS, bank PASS, top FAIL: 27 passed, `clocks` (port skew) and `macros` open on their pending rows, `record` written for the first time (S20r; S20, against its commit's rows, failed routing, drc, electrical, slack and ir only on rows with nothing left under them) | runs S18, S19, S20 and S20r |
 | Placed cells | about 110,000 | bank 16,664 x 4, walker 30,212 and top 29,679 standard cells routed, without fill and taps (126,547 in all) | run R12, as `make check-targets` counts them at 6_final |
 | SLVT share of cells | at most 28% | bank 1.0%, walker 7.4%, top 0.4% | run S20's data (R12), `make check-targets` at 6_final |
 | Utilization | bank 46%, walker 48% | bank 48.8%, walker 50.9% after routing | run S20's data (R12), `make check-targets` at 6_final |
