@@ -272,6 +272,10 @@ S20    ``signoff run`` in full on R12's top after its routed repair, in
        with ``--record``, against the pending rows of commit 3419b34, in
        a clone of its own (S20r)
 S21    ``signoff run`` in full on E4's bank, in E4's folder
+R13    ``make -j2 signoff`` in a clone of commit 91d2ed8 with R12's
+       partition folders as its build cache (the bank's routed repair
+       built again, then the top from its floorplan); running when this
+       was written, no figures yet
 ====== ==============================================================
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for

@@ -149,7 +149,7 @@ those:
   bank's own hold at FF from +0.6 to +9.9 ps (E4, S21), and flat timing
   with that bank in R12's place passes at +5.0 ps. No top has been built on
   that bank yet: R13, `make -j2 signoff` of commit 91d2ed8 on R12's
-  partition folders, was building its bank's repair when this was written.
+  partition folders, was running when this was written.
 - The partition views carry no derate: a late cell derate of 1.5 set before
   the bank's slow model was written left the model unchanged, so the top's
   5% is applied once, and no path from a port runs through a memory in
