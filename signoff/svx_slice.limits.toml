@@ -64,3 +64,7 @@ min = 1000
 [[goal]]
 figure = "bench_zero_line_latency_cycles"
 max = 18
+
+[[goal]]
+figure = "die_area_um2"
+max = 110300
