@@ -249,3 +249,6 @@ signoff:
 	[ $$failed -eq 0 ]
 
 include tb/bank.mk scripts/checks.mk scripts/scan.mk scripts/measure.mk ci.mk
+
+# revisions after netlist freeze, and the views handed to chip integration
+include $(wildcard eco/*.mk scripts/handoff.mk)
