@@ -11,7 +11,10 @@ slice is configured over an 8-bit register ring that passes through every
 slice of the accelerator.
 
 This page is written so that the slice can be verified from it. All figures
-that a test needs are given here once.
+that a test needs are given here once. It describes the frozen design. The
+revisions ``eco1`` (ECO 1) and ``eco2`` (ECO 1 with ECO 2), listed in the
+slice specification, section Revisions, change it only where this page says
+so.
 
 Clocks and resets
 -----------------
@@ -183,6 +186,14 @@ decided in this order:
    metadata line is nevertheless installed in the cache, and later lines
    that hit it use the data that came with the error response.
 
+In ECO 2 rule 6 reads instead: the failed metadata line is not installed,
+and every line that was waiting for the failed read returns zeros with
+OKAY, as a zero line does. The metadata read error flag (``STATUS`` bit 1)
+is set. A later line of that metadata line waits until every waiter of the
+failed read has returned, reads the metadata line again and gets the
+outcome of that read under rules 4 to 6, so while the read keeps failing
+every line of that metadata line returns zeros with OKAY.
+
 A view contains line address ``X`` when ``SHADOW_BASE <= X < SHADOW_BASE +
 30720*LENGTH``, where the sum does not wrap, so a view that runs past the
 top of the 48-bit space contains every line up to it.
@@ -323,7 +334,8 @@ Number   Name                Type Contents
                                   reads 0
 0x02     ``STATUS``          RO   bit 0 busy (lines in flight or metadata
                                   reads pending); bit 1 metadata read error,
-                                  reserved, reads 0
+                                  reserved, reads 0 (in ECO 2 a flag,
+                                  write 1 to clear, see below)
 0x10+8v  ``VIEWv_SHADOW_LO`` RW   bits 31:6 of view v shadow base; bits 5:0
                                   read 0
 0x11+8v  ``VIEWv_SHADOW_HI`` RW   bits 15:0 are bits 47:32 of the shadow base
@@ -345,6 +357,41 @@ Number   Name                Type Contents
 View v is 0 to 3. Counters wrap at 2\ :sup:`32`. Software changes a view
 only while no request to that view is in flight; lines in flight at such a
 write may see either value.
+
+In ECO 1 a lookup that takes the way of its own metadata line's tag update
+counts once in ``HITS``, and once more if it loses the data port and its
+replay hits. In ECO 2 a line that waited for a failed metadata read is
+counted in ``ZERO_LINES`` and not in ``ERROR_LINES``, and ``MISSES`` counts
+every read of a failed metadata line.
+
+Metadata read error flag
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ECO 2 bit 1 of ``STATUS`` is a sticky flag that reports a failed
+metadata read. It is read and cleared over the ring like any register
+(register number 0x02 in byte 2 of the frame). A write to ``STATUS``
+replies done with data 0, as every write does.
+
+========= ====================================================================
+Property  Value
+========= ====================================================================
+Register  ``STATUS``, number 0x02. Bit 0 stays the busy bit, bits 31:2 read
+          0.
+Bit       1
+Reset     0, with the core reset. The ring reset leaves it.
+Set       By every metadata beat (``m_axi_rid[8]`` = 1) whose ``m_axi_rresp``
+          is not OKAY, whether or not its line is still wanted. The flag
+          is written at the third ``core_clk`` edge after the beat's
+          handshake, the handshake edge being edge 0.
+Cleared   By a write to ``STATUS`` with bit 1 set. A write with bit 1 clear
+          leaves it. If a beat sets the flag at the edge of the clearing
+          write, it stays set. Invalidate, the enable bit and reads leave
+          it.
+Read      A read returns the flag as it stood before the ``core_clk`` edge
+          at which the core takes the read. A read taken at the edge that
+          sets the flag returns bit 1 clear, and every later read returns
+          it set until it is cleared.
+========= ====================================================================
 
 Where requests meet
 -------------------
@@ -376,4 +423,62 @@ A ring access against a core reset   Refused with busy while the core is in
 Reads against writes on the slave    Independent; the order is free.
 Two R beats for one bank slot        Impossible: a sequence number is reused
                                      only after its beat has left the slice.
+==================================== ======================================
+
+In ECO 1 the cases above stand, except that a lookup in S1 during the read
+cycle of the tag update of its own metadata line is resolved as follows.
+
+==================================== ======================================
+Case (ECO 1)                         Outcome
+==================================== ======================================
+The update installs (its entry is    The lookup hits on the update's way in
+not stale)                           S1 and completes without a replay.
+The update's entry is stale, or in   The lookup misses and is replayed, as
+ECO 2 its read failed                in the base.
+A metadata beat of another entry     The lookup loses the port and is
+writes the data pair of the update's replayed at once, keeping its entry.
+way in the same cycle                It counts as a hit, and its replay
+                                     hits on the installed way. A beat that
+                                     writes the other pair does not affect
+                                     it.
+An invalidate is written in the      The lookup may use the metadata read
+update's read or write cycle         before the invalidate, since its AR
+                                     was accepted before the invalidate was
+                                     done. The update does not install.
+A lookup one cycle ahead, in S1      Replayed, as in the base.
+before the update's read cycle
+==================================== ======================================
+
+In ECO 2 the cases above stand, and a metadata read whose response is not
+OKAY meets other requests as follows.
+
+==================================== ======================================
+Case (ECO 2)                         Outcome
+==================================== ======================================
+Lines wait for a metadata read that  Each returns zeros with OKAY. The
+returns SLVERR                       flag is set, and the line is not
+                                     installed.
+An invalidate before the error beat  The flag is set. The entry is stale,
+or before its tag update has         so it reads the metadata line again,
+installed, or in the update's write  and its waiters return what the new
+cycle                                read gives.
+An invalidate after the error update The remaining waiters return zeros
+                                     with OKAY.
+A replay finds its line invalidated  The entry reads again with its result
+and re-arms its entry, and the new   cleared. When that read fails, every
+read fails                           waiter, the replay included, returns
+                                     zeros with OKAY and the flag is set.
+A second miss to the line while the  It joins the waiters and returns zeros
+read is pending or filled            with OKAY.
+A second miss to the line after the  It waits until every waiter of the
+error update                         failed read has returned, then reads
+                                     the metadata line again and returns
+                                     what that read gives.
+A lookup meets the error update of   It gets no hit from ECO 1, is
+its own metadata line                replayed, and is then a second miss
+                                     after the error update.
+A ``STATUS`` read at the edge that   Bit 1 reads clear; the next read
+sets the flag                        returns it set.
+A clearing write at the edge that    The flag stays set.
+sets the flag
 ==================================== ======================================

@@ -193,7 +193,9 @@ S0 issue    The issue slot takes a tag-update access, else a replay from the
 S1 compare  Tag compare against the four ways and their valid flops. A hit
             latches ``{set, way[0]}`` in data pair ``way[1]``. The line's
             metadata address is compared with every coalescing entry, and
-            the result is registered.
+            the result is registered. In ECO 1 this entry compare also
+            raises a hit on the way of a tag update of the same metadata
+            line (see Revisions).
 S2 resolve  A miss is resolved from the registered compare: attach, allocate,
             park or re-arm. In parallel the pair is selected, bit ``b`` is
             taken and the bitmap below ``b`` is counted in bytes.
@@ -259,24 +261,32 @@ installed), a result bit and a stale bit.
   a read-modify-write of one 46-bit word and takes the issue slot for two
   cycles. It sets the way's valid bit and makes the entry installed, which
   makes its waiters eligible to replay. A stale entry is not installed: it
-  is re-armed instead.
+  is re-armed instead. In ECO 2 an update whose result bit is set makes the
+  entry installed but leaves the valid bit clear, and a beat with a
+  response other than OKAY sets the metadata read error flag.
 * Waiters replay through S0. A replay whose entry's result bit is set
-  returns an error line (SLVERR) without using the lookup's outcome. Any
-  other replay that hits completes normally. A waiter leaves the entry when
+  returns an error line (SLVERR) without using the lookup's outcome; in
+  ECO 2 it returns a zero line (OKAY) instead. Any other replay that hits
+  completes normally. A waiter leaves the entry when
   its replay completes; the entry is freed when its last waiter has left.
 * A lookup in S1 whose data read loses the port to a fill, whatever its set
   and way, is replayed at once from the wait buffer. Only a hit reads data,
   so only a hit can lose the port.
-* A lookup in S1 that meets the tag update of its own metadata line (the
-  lookup is in S1 during the update's read cycle) is replayed at once. ECO 1
-  lets it take the update's way as a hit, but only when that update
-  installs: a stale update, and in ECO 2 an error update, still replays it.
+* A lookup that misses and matches the entry whose tag update holds the
+  issue slot is replayed at once. This is the lookup that is in S1 during
+  the update's read cycle, or in S1 one cycle before it, because S2 checks
+  the match in both cycles of the update. In ECO 1 the first of these hits
+  in S1 on the update's way when that update installs, and a stale update
+  (and in ECO 2 an error update) still replays it.
 * A line sent back by either of the two rules above keeps the entry it
   waits on, if any, and is eligible again at once. A line without an entry
   stays without one.
 * A new line that matches an installed entry whose read failed parks
   until that entry has drained, so the old waiters still get SLVERR and the
-  new line reads the metadata again.
+  new line reads the metadata again. In the base this happens only after an
+  invalidate, because the failed line is installed and later lines hit it.
+  In ECO 2 the failed line is not installed, so every later line of that
+  metadata line parks until the old waiters have returned their zero lines.
 * Invalidate clears every valid bit and marks every allocated entry stale.
   The stale check and the install happen in the tag update's write cycle,
   and an invalidate in that cycle wins. Re-arming an entry clears its stale
@@ -459,3 +469,152 @@ missed the gates' enables by 377 ps with the six merged into one). A later
 change to the RTL needs a reason from a report, a review or a failing test,
 given in its commit.
 
+
+Revisions
+---------
+
+Two functional changes are made after the netlist freeze. Each is a
+revision of the frozen design. Its RTL, model and testbench changes are kept
+as patches in ``eco/REV/``, applied in name order to a copy of the frozen
+tree after those of the revisions before it, and its layout is an ECO on the
+base's routed database. The frozen files stay as they are, so that make
+still builds the base.
+
+======== =========================== =========================================
+Revision Change                      Visible at the ports and registers
+======== =========================== =========================================
+``base`` Frozen at commit 4267c1d.   As given in the interface description.
+``eco1`` Base with ECO 1. A lookup   No beat changes its data or response. A
+         that meets the tag update   line that meets the update of its own
+         of its own metadata line    metadata line returns sooner, because it
+         hits on the update's way    is not replayed. HITS counts that lookup
+         instead of being replayed.  once, and twice if it loses the data port
+                                     and hits again on its replay.
+``eco2`` ECO 1 with ECO 2. A         The waiters of a failed metadata read
+         metadata read whose         return zeros with OKAY instead of SLVERR,
+         response is not OKAY does   and are counted in ZERO_LINES instead of
+         not install its line and    ERROR_LINES. The failed line is read
+         sets a sticky flag.         again by later lines, and MISSES counts
+                                     every read. STATUS bit 1 is the sticky
+                                     metadata read error flag, cleared by
+                                     writing 1.
+======== =========================== =========================================
+
+ECO 1
+~~~~~
+
+In the base, a lookup that is in S1 during the read cycle of the tag update
+of its own metadata line misses on the tag compare, because the fill cleared
+the way's valid bit. In S2 it matches the entry whose update holds the issue
+slot and is replayed. The replay goes first after the update's write cycle
+and hits. The meet is found in S2, but a hit must read its data pair in S1,
+so ECO 1 raises the hit in S1 from the entry compare that S1 already makes.
+The term is made from flops only and is true when:
+
+* the S1 line is a lookup, not an error line;
+* a tag update is in its read cycle;
+* the S1 entry compare (the line's metadata address against the address of
+  every entry, the compare that is registered for S2), masked with the
+  registered one-hot of the tag-update queue head, is not zero;
+* the head entry's stale bit is clear, and in ECO 2 its result bit is clear.
+
+The head entry is filled, so its address does not change in the cycle and
+needs none of the correction that S2 applies to an entry allocated by the
+line just ahead. When the term is true the lookup is a hit on the head
+entry's reserved way, and data pair ``way[1]`` latches ``{set, way[0]}``.
+The fill wrote the line there, and no other fill writes that way while the
+entry reserves it. The tag compare cannot hit in the same cycle, because a
+metadata line whose entry waits for its update has no valid way. From S2 on
+the lookup is a hit like any other. It completes, counts in HITS, updates
+the pseudo-LRU bits of its set, and leaves its entry if it is a waiter. The
+S2 meet rule does not apply to it. The term arrives well ahead of the tag
+compare from the macro outputs and adds one input to the data pair's
+address and enable, about 40 gates in all.
+
+Only an update that installs gives the hit. A stale update re-arms its
+entry, and in ECO 2 an update with the result bit set leaves the way
+invalid, so in both cases the way holds nothing that a lookup may use. Such
+a lookup misses and is replayed from S2 as in the base. The update's own
+install enable is decided one cycle later, in its write cycle, where an
+invalidate written in that cycle also blocks it. A lookup that took the hit
+in the read cycle was issued before that invalidate, so it may use the
+metadata read before it (see the interface description, section Reads).
+
+A metadata beat of another entry that writes data pair ``way[1]`` in the
+read cycle takes the port from the lookup, as it does from any hit. The
+lookup is replayed at once and keeps its entry if it has one. It has
+counted as a hit. Its replay is eligible at once, goes first after the
+update's write cycle, and then hits on the way that the update has made
+valid, or misses if an invalidate came first. A beat that writes the other
+pair leaves the hit in place. A lookup that is in S1 one cycle before the
+update's read cycle is not changed by ECO 1: it misses, and S2 replays it.
+
+The lookup of line X, with the update of X's metadata line reading its tag
+word in cycle t:
+
+===== ================== ============================ =========================
+Cycle Issue slot (S0)    S1                           S2
+===== ================== ============================ =========================
+t-1   X is issued, the
+      tag macros latch
+      its set
+t     the update reads   X misses on the tag compare.
+      its tag word       ECO 1: X hits on the
+                         update's way, and the data
+                         pair latches it unless a
+                         fill writes that pair
+t+1   the update writes  empty                        Base: X is replayed. ECO
+      the tag and sets                                1: X completes, or is
+      the valid bit                                   replayed if it lost the
+                                                      port
+t+2   a waiting replay
+      goes first
+===== ================== ============================ =========================
+
+ECO 2
+~~~~~
+
+ECO 2 keeps a failed metadata read out of the cache and reports it in a
+sticky flag instead of on the lines. It changes the walker only, about 50
+gates and one flop.
+
+* The metadata read error flag is a flop in the register block, reset to 0
+  with the core. It is set at the end of every cycle in which the fill
+  register holds a metadata beat whose response is not OKAY, whether or not
+  the entry is stale, and cleared by a write to STATUS with bit 1 set. A set
+  and a clear in the same cycle leave it set. It drives STATUS bit 1, which
+  reads 0 in the base. The flop joins the register block's clock-gate leaf
+  and a walker scan chain.
+* The tag update's write sets the valid bit only when the update installs
+  and the entry's result bit is clear. An update whose result bit is set
+  still makes the entry installed, which makes its waiters eligible.
+* A replay whose entry is installed with its result bit set goes down the
+  pipeline as a zero line instead of an error line. It leaves the walker as
+  a zero-line command (``cmd_kind`` 1), and the bank returns zeros with
+  OKAY.
+* ECO 1's term also requires the head entry's result bit to be clear.
+
+The park rule is unchanged. It now applies to every line of the failed
+metadata line that misses while the failed entry still has waiters.
+
+A failed read meets other requests as follows.
+
+* An invalidate before the error update has installed marks the entry
+  stale. The beat still sets the flag, but the update re-arms the entry,
+  which reads the metadata line again with its result bit clear, and every
+  waiter returns what the new read gives. An invalidate written in the
+  update's write cycle wins in the same way. An invalidate after the error
+  update leaves the entry installed with its result bit set, and the
+  remaining waiters, all accepted before the invalidate, return zero lines.
+* A replay re-arms its entry only when the entry is installed with a clear
+  result bit and its line has been invalidated since. Re-arming clears the
+  result and stale bits. If the new read fails, every waiter, the replaying
+  line included, returns a zero line, and the flag is set. A waiter whose
+  entry is installed with its result bit set never re-arms it.
+* A second miss to the line while the failed read is pending or filled
+  joins the entry and returns a zero line like the other waiters. A miss
+  after the error update matches an installed entry whose read failed and
+  parks until that entry is freed. It then allocates a new entry, reads the
+  metadata line again and returns what that read gives. A lookup in S1
+  during the error update's read cycle gets no hit from ECO 1, is replayed,
+  and then parks in the same way.
