@@ -425,6 +425,22 @@ Two R beats for one bank slot        Impossible: a sequence number is reused
                                      only after its beat has left the slice.
 ==================================== ======================================
 
+The metadata cache has 32 sets of four ways, and the set of a metadata line
+is bits 10:6 of its HBM address. A miss takes the lowest-numbered invalid way
+of its set that no pending miss has reserved. In a full set it takes the way
+named by the set's pseudo-LRU bits if that way is unreserved, else the
+lowest-numbered unreserved way. The line in the replaced way is read again
+at its next use, so the replacement order can be seen on the master AR
+channel.
+
+Each set has three pseudo-LRU bits. The pair bit names ways 0 and 1 (0) or
+ways 2 and 3 (1), and each pair has a bit that names its lower (0) or upper
+(1) way. A core reset clears all of them, so the first way replaced in every
+set is way 0. A lookup that hits way ``w``, a replay included, points the
+pair bit at the pair without ``w`` and the bit of ``w``'s pair at the other
+way of that pair. Misses, fills, invalidates and replays whose metadata
+read failed leave the bits unchanged.
+
 In ECO 1 the cases above stand, except that a lookup in S1 during the read
 cycle of the tag update of its own metadata line is resolved as follows.
 
