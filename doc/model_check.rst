@@ -256,3 +256,94 @@ pipeline model, and the pipeline model has no banks. Liveness is checked
 as rumur checks it: from every reachable state the completion of every line
 is reachable, which does not show completion under every schedule. Reset
 in flight is not modelled.
+
+Revisions
+---------
+
+The models of the revisions ``eco1`` and ``eco2`` are the base models with
+the revision's patch applied (``eco/eco1/model.patch``, then
+``eco/eco2/model.patch``). ``make model-eco1`` and ``make model-eco2`` run
+their clean runs in the revision's tree, and ``make model-faults-eco1`` and
+``make model-faults-eco2`` their seeded faults, in the same way as
+``make model``. The patches make these changes:
+
+* ``VARIANT`` is 1 in ``eco1`` and 2 in ``eco2``, and the clean runs are the
+  revision's own.
+* ECO 1's hit gives up the data port to a fill in the same cycle and is then
+  sent back, and a hit that completes moves the pseudo-LRU bit
+  (``ECO1_PORT_GATE``).
+* A miss that matches an installed entry whose read failed parks until an
+  entry is freed (``PARK_ON_FAILED``), as the slice specification states
+  for every revision.
+* A new property: a line that waited for a failed read never completes with
+  metadata. Every line joined to an entry when its error update installs is
+  marked, and a marked line may only complete from the entry's result bit.
+* In ECO 2 the sticky flag is set by every error beat, in the cycle of the
+  fill, instead of by the error update.
+* New covers: a lookup takes the way of its own tag update, that hit loses
+  the data port, a lookup meets an update that does not install, a miss
+  parks on an entry whose read failed, and in ECO 2 an error beat meets an
+  invalidate and an error beat arrives for an entry that a replay re-armed.
+
+Clean runs, as printed by ``make -f model/model.mk model model-faults`` in
+the patched trees:
+
+=================== ======= ======== ========
+Run                 States  Rules    Time (s)
+=================== ======= ======== ========
+Messages, ``eco1``  23,520  62,636   1
+Pipeline, ``eco1``  99,533  252,449  10
+Messages, ``eco2``  34,385  90,975   under 1
+Pipeline, ``eco2``  212,941 535,295  23
+=================== ======= ======== ========
+
+The pipeline model of ``eco2`` has half again the states of the base
+model's ECO 2 run (142,001), mainly from the bit that marks the entry a
+replay re-armed, which only serves its cover.
+
+Every seeded fault of the base is caught in both trees, and so are the new
+ones:
+
+======================================== =====================================
+Run                                      Reported
+======================================== =====================================
+Messages and pipeline, a miss re-arms an waiter of a failed read used metadata
+installed entry whose read failed        (both trees)
+(``failed-rearms``)
+Pipeline, ECO 1's hit reads the pair     line used another metadata line
+while a fill writes it                   (both trees)
+(``eco1-port-ungated``)
+Pipeline, ECO 1 as first written in      line used metadata read before an
+``eco2`` (``eco2-ungated``)              invalidate
+Messages, ECO 1 as first written in      eco 2 line used the data of an error
+``eco2`` (``eco2-ungated``)              fill
+======================================== =====================================
+
+**The base models re-arm an entry whose read failed.** With the new
+property and the park rule left out (``VARIANT`` 0 and ``PARK_ON_FAILED``
+false, run once by hand on the ``eco1`` models), both models fail with
+"waiter of a failed read used metadata". In the message model line 0 misses
+on metadata line A, A's beat returns an error, the update installs, an
+invalidate clears the way, and line 1 of A misses, matches the installed
+entry and re-arms it. The second read succeeds, and line 0 replays and uses
+its metadata instead of returning SLVERR. The RTL and the specification
+park line 1 instead, so the fault lies in the base models only. They are
+frozen with the base, so the gap stays in them and is closed in the
+revisions' models. In ECO 2 this path is the normal one, because the failed
+line is never installed and every later miss matches the failed entry.
+
+**The flag is set by the beat.** The models as first written set the ECO 2
+flag when an error update installs. An error beat whose entry is stale is
+then never reported, although the channel controller answered an error.
+The specification sets the flag on every error beat, in the fill cycle, and
+the model follows it. The model checks only that a zero line is never
+returned without the flag; the register read, the clear and their timing
+are not modelled.
+
+The revisions' models leave out what the base models leave out. In addition
+they keep the base models' simplification of the meet in S2: a lookup that
+is in S1 one cycle before the update's read cycle attaches to the filled
+entry and waits for the install, where the RTL replays it at once. Both end
+in a hit after the install. A hit that loses the data port does not move the
+pseudo-LRU bit in the models, where the RTL moves it, which changes only the
+choice between unreserved ways.
