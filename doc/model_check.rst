@@ -347,3 +347,47 @@ entry and waits for the install, where the RTL replays it at once. Both end
 in a hit after the install. A hit that loses the data port does not move the
 pseudo-LRU bit in the models, where the RTL moves it, which changes only the
 choice between unreserved ways.
+
+Reference model of the revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench's reference model follows the revisions through
+``eco/eco1/ref_model.patch`` and ``eco/eco2/ref_model.patch``, which also
+add cases worked by hand to its check. ``eco1`` adds the revision number
+and the resolution of a lookup in S1 (miss, hit, hit on the update's way,
+lost data port, replay), which a bench can compare with the walker cycle by
+cycle. ``eco2`` stops the update hit on an error update, answers every line
+of a failed metadata line with zeros and OKAY, and models ``STATUS`` bit 1
+as it reads with nothing in flight. Both patched checks print BENCH PASS.
+
+Each case was also run on the model of the revision before it, with the
+revision's check, and on the patched model with one rule taken out:
+
+========================================= ================ =====================
+Case                                      Previous model   Rule taken out
+========================================= ================ =====================
+``eco1``: the update installs, hit on its does not build   revision 0: replay
+way; a fill of the same pair loses the    (no lookup
+port; a fill of the other pair keeps the  resolution)
+hit; an error update installs in ``eco1``
+``eco1``: a stale update replays          does not build   stale bit ignored:
+                                                           update hit
+``eco2``: an error update replays         update hit
+``eco2``: waiting, later and either       SLVERR, the
+policy lines of a failed metadata line    error data, two
+return zeros with OKAY                    outcomes
+``eco2``: the flag reads 1 after a failed reads 0
+line, a write of 0 leaves it
+``eco2``: a write of 1 clears it          passes (reads 0) clear left out:
+                                                           reads 1
+``eco2``: the core reset clears it        passes (reads 0) reset left out:
+                                                           reads 1
+========================================= ================ =====================
+
+The stale case gives a replay in the base as well, so only the rule taken
+out shows it failing, and the clear and reset cases can fail only in a
+model that has the flag. The reference model predicts the flag from the
+memory image's error marks, so it assumes that a metadata line is not
+cached when its error mark is set, which the testbench ensures with an
+invalidate. An error mark changed while lines of that metadata line are in
+flight is not modelled.
