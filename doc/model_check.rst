@@ -263,9 +263,9 @@ Revisions
 The models of the revisions ``eco1`` and ``eco2`` are the base models with
 the revision's patch applied (``eco/eco1/model.patch``, then
 ``eco/eco2/model.patch``). ``make model-eco1`` and ``make model-eco2`` run
-their clean runs in the revision's tree, and ``make model-faults-eco1`` and
-``make model-faults-eco2`` their seeded faults, in the same way as
-``make model``. The patches make these changes:
+their clean runs in the revision's tree under ``build/revisions/``, and
+``make model-faults-eco1`` and ``make model-faults-eco2`` their seeded
+faults, in the same way as ``make model``. The patches make these changes:
 
 * ``VARIANT`` is 1 in ``eco1`` and 2 in ``eco2``, and the clean runs are the
   revision's own.
@@ -285,8 +285,7 @@ their clean runs in the revision's tree, and ``make model-faults-eco1`` and
   parks on an entry whose read failed, and in ECO 2 an error beat meets an
   invalidate and an error beat arrives for an entry that a replay re-armed.
 
-Clean runs, as printed by ``make -f model/model.mk model model-faults`` in
-the patched trees:
+Clean runs, as printed by ``make model-eco1`` and ``make model-eco2``:
 
 =================== ======= ======== ========
 Run                 States  Rules    Time (s)
@@ -294,7 +293,7 @@ Run                 States  Rules    Time (s)
 Messages, ``eco1``  23,520  62,636   1
 Pipeline, ``eco1``  99,533  252,449  10
 Messages, ``eco2``  34,385  90,975   under 1
-Pipeline, ``eco2``  212,941 535,295  23
+Pipeline, ``eco2``  212,941 535,295  24
 =================== ======= ======== ========
 
 The pipeline model of ``eco2`` has half again the states of the base
@@ -358,7 +357,8 @@ and the resolution of a lookup in S1 (miss, hit, hit on the update's way,
 lost data port, replay), which a bench can compare with the walker cycle by
 cycle. ``eco2`` stops the update hit on an error update, answers every line
 of a failed metadata line with zeros and OKAY, and models ``STATUS`` bit 1
-as it reads with nothing in flight. Both patched checks print BENCH PASS.
+as it reads with nothing in flight. ``make sim-model-eco1`` and
+``make sim-model-eco2`` run the patched check, and both print BENCH PASS.
 
 Each case was also run on the model of the revision before it, with the
 revision's check, and on the patched model with one rule taken out:
