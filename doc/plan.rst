@@ -509,7 +509,8 @@ the way's valid bit. In S2 it matches the entry whose update holds the issue
 slot and is replayed. The replay goes first after the update's write cycle
 and hits. The meet is found in S2, but a hit must read its data pair in S1,
 so ECO 1 raises the hit in S1 from the entry compare that S1 already makes.
-The term is made from flops only and is true when:
+Every input of the term comes from a flop, none from a macro, and the term
+is true when:
 
 * the S1 line is a lookup, not an error line;
 * a tag update is in its read cycle;
@@ -583,8 +584,8 @@ gates and one flop.
   register holds a metadata beat whose response is not OKAY, whether or not
   the entry is stale, and cleared by a write to STATUS with bit 1 set. A set
   and a clear in the same cycle leave it set. It drives STATUS bit 1, which
-  reads 0 in the base. The flop joins the register block's clock-gate leaf
-  and a walker scan chain.
+  reads 0 in the base. The flop joins an existing clock leaf of the walker
+  and an existing walker scan chain.
 * The tag update's write sets the valid bit only when the update installs
   and the entry's result bit is clear. An update whose result bit is set
   still makes the entry installed, which makes its waiters eligible.
