@@ -735,6 +735,100 @@ module svx_slice_tb;
     check_counters();
   endtask
 
+  // One set of the metadata cache with its pseudo-LRU bits: a pair bit and a bit in each pair, all 0
+  // after a core reset. A miss takes the lowest invalid way, else the way that the bits point at.
+  class cache_set;
+    int line[4] = '{-1, -1, -1, -1};
+    bit pair = 1'b0;
+    bit low = 1'b0;
+    bit high = 1'b0;
+
+    function int victim();
+      foreach (line[way])
+        if (line[way] < 0)
+          return way;
+      return pair ? 2 + int'(high) : int'(low);
+    endfunction
+
+    function void touch(int way);
+      pair = way < 2;
+      if (way < 2)
+        low = way == 0;
+      else
+        high = way == 2;
+    endfunction
+
+    // a failed read installs its line without a hit, since its waiters replay as error lines
+    function bit access(int meta, bit read_fails = 1'b0);
+      int way;
+      foreach (line[w])
+        if (line[w] == meta) begin
+          touch(w);
+          return 1'b0;
+        end
+      way = victim();
+      line[way] = meta;
+      if (!read_fails)
+        touch(way);
+      return 1'b1;
+    endfunction
+  endclass
+
+  // one line of metadata line meta in view 2, alone, against the set's expected contents
+  task automatic use_line(input cache_set expected, input int meta, input string step, input int policy = 0);
+    int reads = memory.meta_reads;
+    string held = $sformatf("the set held lines %0d %0d %0d %0d, pseudo-LRU way %0d", expected.line[0],
+                            expected.line[1], expected.line[2], expected.line[3], expected.victim());
+    bit miss = expected.access(meta, policy == svx_ref_model::META_ERROR_WAITING);
+    read_at(2, 480 * meta + $urandom_range(479), 0, policy);
+    wait_quiet();
+    if (memory.meta_reads - reads != int'(miss))
+      fail($sformatf("%s: metadata line %0d gave %0d metadata reads, expected %0d (%s)", step, meta,
+                     memory.meta_reads - reads, miss, held));
+  endtask
+
+  // A set is filled a line at a time, some of its lines hit, and a fifth line misses. It must
+  // replace the way that the pseudo-LRU bits name, which is then the only one of the four old lines
+  // to be read again. Every bit is written while the set fills, so the bits left by earlier traffic
+  // do not matter.
+  task automatic replacement_order(input int rounds);
+    int metas[$];
+    int evicted;
+    int survivors[$];
+    cache_set expected;
+    memory.latency_min = 2;
+    memory.latency_max = 30;
+    memory.ready_percent = 100;
+    for (int round = 0; round < rounds; round++) begin
+      int set = $urandom_range(31);
+      metas = {};
+      for (int k = 0; k < 7; k++)
+        metas.push_back(set + 32 * k);
+      metas.shuffle();
+      expected = new();
+      invalidate();
+
+      for (int i = 0; i < 4; i++)
+        use_line(expected, metas[i], "set filling");
+      repeat ($urandom_range(6))
+        use_line(expected, metas[$urandom_range(3)], "hit before the fifth miss");
+
+      evicted = expected.line[expected.victim()];
+      use_line(expected, metas[4], "fifth miss");
+      survivors = {};
+      for (int i = 0; i < 4; i++)
+        if (metas[i] != evicted)
+          survivors.push_back(metas[i]);
+      survivors.shuffle();
+      foreach (survivors[i])
+        use_line(expected, survivors[i], "line kept by the fifth miss");
+      use_line(expected, evicted, "line replaced by the fifth miss");
+
+      repeat (10)
+        use_line(expected, metas[$urandom_range(metas.size() - 1)], "later use of the set");
+    end
+  endtask
+
   task automatic run_miss_storm();
     bring_up();
     memory.out_of_order = 1'b1;
@@ -777,6 +871,7 @@ module svx_slice_tb;
       fail($sformatf("the coalescing table never filled (%0d metadata reads outstanding at most)",
                      memory.run_max_meta_outstanding));
     shared_victim(40);
+    replacement_order(8);
     check_counters();
   endtask
 
@@ -1271,22 +1366,28 @@ module svx_slice_tb;
     end
 
     // state left by earlier traffic must not change which lines miss after a core reset
-    misses_after_reset(0, first_trace);
+    misses_after_reset(0, 2, first_trace);
     for (int warm = 3; warm <= 4; warm++) begin
-      misses_after_reset(warm, trace);
+      misses_after_reset(warm, 2, trace);
       foreach (trace[i])
         if (trace[i] != first_trace[i])
           fail($sformatf("step %0d after a core reset brought the metadata reads to %0d, after an earlier reset to %0d",
                          i, trace[i], first_trace[i]));
     end
+
+    // the full set then chooses its first victim from the reset state alone
+    misses_after_reset(0, 0, trace);
     check_counters();
   endtask
 
-  // Lines of set 16 are used one at a time from a core reset, two of them through failing metadata reads
-  // that install without a hit. The count of metadata reads after each step is traced.
-  task automatic misses_after_reset(input int warm, output int trace[$]);
+  // Lines of set 16 are used one at a time from a core reset. The metadata reads of the first four
+  // fail from step first_failing on, and a failed read installs its line without a hit, so the victims
+  // follow from the reset state of the pseudo-LRU bits. The count of metadata reads after each step is
+  // traced.
+  task automatic misses_after_reset(input int warm, input int first_failing, output int trace[$]);
     int metas[$] = {0, 32, 64, 96, 128, 64, 96, 0, 32};
-    bit [31:0] failing[2] = '{VIEW_META[2] + 32'(64 * 64), VIEW_META[2] + 32'(64 * 96)};
+    bit [31:0] failing[$];
+    cache_set expected;
 
     // earlier traffic, which leaves its own recency order in the set
     if (warm > 0) begin
@@ -1301,16 +1402,18 @@ module svx_slice_tb;
     wait_quiet();
     program_view(2);
     set_enable(1'b1);
+    for (int i = first_failing; i < 4; i++)
+      failing.push_back(VIEW_META[2] + 32'(64 * metas[i]));
     foreach (failing[i])
       svx_memory_image::set_error(failing[i], 1'b1);
     trace = {};
+    expected = new();
     foreach (metas[i]) begin
       if (i == 4)
         foreach (failing[j])
           svx_memory_image::set_error(failing[j], 1'b0);
-      read_at(2, 480 * metas[i] + $urandom_range(479), 0,
-              i inside {2, 3} ? svx_ref_model::META_ERROR_WAITING : 0);
-      wait_quiet();
+      use_line(expected, metas[i], $sformatf("step %0d after a core reset", i),
+               i >= first_failing && i < 4 ? svx_ref_model::META_ERROR_WAITING : 0);
       trace.push_back(memory.meta_reads);
     end
   endtask
