@@ -97,3 +97,67 @@ model-checking page, or a flow check.
      - A node released from ring reset in mid-frame forwards the frame's tail, and the next slice parses a data byte as a header.
      - ``ring_out_valid`` stays low after ring reset until an idle input cycle, and a frame cut short starts nothing.
      - ``ring_reset``
+
+Revisions
+---------
+
+The specification of the revisions ``eco1`` and ``eco2`` was read by a
+reader who took no part in it and had only the requirements and the
+specification. Each finding came with a failing case, given below cycle by
+cycle with ``t`` as the read cycle of a tag update, as in the slice
+specification, section ECO 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 40 20
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - medium
+     - ECO 2. Line A is the only waiter of entry e, whose metadata read returned SLVERR. The error update reads in t and installs e in t+1. A is replayed in t+2, and line N of the same metadata line comes from the splitter in t+3. In t+4 A completes in S2 as a zero line and frees e, while N misses in S1 and its registered compare matches e, still installed with its result bit set. In t+5 N is in S2 with a match on a free entry. S2 is given a correction only for an entry allocated by the line just ahead. If N parks on e, the free it waits for has already happened, and N and every later beat hang. If it attaches to e or re-arms it, it uses an entry whose way is no longer reserved.
+     - State that S2 resolves against the entries' state in S2, so that a registered match on an entry freed in the cycle before counts as no match and N allocates. A parked line retries while its entry is free, a level and not the free event.
+     - open
+   * - E2
+     - medium
+     - ECO 2. Line A misses and the read of entry e leaves on ``m_axi_ar``. An invalidate is then written, which marks e stale, and the ring reports it done. Line N of an AR accepted after that, in the same metadata line, misses and joins e while e is pending. The beat returns SLVERR, the stale update re-arms e and the second read returns OKAY. The second-miss rule (slice specification, ECO 2, and the ECO 2 row for a second miss while the read is pending or filled) gives N zeros with OKAY. The invalidate row gives every waiter the outcome of the new read. Zeros would be the outcome of the read before the invalidate, for an AR accepted after it was done.
+     - Limit the second-miss rule to an entry that is not stale. A line that joins a stale entry returns the outcome of the re-read, like the other waiters.
+     - open
+   * - E3
+     - medium
+     - ECO 2. The memory holds ``m_axi_arready`` low. Line A misses, and the read of entry e waits in the walker's queue. An invalidate is done over the ring, then ``m_axi_arready`` rises, the read leaves and returns SLVERR. An entry whose read has not left is not marked, so e installs with its result bit set, A returns zeros and the line is read once. The ECO 2 row for an invalidate before the error beat says that the entry is stale, that the line is read again and that A returns what that read gives. A read that has passed the walker's ``mem_ar`` handshake but waits in the top's master AR register fits either rule, because leaving the master AR channel is not tied to a port.
+     - Define the point at which a read has left as the ``m_axi_ar`` handshake edge, or as the walker's handshake with the top's register counted. Word the row as an invalidate after that point and before the beat, and add the case of a read not yet sent (not stale, zeros, one read).
+     - open
+   * - E4
+     - medium
+     - ECO 2. A metadata beat with SLVERR is taken at core edge h, and the flag is written at edge h+3. A ``STATUS`` read passes the ring node, two synchronizer flops and the register bus, and the core takes it at an edge that no port shows. Neither document gives the core edges from the frame's last byte to that edge, or its spread across the asynchronous crossing. A testbench therefore cannot place a read or a clearing write at h+3, nor decide whether a read near it must return bit 1 clear or set. The figure h+3 cannot be recomputed either. The plan names only the top's R input register and the walker's fill register on the path, and two registers give h+2.
+     - Give the ring-side timing of a ``STATUS`` access at the ports: the core edge that takes a read or a write, counted from the ``ring_clk`` edge of the frame's last byte, with the synchronizer's spread and a window in which either value is accepted. List the stages from the ``m_axi_r`` handshake to the flag in the plan.
+     - open
+   * - E5
+     - low
+     - ECO 2. The beat of entry e returns SLVERR in cycle f, and e is filled. Three updates of other entries are queued ahead, so e's update reads no earlier than f+7. Line N of the same metadata line misses and is in S2 in f+3. The second-miss rule (pending or filled) makes N a waiter that returns zeros after one metadata read. The sentence that the park rule applies to every line that misses while the failed entry still has waiters makes N park, read the line again after e drains and return that read's outcome.
+     - Word the park sentence as every line that misses after the error update has installed the entry.
+     - open
+   * - E6
+     - low
+     - ECO 2. Line A is the only waiter of a failed read. The error update installs in t+1, A is replayed in t+2 and completes in S2 in t+4, which frees the entry. Parked line N then allocates in about t+7, and its metadata read is on ``m_axi_ar`` near t+9. A's zero line is valid on ``s_axi_rvalid`` no earlier than t+13, nine cycles after S2 by the latency table, and later while ``s_axi_rready`` is low. The interface (ECO 2 rule 6 and the row for a second miss after the error update) says that N waits until every waiter has returned, which a testbench reads as their beats having left on R.
+     - State that the later line waits until the failed entry is freed, when its last waiter's command has been issued in the walker, and that the order of its metadata read against those waiters' R beats is free.
+     - open
+   * - E7
+     - low
+     - A one-beat AR on a cold cache whose metadata read returns SLVERR, with no invalidate. In the base the failed line is installed, so the waiter's replay hits the tag. It returns an error line without using the outcome and leaves the pseudo-LRU bits, and whether ``HITS`` counts it is not stated. In ECO 2 the way stays invalid, the replay misses and ``HITS`` does not count it. The revisions table and the counter paragraph list ``ZERO_LINES``, ``ERROR_LINES`` and ``MISSES`` for ECO 2, and no change to ``HITS``.
+     - State whether a replay whose entry's result bit is set counts in ``HITS``, and list ``HITS`` among the ECO 2 changes if the count differs.
+     - open
+   * - E8
+     - low
+     - ECO 1. Line X is in S1 in t, the update's entry e is not stale, the term is true and X hits. An invalidate is written in t+1, so e is re-armed instead of installed. With no fill on the pair, X completes in t+1 on the metadata of the first read. The base would have replayed X in t+2 and joined it to the re-read, so its beat can change, against the revisions table (no beat changes its data or response). If a beat of another entry takes the pair in t, X is issued again in t+2, misses in t+3 and joins e in t+4. The interface row for that case says that the replay hits on the installed way, and ``HITS`` counts X once, not twice. The coalescing rules say that the hit is given when the update installs, while the term uses the stale bit of the read cycle.
+     - Tie the hit to a clear stale bit in the read cycle, not to the install. Qualify the revisions table (a beat changes only where the invalidate rule allows either metadata) and the lost-port row (the replay misses and waits for the re-read when an invalidate is written in t or t+1).
+     - open
+   * - E9
+     - low
+     - Misses and coalescing puts allocation, compare and attach in S1 and says that this loop keeps 100 ps of setup slack for ECO 1. The lookup pipeline and the ECO 1 section resolve the miss in S2 from the compare registered in S1, with a correction for an entry allocated by the line just ahead that is defined nowhere. Two misses to one line in S1 in c and c+1 give one read under both readings, but a pipeline model cannot be written from both. ECO 1's term does not enter that loop. It adds an input to the data pair's address and enable, which follow the tag compare late in S1, and no slack is given for that path.
+     - Keep one statement (compare in S1, resolve in S2) and define the S2 correction. Give the setup slack of the path from the tag macros to the data pair's address and enable that ECO 1 relies on.
+     - open
