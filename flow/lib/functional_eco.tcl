@@ -1,0 +1,280 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# The revision's own thread count, since the start's setup may ask for more
+# than the machine can spare beside other runs.
+if {[info exists ::env(ECO_THREADS)]} {
+  set_thread_count $::env(ECO_THREADS)
+}
+set step $::env(ECO_STEP)
+set start_db $::env(START_DB)
+
+proc read_cell_lefs {} {
+  global tech_lef cell_lefs
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach {master lef lib} [memory_views [used_memories]] {
+    read_lef $lef
+  }
+}
+
+# connectivity of the start
+if {$step == "dump"} {
+  read_views slow
+  read_db $start_db
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set out [open $build_dir/eco_start.txt w]
+  foreach inst [$block getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        lappend pins "pin\t[$inst getName]\t[[$iterm getMTerm] getName]\t[$net getName]"
+      }
+    }
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    puts $out [format "inst\t%s\t%s\t%.3f\t%.3f" [$inst getName] [[$inst getMaster] getName] \
+      [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    puts $out [join $pins "\n"]
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getNet] != "NULL"} {
+      puts $out "port\t[$bterm getName]\t[string tolower [$bterm getIoType]]\t[[$bterm getNet] getName]"
+    }
+  }
+  close $out
+
+  # views for the patch
+  set out [open $build_dir/eco_views.txt w]
+  puts $out "tech_lef\t$tech_lef"
+  foreach lib [corner_liberty slow] {
+    puts $out "liberty\t$lib"
+  }
+  foreach {master lef lib} [memory_views [used_memories]] {
+    puts $out "lef\t$lef"
+  }
+  dict for {flop twin} $scan_twins {
+    puts $out "twin\t$flop\t$twin"
+  }
+  close $out
+  exit
+}
+
+# patch, placement and the nets to route again
+if {$step == "place"} {
+  read_views_corners {slow fast}
+  read_db $start_db
+  set ::clock_tree_built 1
+  read_constraints $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  remove_fillers
+
+  set new_cells {}
+  set touched [dict create]
+  proc eco_net {name} {
+    odb::dbNet_create [ord::get_db_block] $name
+  }
+  proc eco_cell {name master x y} {
+    global db block dbu new_cells
+    set cell [$db findMaster $master]
+    if {$cell == "NULL"} {
+      fail "eco: no master $master for $name"
+    }
+    set inst [odb::dbInst_create $block $cell $name]
+    $inst setLocation [expr {round($x * $dbu - [$cell getWidth] / 2.0)}] [expr {round($y * $dbu - [$cell getHeight] / 2.0)}]
+    $inst setPlacementStatus PLACED
+    lappend new_cells $inst
+  }
+  proc eco_connect {name pin net_name} {
+    global block touched
+    set inst [$block findInst $name]
+    set net [$block findNet $net_name]
+    if {$inst == "NULL" || $net == "NULL"} {
+      fail "eco: instance $name or net $net_name is not found"
+    }
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old != "NULL"} {
+      dict set touched [$old getName] 1
+      $iterm disconnect
+    }
+    $iterm connect $net
+    dict set touched $net_name 1
+  }
+  proc eco_port {name net_name} {
+    global block touched
+    set bterm [$block findBTerm $name]
+    set net [$block findNet $net_name]
+    dict set touched [[$bterm getNet] getName] 1
+    $bterm disconnect
+    $bterm connect $net
+    dict set touched $net_name 1
+  }
+  proc eco_remove {name} {
+    global block touched
+    set inst [$block findInst $name]
+    if {$inst == "NULL"} {
+      fail "eco: instance $name to remove is not found"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial]} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  source $build_dir/eco_patch.tcl
+  global_connect
+
+  # The new cells are legalized with every other cell locked. Each keeps a
+  # free site on both sides, as in the routed repair, so that the router
+  # finds access to its pins.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] == "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach inst $new_cells {
+    dpl::set_padding_inst $inst 1 1
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # Wires are taken off the nets whose pins changed and the nets of the
+  # cells beside the new ones. A neighbour keeps its clock net, which no
+  # patch changes, but a changed clock net (a new register on a leaf) is
+  # routed again.
+  proc eco_is_clock_net {net} {
+    if {[$net getSigType] == "CLOCK"} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      return 0
+    }
+    set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    return [expr {$pin != "" && [llength [get_property $pin clocks]] > 0}]
+  }
+  set reroute [dict create]
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net != "NULL"} {
+      dict set reroute $net 1
+    }
+  }
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial]} {
+        dict set reroute [$iterm getNet] 1
+      }
+    }
+  }
+  set reach [expr {int(0.3 * $dbu)}]
+  set beside 0
+  foreach inst $new_cells {
+    set box [$inst getBBox]
+    foreach other [$block getInsts] {
+      set obox [$other getBBox]
+      if {$other == $inst || [[$other getMaster] isBlock] || [$obox xMax] < [$box xMin] - $reach || [$obox xMin] > [$box xMax] + $reach
+          || [$obox yMax] < [$box yMin] - $reach || [$obox yMin] > [$box yMax] + $reach} {
+        continue
+      }
+      incr beside
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net != "NULL" && ![$net isSpecial] && ![eco_is_clock_net $net]} {
+          dict set reroute $net 1
+        }
+      }
+    }
+  }
+  set out [open $build_dir/eco_nets.txt w]
+  foreach net [dict keys $reroute] {
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts $out [$net getName]
+  }
+  close $out
+  set out [open $build_dir/eco_cells.txt w]
+  foreach inst $new_cells {
+    set box [$inst getBBox]
+    puts $out "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+  close $out
+  puts "eco: [llength $new_cells] cells placed, [dict size $reroute] nets to route again, $beside cells beside the new ones"
+  write_def $build_dir/eco_placed.def.tmp
+  file rename -force $build_dir/eco_placed.def.tmp $build_dir/eco_placed.def
+  exit
+}
+
+# Routing of the changed nets alone: the held nets come in as special nets
+# with their wires as special wiring, so that the router keeps them and
+# routes only what has no wire.
+if {$step == "route"} {
+  read_cell_lefs
+  read_def $build_dir/eco_held.def
+  set block [ord::get_db_block]
+  set clock_bottom [expr {[info exists clock_min_route_layer] ? $clock_min_route_layer : $min_route_layer}]
+  set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_bottom-$max_route_layer
+  set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+  global_route -allow_congestion -verbose
+
+  detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+
+  # Markers that the router leaves are routed once more without the wires
+  # of the routed nets that they name, up to three times. A held net is not
+  # routed here, so a marker on it alone stays for the sign-off to judge.
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set in [open $report_dir/5_eco_drc.rpt]
+    set report [read $in]
+    close $in
+    set markers [regexp -all {violation type} $report]
+    set destroyed 0
+    foreach {all name} [regexp -all -inline {net:(\S+)} $report] {
+      set net [$block findNet $name]
+      if {$net == "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
+      if {$net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "eco: $markers router markers, wires of $destroyed routed nets taken off"
+    if {$markers == 0 || $destroyed == 0} {
+      break
+    }
+    detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  }
+  write_def $build_dir/eco_routed.def.tmp
+  file rename -force $build_dir/eco_routed.def.tmp $build_dir/eco_routed.def
+  exit
+}
+
+# The routed nets joined to the placed database.
+if {$step == "save"} {
+  read_cell_lefs
+  read_def $build_dir/eco_joined.def
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+  check_supplies
+  save_stage 5_eco
+  exit
+}
+
+fail "eco: unknown step $step"
