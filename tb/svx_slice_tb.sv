@@ -787,11 +787,12 @@ module svx_slice_tb;
                      memory.meta_reads - reads, miss, held));
   endtask
 
-  // A set is filled a line at a time, some of its lines hit, and a fifth line misses. It must
+  // Each set in turn is filled a line at a time, some of its lines hit, and a fifth line misses. It must
   // replace the way that the pseudo-LRU bits name, which is then the only one of the four old lines
   // to be read again. Every bit is written while the set fills, so the bits left by earlier traffic
   // do not matter.
-  task automatic replacement_order(input int rounds);
+  task automatic replacement_order();
+    int sets[$];
     int metas[$];
     int evicted;
     int survivors[$];
@@ -799,8 +800,11 @@ module svx_slice_tb;
     memory.latency_min = 2;
     memory.latency_max = 30;
     memory.ready_percent = 100;
-    for (int round = 0; round < rounds; round++) begin
-      int set = $urandom_range(31);
+    for (int set = 0; set < 32; set++)
+      sets.push_back(set);
+    sets.shuffle();
+    foreach (sets[round]) begin
+      int set = sets[round];
       metas = {};
       for (int k = 0; k < 7; k++)
         metas.push_back(set + 32 * k);
@@ -824,7 +828,7 @@ module svx_slice_tb;
         use_line(expected, survivors[i], "line kept by the fifth miss");
       use_line(expected, evicted, "line replaced by the fifth miss");
 
-      repeat (10)
+      repeat (4)
         use_line(expected, metas[$urandom_range(metas.size() - 1)], "later use of the set");
     end
   endtask
@@ -871,7 +875,7 @@ module svx_slice_tb;
       fail($sformatf("the coalescing table never filled (%0d metadata reads outstanding at most)",
                      memory.run_max_meta_outstanding));
     shared_victim(40);
-    replacement_order(8);
+    replacement_order();
     check_counters();
   endtask
 
@@ -1075,6 +1079,20 @@ module svx_slice_tb;
         write_register(8'(number), written);
         check_register(8'(number));
       end
+
+    // a write to one view's register leaves the same register of the other views as it was
+    for (int pass = 0; pass < 2; pass++) begin
+      int numbers[$];
+      for (int view = 0; view < 4; view++)
+        for (int field = 0; field < 5; field++)
+          numbers.push_back(16 + 8 * view + field);
+      numbers.shuffle();
+      foreach (numbers[i]) begin
+        write_register(8'(numbers[i]), $urandom);
+        for (int view = 0; view < 4; view++)
+          check_register(8'(16 + 8 * view + numbers[i] % 8));
+      end
+    end
     check_counters();
     program_view(0);
     program_view(2);
