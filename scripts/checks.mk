@@ -23,18 +23,25 @@ xcheck-fails:
 	grep '^xcheck FAIL' $(CHECKS_BUILD)/xcheck_bad.log
 
 # slvt share, utilization and channels
+# The utilization target is measured on each level's floorplan database, and
+# the stage's own figure is given beside it with its growth by kind of cell.
 # A level named in NOT_BUILT may be missing. Any other missing database fails.
 CHECK_TARGETS_STAGE ?= 3_place
+CHECK_TARGETS_BUILD ?= build
 NOT_BUILT ?=
 
 check-targets:
-	$(CHECKS_OPENROAD) scripts/check_targets.py --stage $(CHECK_TARGETS_STAGE) $(addprefix --not-built ,$(NOT_BUILT))
+	$(CHECKS_OPENROAD) scripts/check_targets.py --stage $(CHECK_TARGETS_STAGE) --build $(CHECK_TARGETS_BUILD) \
+	  $(addprefix --not-built ,$(NOT_BUILT))
 
 # Each bad database must fail its own check: a bank with 35% SLVT cells, a
-# bank 5 points over its utilization, a top with u_bank3 moved 20 um east, and
-# a build folder with no databases at all.
-CHECK_TARGETS_BANK ?= build/svx_bank/$(CHECK_TARGETS_STAGE).odb
-CHECK_TARGETS_TOP ?= build/svx_slice/$(CHECK_TARGETS_STAGE).odb
+# bank floorplan 5 points over its utilization, a bank whose stage database
+# holds cells of no known kind, a top with u_bank3 moved 20 um east, and a
+# build folder with no databases at all.
+CHECK_TARGETS_BANK ?= $(CHECK_TARGETS_BUILD)/svx_bank/$(CHECK_TARGETS_STAGE).odb
+CHECK_TARGETS_BANK_FLOORPLAN ?= $(CHECK_TARGETS_BUILD)/svx_bank/2_floorplan.odb
+CHECK_TARGETS_TOP ?= $(CHECK_TARGETS_BUILD)/svx_slice/$(CHECK_TARGETS_STAGE).odb
+CHECK_TARGETS_TOP_FLOORPLAN ?= $(CHECK_TARGETS_BUILD)/svx_slice/2_floorplan.odb
 
 define expect_target_failure
 if $(CHECKS_OPENROAD) scripts/check_targets.py $(1) > $(CHECKS_BUILD)/targets/$(2).log 2>&1; then \
@@ -45,13 +52,15 @@ endef
 check-targets-fails:
 	@mkdir -p $(CHECKS_BUILD)/targets/empty
 ifeq ($(filter svx_slice,$(NOT_BUILT)),)
-	$(CHECKS_OPENROAD) tests/cases/targets/make_bad.py --bank $(CHECK_TARGETS_BANK) --top $(CHECK_TARGETS_TOP) \
-	  --out $(CHECKS_BUILD)/targets
-	$(call expect_target_failure,$(CHECKS_BUILD)/targets/top_channel.odb,top_channel,svx_slice channel u_bank2 to u_bank3)
+	$(CHECKS_OPENROAD) tests/cases/targets/make_bad.py --bank $(CHECK_TARGETS_BANK) \
+	  --bank-floorplan $(CHECK_TARGETS_BANK_FLOORPLAN) --top $(CHECK_TARGETS_TOP) --out $(CHECKS_BUILD)/targets
+	$(call expect_target_failure,--floorplan $(CHECK_TARGETS_TOP_FLOORPLAN) $(CHECKS_BUILD)/targets/top_channel.odb,top_channel,svx_slice channel u_bank2 to u_bank3)
 else
-	$(CHECKS_OPENROAD) tests/cases/targets/make_bad.py --bank $(CHECK_TARGETS_BANK) --out $(CHECKS_BUILD)/targets
+	$(CHECKS_OPENROAD) tests/cases/targets/make_bad.py --bank $(CHECK_TARGETS_BANK) \
+	  --bank-floorplan $(CHECK_TARGETS_BANK_FLOORPLAN) --out $(CHECKS_BUILD)/targets
 	@echo "note  svx_slice not built yet so the channel case was not run"
 endif
-	$(call expect_target_failure,$(CHECKS_BUILD)/targets/bank_slvt.odb,bank_slvt,svx_bank slvt)
-	$(call expect_target_failure,$(CHECKS_BUILD)/targets/bank_utilization.odb,bank_utilization,svx_bank utilization)
+	$(call expect_target_failure,--floorplan $(CHECK_TARGETS_BANK_FLOORPLAN) $(CHECKS_BUILD)/targets/bank_slvt.odb,bank_slvt,svx_bank slvt)
+	$(call expect_target_failure,--floorplan $(CHECKS_BUILD)/targets/bank_utilization.odb $(CHECK_TARGETS_BANK),bank_utilization,svx_bank utilization at the floorplan)
+	$(call expect_target_failure,--floorplan $(CHECK_TARGETS_BANK_FLOORPLAN) $(CHECKS_BUILD)/targets/bank_unknown_cells.odb,bank_unknown_cells,svx_bank cells at bank_unknown_cells of a known kind)
 	$(call expect_target_failure,--build $(CHECKS_BUILD)/targets/empty,missing,missing)

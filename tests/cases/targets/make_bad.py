@@ -1,5 +1,5 @@
-# Writes bad copies of placed databases, each of which scripts/check_targets.py
-# must fail on.
+# Writes bad copies of the levels' databases, each of which
+# scripts/check_targets.py must fail on.
 import argparse
 import math
 import os
@@ -43,7 +43,8 @@ def swap_to_slvt(path, out):
     odb.write_db(db, out)
 
 
-# utilization raised 5 points by unconnected buffers at the core's corner
+# utilization raised 5 points by unconnected buffers at the core's corner,
+# which no stage of the flow would name so
 def add_cells(path, out):
     db, block = load(path)
     dbu = block.getDbUnitsPerMicron()
@@ -73,13 +74,15 @@ def move_partition(path, out):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--bank", required=True)
+parser.add_argument("--bank-floorplan", required=True)
 parser.add_argument("--top")
 parser.add_argument("--out", required=True)
 arguments = parser.parse_args()
 os.makedirs(arguments.out, exist_ok=True)
 
 swap_to_slvt(arguments.bank, os.path.join(arguments.out, "bank_slvt.odb"))
-add_cells(arguments.bank, os.path.join(arguments.out, "bank_utilization.odb"))
+add_cells(arguments.bank_floorplan, os.path.join(arguments.out, "bank_utilization.odb"))
+add_cells(arguments.bank, os.path.join(arguments.out, "bank_unknown_cells.odb"))
 if arguments.top:
     move_partition(arguments.top, os.path.join(arguments.out, "top_channel.odb"))
 sys.stdout.flush()
