@@ -18,6 +18,18 @@ proc need {file} {
   return $file
 }
 
+# OpenSTA warns and carries on where an SDC command matches nothing, which
+# would leave a view without that constraint, so such a warning fails here.
+proc read_checked_sdc {file} {
+  utl::teeStringBegin
+  read_sdc [need $file]
+  set log [utl::teeStringEnd]
+  set unmatched [regexp -all -line {WARNING STA-[0-9]+.*not found} $log]
+  if {$unmatched > 0} {
+    fail "$unmatched constraints of $file match nothing"
+  }
+}
+
 # The partitions' views of this revision, as pairs of master and folder.
 set partition_dirs [expr {[info exists ::env(PARTITION_DIRS)] ? $::env(PARTITION_DIRS) : {}}]
 
@@ -53,7 +65,7 @@ if {$task == "model"} {
   proc ::set_driving_cell {args} {
     incr ::dropped_drivers
   }
-  read_sdc [need $::env(FUNC_SDC)]
+  read_checked_sdc $::env(FUNC_SDC)
   rename ::set_driving_cell {}
   rename ::handoff_set_driving_cell ::set_driving_cell
   puts "driving cells left out: $::dropped_drivers commands"
@@ -100,7 +112,7 @@ if {$task == "sdc"} {
   read_corner fast fast
   read_db [need $level_dir/6_final.odb]
   set ::clock_tree_built 1
-  read_sdc [need $::env(SDC)]
+  read_checked_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
   read_spef -corner slow [need $level_dir/6_final.spef]
   read_spef -corner fast $level_dir/6_final.spef
@@ -108,12 +120,19 @@ if {$task == "sdc"} {
   write_sdc -no_timestamp -digits 4 $sdc_file
 
   # write_sdc gives its values in the session's units without naming them,
-  # so the units go at the head of the file.
+  # so the units go at the head of the file. It also lists the derates of
+  # the library cells in an order that changes from run to run, so they are
+  # sorted to keep the file the same for the same design.
   set in [open $sdc_file]
-  set text [read $in]
+  set lines [split [read $in] "\n"]
   close $in
+  set places [lsearch -all -regexp $lines {^set_timing_derate }]
+  set derates [lsort [lmap place $places {lindex $lines $place}]]
+  foreach place $places derate $derates {
+    lset lines $place $derate
+  }
   set out [open $sdc_file w]
   puts $out "set_units -time ps -capacitance fF"
-  puts -nonewline $out $text
+  puts -nonewline $out [join $lines "\n"]
   close $out
 }
