@@ -26,7 +26,7 @@ eco_env = DESIGN=svx_walker BUILD_DIR=$(BUILD)/eco$*/svx_walker FUNC_SDC=$(call 
 ECO_SIGNOFF := $(foreach rev,$(ECO_REVISIONS),svx_walker_$(rev) svx_slice_$(rev))
 ECO_SIGNOFF_SCRIPTS := $(foreach rev,$(ECO_REVISIONS),check-frozen-$(rev) eco-scan-shift-$(rev)) coalescing-slack-eco1
 
-.PHONY: eco $(ECO_REVISIONS) eco-signoff check-frozen-fails
+.PHONY: eco $(ECO_REVISIONS) eco-signoff check-frozen-fails coalescing-slack-fails
 
 eco: $(ECO_REVISIONS)
 
@@ -162,3 +162,15 @@ coalescing_sdc = $(if $(filter base,$(1)),$(call func_sdc,svx_walker),$(call eco
 coalescing-slack-%:
 	DESIGN=svx_walker BUILD_DIR=$(call coalescing_dir,$*) FUNC_SDC=$(call coalescing_sdc,$*) \
 	  $(OPENROAD) -log $(call coalescing_dir,$*)/coalescing_slack.log scripts/coalescing_slack.tcl
+
+# The base walker with the func period cut by 100 ps must fail. Its
+# database and parasitics are linked into a folder of the case's own.
+coalescing-slack-fails:
+	@mkdir -p $(BUILD)/coalescing_bad/svx_walker
+	ln -sf $(abspath $(BUILD)/svx_walker/6_final.odb $(BUILD)/svx_walker/6_final.spef) $(BUILD)/coalescing_bad/svx_walker/
+	cp $(call func_sdc,svx_walker) $(addprefix $(CONSTRAINTS)/,$(CONSTRAINT_TCL_svx_walker)) $(BUILD)/coalescing_bad/
+	sed -i -f tests/cases/coalescing/short_period.sed $(BUILD)/coalescing_bad/svx_partition.tcl
+	if DESIGN=svx_walker BUILD_DIR=$(BUILD)/coalescing_bad/svx_walker FUNC_SDC=$(BUILD)/coalescing_bad/$(notdir $(call func_sdc,svx_walker)) \
+	  $(OPENROAD) scripts/coalescing_slack.tcl > $(BUILD)/coalescing_bad/run.log 2>&1; then \
+	  echo "coalescing slack passed a period cut by 100 ps"; exit 1; fi
+	grep 'coalescing loop slack .* is under 100 ps' $(BUILD)/coalescing_bad/run.log
