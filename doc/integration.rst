@@ -67,9 +67,10 @@ set it.
 
 The memories (``fakeram7_64x256``, ``fakeram_32x46``) have abstracts only,
 so their 14 cells in the GDS are empty and must be filled from the memory
-views of the chip. Each library cell of the top's GDS holds its shapes three
-times, once from each file that the stream reads. The shapes are identical,
-and S20's DRC and LVS ran on this file.
+views of the chip. A library cell of the top's GDS holds its shapes up to
+three times, once from the kit's file and once from each partition's GDS
+that uses it, because the stream adds each file's copy. The copies are
+identical, and S20's DRC and LVS ran on this file.
 
 Placement and pins
 ------------------
