@@ -119,45 +119,45 @@ specification, section ECO 1.
    * - E1
      - medium
      - ECO 2. Line A is the only waiter of entry e, whose metadata read returned SLVERR. The error update reads in t and installs e in t+1. A is replayed in t+2, and line N of the same metadata line comes from the splitter in t+3. In t+4 A completes in S2 as a zero line and frees e, while N misses in S1 and its registered compare matches e, still installed with its result bit set. In t+5 N is in S2 with a match on a free entry. S2 is given a correction only for an entry allocated by the line just ahead. If N parks on e, the free it waits for has already happened, and N and every later beat hang. If it attaches to e or re-arms it, it uses an entry whose way is no longer reserved.
-     - State that S2 resolves against the entries' state in S2, so that a registered match on an entry freed in the cycle before counts as no match and N allocates. A parked line retries while its entry is free, a level and not the free event.
-     - open
+     - The slice specification, section Misses and coalescing, states that S2 masks the registered compare with the entries in use in S2, so a match on an entry freed in the cycle before counts as no match and N allocates, and defines the S2 correction. A parked line becomes eligible on any free after its own S2 cycle, which cannot precede it. The RTL already behaves so.
+     - ``meta_error`` (``eco2``), pipeline model of ``eco2``
    * - E2
      - medium
      - ECO 2. Line A misses and the read of entry e leaves on ``m_axi_ar``. An invalidate is then written, which marks e stale, and the ring reports it done. Line N of an AR accepted after that, in the same metadata line, misses and joins e while e is pending. The beat returns SLVERR, the stale update re-arms e and the second read returns OKAY. The second-miss rule (slice specification, ECO 2, and the ECO 2 row for a second miss while the read is pending or filled) gives N zeros with OKAY. The invalidate row gives every waiter the outcome of the new read. Zeros would be the outcome of the read before the invalidate, for an AR accepted after it was done.
-     - Limit the second-miss rule to an entry that is not stale. A line that joins a stale entry returns the outcome of the re-read, like the other waiters.
-     - open
+     - Every waiter returns the outcome of the read whose tag update installs its entry. The second-miss rule and the ECO 2 table of the interface now name a line that joined after the invalidate among the waiters that get the re-read's outcome.
+     - message and pipeline models of ``eco2`` (an error taken from a read before an invalidate is a property failure)
    * - E3
      - medium
      - ECO 2. The memory holds ``m_axi_arready`` low. Line A misses, and the read of entry e waits in the walker's queue. An invalidate is done over the ring, then ``m_axi_arready`` rises, the read leaves and returns SLVERR. An entry whose read has not left is not marked, so e installs with its result bit set, A returns zeros and the line is read once. The ECO 2 row for an invalidate before the error beat says that the entry is stale, that the line is read again and that A returns what that read gives. A read that has passed the walker's ``mem_ar`` handshake but waits in the top's master AR register fits either rule, because leaving the master AR channel is not tied to a port.
-     - Define the point at which a read has left as the ``m_axi_ar`` handshake edge, or as the walker's handshake with the top's register counted. Word the row as an invalidate after that point and before the beat, and add the case of a read not yet sent (not stale, zeros, one read).
-     - open
+     - A read leaves when the walker loads it into its own master AR register. At the ports, an invalidate takes effect at the edge after the one that takes the write, a read whose ``m_axi_ar`` handshake is at or before that edge is read again unless installed, and a later one may be read once or twice (interface, Reads). The ECO 2 table has both cases.
+     - message and pipeline models of ``eco2`` (metadata fill in flight at an invalidate); no testbench run holds a read on ``m_axi_ar`` across an invalidate
    * - E4
      - medium
      - ECO 2. A metadata beat with SLVERR is taken at core edge h, and the flag is written at edge h+3. A ``STATUS`` read passes the ring node, two synchronizer flops and the register bus, and the core takes it at an edge that no port shows. Neither document gives the core edges from the frame's last byte to that edge, or its spread across the asynchronous crossing. A testbench therefore cannot place a read or a clearing write at h+3, nor decide whether a read near it must return bit 1 clear or set. The figure h+3 cannot be recomputed either. The plan names only the top's R input register and the walker's fill register on the path, and two registers give h+2.
-     - Give the ring-side timing of a ``STATUS`` access at the ports: the core edge that takes a read or a write, counted from the ``ring_clk`` edge of the frame's last byte, with the synchronizer's spread and a window in which either value is accepted. List the stages from the ``m_axi_r`` handshake to the flag in the plan.
-     - open
+     - The interface gives the register timing (the walker takes an access at the fourth or fifth core edge after the ring edge of byte 11, and either value is correct in that window). The flag is written at the second edge after the beat's handshake, through the top's R input register, the walker's fill register and the flag, which the plan lists.
+     - ``meta_error`` (flag read through the ring before and after its clear); the two-edge window itself is not placed by any run
    * - E5
      - low
      - ECO 2. The beat of entry e returns SLVERR in cycle f, and e is filled. Three updates of other entries are queued ahead, so e's update reads no earlier than f+7. Line N of the same metadata line misses and is in S2 in f+3. The second-miss rule (pending or filled) makes N a waiter that returns zeros after one metadata read. The sentence that the park rule applies to every line that misses while the failed entry still has waiters makes N park, read the line again after e drains and return that read's outcome.
-     - Word the park sentence as every line that misses after the error update has installed the entry.
-     - open
+     - The park rule applies to every line that misses after the error update has installed the entry. A line that misses while the entry is pending or filled joins it.
+     - ``meta_error``, message and pipeline models of ``eco2`` (a miss parks on an entry whose read failed)
    * - E6
      - low
      - ECO 2. Line A is the only waiter of a failed read. The error update installs in t+1, A is replayed in t+2 and completes in S2 in t+4, which frees the entry. Parked line N then allocates in about t+7, and its metadata read is on ``m_axi_ar`` near t+9. A's zero line is valid on ``s_axi_rvalid`` no earlier than t+13, nine cycles after S2 by the latency table, and later while ``s_axi_rready`` is low. The interface (ECO 2 rule 6 and the row for a second miss after the error update) says that N waits until every waiter has returned, which a testbench reads as their beats having left on R.
-     - State that the later line waits until the failed entry is freed, when its last waiter's command has been issued in the walker, and that the order of its metadata read against those waiters' R beats is free.
-     - open
+     - The later line waits until the failed entry is freed, in the S2 cycle of its last waiter, before that waiter's command leaves the walker. The order of its metadata read against the old waiters' R beats is free.
+     - ``meta_error`` (the bench accepts either order)
    * - E7
      - low
      - A one-beat AR on a cold cache whose metadata read returns SLVERR, with no invalidate. In the base the failed line is installed, so the waiter's replay hits the tag. It returns an error line without using the outcome and leaves the pseudo-LRU bits, and whether ``HITS`` counts it is not stated. In ECO 2 the way stays invalid, the replay misses and ``HITS`` does not count it. The revisions table and the counter paragraph list ``ZERO_LINES``, ``ERROR_LINES`` and ``MISSES`` for ECO 2, and no change to ``HITS``.
-     - State whether a replay whose entry's result bit is set counts in ``HITS``, and list ``HITS`` among the ECO 2 changes if the count differs.
-     - open
+     - A replay whose metadata read failed is counted in ``HITS`` in no revision (base: it hits but is excluded; ECO 2: it misses). ``HITS`` is listed as unchanged in ECO 2, and the base's register table says so.
+     - ``meta_error`` (``HITS`` unchanged over the failed line's lines, exact)
    * - E8
      - low
      - ECO 1. Line X is in S1 in t, the update's entry e is not stale, the term is true and X hits. An invalidate is written in t+1, so e is re-armed instead of installed. With no fill on the pair, X completes in t+1 on the metadata of the first read. The base would have replayed X in t+2 and joined it to the re-read, so its beat can change, against the revisions table (no beat changes its data or response). If a beat of another entry takes the pair in t, X is issued again in t+2, misses in t+3 and joins e in t+4. The interface row for that case says that the replay hits on the installed way, and ``HITS`` counts X once, not twice. The coalescing rules say that the hit is given when the update installs, while the term uses the stale bit of the read cycle.
-     - Tie the hit to a clear stale bit in the read cycle, not to the install. Qualify the revisions table (a beat changes only where the invalidate rule allows either metadata) and the lost-port row (the replay misses and waits for the re-read when an invalidate is written in t or t+1).
-     - open
+     - The hit uses the stale bit of the read cycle. With an invalidate in the read or write cycle the lookup completes with the metadata before the invalidate, which its AR may use. The revisions table and the lost-port row are qualified. The term also excludes waiters, because a last waiter leaving in the write cycle would free an entry that the same update re-arms.
+     - message and pipeline models of ``eco1`` and ``eco2`` (invalidate in the cycle of a tag update write, and the fault ``eco1-ungated``), ``update_hit`` (``eco1``)
    * - E9
      - low
      - Misses and coalescing puts allocation, compare and attach in S1 and says that this loop keeps 100 ps of setup slack for ECO 1. The lookup pipeline and the ECO 1 section resolve the miss in S2 from the compare registered in S1, with a correction for an entry allocated by the line just ahead that is defined nowhere. Two misses to one line in S1 in c and c+1 give one read under both readings, but a pipeline model cannot be written from both. ECO 1's term does not enter that loop. It adds an input to the data pair's address and enable, which follow the tag compare late in S1, and no slack is given for that path.
-     - Keep one statement (compare in S1, resolve in S2) and define the S2 correction. Give the setup slack of the path from the tag macros to the data pair's address and enable that ECO 1 relies on.
-     - open
+     - One statement: the compare is made in S1 and registered, and S2 resolves the miss, with the S2 correction defined. The plan gives the slack that ECO 1's term meets on R12's routed base at SS: 77.1 ps from the tag macros to the data pairs' enable and 2.7 ps from the S1 line register through the valid-bit select, so the term must enter the enable beside the fill's term.
+     - static timing session on the base walker (functional ECO bench record), ``make coalescing-slack-eco1`` of the physical ECO

@@ -189,10 +189,12 @@ decided in this order:
 In ECO 2 rule 6 reads instead: the failed metadata line is not installed,
 and every line that was waiting for the failed read returns zeros with
 OKAY, as a zero line does. The metadata read error flag (``STATUS`` bit 1)
-is set. A later line of that metadata line waits until every waiter of the
-failed read has returned, reads the metadata line again and gets the
-outcome of that read under rules 4 to 6, so while the read keeps failing
-every line of that metadata line returns zeros with OKAY.
+is set. A later line of that metadata line waits until the last waiter of
+the failed read has been resolved inside the slice, reads the metadata line
+again and gets the outcome of that read under rules 4 to 6, so while the
+read keeps failing every line of that metadata line returns zeros with
+OKAY. The order of that new metadata read on the master AR channel against
+the old waiters' beats on the slave R channel is free.
 
 A view contains line address ``X`` when ``SHADOW_BASE <= X < SHADOW_BASE +
 30720*LENGTH``, where the sum does not wrap, so a view that runs past the
@@ -202,7 +204,13 @@ Metadata lines are cached. The cache is not coherent with HBM: after
 software changes a metadata line or its packed blocks it must write the
 invalidate bit of the control register. Every AR accepted after the ring
 reports that write as done sees the new contents. Lines of ARs accepted
-before it may see either.
+before it may see either. The invalidate takes effect at the ``core_clk``
+edge after the one that takes the write (see Register timing). A metadata
+read whose ``m_axi_ar`` handshake is at or before that edge is read again
+before its lines use it, unless its line was installed before that edge.
+A line is installed at the fourth edge after its beat's handshake at the
+earliest. A read whose handshake comes after that edge may be read once or
+twice, and its lines get the outcome of the last read either way.
 
 Timing figures
 ~~~~~~~~~~~~~~
@@ -346,7 +354,8 @@ Number   Name                Type Contents
 0x14+8v  ``VIEWv_PACKED``    RW   HBM byte address of packed line 0; bits
                                   5:0 read 0
 0x30     ``LINES``           RO   lines issued by the walker
-0x31     ``HITS``            RO   lookups that hit, replays included
+0x31     ``HITS``            RO   lookups that hit, replays included,
+                                  except a replay whose metadata read failed
 0x32     ``MISSES``          RO   metadata reads issued
 0x33     ``ZERO_LINES``      RO   lines answered as zero lines with OKAY
 0x34     ``ERROR_LINES``     RO   lines issued by the walker as error lines;
@@ -362,7 +371,19 @@ In ECO 1 a lookup that takes the way of its own metadata line's tag update
 counts once in ``HITS``, and once more if it loses the data port and its
 replay hits. In ECO 2 a line that waited for a failed metadata read is
 counted in ``ZERO_LINES`` and not in ``ERROR_LINES``, and ``MISSES`` counts
-every read of a failed metadata line.
+every read of a failed metadata line. ``HITS`` counts as in ECO 1, since a
+replay whose read failed is counted in no revision.
+
+Register timing
+~~~~~~~~~~~~~~~
+
+An accepted access crosses to the core through a two-flop synchronizer and
+one register. The walker takes it at the fourth or the fifth ``core_clk``
+edge after the ``ring_clk`` edge at which the node takes byte 11 of the
+request frame, the fifth when the first edge falls inside the
+synchronizer's setup window. A read returns the registers as they stood
+before that edge, and a write takes effect at it. A testbench that cannot
+place the edge must accept the values both edges would give.
 
 Metadata read error flag
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -381,16 +402,18 @@ Bit       1
 Reset     0, with the core reset. The ring reset leaves it.
 Set       By every metadata beat (``m_axi_rid[8]`` = 1) whose ``m_axi_rresp``
           is not OKAY, whether or not its line is still wanted. The flag
-          is written at the third ``core_clk`` edge after the beat's
+          is written at the second ``core_clk`` edge after the beat's
           handshake, the handshake edge being edge 0.
 Cleared   By a write to ``STATUS`` with bit 1 set. A write with bit 1 clear
           leaves it. If a beat sets the flag at the edge of the clearing
           write, it stays set. Invalidate, the enable bit and reads leave
           it.
 Read      A read returns the flag as it stood before the ``core_clk`` edge
-          at which the core takes the read. A read taken at the edge that
-          sets the flag returns bit 1 clear, and every later read returns
-          it set until it is cleared.
+          at which the walker takes the read (see Register timing). A read
+          taken at the edge that sets the flag returns bit 1 clear, and
+          every later read returns it set until it is cleared. When the
+          setting edge is one of the two edges at which a read or a
+          clearing write can be taken, either value is correct.
 ========= ====================================================================
 
 Where requests meet
@@ -402,7 +425,8 @@ Case                                 Outcome
 Two lines of one metadata line miss  One metadata read; both lines wait for
 together                             it and then complete from the one fill.
 A lookup meets the tag update of its The lookup is replayed and then hits.
-own metadata line
+own metadata line                    A replay whose metadata read failed is
+                                     not counted in ``HITS``.
 A fill writes the way that a lookup  The lookup is replayed, so it never
 is reading, or takes the data port   uses another line's metadata.
 from any lookup
@@ -443,30 +467,36 @@ read failed leave the bits unchanged.
 
 In ECO 1 the cases above stand, except that a lookup in S1 during the read
 cycle of the tag update of its own metadata line is resolved as follows.
+The lookup is a new line or a replay without an entry. A waiter of an entry
+is resolved as in the base in every case.
 
 ==================================== ======================================
 Case (ECO 1)                         Outcome
 ==================================== ======================================
-The update installs (its entry is    The lookup hits on the update's way in
-not stale)                           S1 and completes without a replay.
+The update's entry is not stale in   The lookup hits on the update's way in
+the read cycle                       S1 and completes without a replay.
 The update's entry is stale, or in   The lookup misses and is replayed, as
 ECO 2 its read failed                in the base.
 A metadata beat of another entry     The lookup loses the port and is
-writes the data pair of the update's replayed at once, keeping its entry.
-way in the same cycle                It counts as a hit, and its replay
-                                     hits on the installed way. A beat that
-                                     writes the other pair does not affect
-                                     it.
-An invalidate is written in the      The lookup may use the metadata read
-update's read or write cycle         before the invalidate, since its AR
-                                     was accepted before the invalidate was
-                                     done. The update does not install.
+writes the data pair of the update's replayed at once. It counts as a hit.
+way in the same cycle                Its replay hits on the installed way,
+                                     or, when an invalidate is written in
+                                     the update's read or write cycle,
+                                     misses and waits for the re-read. A
+                                     beat that writes the other pair does
+                                     not affect it.
+An invalidate is written in the      The update does not install, and the
+update's read or write cycle, and    lookup completes with the metadata
+the lookup hits                      read before the invalidate, which its
+                                     AR may use since it was accepted
+                                     before the invalidate was done.
 A lookup one cycle ahead, in S1      Replayed, as in the base.
 before the update's read cycle
 ==================================== ======================================
 
 In ECO 2 the cases above stand, and a metadata read whose response is not
-OKAY meets other requests as follows.
+OKAY meets other requests as follows. Every waiter of an entry returns the
+outcome of the read whose tag update installs the entry.
 
 ==================================== ======================================
 Case (ECO 2)                         Outcome
@@ -474,22 +504,33 @@ Case (ECO 2)                         Outcome
 Lines wait for a metadata read that  Each returns zeros with OKAY. The
 returns SLVERR                       flag is set, and the line is not
                                      installed.
-An invalidate before the error beat  The flag is set. The entry is stale,
-or before its tag update has         so it reads the metadata line again,
-installed, or in the update's write  and its waiters return what the new
-cycle                                read gives.
-An invalidate after the error update The remaining waiters return zeros
-                                     with OKAY.
+An invalidate takes effect after the The flag is set. The entry reads the
+read's ``m_axi_ar`` handshake and    metadata line again, and every waiter,
+before the error update has          including lines that joined after the
+installed (see Reads for the edges)  invalidate, returns what the new read
+                                     gives.
+An invalidate takes effect before    The read may be made once or twice
+the read's ``m_axi_ar`` handshake    (see Reads). Made once, it follows the
+                                     invalidate, and every waiter returns
+                                     zeros with OKAY. Made twice, every
+                                     waiter returns what the second read
+                                     gives. The flag is set by the failed
+                                     beat either way.
+An invalidate after the error update The remaining waiters, all accepted
+                                     before it, return zeros with OKAY.
 A replay finds its line invalidated  The entry reads again with its result
 and re-arms its entry, and the new   cleared. When that read fails, every
 read fails                           waiter, the replay included, returns
                                      zeros with OKAY and the flag is set.
-A second miss to the line while the  It joins the waiters and returns zeros
-read is pending or filled            with OKAY.
-A second miss to the line after the  It waits until every waiter of the
-error update                         failed read has returned, then reads
-                                     the metadata line again and returns
-                                     what that read gives.
+A second miss to the line while the  It joins the waiters and returns what
+read is pending or its error update  the read that installs the entry
+has not installed                    gives.
+A second miss to the line after the  It waits until the last waiter of the
+error update                         failed read has been resolved in the
+                                     walker, then reads the metadata line
+                                     again and returns what that read
+                                     gives. That read may come before the
+                                     old waiters' R beats.
 A lookup meets the error update of   It gets no hit from ECO 1, is
 its own metadata line                replayed, and is then a second miss
                                      after the error update.

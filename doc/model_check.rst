@@ -272,6 +272,9 @@ faults, in the same way as ``make model``. The patches make these changes:
 * ECO 1's hit gives up the data port to a fill in the same cycle and is then
   sent back, and a hit that completes moves the pseudo-LRU bit
   (``ECO1_PORT_GATE``).
+* ECO 1's hit is not given to a waiter of an entry, which is sent back as in
+  the base. A last waiter that took the hit would leave its entry in the
+  update's write cycle, where an invalidate makes the same update re-arm it.
 * A miss that matches an installed entry whose read failed parks until an
   entry is freed (``PARK_ON_FAILED``), as the slice specification states
   for every revision.
@@ -298,7 +301,11 @@ Pipeline, ``eco2``  212,941 535,295  24
 
 The pipeline model of ``eco2`` has half again the states of the base
 model's ECO 2 run (142,001), mainly from the bit that marks the entry a
-replay re-armed, which only serves its cover.
+replay re-armed, which only serves its cover. Leaving waiters out of ECO 1's
+hit did not change a state count of these runs. The models issue an
+eligible replay ahead of every tag-update read, so at their size a waiter
+does not reach S1 in the read cycle of its own entry's update, and the
+case is covered by none of them.
 
 Every seeded fault of the base is caught in both trees, and so are the new
 ones:
@@ -355,7 +362,7 @@ The testbench's reference model follows the revisions through
 add cases worked by hand to its check. ``eco1`` adds the revision number
 and the resolution of a lookup in S1 (miss, hit, hit on the update's way,
 lost data port, replay), which a bench can compare with the walker cycle by
-cycle. ``eco2`` stops the update hit on an error update, answers every line
+cycle. A waiter gets no hit on the update's way. ``eco2`` stops the update hit on an error update, answers every line
 of a failed metadata line with zeros and OKAY, and models ``STATUS`` bit 1
 as it reads with nothing in flight. ``make sim-model-eco1`` and
 ``make sim-model-eco2`` run the patched check, and both print BENCH PASS.
@@ -371,6 +378,8 @@ way; a fill of the same pair loses the    (no lookup
 port; a fill of the other pair keeps the  resolution)
 hit; an error update installs in ``eco1``
 ``eco1``: a stale update replays          does not build   stale bit ignored:
+                                                           update hit
+``eco1``: a waiter replays                does not build   waiter ignored:
                                                            update hit
 ``eco2``: an error update replays         update hit
 ``eco2``: waiting, later and either       SLVERR, the

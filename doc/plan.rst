@@ -206,9 +206,10 @@ S4 address  Final sum and fetch address ``PACKED_BASE + 64*index``; the
 =========== =================================================================
 
 The miss is known only late in S1 (macro output plus a 21-bit compare), so
-the coalescing loop resolves in S2 from the compare registered in S1. The
-loop still closes in one cycle, so back-to-back misses to one line merge,
-and it keeps at least 100 ps of setup slack in the base for ECO 1.
+the coalescing loop resolves in S2 from the compare registered in S1 (see
+Misses and coalescing). The loop still closes in one cycle, so back-to-back
+misses to one line merge, and it keeps at least 100 ps of setup slack in
+the base.
 
 Commands leave the walker from the S4 register and are never queued; only
 line reads wait for the master AR channel, in an 8-entry queue. A tag
@@ -240,20 +241,26 @@ The coalescing table has 8 entries. An entry holds the metadata line
 address, a reserved way, a waiter count, a state (pending, filled,
 installed), a result bit and a stale bit.
 
-* A line that misses compares its metadata address with every allocated
-  entry in S1. On a match it joins that entry as a waiter. If the matched
-  entry is installed (its line has been invalidated since), the entry is
-  re-armed: it returns to pending and issues its metadata read again,
-  keeping its waiters and its way.
+* Every line compares its metadata address with the address of every
+  entry in S1, and the result is registered. A line that misses is resolved
+  in S2 from that compare, masked with the entries in use in S2, so a match
+  on an entry freed in the cycle before counts as no match. An entry that
+  the line just ahead allocated in S2 was compared with its old address, so
+  S2 takes in its place a compare of the two lines' metadata addresses,
+  also made in S1 and registered. This is the whole S2 correction.
+* On a match the line joins that entry as a waiter. If the matched entry is
+  installed (its line has been invalidated since), the entry is re-armed:
+  it returns to pending and issues its metadata read again, keeping its
+  waiters and its way.
 * With no match, a free entry is allocated, a way of the set that no other
   entry reserves is chosen (an invalid way first, else the pseudo-LRU way if
   unreserved, else the lowest-numbered unreserved way), and one metadata
   read with ARID {1, entry} is issued. If no entry is free or all four ways
-  are reserved, the line waits in the wait buffer without an entry and
-  retries when an entry is freed.
-* Allocation, the compare and the attach all happen in S1, so back-to-back
-  misses to one line merge. This loop keeps at least 100 ps of setup slack
-  in the base, for ECO 1.
+  are reserved, the line waits in the wait buffer without an entry.
+* A line that waits without an entry, or parks, becomes eligible again once
+  an entry has been freed after its own S2 cycle. Its S2 found the entry it
+  parks on in use, so that free has not yet happened, and no free can fall
+  between its S2 cycle and its push into the wait buffer.
 * The metadata beat clears the reserved way's valid bit and writes the data
   pair at once (a fill wins the data port); the entry becomes filled, the
   result bit takes the beat's response, and the tag update enters a queue
@@ -276,24 +283,26 @@ installed), a result bit and a stale bit.
   issue slot is replayed at once. This is the lookup that is in S1 during
   the update's read cycle, or in S1 one cycle before it, because S2 checks
   the match in both cycles of the update. In ECO 1 the first of these hits
-  in S1 on the update's way when that update installs, and a stale update
-  (and in ECO 2 an error update) still replays it.
+  in S1 on the update's way, unless it is a waiter or the update's entry is
+  stale in the read cycle (or, in ECO 2, its read failed).
 * A line sent back by either of the two rules above keeps the entry it
   waits on, if any, and is eligible again at once. A line without an entry
   stays without one.
 * A new line that matches an installed entry whose read failed parks
-  until that entry has drained, so the old waiters still get SLVERR and the
-  new line reads the metadata again. In the base this happens only after an
+  until an entry is freed, so the old waiters still get SLVERR and the new
+  line reads the metadata again. In the base this happens only after an
   invalidate, because the failed line is installed and later lines hit it.
-  In ECO 2 the failed line is not installed, so every later line of that
-  metadata line parks until the old waiters have returned their zero lines.
+  In ECO 2 the failed line is not installed, so every line of that metadata
+  line that misses after the error update has installed the entry parks.
 * Invalidate clears every valid bit and marks every allocated entry stale.
   The stale check and the install happen in the tag update's write cycle,
   and an invalidate in that cycle wins. Re-arming an entry clears its stale
   and result bits. A metadata read issued in the cycle of an invalidate
-  counts as issued before it. An entry whose read has not yet left on the
-  master AR channel is not marked, since its read already follows the
-  invalidate.
+  counts as issued before it. An entry whose read has not yet left is not
+  marked, since its read already follows the invalidate. A read leaves when
+  the walker loads it into its own master AR register (the ``mem_ar`` port
+  register), ahead of the top's master AR register and the ``m_axi_ar``
+  handshake.
 
 Offset and issue
 ~~~~~~~~~~~~~~~~
@@ -484,12 +493,17 @@ still builds the base.
 Revision Change                      Visible at the ports and registers
 ======== =========================== =========================================
 ``base`` Frozen at commit 4267c1d.   As given in the interface description.
-``eco1`` Base with ECO 1. A lookup   No beat changes its data or response. A
-         that meets the tag update   line that meets the update of its own
-         of its own metadata line    metadata line returns sooner, because it
-         hits on the update's way    is not replayed. HITS counts that lookup
-         instead of being replayed.  once, and twice if it loses the data port
-                                     and hits again on its replay.
+``eco1`` Base with ECO 1. A lookup   A line that meets the update of its own
+         that meets the tag update   metadata line returns sooner, because it
+         of its own metadata line    is not replayed. Its beat is the same as
+         hits on the update's way    in the base, except that with an
+         instead of being replayed.  invalidate written in the update's two
+                                     cycles it may use the metadata read
+                                     before the invalidate, which the
+                                     invalidate rule allows for its AR. HITS
+                                     counts that lookup once, and twice if it
+                                     loses the data port and hits again on
+                                     its replay.
 ``eco2`` ECO 1 with ECO 2. A         The waiters of a failed metadata read
          metadata read whose         return zeros with OKAY instead of SLVERR,
          response is not OKAY does   and are counted in ZERO_LINES instead of
@@ -497,7 +511,7 @@ Revision Change                      Visible at the ports and registers
          sets a sticky flag.         again by later lines, and MISSES counts
                                      every read. STATUS bit 1 is the sticky
                                      metadata read error flag, cleared by
-                                     writing 1.
+                                     writing 1. HITS is unchanged.
 ======== =========================== =========================================
 
 ECO 1
@@ -509,15 +523,17 @@ the way's valid bit. In S2 it matches the entry whose update holds the issue
 slot and is replayed. The replay goes first after the update's write cycle
 and hits. The meet is found in S2, but a hit must read its data pair in S1,
 so ECO 1 raises the hit in S1 from the entry compare that S1 already makes.
-Every input of the term comes from a flop, none from a macro, and the term
-is true when:
+Every input of the term comes from a flop or from the issue slot's choice,
+none from a macro, and the term is true when:
 
-* the S1 line is a lookup, not an error line;
+* the S1 line is a lookup, not an error line, and is not a waiter of an
+  entry (a new line, or a replay without an entry);
 * a tag update is in its read cycle;
 * the S1 entry compare (the line's metadata address against the address of
   every entry, the compare that is registered for S2), masked with the
   registered one-hot of the tag-update queue head, is not zero;
-* the head entry's stale bit is clear, and in ECO 2 its result bit is clear.
+* the head entry's stale bit, as it stands in the read cycle, is clear, and
+  in ECO 2 its result bit is clear.
 
 The head entry is filled, so its address does not change in the cycle and
 needs none of the correction that S2 applies to an entry allocated by the
@@ -526,29 +542,45 @@ entry's reserved way, and data pair ``way[1]`` latches ``{set, way[0]}``.
 The fill wrote the line there, and no other fill writes that way while the
 entry reserves it. The tag compare cannot hit in the same cycle, because a
 metadata line whose entry waits for its update has no valid way. From S2 on
-the lookup is a hit like any other. It completes, counts in HITS, updates
-the pseudo-LRU bits of its set, and leaves its entry if it is a waiter. The
-S2 meet rule does not apply to it. The term arrives well ahead of the tag
-compare from the macro outputs and adds one input to the data pair's
-address and enable, about 40 gates in all.
+the lookup is a hit like any other. It completes, counts in HITS and updates
+the pseudo-LRU bits of its set. The S2 meet rule does not apply to it.
 
-Only an update that installs gives the hit. A stale update re-arms its
-entry, and in ECO 2 an update with the result bit set leaves the way
-invalid, so in both cases the way holds nothing that a lookup may use. Such
-a lookup misses and is replayed from S2 as in the base. The update's own
-install enable is decided one cycle later, in its write cycle, where an
-invalidate written in that cycle also blocks it. A lookup that took the hit
-in the read cycle was issued before that invalidate, so it may use the
-metadata read before it (see the interface description, section Reads).
+A waiter is left out because it would leave its entry in the write cycle,
+where an invalidate can make the same update re-arm that entry. A last
+waiter would then free an entry that has just asked for its metadata read.
+A waiter that meets its own update is replayed as in the base. It reaches
+S1 in the read cycle only after being sent back while its entry was filled
+or pending, which is rare.
+
+A stale update re-arms its entry, and in ECO 2 an update with the result bit
+set leaves the way invalid, so in both cases the way holds nothing that a
+lookup may use. Such a lookup misses and is replayed from S2 as in the base.
+The term reads the stale bit of the read cycle. An invalidate written in
+the read cycle or the write cycle still stops the install, and the entry is
+re-armed, but the lookup keeps its hit and completes with the metadata of
+the read before the invalidate. It was issued before the invalidate, so its
+AR was accepted before the invalidate was done, and the interface allows
+it either metadata (see the interface description, section Reads).
 
 A metadata beat of another entry that writes data pair ``way[1]`` in the
 read cycle takes the port from the lookup, as it does from any hit. The
-lookup is replayed at once and keeps its entry if it has one. It has
-counted as a hit. Its replay is eligible at once, goes first after the
-update's write cycle, and then hits on the way that the update has made
-valid, or misses if an invalidate came first. A beat that writes the other
-pair leaves the hit in place. A lookup that is in S1 one cycle before the
-update's read cycle is not changed by ECO 1: it misses, and S2 replays it.
+lookup is replayed at once and has counted as a hit. Its replay is eligible
+at once and goes first after the update's write cycle. It then hits on the
+way that the update has made valid, or, if an invalidate was written in
+either cycle of the update, misses and waits for the re-read as a new
+waiter. A beat that writes the other pair leaves the hit in place. A lookup
+that is in S1 one cycle before the update's read cycle is not changed by
+ECO 1: it misses, and S2 replays it.
+
+The term arrives well ahead of the tag compare from the macro outputs and
+adds one input to the data pair's address and enable, about 40 gates in
+all. It must enter them beside the fill's term, not behind the tag compare.
+On the base's routed walker of run R12 at SS, the path from the tag macros
+to the data pairs' enable keeps 77.1 ps of setup slack, but the one from the
+S1 line register through the valid-bit select to the same enable keeps
+only 2.7 ps (a static timing session on ``6_final.odb`` with its SPEF,
+recorded in the run record of the functional ECOs' benches). The coalescing
+loop itself is not lengthened by ECO 1.
 
 The lookup of line X, with the update of X's metadata line reading its tag
 word in cycle t:
@@ -580,42 +612,56 @@ sticky flag instead of on the lines. It changes the walker only, about 50
 gates and one flop.
 
 * The metadata read error flag is a flop in the register block, reset to 0
-  with the core. It is set at the end of every cycle in which the fill
-  register holds a metadata beat whose response is not OKAY, whether or not
-  the entry is stale, and cleared by a write to STATUS with bit 1 set. A set
-  and a clear in the same cycle leave it set. It drives STATUS bit 1, which
-  reads 0 in the base. The flop joins an existing clock leaf of the walker
-  and an existing walker scan chain.
+  with the core. It is set at the end of every cycle in which the walker's
+  fill register holds a metadata beat whose response is not OKAY, whether
+  or not the entry is stale, and cleared by a write to STATUS with bit 1
+  set. A set and a clear in the same cycle leave it set. It drives STATUS
+  bit 1, which reads 0 in the base. The flop joins an existing clock leaf
+  of the walker and an existing walker scan chain.
+* A beat passes three registers on its way to the flag: the top's R input
+  register at the ``m_axi_r`` handshake edge, the walker's fill register at
+  the next edge, and the flag at the edge after that.
 * The tag update's write sets the valid bit only when the update installs
   and the entry's result bit is clear. An update whose result bit is set
   still makes the entry installed, which makes its waiters eligible.
 * A replay whose entry is installed with its result bit set goes down the
   pipeline as a zero line instead of an error line. It leaves the walker as
   a zero-line command (``cmd_kind`` 1), and the bank returns zeros with
-  OKAY.
+  OKAY. It misses the tag compare, because the way is invalid, so it counts
+  in neither HITS nor the pseudo-LRU bits, as in the base, where it hits
+  the installed way but is not counted either.
 * ECO 1's term also requires the head entry's result bit to be clear.
 
+Every waiter returns the outcome of the read whose update installs its
+entry. A line that joins an entry while its read is pending or filled is a
+waiter like the others, whether it joined before or after an invalidate.
 The park rule is unchanged. It now applies to every line of the failed
-metadata line that misses while the failed entry still has waiters.
+metadata line that misses after the error update has installed the entry
+and while the entry still has waiters. Such a line waits until the entry is
+freed, which is in the S2 cycle of its last waiter's replay, before that
+waiter's command has left the walker. The parked line then allocates a new
+entry and reads the metadata line again, so its metadata read may reach the
+master AR channel before the old waiters' beats leave on the slave R
+channel.
 
 A failed read meets other requests as follows.
 
-* An invalidate before the error update has installed marks the entry
-  stale. The beat still sets the flag, but the update re-arms the entry,
-  which reads the metadata line again with its result bit clear, and every
-  waiter returns what the new read gives. An invalidate written in the
-  update's write cycle wins in the same way. An invalidate after the error
-  update leaves the entry installed with its result bit set, and the
-  remaining waiters, all accepted before the invalidate, return zero lines.
+* An invalidate after the read has left and before the error update has
+  installed marks the entry stale. The beat still sets the flag, but the
+  update re-arms the entry, which reads the metadata line again with its
+  result bit clear, and every waiter, including those that joined after the
+  invalidate, returns what the new read gives. An invalidate written in the
+  update's write cycle wins in the same way.
+* An invalidate before the read has left does not mark the entry. The read
+  follows the invalidate, so the line is read once, the flag is set and
+  every waiter returns a zero line.
+* An invalidate after the error update leaves the entry installed with its
+  result bit set, and the remaining waiters, all accepted before the
+  invalidate, return zero lines.
 * A replay re-arms its entry only when the entry is installed with a clear
   result bit and its line has been invalidated since. Re-arming clears the
   result and stale bits. If the new read fails, every waiter, the replaying
   line included, returns a zero line, and the flag is set. A waiter whose
   entry is installed with its result bit set never re-arms it.
-* A second miss to the line while the failed read is pending or filled
-  joins the entry and returns a zero line like the other waiters. A miss
-  after the error update matches an installed entry whose read failed and
-  parks until that entry is freed. It then allocates a new entry, reads the
-  metadata line again and returns what that read gives. A lookup in S1
-  during the error update's read cycle gets no hit from ECO 1, is replayed,
-  and then parks in the same way.
+* A lookup in S1 during the error update's read cycle gets no hit from
+  ECO 1, is replayed, and then parks as a miss after the error update.

@@ -68,10 +68,14 @@ diff -ruN a/model/walker_messages.m eco1/model/walker_messages.m
    assert data.meta = line[l].meta "line used another metadata line";
    assert data.epoch >= line[l].epoch "line used metadata read before an invalidate";
    assert !(eco2() & data.failed) "eco 2 line used the data of an error fill";
-@@ -225,8 +232,12 @@
+@@ -224,9 +231,15 @@
+   if update_busy & entry[update_entry].meta = m then
      cover "lookup meets its own tag update" true;
      update_installs := !entry[update_entry].stale & !(eco2() & entry[update_entry].failed);
-     if eco1() & (update_installs | !ECO1_INSTALL_GATE) then
+-    if eco1() & (update_installs | !ECO1_INSTALL_GATE) then
++    -- a waiter is left out, since it would leave an entry that the same
++    -- update may re-arm
++    if eco1() & !line[l].joined & (update_installs | !ECO1_INSTALL_GATE) then
 +      cover "lookup takes the way of its own tag update" true;
        complete_data(l, way[entry[update_entry].way].data);
      else
@@ -81,7 +85,7 @@ diff -ruN a/model/walker_messages.m eco1/model/walker_messages.m
        line[l].state := LINE_WAIT;
        line[l].eligible := true;
      end;
-@@ -255,6 +266,13 @@
+@@ -255,6 +268,13 @@
      end;
    end;
    if found then
@@ -95,7 +99,7 @@ diff -ruN a/model/walker_messages.m eco1/model/walker_messages.m
      if line[l].epoch > 0 & entry[match].stale then
        cover "line after an invalidate joins a stale entry" true;
      end;
-@@ -315,6 +333,7 @@
+@@ -315,6 +335,7 @@
        undefine line[l];
        line[l].state := LINE_IDLE;
        line[l].joined := false;
@@ -103,7 +107,7 @@ diff -ruN a/model/walker_messages.m eco1/model/walker_messages.m
      end;
      line[0].meta := 0;
      line[1].meta := second;
-@@ -445,6 +464,13 @@
+@@ -445,6 +466,13 @@
      way[w].tag := entry[e].meta;
      entry[e].state := ENTRY_INSTALLED;
    end;
@@ -117,7 +121,7 @@ diff -ruN a/model/walker_messages.m eco1/model/walker_messages.m
    update_busy := false;
    undefine update_entry;
  end;
-@@ -487,6 +513,7 @@
+@@ -487,6 +515,7 @@
    undefine line[drained];
    line[drained].state := LINE_DONE;
    line[drained].joined := false;
@@ -171,13 +175,15 @@ diff -ruN a/model/walker_pipeline.m eco1/model/walker_pipeline.m
    assert data.meta = line[l].meta "line used another metadata line";
    assert data.epoch >= line[l].epoch "line used metadata read before an invalidate";
    assert !(eco2() & data.failed) "eco 2 line used the data of an error fill";
-@@ -303,9 +314,23 @@
+@@ -303,9 +314,25 @@
    if update_read & entry[update].meta = m then
      cover "lookup meets its own tag update" true;
      installs := !entry[update].stale & !(eco2() & entry[update].failed);
 -    if eco1() & (installs | !ECO1_INSTALL_GATE) & !fill then
 -      complete_data(l, way[entry[update].way].data);
-+    if eco1() & (installs | !ECO1_INSTALL_GATE) then
++    -- a waiter is left out, since it would leave an entry that the same
++    -- update may re-arm
++    if eco1() & !line[l].joined & (installs | !ECO1_INSTALL_GATE) then
 +      if fill & ECO1_PORT_GATE then
 +        cover "hit on the update's way loses the data port" true;
 +        send_back(l);
@@ -197,7 +203,7 @@ diff -ruN a/model/walker_pipeline.m eco1/model/walker_pipeline.m
        send_back(l);
      end;
      return;
-@@ -349,6 +374,12 @@
+@@ -349,6 +376,12 @@
      end;
    end;
    if found then
@@ -210,7 +216,7 @@ diff -ruN a/model/walker_pipeline.m eco1/model/walker_pipeline.m
      if entry[match].state = ENTRY_INSTALLED then
        if line[l].joined then
          cover "replay misses and re-arms its own entry" true;
-@@ -421,6 +452,7 @@
+@@ -421,6 +454,7 @@
        line[l].state := LINE_IDLE;
        line[l].buffered := false;
        line[l].joined := false;
@@ -218,7 +224,7 @@ diff -ruN a/model/walker_pipeline.m eco1/model/walker_pipeline.m
      end;
      line[0].meta := 0;
      line[1].meta := second;
-@@ -538,6 +570,13 @@
+@@ -538,6 +572,13 @@
          way[w].tag := entry[u].meta;
          entry[u].state := ENTRY_INSTALLED;
        end;

@@ -30,17 +30,19 @@
      reset_registers();
    endfunction
  
-@@ -240,6 +251,21 @@
+@@ -240,6 +251,23 @@
      old_metadata.delete();
    endfunction
  
 +  // Lookup in S1. A hit, an update hit and a lost port count in HITS, and
 +  // a lost port or a replay sends the line back at once. The update is a
 +  // tag update of the line's own metadata line in its read cycle, and the
-+  // fill a metadata beat written in the same cycle.
++  // fill a metadata beat written in the same cycle. A waiter of an entry
++  // gets no update hit.
 +  function int resolve_lookup(bit hit, bit [1:0] hit_way, bit meets_update, bit [1:0] update_way,
-+                              bit update_stale, bit update_failed, bit fill, bit [1:0] fill_way);
-+    bit update_hit = revision >= 1 && meets_update && !update_stale;
++                              bit update_stale, bit update_failed, bit fill, bit [1:0] fill_way,
++                              bit waiter = 1'b0);
++    bit update_hit = revision >= 1 && meets_update && !waiter && !update_stale;
 +    bit [1:0] read_way = update_hit ? update_way : hit_way;
 +    if (!hit && !update_hit)
 +      return meets_update ? LOOKUP_REPLAY : LOOKUP_MISS;
@@ -68,7 +70,7 @@
    function automatic bit [511:0] at(bit [31:0] address);
      return svx_memory_image::read(address);
    endfunction
-@@ -127,6 +134,18 @@
+@@ -127,6 +134,20 @@
      if (beats[3].count != 2)
        failures++;
  
@@ -80,6 +82,8 @@
 +    expect_lookup("fill of the other pair", model.resolve_lookup(0, 0, 1, 2'd2, 0, 0, 1, 2'd1),
 +                  svx_ref_model::LOOKUP_UPDATE_HIT);
 +    expect_lookup("stale update", model.resolve_lookup(0, 0, 1, 2'd2, 1, 0, 0, 0),
++                  svx_ref_model::LOOKUP_REPLAY);
++    expect_lookup("waiter", model.resolve_lookup(0, 0, 1, 2'd2, 0, 0, 0, 0, 1),
 +                  svx_ref_model::LOOKUP_REPLAY);
 +    expect_lookup("error update", model.resolve_lookup(0, 0, 1, 2'd2, 0, 1, 0, 0),
 +                  svx_ref_model::LOOKUP_UPDATE_HIT);

@@ -33,7 +33,7 @@ diff -ruN eco1/model/walker_messages.m eco2/model/walker_messages.m
  
    -- eco 1 takes the update's way only when the update installs, false
    -- for the rule as first written
-@@ -410,6 +410,12 @@
+@@ -412,6 +412,12 @@
      if entry[e].stale then
        cover "metadata fill in flight at an invalidate" true;
      end;
@@ -46,7 +46,7 @@ diff -ruN eco1/model/walker_messages.m eco2/model/walker_messages.m
      w := entry[e].way;
      way[w].valid := false;
      undefine way[w].tag;
-@@ -458,7 +464,6 @@
+@@ -460,7 +466,6 @@
      rearm(e);
    elsif eco2() & entry[e].failed then
      entry[e].state := ENTRY_INSTALLED;
@@ -74,7 +74,7 @@ diff -ruN eco1/model/walker_pipeline.m eco2/model/walker_pipeline.m
    end;
  
    read_r: record
-@@ -385,6 +386,7 @@
+@@ -387,6 +388,7 @@
          cover "replay misses and re-arms its own entry" true;
        end;
        rearm(match);
@@ -82,7 +82,7 @@ diff -ruN eco1/model/walker_pipeline.m eco2/model/walker_pipeline.m
      end;
      wait_for(l, match);
      return;
-@@ -427,6 +429,7 @@
+@@ -429,6 +431,7 @@
      entry[free].way := victim;
      entry[free].count := 0;
      entry[free].stale := false;
@@ -90,7 +90,7 @@ diff -ruN eco1/model/walker_pipeline.m eco2/model/walker_pipeline.m
      undefine entry[free].failed;
      undefine entry[free].result_epoch;
      issue_read(free);
-@@ -564,7 +567,6 @@
+@@ -566,7 +569,6 @@
          rearm(u);
        elsif eco2() & entry[u].failed then
          entry[u].state := ENTRY_INSTALLED;
@@ -98,7 +98,7 @@ diff -ruN eco1/model/walker_pipeline.m eco2/model/walker_pipeline.m
        else
          way[w].valid := true;
          way[w].tag := entry[u].meta;
-@@ -581,11 +583,20 @@
+@@ -583,11 +585,20 @@
        undefine update_entry;
      end;
  

@@ -64,12 +64,12 @@
      if (!error || beat.policy != META_ERROR_WAITING) begin
        add_outcome(beat, metadata);
        if (old_metadata.exists(beat.meta_address[31:6]))
-@@ -257,7 +275,7 @@
-   // fill a metadata beat written in the same cycle.
+@@ -259,7 +277,7 @@
    function int resolve_lookup(bit hit, bit [1:0] hit_way, bit meets_update, bit [1:0] update_way,
-                               bit update_stale, bit update_failed, bit fill, bit [1:0] fill_way);
--    bit update_hit = revision >= 1 && meets_update && !update_stale;
-+    bit update_hit = revision >= 1 && meets_update && !update_stale && !(revision >= 2 && update_failed);
+                               bit update_stale, bit update_failed, bit fill, bit [1:0] fill_way,
+                               bit waiter = 1'b0);
+-    bit update_hit = revision >= 1 && meets_update && !waiter && !update_stale;
++    bit update_hit = revision >= 1 && meets_update && !waiter && !update_stale && !(revision >= 2 && update_failed);
      bit [1:0] read_way = update_hit ? update_way : hit_way;
      if (!hit && !update_hit)
        return meets_update ? LOOKUP_REPLAY : LOOKUP_MISS;
@@ -102,8 +102,8 @@
  
      // a lookup that meets its own tag update, which reserves way 2 in pair 1
      expect_lookup("update installs", model.resolve_lookup(0, 0, 1, 2'd2, 0, 0, 0, 0),
-@@ -144,7 +156,7 @@
-     expect_lookup("stale update", model.resolve_lookup(0, 0, 1, 2'd2, 1, 0, 0, 0),
+@@ -146,7 +158,7 @@
+     expect_lookup("waiter", model.resolve_lookup(0, 0, 1, 2'd2, 0, 0, 0, 0, 1),
                    svx_ref_model::LOOKUP_REPLAY);
      expect_lookup("error update", model.resolve_lookup(0, 0, 1, 2'd2, 0, 1, 0, 0),
 -                  svx_ref_model::LOOKUP_UPDATE_HIT);
