@@ -67,11 +67,8 @@ if {$step == "dump"} {
 
 # patch, placement and the nets to route again
 if {$step == "place"} {
-  read_views_corners {slow fast}
+  read_views slow
   read_db $start_db
-  set ::clock_tree_built 1
-  read_constraints $::env(FUNC_SDC)
-  set_propagated_clock [all_clocks]
   set db [ord::get_db]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -134,6 +131,18 @@ if {$step == "place"} {
   source $build_dir/eco_patch.tcl
   global_connect
 
+  # nets left without pins
+  set emptied 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net != "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+      dict unset touched $name
+      incr emptied
+    }
+  }
+  puts "eco: $emptied nets without pins taken away"
+
   # The new cells are legalized with every other cell locked. Each keeps a
   # free site on both sides, as in the routed repair, so that the router
   # finds access to its pins.
@@ -153,21 +162,8 @@ if {$step == "place"} {
   }
   check_placement -verbose
 
-  # Wires are taken off the nets whose pins changed and the nets of the
-  # cells beside the new ones. A neighbour keeps its clock net, which no
-  # patch changes, but a changed clock net (a new register on a leaf) is
-  # routed again.
-  proc eco_is_clock_net {net} {
-    if {[$net getSigType] == "CLOCK"} {
-      return 1
-    }
-    set driver [$net getFirstOutput]
-    if {$driver == "NULL"} {
-      return 0
-    }
-    set pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-    return [expr {$pin != "" && [llength [get_property $pin clocks]] > 0}]
-  }
+  # Wires are taken off the nets whose pins changed. The nets whose low
+  # wires cross a new cell follow in the routing step.
   set reroute [dict create]
   foreach name [dict keys $touched] {
     set net [$block findNet $name]
@@ -179,25 +175,6 @@ if {$step == "place"} {
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial]} {
         dict set reroute [$iterm getNet] 1
-      }
-    }
-  }
-  set reach [expr {int(0.3 * $dbu)}]
-  set beside 0
-  foreach inst $new_cells {
-    set box [$inst getBBox]
-    foreach other [$block getInsts] {
-      set obox [$other getBBox]
-      if {$other == $inst || [[$other getMaster] isBlock] || [$obox xMax] < [$box xMin] - $reach || [$obox xMin] > [$box xMax] + $reach
-          || [$obox yMax] < [$box yMin] - $reach || [$obox yMin] > [$box yMax] + $reach} {
-        continue
-      }
-      incr beside
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net != "NULL" && ![$net isSpecial] && ![eco_is_clock_net $net]} {
-          dict set reroute $net 1
-        }
       }
     }
   }
@@ -215,7 +192,7 @@ if {$step == "place"} {
     puts $out "[$box xMin] [$box yMin] [$box xMax] [$box yMax]"
   }
   close $out
-  puts "eco: [llength $new_cells] cells placed, [dict size $reroute] nets to route again, $beside cells beside the new ones"
+  puts "eco: [llength $new_cells] cells placed, [dict size $reroute] nets with changed pins to route again"
   write_def $build_dir/eco_placed.def.tmp
   file rename -force $build_dir/eco_placed.def.tmp $build_dir/eco_placed.def
   exit
