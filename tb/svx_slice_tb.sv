@@ -732,6 +732,17 @@ module svx_slice_tb;
     for (int i = 0; i < 120; i++)
       random_read($urandom_range(4) == 0 ? 0 : 2);
     wait_quiet();
+
+    // a burst starts in every 2 KB step of view 2, so the division of a first line by 480 is checked
+    // across the whole view
+    memory.latency_min = 1;
+    memory.latency_max = 8;
+    for (int step = 0; step < view_lines(2) / 32; step++) begin
+      read_at(2, 32 * step + $urandom_range(31), 0);
+      if (step % 64 == 63)
+        wait_quiet();
+    end
+    wait_quiet();
     check_counters();
   endtask
 
