@@ -957,6 +957,7 @@ module svx_slice_tb;
   task automatic run_errors();
     bit [31:0] packed_address;
     int line;
+    int meta_reads;
     bring_up(1'b0, 4'b0111);
 
     // enable 0: every beat DECERR, unsupported requests still SLVERR
@@ -1026,6 +1027,21 @@ module svx_slice_tb;
     wait_quiet();
     svx_memory_image::set_error(VIEW_META[0] + 32'(64 * 4), 1'b0);
     invalidate();
+
+    // a failed metadata read made stale by an invalidate is read again before its waiter replays
+    meta_reads = memory.meta_reads;
+    svx_memory_image::set_error(VIEW_META[0] + 32'(64 * 5), 1'b1);
+    memory.hold_meta = 1'b1;
+    read_at(0, 480 * 5 + $urandom_range(464), 0);
+    while (memory.outstanding_meta() == 0)
+      cycles(1);
+    invalidate();
+    svx_memory_image::set_error(VIEW_META[0] + 32'(64 * 5), 1'b0);
+    memory.hold_meta = 1'b0;
+    wait_quiet();
+    if (memory.meta_reads - meta_reads != 2)
+      fail($sformatf("a stale metadata read that failed was followed by %0d reads, expected 1",
+                     memory.meta_reads - meta_reads - 1));
 
     // writes: W after AW, W before AW, then each side held to four outstanding
     for (int i = 0; i < 4; i++)
