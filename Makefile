@@ -20,7 +20,7 @@ SYNTH_SCRIPTS := $(LIB)/hierarchy.tcl $(LIB)/synth.tcl $(LIB)/platform.tcl
 STAGE_SCRIPTS := $(LIB)/common.tcl $(LIB)/platform.tcl
 FLOORPLAN_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/floorplan.tcl $(LIB)/pdn.tcl $(LIB)/scan.tcl
 PLACE_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/place.tcl $(LIB)/scan_stitch.tcl $(LIB)/channel_repeaters.tcl
-CTS_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/cts.tcl $(LIB)/memory_clock.tcl $(LIB)/clock_balance.tcl
+CTS_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/cts.tcl $(LIB)/memory_clock.tcl $(LIB)/scan_stitch.tcl $(LIB)/clock_balance.tcl
 ROUTE_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/route.tcl
 FINISH_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/finish.tcl
 # FUNC_SDC_<level> can name another file for a level, for example one in

@@ -25,6 +25,13 @@ set_propagated_clock [all_clocks]
 
 attach_memory_clocks $memory_clocks
 
+# scan chains by leaf
+# The top's chains run through its partitions and keep their order.
+if {[llength $partitions] == 0} {
+  source $flow_dir/lib/scan_stitch.tcl
+  restitch_scan_by_leaf
+}
+
 if {[info exists clock_balance]} {
   attach_partition_clock_gates $partition_gates $clock_root_buffer
 }

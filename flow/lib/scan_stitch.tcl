@@ -355,3 +355,168 @@ proc stitch_scan_chains {chains} {
   close $out
   puts "scan: $latch_total lockup latches in all"
 }
+
+# chains by leaf
+# The placement stitches each branch in bands, before the tree exists, and
+# the tree then splits a branch into leaves of about twenty flops. A band
+# crosses a leaf several times, and every hop onto a later leaf needs hold
+# buffers in front of its scan input. Once the tree is built, the flops of
+# each run between lockup latches are stitched again leaf by leaf, with the
+# run's first and last flops kept, so that its latches and ports stay as
+# they are.
+proc scan_driver {net} {
+  for {set depth 0} {$depth < 50 && $net != "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# Buffers that drove only scan inputs are left without loads, and go. The
+# nets are held by name, since one can be reached twice.
+proc remove_unloaded_buffers {names} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {[llength $names] > 0} {
+    set net [$block findNet [lindex $names 0]]
+    set names [lrange $names 1 end]
+    if {$net == "NULL" || [$net getBTermCount] > 0 || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set driver [lindex [$net getITerms] 0]
+    set inst [$driver getInst]
+    if {![$driver isOutputSignal] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    if {$input != "NULL"} {
+      lappend names [$input getName]
+    }
+  }
+  return $removed
+}
+
+proc leaf_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  return [expr {$net == "NULL" ? "" : [$net getName]}]
+}
+
+proc restitch_run {run} {
+  set head [lindex $run 0]
+  set tail [lindex $run end]
+  set leaves {}
+  foreach inst [lrange $run 1 end-1] {
+    dict lappend leaves [leaf_of $inst] [list [$inst getName] {*}[centre [$inst getBBox]]]
+  }
+  set path [order_branches $leaves [centre [$head getBBox]]]
+
+  # the head's leaf first and the tail's leaf last
+  set first {}
+  set middle {}
+  set last {}
+  foreach item $path {
+    set leaf [lindex $item 3]
+    if {$leaf == [leaf_of $head]} {
+      lappend first [lindex $item 0]
+    } elseif {$leaf == [leaf_of $tail]} {
+      lappend last [lindex $item 0]
+    } else {
+      lappend middle [lindex $item 0]
+    }
+  }
+  set block [ord::get_db_block]
+  set order [list $head]
+  foreach name [concat $first $middle $last] {
+    lappend order [$block findInst $name]
+  }
+  lappend order $tail
+
+  set freed {}
+  set previous $head
+  foreach inst [lrange $order 1 end] {
+    set si [$inst findITerm SI]
+    set net [[$previous findITerm QN] getNet]
+    if {[$si getNet] != $net} {
+      lappend freed [[$si getNet] getName]
+      $si disconnect
+      $si connect $net
+    }
+    set previous $inst
+  }
+  return $freed
+}
+
+proc leaf_changes {run} {
+  set changes 0
+  foreach from [lrange $run 0 end-1] to [lrange $run 1 end] {
+    incr changes [expr {[leaf_of $from] != [leaf_of $to]}]
+  }
+  return $changes
+}
+
+proc restitch_scan_by_leaf {} {
+  set block [ord::get_db_block]
+  set before 0
+  set after 0
+  set freed {}
+  foreach bterm [lsort -command compare_names [$block getBTerms]] {
+    if {![regexp {^scan_out\[[0-9]+\]$} [$bterm getName]]} {
+      continue
+    }
+
+    # the chain from scan_out back to scan_in, cut at the lockup latches
+    set runs {}
+    set run {}
+    set inst [scan_driver [$bterm getNet]]
+    while {$inst != ""} {
+      set master [[$inst getMaster] getName]
+      if {[regexp {^DLL} $master]} {
+        lappend runs $run
+        set run {}
+        set inst [scan_driver [[$inst findITerm D] getNet]]
+      } elseif {[regexp {^SDF} $master]} {
+        set run [linsert $run 0 $inst]
+        set inst [scan_driver [[$inst findITerm SI] getNet]]
+      } else {
+        break
+      }
+    }
+    lappend runs $run
+
+    foreach run $runs {
+      incr before [leaf_changes $run]
+      if {[llength $run] > 3} {
+        lappend freed {*}[restitch_run $run]
+      }
+    }
+  }
+
+  # changes counted again on the new chains
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_out\[[0-9]+\]$} [$bterm getName]]} {
+      continue
+    }
+    set previous ""
+    set inst [scan_driver [$bterm getNet]]
+    while {$inst != "" && [regexp {^(SDF|DLL)} [[$inst getMaster] getName]]} {
+      set latch [regexp {^DLL} [[$inst getMaster] getName]]
+      if {!$latch && $previous != "" && [leaf_of $inst] != [leaf_of $previous]} {
+        incr after
+      }
+      set previous [expr {$latch ? "" : $inst}]
+      set inst [scan_driver [[$inst findITerm [expr {$latch ? "D" : "SI"}]] getNet]]
+    }
+  }
+  set removed [remove_unloaded_buffers $freed]
+  puts "scan: leaf changes along the chains $before before and $after after stitching by leaf, $removed buffers removed"
+}
