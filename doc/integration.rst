@@ -389,8 +389,7 @@ pending list or in the project's own measurements.
   figure through a memory, and power and drop, are estimates.
 * No revision has been built through the flow yet, so the hand-off of R12
   holds ``base`` alone. The revision path of ``make handoff`` was run once
-  with R12's walker standing in for that of ``eco1``. Its views matched the
-  base's, except that the walker's SDC listed two derate lines in another
-  order, which the timer does not keep stable.
+  with R12's walker and top GDS standing in for those of ``eco1``, and its
+  views matched the base's byte for byte.
 * The timing models give the functional mode alone. A chip-level scan
   shift analysis must use the netlists with the ``shift`` SDC.
