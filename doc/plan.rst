@@ -582,6 +582,25 @@ only 2.7 ps (a static timing session on ``6_final.odb`` with its SPEF,
 recorded in the run record of the functional ECOs' benches). The coalescing
 loop itself is not lengthened by ECO 1.
 
+The RTL change is kept in ``eco/eco1/rtl.patch``. Every register keeps its
+name, and no register is added.
+
+======================== ====================================================
+File                     Change
+======================== ====================================================
+``svx_walker_miss.sv``   New output ``update_match``: the S1 compare
+                         ``compare_line`` masked with ``update_onehot`` and
+                         with the complement of ``entry_stale``, reduced by OR.
+``svx_walker_lookup.sv`` New input ``update_match`` and the term
+                         ``update_way_hit = s1_lookup & !s1_member &
+                         update_read & update_match``. It is ORed into
+                         ``s1_hit``, and ``update_way`` gated by it is ORed
+                         into the two bits of ``s1_way``, which drive the data
+                         pairs' address and enable, ``s1_port_lost`` and the
+                         S2 registers.
+``svx_walker.sv``        The net ``update_match`` between the two.
+======================== ====================================================
+
 The lookup of line X, with the update of X's metadata line reading its tag
 word in cycle t:
 
@@ -643,6 +662,30 @@ waiter's command has left the walker. The parked line then allocates a new
 entry and reads the metadata line again, so its metadata read may reach the
 master AR channel before the old waiters' beats leave on the slave R
 channel.
+
+The RTL change is kept in ``eco/eco2/rtl.patch``. The only new register is
+``meta_error`` in ``u_regs``, a plain register on the walker's core clock
+without a leaf gate and with a synchronous reset, like the register block's
+others.
+
+======================== ====================================================
+File                     Change
+======================== ====================================================
+``svx_walker_regs.sv``   New register ``meta_error``: set while the input
+                         ``status_meta_error`` is 1, else cleared by a write
+                         to ``STATUS`` with ``reg_wdata[1]`` set. STATUS bit 1
+                         reads it instead of that input.
+``svx_walker.sv``        ``status_meta_error`` is driven with
+                         ``fill_valid & (fill_resp != 0)`` instead of 0.
+``svx_walker_miss.sv``   ``update_install`` also requires the head entry's
+                         ``entry_result`` clear. ``update_rearm`` is written
+                         as ``update_write`` and (stale or ``invalidate``),
+                         the same function as before, so an error update
+                         still installs its entry. ``update_match`` also
+                         masks with the complement of ``entry_result``.
+``svx_walker_offset.sv`` ``s3_error`` no longer takes ``s2_error_replay``,
+                         which goes into ``s3_zero`` instead.
+======================== ====================================================
 
 A failed read meets other requests as follows.
 

@@ -19,8 +19,24 @@ if {[info exists clock_balance]} {
   set partition_gates [detach_partition_clock_gates]
 }
 
+# clock trunks
+# A level with trunks gets its tree built below them, and every gated net
+# below a trunk must then be named, or it gets no tree.
+set tree_nets {}
+if {[info exists clock_trunks]} {
+  set roots {}
+  foreach clock_port $clock_balance {
+    if {[lsearch -exact $clock_trunks $clock_port] >= 0} {
+      lappend roots {*}[build_clock_trunks $clock_port]
+    } else {
+      lappend roots [[[ord::get_db_block] findBTerm $clock_port] getNet]
+    }
+  }
+  set tree_nets [list -clk_nets [clock_tree_nets $roots]]
+}
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets {*}[expr {[info exists cts_args] ? $cts_args : {}}]
+  -sink_clustering_enable -repair_clock_nets {*}$tree_nets {*}[expr {[info exists cts_args] ? $cts_args : {}}]
 set_propagated_clock [all_clocks]
 
 attach_memory_clocks $memory_clocks
@@ -38,7 +54,7 @@ if {[info exists clock_balance]} {
 
 # electrical repair of the tree
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_nets {*}[expr {[info exists clock_max_wire_length_um] ? [list -max_wire_length $clock_max_wire_length_um] : {}}]
 detailed_placement
 
 # branch balancing
