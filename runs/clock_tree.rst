@@ -230,3 +230,86 @@ three failing endpoints are ``fill_valid[0]``, ``fill_valid[1]`` and
 ``u_slave_r.u_gate_skid``'s enable. Whether the ``fill_valid`` registers now
 meet the port skew limit after routing is measured only by the next
 sign-off of the top.
+
+Trunks by strip and clock wires measured on the new grid (K12 to K17)
+---------------------------------------------------------------------
+
+S20 of the top (R12's data) failed the port skew at ``fill_valid[3]``, and
+the clock-level script found the walker's registers 48 ps ahead of the
+top's at SS. Both have one cause in the tree and one in its estimate.
+
+The 16 registers at the north-east root boxes (``cmd_valid[2:3]``,
+``fill_valid[2:3]``, ``bank_rst_n[2:3]`` and the hold-off counts of banks 2
+and 3) hang on a branch that the tree builder laid down the channel beside
+bank 2 to a buffer in the south strip and back up: ``clkbuf_3_7_0`` at
+(346, 183) drives ``clkbuf_4_15_0`` at (346, 25), whose net climbs 160 um on
+M5 to a repeater in the north strip. The partitions fill the middle of the
+die, so a branch point there is legalized into one strip or the other. At
+FF these registers read 344 to 368 ps in S20's data, against 280 to 300 ps
+for the rest of the top.
+
+The estimate hid it. On R12's extraction (``scripts/clock_wire_rc.py`` on
+its routed DEF and SPEF), the 39 clock nets of 40 um or more read 25.6
+ohm/um and 0.171 fF/um, against the 18 ohm/um and 0.12 fF/um taken on the old
+grid. With R12's tree and both estimates, the clock pin of ``cmd_valid[0]``
+and of ``cmd_valid[2]`` read at FF:
+
+============================ ============== ==============
+Parasitics                   cmd_valid[0]   cmd_valid[2]
+============================ ============== ==============
+estimate, 18 ohm/um, 0.12 fF 272.0 ps       304.1 ps
+estimate, 26 ohm/um, 0.17 fF 307.1 ps       394.2 ps
+global routes                318.4 ps       374.3 ps
+extracted (S20)              308.8 ps       389.7 ps
+============================ ============== ==============
+
+R13's tree, read again with the measured figures, puts the walker 54 ps
+ahead of the top's registers at SS and the top's branches over 56 ps there,
+as S20 measured on R12 (48 ps).
+
+The top now gives each strip's sinks of ``core_clk`` a trunk buffer of its
+own before the tree is built, builds the tree below the trunks, repeats its
+wires every 60 um, and estimates them at 26 ohm/um and 0.17 fF/um. The
+probes ran the tree stage on R13's placement and partition views, in a
+folder of their own. The figures are the balance report's, in ps from the
+mean of the top's branches of 20 sinks or more, SS late and FF early:
+
+===== ================================ ============== =============== =============== ===== ==========
+Run   Tree and balance                 Top branches   Banks           Walker          Pads  Hold
+                                       SS / FF        SS / FF         SS / FF               buffers
+===== ================================ ============== =============== =============== ===== ==========
+R13   builder's tree, partitions at    504-560 /      -43 to -12 /    -54 / -27       361   64, -7.2 ps
+      FF (read at 26 ohm/um)           256-309        -1 to +13                             left
+K12   trunks, 0.155 fF/um, partitions  431-462 /      +46 to +70 /    -4 / +6         286   3,684
+      at FF                            230-253        +52 to +65
+K14   trunks, 0.17 fF/um, 60 um        559-581 /      -15 to -11 /    -5 / -1         446   3,788
+      repeats, all on the mean         284-304        +12 to +17
+K15   as K14, partitions at FF         441-471 /      +56 to +97 /    -17 / -7        227   2,284
+                                       229-249        +50 to +66
+K16   as K14, all at FF                550-606 /      -51 to -33 /    -4 / -1         480   79, -7.8 ps
+                                       295-304        -3 to +4                              left
+K17   as K14, 0.7 of FF and 0.3 of SS  598-630 /      -59 to -55 /    -50 / -23       530   4,358
+                                       305-323        -10 to -5
+===== ================================ ============== =============== =============== ===== ==========
+
+With the trunks the top's own tree is faster, and the banks' branches, fed
+over about 290 um of wire from the clock port to their mid-height clock
+pins, became the latest. Balanced at FF alone (K15 and K12), they then run
+50 to 100 ps after the top. K14 balances every branch, the partitions
+included, on the mean of the two corners, and puts every partition within
+17 ps of the top at both corners. It is the top's setting now. No tree
+stage has met both corners within 10 ps, because a wire's delay does not
+scale between corners and a buffer's does.
+
+Hold buffers rise from R12's 3,023 at the tree stage to K14's 3,788. R13's
+repair stopped after 64 buffers with 7.2 ps left (RSZ-0064), so its count
+does not compare. Before repair 701 of K13's 789 hold misses (K13 is K14
+without the 60 um repeats) were on paths from input ports, which the
+constraints time from the register nearest the mean clock arrival with no
+minimum delay, so every register that takes an input and lies after that
+register at FF needs a buffer. K16, balanced at FF alone, needed 79. The
+count falls only with a tighter spread at FF, which K16 pays for with 56 ps
+at SS.
+
+None of these trees is routed yet. The port skew and the clock levels of
+K14 are measured only by the next build of the top.

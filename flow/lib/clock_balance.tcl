@@ -406,3 +406,75 @@ proc read_partition_latencies {} {
   }
   return $latencies
 }
+
+# Clock trunks by strip
+# The partitions fill the middle of the die, and the tree builder's branch
+# points there are legalized into one strip or the other, whatever the side
+# of their sinks. In run R12 a branch to 16 registers of the north strip ran
+# down the channel beside bank 2 to a buffer in the south strip and back up,
+# 361 um of wire, and those registers reached sign-off 75 ps later than the
+# rest at FF. The sinks of each strip therefore get a trunk buffer of their
+# own before the tree is built.
+proc build_clock_trunks {clock_port} {
+  global clock_root_buffer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
+  set groups [dict create north {} south {}]
+  foreach iterm [[[$block findBTerm $clock_port] getNet] getITerms] {
+    if {!([$iterm isInputSignal] || [[$iterm getMTerm] getSigType] == "CLOCK")} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    dict lappend groups [expr {$y >= $middle ? "north" : "south"}] $iterm
+  }
+
+  set trunk_nets {}
+  foreach strip {north south} {
+    set sinks [dict get $groups $strip]
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set loads {}
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+      lappend loads [get_pins [balance_pin_name $iterm]]
+      lassign [$iterm getAvgXY] found px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set location [list [expr {double($x) / [llength $sinks] / $dbu}] [expr {double($y) / [llength $sinks] / $dbu}]]
+    set name clktrunk_${clock_port}_$strip
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $clock_root_buffer -load_pins $loads \
+      -location $location -buffer_name $name -net_name ${name}_net]]
+    # The tree builder skips a net whose driver it takes for a buffer of its
+    # own tree (CTS-0105), which an inserted buffer is marked as.
+    $buffer setSourceType NETLIST
+    lappend trunk_nets [[$buffer findITerm Y] getNet]
+    puts [format "clock trunk %s: %d sinks, placed at %.1f %.1f um" [$buffer getName] [llength $sinks] {*}$location]
+  }
+  return $trunk_nets
+}
+
+# The nets that the tree builder is given: the roots and every gated net
+# below them.
+proc clock_tree_nets {roots} {
+  set names {}
+  set pending $roots
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend names [$net getName]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [balance_is_gate [$inst getMaster]]} {
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output != "NULL"} {
+          lappend pending $output
+        }
+      }
+    }
+  }
+  return $names
+}

@@ -92,15 +92,13 @@ set pdn_pin_layer M9
 set min_route_layer M2
 set max_route_layer M7
 set clock_min_route_layer M4
-# On M4 and above the long clock wires extract lighter than the kit's M5
-# estimate of 0.172 fF/um: the 18 clock nets over 100 um of run G11 read
-# 0.121 fF/um and 17.8 ohm/um, the 15 over 150 um 0.114 fF/um. The trunk to
-# the root boxes' fill_valid registers, estimated 60 ps later than extracted,
-# was under-padded, and those registers reached the sign-off 82 ps ahead of
-# the port registers' mean at SS (run S13, limit 47.2 ps). The estimate takes
-# 0.12 fF/um and 0.018 kohm/um; the short leaf nets, which extract heavier,
-# lose a few ps alike.
-set clock_wire_rc {resistance 0.018 capacitance 0.12}
+# Clock wires are estimated at the figures that the extraction of run R12
+# gives over its 39 clock nets of 40 um or more (scripts/clock_wire_rc.py:
+# 25.6 ohm/um and 0.171 fF/um). At the 18 ohm/um and 0.12 fF/um taken on the
+# old grid, the estimate of R12's tree put a port register 37 ps and one
+# behind the longest branch 86 ps earlier at FF than the extraction; at these
+# figures they lie within 2 and 5 ps of it.
+set clock_wire_rc {resistance 0.026 capacitance 0.17}
 
 # placement
 # The test pins, held constant by the constraints, are freed while their
@@ -176,9 +174,23 @@ set unconstrained_allowed {}
 # top's registers there, which keeps hold across the partition pins where K8
 # had it. The registers of one upper tree net get a pad chain for each 20 um
 # cluster.
+#
+# With the trunks below, the top's own tree became faster than the banks'
+# branches, whose feed from the clock port to their mid-height clock pins is
+# about 290 um of wire. Balanced as before (partitions at the fast corner,
+# probe K15 after R13's placement), the banks' port registers ran 50 to 60 ps
+# after the top's at FF and 60 to 100 ps at SS. Every branch, partitions
+# included, is therefore delayed to the latest on the mean of the two
+# corners (probe K14): the top's main branches then spread over 26 ps at SS
+# and 22 ps at FF, and the banks and the walker lie within 25 ps of them at
+# both corners. The wires of the tree are repeated every 60 um, so that a
+# long branch is made of buffers that slow between corners as the rest do:
+# the feed of the south trunk, 200 um with one repeater, took 102 ps at FF.
 set cts_args {-no_insertion_delay}
 set clock_balance {core_clk ring_clk}
-set balance_corner {registers both partitions fast}
+set clock_trunks {core_clk}
+set clock_max_wire_length_um 60
+set balance_corner both
 set balance_pad_cell BUFx2_ASAP7_75t_L
 set balance_pad_drivers {4 BUFx4_ASAP7_75t_L 12 BUFx8_ASAP7_75t_L}
 set balance_pad_radius_um 20
