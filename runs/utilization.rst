@@ -106,12 +106,15 @@ U7    both    only memories whose write data misses hold move, and only when the
               lag halves
 U8    both    U7's rule with the scripts as committed, bank identical to U7
 G8    both    U8 to global routing, with the repair on global routes
+U9    walker  U8's rule with the setup bound at 0 ps in place of the margin, in
+              a copy of the scripts: no data memory moved, identical to U8
 ===== ======= ==================================================================
 
 The walker's data memories stay on their register leaves. They sit between
 the lookup, whose chip enable reaches them with 27.6 to 44.4 ps at SS, and
 the popcount, which leaves them with 20.3 to 78.0 ps, against a setup
-margin of 20 ps. Any earlier clock trades the one for the other::
+margin of 20 ps. Any earlier clock trades the one for the other, and no
+chain that halves their lag keeps the enable's slack above zero (U9)::
 
     Startpoint: u_lookup.s1_meta[2]$_DFF_P_
     Endpoint: u_lookup.g_data[0].u_data.u_macro
