@@ -114,7 +114,8 @@ The walker's data memories stay on their register leaves. They sit between
 the lookup, whose chip enable reaches them with 27.6 to 44.4 ps at SS, and
 the popcount, which leaves them with 20.3 to 78.0 ps, against a setup
 margin of 20 ps. Any earlier clock trades the one for the other, and no
-chain that halves their lag keeps the enable's slack above zero (U9)::
+chain that halves their lag keeps the setup slack into them above zero
+(U9)::
 
     Startpoint: u_lookup.s1_meta[2]$_DFF_P_
     Endpoint: u_lookup.g_data[0].u_data.u_macro
