@@ -743,6 +743,20 @@ module svx_slice_tb;
         wait_quiet();
     end
     wait_quiet();
+
+    // and first lines anywhere in a view of the largest length
+    write_register(8'h28, 32'h0000_0000);
+    write_register(8'h29, 32'h0000_5000);
+    write_register(8'h2b, 32'h4000_0000);
+    write_register(8'h2c, 32'h6000_0000);
+    write_register(8'h2a, 32'h00ff_ffff);
+    for (int i = 0; i < 1500; i++) begin
+      bit [47:0] offset = 48'({$urandom, $urandom} % (64'd480 * 64'hff_ffff));
+      noc.read(48'h5000_0000_0000 + 64 * offset + 48'($urandom_range(63)), 8'($urandom), 8'd0);
+      if (i % 64 == 63)
+        wait_quiet();
+    end
+    wait_quiet();
     check_counters();
   endtask
 
