@@ -57,6 +57,21 @@ walker's 152.1 um and four channels of 11.1 um, 519.7 um in all; with the
 bank's 157.7 um height and two strips of about 24 um the die is 524.0 x
 209.5 um, which is the required 2.5:1.
 
+The utilization target is measured on the floorplan database, where the
+core is sized for it: the synthesized netlist's cells with their scan
+flops, the taps and the macros, over the core area. It must lie within 2
+points of 46% in the bank and 48% in the walker. The cells that later
+stages add (clock tree cells, hold and repair buffers, lockup latches and
+port buffers) are reported beside it by kind, as growth, and are not held
+to the target. The die areas of the sign-off limits (bank 12,800 um2,
+walker 23,100 um2, top 110,300 um2) hold the outlines there.
+
+The sign-off's cell limit of each level is a ceiling on synthesis, set at
+twice the requirements' estimate (bank 38,000, walker 44,000, top 24,000
+cells), so its size check allows three times the estimate. The placed
+cells that ``make check-targets`` counts at each level are compared with
+the planned sizes of the table above, not with that limit.
+
 Sequence numbers
 ----------------
 
