@@ -25,7 +25,7 @@
      read_register(LINES, value);
      if (value != 32'(noc.beats))
        fail($sformatf("LINES reads %0d, %0d beats were returned", value, noc.beats));
-@@ -769,7 +770,7 @@
+@@ -783,7 +784,7 @@
          high = way == 2;
      endfunction
  
@@ -34,7 +34,7 @@
      function bit access(int meta, bit read_fails = 1'b0);
        int way;
        foreach (line[w])
-@@ -777,10 +778,11 @@
+@@ -791,10 +792,11 @@
            touch(w);
            return 1'b0;
          end
@@ -48,13 +48,15 @@
        return 1'b1;
      endfunction
    endclass
-@@ -1550,6 +1552,72 @@
+@@ -1584,6 +1586,86 @@
      check_counters();
    endtask
  
 +  // Two bursts wait on a metadata read that returns SLVERR. Every waiter returns zeros with OKAY and
 +  // counts as a zero line, no lookup hits, and a later line reads the metadata line again. STATUS
 +  // bit 1 is clear before the error, set after it, kept by a write of 0 and cleared by a write of 1.
++  // Then a stream meets the error update with the failed read in each coalescing entry in turn, and
++  // the line in S1 during its read cycle must not take the update's way.
 +  task automatic meta_error_steps();
 +    bit [31:0] meta_address = VIEW_META[0] + 32'd128;
 +    bit [31:0] value;
@@ -105,6 +107,18 @@
 +    if (value != 32'd0)
 +      fail($sformatf("STATUS reads %h after the flag was cleared", value));
 +
++    for (int entry = 0; entry < 8; entry++) begin
++      invalidate();
++      occupy_entries(entry, 2);
++      zero_lines = noc.zero_lines;
++      for (int burst = 0; burst < 3; burst++)
++        read_at(0, 960 + 16 * burst + 48 * entry, 15);
++      wait_quiet();
++      if (noc.zero_lines - zero_lines < 48)
++        fail($sformatf("entry %0d: %0d of the 48 lines of a failed metadata line returned zero lines",
++                       entry, noc.zero_lines - zero_lines));
++    end
++
 +    // the line read without the error
 +    svx_memory_image::set_error(meta_address, 1'b0);
 +    invalidate();
@@ -121,7 +135,7 @@
    task automatic run_update_hit();
      bring_up(1'b1, 4'b0001);
      update_hit_rounds();
-@@ -1581,7 +1649,10 @@
+@@ -1615,7 +1697,10 @@
        "backpressure": run_backpressure();
        "reorder": run_reorder();
        "miss_storm": run_miss_storm();
@@ -133,7 +147,7 @@
        "ring": run_ring();
        "core_reset": run_core_reset();
        "ring_reset": run_ring_reset();
-@@ -1593,6 +1664,7 @@
+@@ -1627,6 +1712,7 @@
        "first_cycle": run_first_cycle();
        "random": run_random();
        "update_hit": run_update_hit();
