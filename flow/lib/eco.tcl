@@ -335,11 +335,48 @@ for {set attempt 1} {1} {incr attempt} {
   }
   set net [get_nets -of_objects [get_pins $pin]]
   set net [$block findNet [get_full_name $net]]
-  if {$net == "NULL" || [$net getWire] == "NULL"} {
-    fail "detailed routing stopped at $pin, whose net has no wire to take off"
+  if {$net != "NULL" && [$net getWire] != "NULL"} {
+    puts "eco: routing again without the wires of [$net getName], for $pin"
+    odb::dbWire_destroy [$net getWire]
+    continue
   }
-  puts "eco: routing again without the wires of [$net getName], for $pin"
-  odb::dbWire_destroy [$net getWire]
+
+  # A pin whose own net was routed again can lose its access to a changed
+  # cell beside it (run R13 of the top: u_slave_r.skid_data[352]/D, whose
+  # hold buffer's net had no wire left to take off). The changed cells
+  # within 2 um move two sites further off, and every net on them and on
+  # the pin's cell is routed again.
+  set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+  set movers {}
+  foreach other [eco_neighbours [list $inst] 2.0] {
+    if {$other != $inst && [lsearch -exact $resized $other] >= 0} {
+      lappend movers $other
+    }
+  }
+  if {[llength $movers] == 0} {
+    fail "detailed routing stopped at $pin, with no wire to take off and no changed cell beside it"
+  }
+  global_route -start_incremental
+  set locked {}
+  foreach other [$block getInsts] {
+    if {[$other getPlacementStatus] == "PLACED" && [lsearch -exact $movers $other] < 0} {
+      $other setPlacementStatus LOCKED
+      lappend locked $other
+    }
+  }
+  foreach other $movers {
+    dpl::set_padding_inst $other 2 2
+  }
+  detailed_placement
+  foreach other $locked {
+    $other setPlacementStatus PLACED
+  }
+  set destroyed 0
+  foreach other [concat $movers [list $inst]] {
+    incr destroyed [eco_destroy_inst_wires $other 1]
+  }
+  global_route -end_incremental -allow_congestion
+  puts "eco: routing again after [llength $movers] changed cells beside $pin moved off, wires of $destroyed nets taken off"
 }
 
 # Markers that the router leaves are routed once more without the wires of
