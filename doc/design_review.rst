@@ -160,4 +160,4 @@ specification, section ECO 1.
      - low
      - Misses and coalescing puts allocation, compare and attach in S1 and says that this loop keeps 100 ps of setup slack for ECO 1. The lookup pipeline and the ECO 1 section resolve the miss in S2 from the compare registered in S1, with a correction for an entry allocated by the line just ahead that is defined nowhere. Two misses to one line in S1 in c and c+1 give one read under both readings, but a pipeline model cannot be written from both. ECO 1's term does not enter that loop. It adds an input to the data pair's address and enable, which follow the tag compare late in S1, and no slack is given for that path.
      - One statement: the compare is made in S1 and registered, and S2 resolves the miss, with the S2 correction defined. The plan gives the slack that ECO 1's term meets on R12's routed base at SS: 77.1 ps from the tag macros to the data pairs' enable and 2.7 ps from the S1 line register through the valid-bit select, so the term must enter the enable beside the fill's term.
-     - static timing session on the base walker (functional ECO bench record), ``make coalescing-slack-eco1`` of the physical ECO
+     - static timing session on the base walker (Function of the walker's revisions, section Models and timing), ``make coalescing-slack-eco1`` of the physical ECO

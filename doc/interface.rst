@@ -371,8 +371,7 @@ In ECO 1 a lookup that takes the way of its own metadata line's tag update
 counts once in ``HITS``, and once more if it loses the data port and its
 replay hits. In ECO 2 a line that waited for a failed metadata read is
 counted in ``ZERO_LINES`` and not in ``ERROR_LINES``, and ``MISSES`` counts
-every read of a failed metadata line. ``HITS`` counts as in ECO 1, since a
-replay whose read failed is counted in no revision.
+every read of a failed metadata line. ``HITS`` is unchanged by ECO 2.
 
 Register timing
 ~~~~~~~~~~~~~~~
@@ -425,8 +424,7 @@ Case                                 Outcome
 Two lines of one metadata line miss  One metadata read; both lines wait for
 together                             it and then complete from the one fill.
 A lookup meets the tag update of its The lookup is replayed and then hits.
-own metadata line                    A replay whose metadata read failed is
-                                     not counted in ``HITS``.
+own metadata line
 A fill writes the way that a lookup  The lookup is replayed, so it never
 is reading, or takes the data port   uses another line's metadata.
 from any lookup

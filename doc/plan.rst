@@ -594,8 +594,8 @@ On the base's routed walker of run R12 at SS, the path from the tag macros
 to the data pairs' enable keeps 77.1 ps of setup slack, but the one from the
 S1 line register through the valid-bit select to the same enable keeps
 only 2.7 ps (a static timing session on ``6_final.odb`` with its SPEF,
-recorded in the run record of the functional ECOs' benches). The coalescing
-loop itself is not lengthened by ECO 1.
+recorded in Function of the walker's revisions, section Models and timing).
+The coalescing loop itself is not lengthened by ECO 1.
 
 The RTL change is kept in ``eco/eco1/rtl.patch``. Every register keeps its
 name, and no register is added.
