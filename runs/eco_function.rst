@@ -129,10 +129,16 @@ from the S1 registers, to the data macros' ``addr_in``, ``ce_in`` and
   u_lookup.g_tag[1].u_tag.u_macro/rd_out[26] ... u_lookup.g_data[1].u_data.u_macro/ce_in   77.1   slack (MET)
   u_lookup.s1_meta[0]$_DFF_P_/QN ... u_lookup.g_data[1].u_data.u_macro/ce_in                 2.7   slack (MET)
 
-A generic two-input gate count of the changed modules (Yosys ``synth``
-and ``abc -g``, not the kit's cells) gives about 48 gates for ECO 1 and 14
-gates and the flop for ECO 2 over ECO 1. These are estimates; the netlist
-of the physical ECO gives the figures that count.
+The flow's own synthesis of the walker (``make BUILD=... BUILD/svx_walker/synth.v``
+and ``BUILD/eco1/svx_walker/synth.v``, ``BUILD/eco2/svx_walker/synth.v``)
+gives 25,227 cells for the base, 25,248 for ``eco1`` and 25,272 for
+``eco2``, so 21 cells for ECO 1 and 24 for ECO 2, of which one flop. The
+flops keep their names, and the only new one is
+``u_regs.meta_error$_SDFFE_PN0P_``, a ``DFFHQNx1_ASAP7_75t_L`` like
+``u_regs.enable``. The eleven clock gates that synthesis inserts take new
+numbered names (``_43411_`` to ``_43421_`` in the base) in every netlist.
+These are counts before the physical ECO, whose netlist gives the figures
+that count.
 
 Not run
 -------
