@@ -129,6 +129,13 @@ from the S1 registers, to the data macros' ``addr_in``, ``ce_in`` and
   u_lookup.g_tag[1].u_tag.u_macro/rd_out[26] ... u_lookup.g_data[1].u_data.u_macro/ce_in   77.1   slack (MET)
   u_lookup.s1_meta[0]$_DFF_P_/QN ... u_lookup.g_data[1].u_data.u_macro/ce_in                 2.7   slack (MET)
 
+The register timing that the interface gives was counted once with a
+monitor added by hand to a copy of the ``eco2`` tree: from the ``ring_clk``
+edge at which the node flips its request toggle (the edge that takes byte
+11) to the ``core_clk`` edge at which ``reg_valid`` is sampled by the
+walker, all 639 accesses of the ``ring`` run took 4 edges. The simulation
+has no metastability, so the fifth edge is not seen.
+
 The flow's own synthesis of the walker (``make BUILD=... BUILD/svx_walker/synth.v``
 and ``BUILD/eco1/svx_walker/synth.v``, ``BUILD/eco2/svx_walker/synth.v``)
 gives 25,227 cells for the base, 25,248 for ``eco1`` and 25,272 for
