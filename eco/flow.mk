@@ -60,13 +60,22 @@ $(call eco_files,svx_walker/eco_placed.def): $(BUILD)/eco%/svx_walker/eco_placed
 	$(eco_env) ECO_STEP=place $(TIME) $(@D)/reports/eco_place.time $(OPENROAD) -log $(@D)/eco_place.log $(LIB)/functional_eco.tcl
 
 # routing of the changed nets
+# The nets that the router's markers name are routed again from the placed
+# DEF in the next pass, up to three passes; markers of the last pass stay for
+# the sign-off to judge.
 $(call eco_files,svx_walker/route.stamp): $(BUILD)/eco%/svx_walker/route.stamp: $(BUILD)/eco%/svx_walker/eco_placed.def FORCE
 	@$(call update_stamp,$< $(ECO_SCRIPTS))
 
 $(call eco_files,svx_walker/5_eco.odb): $(BUILD)/eco%/svx_walker/5_eco.odb: $(BUILD)/eco%/svx_walker/route.stamp
 	rm -f $(@D)/reports/5_eco.time
-	$(TIME) $(@D)/reports/5_eco.time $(PYTHON) $(LIB)/functional_eco.py hold --placed $(@D)/eco_placed.def --views $(@D)/eco_views.txt --cells $(@D)/eco_cells.txt --out $(@D)/eco_held.def
-	$(eco_env) ECO_STEP=route $(TIME) $(@D)/reports/5_eco.time $(OPENROAD) -log $(@D)/eco_route.log $(LIB)/functional_eco.tcl
+	rm -f $(@D)/eco_release.txt
+	for pass in 1 2 3; do \
+	  $(TIME) $(@D)/reports/5_eco.time $(PYTHON) $(LIB)/functional_eco.py hold --placed $(@D)/eco_placed.def --views $(@D)/eco_views.txt \
+	    --cells $(@D)/eco_cells.txt --release $(@D)/eco_release.txt --out $(@D)/eco_held.def || exit 1; \
+	  $(eco_env) ECO_STEP=route $(TIME) $(@D)/reports/5_eco.time $(OPENROAD) -log $(@D)/eco_route_$$pass.log $(LIB)/functional_eco.tcl || exit 1; \
+	  [ -s $(@D)/eco_release.new ] || break; \
+	  cat $(@D)/eco_release.new >> $(@D)/eco_release.txt; echo >> $(@D)/eco_release.txt; \
+	done
 	$(TIME) $(@D)/reports/5_eco.time $(PYTHON) $(LIB)/functional_eco.py join --placed $(@D)/eco_placed.def --routed $(@D)/eco_routed.def --out $(@D)/eco_joined.def
 	$(eco_env) ECO_STEP=save $(TIME) $(@D)/reports/5_eco.time $(OPENROAD) -log $(@D)/eco_save.log $(LIB)/functional_eco.tcl
 

@@ -937,6 +937,7 @@ def hold(arguments):
     parser.add_argument("--placed", required=True)
     parser.add_argument("--views", required=True)
     parser.add_argument("--cells", required=True, help="boxes of the new cells")
+    parser.add_argument("--release", help="nets that the router's markers named in an earlier pass")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(arguments)
     tech_lef = next(line.split("\t")[1] for line in Path(args.views).read_text().splitlines() if line.startswith("tech_lef\t"))
@@ -946,6 +947,9 @@ def hold(arguments):
     widths, rules = layer_widths(tech_lef, scale), rule_widths(head)
     boxes = [tuple(int(value) for value in line.split()) for line in Path(args.cells).read_text().splitlines() if line.strip()]
     reach = widths.get("M2", 0)
+    released = set()
+    if args.release and Path(args.release).is_file():
+        released = set(Path(args.release).read_text().split())
 
     # A net whose low wires cross a new cell would keep the router from its
     # pins, so it is routed again too.
@@ -954,7 +958,7 @@ def hold(arguments):
         routing = re.search(r"\s\+ (ROUTED|FIXED|COVER)\s", statement)
         if not routing:
             left.append(statement)
-        elif crosses(statement, boxes, reach):
+        elif net_name(statement) in released or crosses(statement, boxes, reach):
             left.append(statement[:routing.start()] + " ;")
             crossing += 1
         else:

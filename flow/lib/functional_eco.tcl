@@ -210,33 +210,30 @@ if {$step == "route"} {
   set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
   global_route -allow_congestion -verbose
 
-  detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  # The changed nets settle within a few rounds (the scratch eco1 held 4 to
+  # 7 markers from its fifth round to its 64th), so the rounds are cut to
+  # 20 and the markers are taken by another pass.
+  detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter 20 -verbose 1
 
-  # Markers that the router leaves are routed once more without the wires
-  # of the routed nets that they name, up to three times. A held net is not
-  # routed here, so a marker on it alone stays for the sign-off to judge.
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    set in [open $report_dir/5_eco_drc.rpt]
-    set report [read $in]
-    close $in
-    set markers [regexp -all {violation type} $report]
-    set destroyed 0
-    foreach {all name} [regexp -all -inline {net:(\S+)} $report] {
-      set net [$block findNet $name]
-      if {$net == "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
+  # The nets that markers name, held ones too, are listed for the next pass,
+  # which routes them again from the placed DEF.
+  set in [open $report_dir/5_eco_drc.rpt]
+  set report [read $in]
+  close $in
+  set named [dict create]
+  foreach {all name} [regexp -all -inline {net:(\S+)} $report] {
+    set net [$block findNet $name]
+    if {$net == "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
     }
-    puts "eco: $markers router markers, wires of $destroyed routed nets taken off"
-    if {$markers == 0 || $destroyed == 0} {
-      break
+    if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set named [$net getName] 1
     }
-    detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
   }
+  set out [open $build_dir/eco_release.new w]
+  puts -nonewline $out [join [dict keys $named] "\n"]
+  close $out
+  puts "eco: [regexp -all {violation type} $report] router markers, on [dict size $named] signal nets"
   write_def $build_dir/eco_routed.def.tmp
   file rename -force $build_dir/eco_routed.def.tmp $build_dir/eco_routed.def
   exit
