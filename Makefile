@@ -246,7 +246,13 @@ signoff:
 	  else echo "$$target: FAIL"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "make signoff: $$failed failed"; \
+	python3 scripts/stage_times.py --build $(BUILD) > $(SIGNOFF_OUT).stage_times.rst || failed=$$((failed + 1)); \
 	[ $$failed -eq 0 ]
+
+# wall time and peak memory of every stage run so far
+.PHONY: stage-times
+stage-times:
+	@python3 scripts/stage_times.py --build $(BUILD)
 
 include tb/bank.mk scripts/checks.mk scripts/scan.mk scripts/measure.mk ci.mk
 
