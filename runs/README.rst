@@ -95,6 +95,12 @@ S19   sign-off          walker  +0.9     0         +4.1   0        0   4,635
 S20   sign-off          top     +7.9     0         +8.8   0        0   4,363
 E4    routed repair     bank    +1.3     --        +10.0  --       0   --
 S21   sign-off          bank    +1.7     0         +9.9   0        0   2,575
+R13   placement         top     +11.6    0         --     --       --  3,641
+R13   clock tree        top     +10.4    0         -7.2   --       --  4,127
+R13   global route      top     -27.7    -76.5     -0.0   0        --  4,303
+R13   detailed route    top     +1.0     --        -6.7   0        0   --
+R13   routed repair     top     stopped  --        --     --       881 --
+K14   clock tree        top     +1.8     0         +6.8   --       --  4,237
 ===== ================= ======= ======== ========= ====== ======== === ==========
 
 Sign-off rows are signoff's own figures, at the slow corner for setup and
@@ -274,8 +280,25 @@ S20    ``signoff run`` in full on R12's top after its routed repair, in
 S21    ``signoff run`` in full on E4's bank, in E4's folder
 R13    ``make -j2 signoff`` in a clone of commit 91d2ed8 with R12's
        partition folders as its build cache (the bank's routed repair
-       built again, then the top from its floorplan); running when this
-       was written, no figures yet
+       built again, then the top from its floorplan), stopped at the end
+       of one session in the top's detailed routing and resumed from its
+       stamps in the next; its routed repair stopped with DRT-1231 after
+       one router round (881 markers)
+K12 to The top's tree stage of commit 2cddec4 and its variants on R13's
+K17    placement and partition views, in a folder of their own (Clock
+       trees and global routing); K14 is the setting committed, and the
+       tree stage of T14 repeated it exactly
+V1 to  global placement and the global router's resource table of the
+V5     top of R13's commit with variants of the partition views, in a
+       folder of their own (Routing and the first sign-off runs)
+T14    the top of commit 9c58d70 built by ``make`` from synthesis on R13's
+       partitions, which ``make -o`` kept; its first detailed routing was
+       killed by the kernel's memory limit beside the other runs, and the
+       second was running when this was written
+U1 to  the partitions' tree stage with the memory clocks and scan chains
+U9, G8 changed, on copies of R12's partitions (Utilization and its growth)
+C2     ``signoff run --only bench,mutants`` at every level after the
+       benches' new checks (Mutants)
 ====== ==============================================================
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for
