@@ -14,22 +14,31 @@ The routed bank of run R12 and the routed walker of R11 (which R12 took
 unchanged from its cache) are in `runs/svx_bank_final.png` and
 `runs/svx_walker_final.png`.
 
-The design is **not signed off**. Run R12, `make -j2 signoff` of commit
-e48a60f on R11's partition folders as build cache, built the bank again
-from its routed repair and the top from its floorplan. Both partitions
-pass `signoff` in full on it (S18 and S19). The top's routed repair
-stopped in its incremental global routing (GRT-0116) and was run again by
-hand with the script of commit bad446b, which lets that routing end over
-capacity and leaves the check to the detailed router; the rest ran as
-`make signoff` runs it. The top's sign-off, S20, passes setup (+7.9 ps at
-SS), hold (+8.8 ps at FF), the static drop on the new grid (1.49% on VDD,
-1.57% on VSS against 2%), routing, DRC and electrical. What the top still
-misses is the port skew at SS, TT and FF, from one register
-(`fill_valid[3]`, 49.6 ps after the mean at SS against 47.2 ps). The same
-run again with `--record` against the current pending rows (S20r) passed
-27 items and recorded the top's figures for the first time, leaving
-`clocks` and `macros` open as listed in `signoff/pending`. The RTL is
-frozen at commit 4267c1d (see RTL freeze in the slice specification).
+The design is **not signed off**. The last full build is R12, `make -j2
+signoff` of commit e48a60f on R11's partition folders: both partitions pass
+`signoff` in full on it (S18 and S19), and the top (S20) passes setup
+(+7.9 ps at SS), hold (+8.8 ps at FF), the static drop (1.49% on VDD,
+1.57% on VSS against 2%), routing, DRC and electrical, and misses the port
+skew at one register (`fill_valid[3]`, 49.6 ps after the mean at SS against
+47.2 ps). The cause is now found: a branch of the top's clock tree ran from
+the north strip down a channel to the south strip and back, 361 um of wire,
+and the tree's wire estimate, taken on the old power grid, read it 86 ps
+short at FF. The top's tree now has a trunk for each strip, repeats its
+wires every 60 um, estimates them at the figures measured on R12's
+extraction and balances every branch, the partitions included, on the mean
+of SS and FF (runs K12 to K17 in `runs/`). On estimates this puts every
+partition within 17 ps of the top's registers at both corners, against
+54 ps for R13's tree. No top with that tree has been routed and signed off
+yet: run T14 was in its detailed routing when this was written.
+
+R13, `make -j2 signoff` of commit 91d2ed8 with the bank's routed hold
+repair, routed its top in 71 minutes at 20.3 GB, and its routed repair then
+stopped with DRT-1231 on a pin whose access a changed cell beside it took;
+commit ae6a9fa moves such cells off and routes again. The functional
+revisions `eco1` and `eco2` are specified, reviewed, patched and verified at
+RTL, and their physical ECO is scripted on the routed walker; the hand-off
+views build with `make handoff`. The RTL is frozen at commit 4267c1d (see
+RTL freeze in the slice specification).
 
 ![routed top level, run R12](runs/svx_slice_final.png)
 
@@ -49,12 +58,12 @@ it. The placed top at the head of this page is R12's placement.
 | Sign-off verdict | SIGNOFF PASS | walker PASS, bank PASS, top FAIL: 27 passed, `clocks` (port skew) and `macros` open on their pending rows, `record` written for the first time (S20r; S20, against its commit's rows, failed routing, drc, electrical, slack and ir only on rows with nothing left under them) | runs S18, S19, S20 and S20r |
 | Placed cells | about 110,000 | bank 16,664 x 4, walker 30,212 and top 29,679 standard cells routed, without fill and taps (126,547 in all) | run R12, as `make check-targets` counts them at 6_final |
 | SLVT share of cells | at most 28% | bank 1.0%, walker 7.4%, top 0.4% | run S20's data (R12), `make check-targets` at 6_final |
-| Utilization | bank 46%, walker 48% | bank 48.8%, walker 50.9% after routing | run S20's data (R12), `make check-targets` at 6_final |
+| Utilization | bank 46%, walker 48% (+/- 2 points), measured at the floorplan | bank 45.5%, walker 48.1% at the floorplan; 48.8% and 50.9% after routing, the growth by kind in `runs/utilization.rst` | R12's data, `make check-targets` |
 | Channels between partitions | at most 12 um | 11.10 to 11.15 um | run S20's data (R12), `make check-targets` |
 | Top outline | 2.5:1 | 524.0 x 209.5 um (2.50:1) | run P1 |
 | Power at TT on the workload | (none) | bank 15.6 mW, walker 39.5 mW, top 119.7 mW with the partitions at their own runs' figures | runs S18, S19 and S20 |
 | Scan shift through every chain | every chain | top 16 of 16, walker 4 of 4 and bank 2 of 2 on R12's final netlists (the flops with the 50 ps clock to output delay of commit 5a73955) | `make scan-shift` on the data of S20 |
-| Mutants caught (top) | 26 of 30, 14 of 20 | passes | run S1 of the top |
+| Mutants caught | 26 of 30, 14 of 20 at each level | top 27 of 30 and 19 of 20, walker 29 of 30 and 20 of 20, bank 29 of 30 and 19 of 20; `eco1` and `eco2` walker 30 of 30 and 20 of 20 | runs C2 and the revisions' sign-off bench runs (`runs/eco_function.rst`) |
 | Line and branch coverage | 90% | passes at every level | runs S4, S3, S1 of the top, C2 |
 | Ring clock 200 MHz, setup at SS | 5000 ps | top +1,599.0 ps | run S11 of the top |
 | Standard-cell idle power against full load, TT | at most 15% | 4.55% (3.676 mW idle, 82.955 mW at full load) | `make measure-idle-power` on the data of S20 |
@@ -87,6 +96,11 @@ simulation.
 | `make model` | the two Murphi models of the miss path (needs rumur; outside CI) |
 | `make xcheck` | four-state simulation of the RTL (Icarus) |
 | `make check-targets` | SLVT share, utilization and channel widths (`CHECK_TARGETS_STAGE=6_final` for the routed levels) |
+| `make stage-times` | wall time and peak memory of every stage run so far |
+| `make sim-eco1`, `make sim-eco2` | every bench run on a revision's patched tree (`eco/`); `sim-eco1-before` and `sim-eco2-before` show the directed runs failing on the revision before |
+| `make model-eco1`, `make model-eco2` | the Murphi models with a revision's rules |
+| `make eco1`, `make eco2` | a revision's walker from the routed walker before it, by the functional ECO script |
+| `make handoff` | the views for chip integration (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode) of every level and revision built, into `build/handoff/` |
 | `make ci` | the CI checks |
 
 Tools: `signoff` (the project's sign-off command, which must be installed
@@ -109,75 +123,67 @@ The documents are in `doc/`, in reStructuredText.
 | Design review | review findings, fixes and the tests that cover them |
 | Model check of the miss path | the Murphi models, their properties and findings |
 | Timing constraints | port budgets, derates and timing exceptions |
+| Integration notes | pins by edge and layer, clocks and insertion delays, port budgets, power feed and drop shares, resets, scan chains, revisions and known limitations |
 
 ## Open items
 
 Every unmet sign-off item and target stands in `signoff/pending`. Beyond
 those:
 
-- The top's routed repair in R12 changed 584 cells (573 for timing, most
-  of them for hold at 612 endpoints, the worst at a scan input) and took the
-  wires off 5,582 nets, twice R11's. Its incremental global routing then
-  ended over capacity, which stopped the first try (GRT-0116); since
-  commit bad446b it may end so, and the detailed router cleared the
-  8,040 markers that followed in seven rounds. Where the overflow lay was
-  not reported, since the incremental routing writes no congestion report.
-- The top's grid of commit 6ab31f6 (M6 pairs every 7.2 um, M8 pairs every
-  6.25 um, four M9 sets in every 50 um, M8 and M9 2 um wide, the banks' M6
-  pairs centred on their pins' middle rows) meets the 2% share in S20.
-  The centred bank pairs and the M7 offset help mainly because the solver
-  lumps a bank's current at the middle row of its M5 pins, so that part
-  of the gain says less about the silicon than the rest.
-- The top's port skew fails in S20 at a single register, `fill_valid[3]`,
-  now the latest of 1,295 (49.6 ps at SS, 76.5 ps at FF), where R11's top
-  on the old grid passed at 44.1 ps with the same register the earliest.
-  Its arrival scales less from SS to FF than the others', so more of its
-  path is wire. What made it later is not known yet: R12's top differs
-  from R11's in its grid and in its repairs' setup margin, which moved its
-  placement. The tree's clock wire figures (0.12 fF/um, 0.018 kohm/um)
-  were taken from G11's extraction on the old grid, and R12's long clock
-  nets have not been measured against them. Across the partition
-  boundaries the clock levels fail more widely than in S16: the top's
-  registers sit 48 ps later on average than the walker's at SS, and the
-  walker's `u_issue.cmd_valid` is 106.4 ps from the top's `cmd_valid[2]`.
-  The top's tree is not yet balanced to the partitions' insertion delays
-  closely enough.
-- Flat timing misses hold at FF by 3.9 ps on 4 endpoints in R12 (S20's
-  data), one in each bank, from `fill_reg_data[367]` or `[431]` to
-  `u_line_high`'s write data. The bank's routed repair now repairs hold on
-  its extracted parasitics (commit 91d2ed8); on R12's bank it took the
-  bank's own hold at FF from +0.6 to +9.9 ps (E4, S21), and flat timing
-  with that bank in R12's place passes at +5.0 ps. No top has been built on
-  that bank yet: R13, `make -j2 signoff` of commit 91d2ed8 on R12's
-  partition folders, was running when this was written.
+- The top's new clock tree (trunks by strip, wires repeated every 60 um and
+  estimated at 26 ohm/um and 0.17 fF/um, every branch balanced on the mean
+  of SS and FF) is judged at the tree stage only (K14, and T14's tree stage,
+  which repeated it). It needs 3,788 hold buffers there, against R12's
+  3,023; before repair 701 of the 789 hold misses of K13 lay on paths from
+  input ports, which the constraints time from the register nearest the
+  mean clock arrival with no minimum delay. Balanced at FF alone (K16) it
+  needed 79, but spread 56 ps at SS. The port skew and the clock levels of
+  this tree after routing are not measured yet.
+- Flat timing has not been measured on a top built on the bank's routed
+  hold repair: R13's top stopped in its routed repair, and T14 was routing.
+- The partition views' covered top layer makes the global router take the
+  layer above out of its resources over the partition (probes V1 to V5 in
+  `runs/routing.rst`): M7 over the walker read 2,128,418 with the views as
+  written and 2,670,873 with the top layer lifted, and 2,458,546 with the
+  top layer given as drawn. The top still reads views without their top
+  layer (`svx_slice:macros`).
+- The top adds 13,738 cells to its netlist by R12's final database: 1,386
+  clock tree cells and balance pads, 5,440 hold buffers, 5,668 repair
+  and channel buffers, 30 scan and lockup cells
+  and 1,214 taps and others (`make check-targets` on R12's data). The hold
+  buffers are the share that a tree balanced to the partitions should cut;
+  K14's tree does not yet.
+- The utilization target is met where it is measured, at the floorplan;
+  the partitions grow 2.9 to 3.3 points after it. Clocking the bank's
+  memories from a gate leaf and restitching the chains by clock leaf cut
+  the bank's hold buffers at the tree stage from 1,306 to 182 (U1 to U8);
+  the walker's data memories cannot move without losing setup, and its
+  2,127 write-data hold buffers stay. No partition has been routed with
+  these changes.
+- `make signoff` has not yet ended as one command on one commit. R13's
+  routed repair stopped on DRT-1231 at a pin whose own net had no wire
+  left; the repair's retry now moves the changed cells beside such a pin
+  (commit ae6a9fa), which no run has exercised yet. With the tree,
+  scan and view changes since, the next full run rebuilds every level
+  from its clock tree (partitions about 4 to 5 hours each, the top about
+  3 hours).
+- Mutants that survive: in the top's draw, three root-gate enables and
+  hold-off counts, which only hold a clock gate open and which no port
+  shows (a bench that looks inside the design is refused by the sign-off's
+  design check); in the walker's base draw, one wait-buffer bit; in the
+  bank's draw, the low macro's write during a drain read and one stall
+  flag, which the bank's 4-deep queue never reaches. At a release the bank
+  would count only the slice bench, 25 of 30.
+- The revisions' gate-level simulation, the top's sign-off bench on the
+  revisions, and an `eco2` run that holds a metadata read across an
+  invalidate are not run yet.
 - The partition views carry no derate: a late cell derate of 1.5 set before
   the bank's slow model was written left the model unchanged, so the top's
   5% is applied once, and no path from a port runs through a memory in
   either partition, so the memories' extra 5% is not lost in the views
   (probes D1 and D2 in `runs/`).
-- `make signoff` has not yet ended as one command on one commit. R12 ran
-  it on commit e48a60f with R11's partition folders as cache, and it
-  stopped in the top's routed repair (GRT-0116); the repair was run again
-  by hand with commit bad446b's script, and the three sign-off runs and
-  the scripts were started by hand with the commands that `make signoff`
-  uses. The top's routing alone needs about 36 to 41 GB, so nothing else
-  of size can run beside it.
-- `measure-fails` was seen to fail each script only on stand-in data made
-  from placed databases. Flat timing was seen to pass once, at FF in
-  `func` on the E4 probe's data, and the IR share on S20's; the
-  clock-level script has not yet been seen to pass.
 - The scan shift simulation has no clock tree delays (its flops and latches
   get a 50 ps clock to output delay, the rest none), so it cannot show a
   missing lockup latch; the floorplan check counts them instead.
-- Mutants that survive: in the top's draw, root-gate enables, hold-off
-  counts and the walker's busy term, which only hold a clock gate open, and
-  the pseudo-LRU reset, which changes only the replacement order that the
-  interface does not specify; in the bank's draw, a write to the low macro
-  during a drain read and one stall flag, which the bank-level bench never
-  reaches.
 - The four-state simulation compiles a copy of two walker files in which
   Icarus-incompatible part-selects are rewritten.
-- The locked size limits give `cells` as twice the requirements' estimates
-  (bank 38,000 against 19,000, walker 44,000 against 22,000, top 24,000
-  against 12,000), so the synthesis size check is looser than the
-  specification's estimate.
