@@ -18,7 +18,7 @@ revision_tree = $(BUILD)/revisions/$(1)
 revision_target = $(or $(REVISION_TARGET_$(1)),$(call revision_tree,$(1)))
 eco_sdc = $(call revision_tree,$(1))/constraints/svx_walker_func.sdc
 eco_env = DESIGN=svx_walker BUILD_DIR=$(BUILD)/eco$*/svx_walker FUNC_SDC=$(call eco_sdc,eco$*) \
-  START_DB=$(ECO_START_eco$*)/6_final.odb ECO_THREADS=$(ECO_THREADS)
+  START_DB=$(ECO_START_eco$*)/6_final.odb ECO_THREADS=$(ECO_THREADS) ECO_PREFIX=eco$*
 
 # Revisions in the order that make signoff runs them, each walker ahead of
 # its top, whose levels check reads the walker's verdict, and the project's

@@ -702,6 +702,8 @@ def patch(arguments):
                     queue.append(old.drivers[net][0])
 
     write_patch(args, old, created, edits, removed_cells, positions, new_nets)
+    ends = [old_ends[key][:2] for key in changed if old_ends[key][0] != "port"] + [(flop, "D") for flop in flop_cells]
+    (Path(args.out) / "eco_ends.txt").write_text("".join(f"{plain(inst)}/{pin}\n" for inst, pin in ends))
     write_chains(args, chain_added)
     with (Path(args.out) / "frozen.toml").open("w") as out:
         out.write(f"# Written by flow/lib/functional_eco.py with the patch of {args.prefix}.\n[frozen]\nexcept = [\n")
@@ -967,7 +969,7 @@ def hold(arguments):
     total = int(match.group(1)) + len(held)
     head = head[:match.start()] + f"\nSPECIALNETS {total} ;" + match.group(2) + "\n    " + "\n    ".join(held) + "\nEND SPECIALNETS" + head[match.end():]
     Path(args.out).write_text(head + f"\nNETS {len(left)} ;\n    " + "\n    ".join(left) + "\n" + tail)
-    print(f"held nets {len(held)}, nets to route {len(left)}, of them {crossing} over the new cells")
+    print(f"held nets {len(held)}, nets to route {len(left)}, of them {crossing} over the new cells or named again")
 
 
 def join(arguments):

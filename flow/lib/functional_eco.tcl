@@ -67,7 +67,7 @@ if {$step == "dump"} {
 
 # patch, placement and the nets to route again
 if {$step == "place"} {
-  read_views slow
+  read_views_corners {slow fast}
   read_db $start_db
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -142,6 +142,46 @@ if {$step == "place"} {
     }
   }
   puts "eco: $emptied nets without pins taken away"
+
+  # hold at the changed end points
+  # A changed cone can be shorter than the old one, whose hold buffers went
+  # with it, and a new register can sit right behind an input port (the
+  # scratch eco2 read -13.9 ps at FF on its new register after routing).
+  # Each end point under the hold margin on the placement's estimates takes
+  # BUFx2 buffers on its pin, as the base's hold repair uses, while its
+  # setup keeps 50 ps.
+  set ::clock_tree_built 1
+  read_constraints $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+  set_estimated_rc
+  estimate_parasitics -placement
+  set prefix $::env(ECO_PREFIX)
+  set hold_buffers 0
+  foreach name [split [string trim [read [open $build_dir/eco_ends.txt]]] "\n"] {
+    set pin [get_pins -quiet $name]
+    if {$pin == ""} {
+      fail "eco: end point $name is not found by the timer"
+    }
+    while {[get_property $pin slack_min] < $hold_margin_ps && [get_property $pin slack_max] > 50} {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin -location $location \
+        -buffer_name ${prefix}_hold_$hold_buffers -net_name ${prefix}_hold_net_$hold_buffers]
+      set buffer [sta::sta_to_db_inst $buffer]
+      lappend new_cells $buffer
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial]} {
+          dict set touched [[$iterm getNet] getName] 1
+        }
+      }
+      incr hold_buffers
+      estimate_parasitics -placement
+    }
+    puts [format "eco: %s hold %.1f ps, setup %.1f ps" $name [get_property $pin slack_min] [get_property $pin slack_max]]
+  }
+  puts "eco: $hold_buffers hold buffers"
+  global_connect
 
   # The new cells are legalized with every other cell locked. Each keeps a
   # free site on both sides, as in the routed repair, so that the router
