@@ -17,9 +17,9 @@ memory inputs and output ports. Both netlists are simulated with two draws
 of 65,536 random patterns, in four kinds (even, mostly equal, mostly 0 and
 mostly 1), with every register output, memory output and input port a
 shared start point by name and ``scan_en`` and ``test_mode`` held at 0. An
-end point whose words differ has changed. Its cone is copied from the new
+end point whose values differ has changed. Its cone is copied from the new
 netlist back to the nets that already exist in the database with the same
-words. ABC proves each such match, and each unchanged end point that reads
+values. ABC proves each such match, and each unchanged end point that reads
 the new logic, before the patch is written. A match that fails is dropped
 and the patch made again. The gates of the old cones that no load reads any
 more are taken away.
@@ -31,12 +31,16 @@ copy of ``reports/scan_chains.txt`` says so.
 
 The placement step puts each new cell at the mean of the cells it meets and
 legalizes the new cells alone, every other cell locked, with one free site
-on each side. Wires are taken off the nets whose pins changed and the nets
+on each side. Each changed end point and new register is timed on the
+placement's estimates, and one under the 10 ps hold margin takes ``BUFx2``
+hold buffers on its pin. Wires are taken off the nets whose pins changed and the nets
 whose M1 or M2 wires cross a new cell, which would keep the router from its
 pins. The routing step reads the placed DEF with every other net made
 special and its wires made special wiring (each segment drawn out by its
 extension), so that the router keeps them as fixed shapes and routes only
-the nets without wires. Their wiring is then joined to the placed DEF, fill
+the nets without wires, in 20 rounds. The nets that its markers name are
+routed again from the placed DEF in a next pass, up to three passes. The
+new wiring is then joined to the placed DEF, fill
 is inserted by the base's ``finish.tcl``, and the views are written one
 corner a session by ``abstract.tcl``.
 
