@@ -210,12 +210,37 @@ moved (``make check-frozen-fails``), and the loop's slack script fails on
 the base with its period cut by 100 ps (30.2 ps, ``make
 coalescing-slack-fails``).
 
+First build of the real ``eco1``
+---------------------------------
+
+The RTL patches of both ECOs landed near the end of this work, and F4 is
+``make eco1`` on the tree that ``eco/revision.mk`` made from them. It first
+stopped in the patch step on a tag macro's output that the patch took as
+undriven: the macros' LEF names each bit of a bus as a pin of its own, so
+neither macro outputs nor macro inputs had been counted. With that mended,
+the patch found the 12 end points that the specification's term reaches
+(the four data pairs' ``ce_in`` and ``addr_in[0]``, and ``s2_hit``,
+``s2_way`` and ``s2_port_lost``), proved 434 matches and 346 unchanged end
+points, refuted 18, and added 116 cells for 110 taken away (0.38% of the
+walker's cells). The placement's estimates then gave::
+
+    eco: u_lookup.g_data[2].u_data.u_macro/ce_in hold 86.3 ps, setup -236.9 ps
+    eco: u_lookup.s2_hit$_DFF_P_/D hold 71.5 ps, setup -25.4 ps
+
+The copied gates keep the sizes that synthesis gave them, while the cones
+that they replace were sized and buffered by the base's repairs, and the
+data pairs' enable already had 2.7 ps in the base. The ECO flow has no setup
+repair of its new cells yet, so the real ``eco1`` cannot close as built.
+Its first routing pass had 518 nets to route and 622 markers half way
+through its first round when this record was written.
+
 Open and not run
 ----------------
 
-* The real patches of ECO 1 and ECO 2 (``eco/eco1``, ``eco/eco2``) had not
-  come, so neither revision has been built, proved or signed off from its
-  own RTL. The loop's slack on the real ``eco1`` is not known.
+* The new cells need a setup repair of their own (sizing and buffering of
+  the new cells alone, ahead of legalization) before the real ``eco1`` can
+  close. Neither real revision has been signed off, and the loop's slack on
+  the real ``eco1`` is not known.
 * Corner spacing against held wires (11 faults in F1, 23 in F2) is open.
   The held nets beside the new wires must be routed with them, at a cost
   that stays incremental.

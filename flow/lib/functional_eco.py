@@ -88,7 +88,10 @@ def read_lef_macros(paths, cells):
                 use = re.search(r"USE (\w+)", pin_body)
                 if use and use.group(1) in ("POWER", "GROUND"):
                     continue
-                (cell.outputs if direction and direction.group(1) == "OUTPUT" else cell.inputs).append(pin)
+                # A bus comes as one pin a bit, which the netlists name by bus.
+                side = cell.outputs if direction and direction.group(1) == "OUTPUT" else cell.inputs
+                if bit_base(pin) not in side:
+                    side.append(bit_base(pin))
             cells[name] = cell
 
 
