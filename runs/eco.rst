@@ -217,7 +217,9 @@ The RTL patches of both ECOs landed near the end of this work, and F4 is
 ``make eco1`` on the tree that ``eco/revision.mk`` made from them. It first
 stopped in the patch step on a tag macro's output that the patch took as
 undriven: the macros' LEF names each bit of a bus as a pin of its own, so
-neither macro outputs nor macro inputs had been counted. With that mended,
+neither macro outputs nor macro inputs had been counted. F1 to F3 ran
+before this was mended. Their patches reach no memory, and ``equiv``
+passed on them. With that mended,
 the patch found the 12 end points that the specification's term reaches
 (the four data pairs' ``ce_in`` and ``addr_in[0]``, and ``s2_hit``,
 ``s2_way`` and ``s2_port_lost``), proved 434 matches and 346 unchanged end
