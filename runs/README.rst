@@ -288,9 +288,10 @@ K12 to The top's tree stage of commit 2cddec4 and its variants on R13's
 K17    placement and partition views, in a folder of their own (Clock
        trees and global routing); K14 is the setting committed, and the
        tree stage of T14 repeated it exactly
-V1 to  global placement and the global router's resource table of the
-V5     top of R13's commit with variants of the partition views, in a
-       folder of their own (Routing and the first sign-off runs)
+V0 to  global placement and the global router's resource table of the
+V6     top of R13's commit with variants of the partition views and of the
+       flow that reads them, in a folder of their own (Routing and the
+       first sign-off runs)
 T14    the top of commit 9c58d70 built by ``make`` from synthesis on R13's
        partitions, which ``make -o`` kept; its first detailed routing was
        killed by the kernel's memory limit beside the other runs, and the

@@ -145,8 +145,10 @@ those:
   layer above out of its resources over the partition (probes V1 to V5 in
   `runs/routing.rst`): M7 over the walker read 2,128,418 with the views as
   written and 2,670,873 with the top layer lifted, and 2,458,546 with the
-  top layer given as drawn. The top still reads views without their top
-  layer (`svx_slice:macros`).
+  top layer given as drawn. A flow that reads the views so (V6) took more
+  than twice as long in global routing and had not ended after 40 minutes,
+  so the top still reads views without their top layer
+  (`svx_slice:macros`).
 - The top adds 13,738 cells to its netlist by R12's final database: 1,386
   clock tree cells and balance pads, 5,440 hold buffers, 5,668 repair
   and channel buffers, 30 scan and lockup cells
