@@ -233,8 +233,10 @@ The copied gates keep the sizes that synthesis gave them, while the cones
 that they replace were sized and buffered by the base's repairs, and the
 data pairs' enable already had 2.7 ps in the base. The ECO flow has no setup
 repair of its new cells yet, so the real ``eco1`` cannot close as built.
-Its first routing pass had 518 nets to route and 622 markers half way
-through its first round when this record was written.
+Its first routing pass routed 518 nets in 17 minutes at 7.5 GB on 4
+threads and ended with 5 markers on 4 nets. The second pass, with 520 nets,
+was stopped when this work ran out of time, so F4 reached neither fill nor
+sign-off.
 
 Open and not run
 ----------------
