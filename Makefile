@@ -228,20 +228,24 @@ clean-flow:
 
 # sign-off
 # Every level is built to GDS and judged, the partitions first, since the
-# top's run reads theirs. Each level's verdict is printed and the project's
-# own scripts run after them, whatever the verdicts.
+# top's run reads theirs, and then each revision of the walker with the top
+# that holds it. Each verdict is printed and the project's own scripts run
+# after them, whatever the verdicts.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_SCRIPTS := check-targets scan-shift measure
 
 .PHONY: signoff
 signoff:
 	$(MAKE) final abstracts
-	@failed=0; \
-	for level in $(LEVELS); do \
+	@mkdir -p $(SIGNOFF_OUT); \
+	failed=0; \
+	if $(MAKE) --no-print-directory $(ECO_REVISIONS) > $(SIGNOFF_OUT).revisions.log 2>&1; then echo "revisions $(ECO_REVISIONS): built"; \
+	else echo "revisions $(ECO_REVISIONS): FAIL, see $(SIGNOFF_OUT).revisions.log"; failed=$$((failed + 1)); fi; \
+	for level in $(LEVELS) $(ECO_SIGNOFF); do \
 	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT).$$level.log 2>&1 || failed=$$((failed + 1)); \
 	  echo "$$level: $$(tail -n 1 $(SIGNOFF_OUT).$$level.log)"; \
 	done; \
-	for target in $(SIGNOFF_SCRIPTS); do \
+	for target in $(SIGNOFF_SCRIPTS) $(ECO_SIGNOFF_SCRIPTS); do \
 	  if $(MAKE) --no-print-directory $$target CHECK_TARGETS_STAGE=6_final; then echo "$$target: pass"; \
 	  else echo "$$target: FAIL"; failed=$$((failed + 1)); fi; \
 	done; \
