@@ -71,6 +71,18 @@ it. The placed top at the head of this page is R12's placement.
 | Clock levels across boundaries | at most 47.2 ps | fails: 106.4 ps at the walker (its `u_issue.cmd_valid` to the top's `cmd_valid[2]`), 58.2 to 62.2 ps at banks 2 and 3 and 59.5 ps at bank 0 at SS; 107.2 ps at the walker and 63.8 to 67.5 ps at banks 2 and 3 at FF | `make measure-clock-levels` on the data of S20 |
 | IR share of each level | partition 1%, top 2%, top with a partition 3% | passes: top 1.49% on VDD and 1.57% on VSS, 1.96% with the walker, 1.77% with a bank; bank 0.20%, walker 0.39% | `make measure-ir-share` on the data of S20 |
 
+The revisions of the walker after netlist freeze stand as follows
+(`runs/eco_function.rst` and `runs/eco.rst`):
+
+| | `base` | `eco1` | `eco2` |
+|---|---|---|---|
+| Change | frozen RTL (4267c1d) | a lookup that hits the line whose tag update is being written proceeds instead of replaying | an SLVERR metadata read installs nothing, its waiters return zero lines, and STATUS bit 1 is set until cleared |
+| Bench, coverage, mutants (walker) | 12 of 12 runs, 99.5% lines, 98.9% branches, 29 of 30 and 20 of 20 | 12 of 12, 99.5%, 98.9%, 30 of 30 and 20 of 20 | 12 of 12, 99.5%, 98.9%, 30 of 30 and 20 of 20 |
+| Synthesized walker | 25,227 cells | 25,248 cells | 25,272 cells, one new flop |
+| Coalescing loop, setup at SS | +130.2 ps (R12's routed walker) | not reached (run F4 stopped in its second routing pass) | not built on the real patch |
+| Physical ECO | -- | F4: 12 end points, 116 cells added, 110 removed, none moved; 237 ps short of setup at the data pairs' enable on placement estimates | scratch patches only (F1 to F3) |
+| Sign-off | see above | not signed off | not signed off |
+
 Sign-off figures are `signoff`'s own, on extracted parasitics. The SRAM
 timing views are typical only and are derated by 10%, so every figure that
 passes through a macro is an estimate, and so are power and drop, which
@@ -176,9 +188,20 @@ those:
   bank's draw, the low macro's write during a drain read and one stall
   flag, which the bank's 4-deep queue never reaches. At a release the bank
   would count only the slice bench, 25 of 30.
+- The physical ECO of `eco1` on the real patch (F4) does not close: its
+  new gates leave the data memories' enable 237 ps short of setup on
+  placement estimates. The RTL record notes that the term must reach that
+  enable beside the fill's term, not behind the tag compare, where 2.7 ps
+  were left on the base; which way synthesis took is not traced yet, and
+  the ECO flow has no setup repair of new cells. Its incremental routing,
+  which holds every other net as fixed wiring, left corner-spacing faults
+  against the held wires on the scratch patches (11 in F1, 25 in F3). A
+  new cone that reads an input port's own net loads that port (F3: -7.9 ps
+  from `reg_write`). No revision is signed off, and `eco2` has been built
+  on a scratch patch only.
 - The revisions' gate-level simulation, the top's sign-off bench on the
   revisions, and an `eco2` run that holds a metadata read across an
-  invalidate are not run yet.
+  invalidate are not run yet. No hand-off views of a revision exist yet.
 - The partition views carry no derate: a late cell derate of 1.5 set before
   the bank's slow model was written left the model unchanged, so the top's
   5% is applied once, and no path from a port runs through a memory in
