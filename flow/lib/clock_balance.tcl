@@ -203,19 +203,24 @@ proc balance_pad {tag root_pins count} {
   }
 }
 
-proc balance_pad_chain {root_pins count} {
-  global balance_pad_cell balance_pad_drivers
+# The timer's pins of the given clock pins, and their centre in microns.
+proc balance_loads_centre {iterms} {
   set loads {}
   set x 0
   set y 0
-  foreach iterm $root_pins {
+  foreach iterm $iterms {
     lappend loads [get_pins [balance_pin_name $iterm]]
     lassign [$iterm getAvgXY] found px py
     set x [expr {$x + $px}]
     set y [expr {$y + $py}]
   }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set location [list [expr {double($x) / [llength $root_pins] / $dbu}] [expr {double($y) / [llength $root_pins] / $dbu}]]
+  return [list $loads [list [expr {double($x) / [llength $iterms] / $dbu}] [expr {double($y) / [llength $iterms] / $dbu}]]]
+}
+
+proc balance_pad_chain {root_pins count} {
+  global balance_pad_cell balance_pad_drivers
+  lassign [balance_loads_centre $root_pins] loads location
   set first $balance_pad_cell
   foreach {fanout cell} $balance_pad_drivers {
     if {[llength $root_pins] > $fanout} {
@@ -418,7 +423,6 @@ proc read_partition_latencies {} {
 proc build_clock_trunks {clock_port} {
   global clock_root_buffer
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2}]
   set groups [dict create north {} south {}]
   foreach iterm [[[$block findBTerm $clock_port] getNet] getITerms] {
@@ -435,16 +439,7 @@ proc build_clock_trunks {clock_port} {
     if {[llength $sinks] == 0} {
       continue
     }
-    set loads {}
-    set x 0
-    set y 0
-    foreach iterm $sinks {
-      lappend loads [get_pins [balance_pin_name $iterm]]
-      lassign [$iterm getAvgXY] found px py
-      set x [expr {$x + $px}]
-      set y [expr {$y + $py}]
-    }
-    set location [list [expr {double($x) / [llength $sinks] / $dbu}] [expr {double($y) / [llength $sinks] / $dbu}]]
+    lassign [balance_loads_centre $sinks] loads location
     set name clktrunk_${clock_port}_$strip
     set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $clock_root_buffer -load_pins $loads \
       -location $location -buffer_name $name -net_name ${name}_net]]

@@ -202,26 +202,30 @@ if {[lsearch -exact $eco_repairs timing] >= 0} {
 }
 
 # legalize and reroute
-# Only the resized cells may move, and the nets on them are routed again.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] == "PLACED" && [lsearch -exact $resized $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Only the given cells move, each keeping free sites on both sides.
+proc eco_legalize {movers sites} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] == "PLACED" && [lsearch -exact $movers $inst] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  foreach inst $movers {
+    dpl::set_padding_inst $inst $sites $sites
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
 
-# Each changed cell keeps a free site on both sides. Without padding, 139 of
-# the 238 changed cells of the top's run G12 abutted a neighbour after
-# legalization, and the router stopped on a scan input beside them that had
-# no access point left (DRT-1231).
-foreach inst $resized {
-  dpl::set_padding_inst $inst 1 1
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+# Only the resized cells move, each with a free site on both sides, and the
+# nets on them are routed again. Without padding, 139 of the 238 changed
+# cells of the top's run G12 abutted a neighbour after legalization, and the
+# router stopped on a scan input beside them that had no access point left
+# (DRT-1231).
+eco_legalize $resized 1
 # The nets of the changed cells are routed again, and so are the nets of
 # the cells beside them: the router keeps a routed net as it is, so a wire of
 # a neighbour that the moved cell now meets stays a marker to the end (run
@@ -357,20 +361,7 @@ for {set attempt 1} {1} {incr attempt} {
     fail "detailed routing stopped at $pin, with no wire to take off and no changed cell beside it"
   }
   global_route -start_incremental
-  set locked {}
-  foreach other [$block getInsts] {
-    if {[$other getPlacementStatus] == "PLACED" && [lsearch -exact $movers $other] < 0} {
-      $other setPlacementStatus LOCKED
-      lappend locked $other
-    }
-  }
-  foreach other $movers {
-    dpl::set_padding_inst $other 2 2
-  }
-  detailed_placement
-  foreach other $locked {
-    $other setPlacementStatus PLACED
-  }
+  eco_legalize $movers 2
   set destroyed 0
   foreach other [concat $movers [list $inst]] {
     incr destroyed [eco_destroy_inst_wires $other 1]
