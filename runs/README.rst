@@ -293,9 +293,11 @@ V6     top of R13's commit with variants of the partition views and of the
        flow that reads them, in a folder of their own (Routing and the
        first sign-off runs)
 T14    the top of commit 9c58d70 built by ``make`` from synthesis on R13's
-       partitions, which ``make -o`` kept; its first detailed routing was
-       killed by the kernel's memory limit beside the other runs, and the
-       second was running when this was written
+       partitions, which ``make -o`` was to keep; its detailed routing was
+       killed by the kernel's out-of-memory handler after 28 minutes at
+       19.1 GB beside other runs, and the second ``make`` rebuilt the bank
+       from synthesis instead (the top's synthesis stamp reaches the bank's
+       finish stamp, which no ``-o`` named) and was stopped; no routed top
 U1 to  the partitions' tree stage with the memory clocks and scan chains
 U9, G8 changed, on copies of R12's partitions (Utilization and its growth)
 C2     ``signoff run --only bench,mutants`` at every level after the

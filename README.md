@@ -28,8 +28,9 @@ wires every 60 um, estimates them at the figures measured on R12's
 extraction and balances every branch, the partitions included, on the mean
 of SS and FF (runs K12 to K17 in `runs/`). On estimates this puts every
 partition within 17 ps of the top's registers at both corners, against
-54 ps for R13's tree. No top with that tree has been routed and signed off
-yet: run T14 was in its detailed routing when this was written.
+54 ps for R13's tree. No top with that tree has been routed yet: run T14
+built it to the tree stage, and its detailed routing was killed by the
+kernel's out-of-memory handler beside other runs.
 
 R13, `make -j2 signoff` of commit 91d2ed8 with the bank's routed hold
 repair, routed its top in 71 minutes at 20.3 GB, and its routed repair then
@@ -152,7 +153,8 @@ those:
   needed 79, but spread 56 ps at SS. The port skew and the clock levels of
   this tree after routing are not measured yet.
 - Flat timing has not been measured on a top built on the bank's routed
-  hold repair: R13's top stopped in its routed repair, and T14 was routing.
+  hold repair: R13's top stopped in its routed repair, and T14's routing
+  was killed.
 - The partition views' covered top layer makes the global router take the
   layer above out of its resources over the partition (probes V1 to V5 in
   `runs/routing.rst`): M7 over the walker read 2,128,418 with the views as
