@@ -311,5 +311,29 @@ register at FF needs a buffer. K16, balanced at FF alone, needed 79. The
 count falls only with a tighter spread at FF, which K16 pays for with 56 ps
 at SS.
 
-None of these trees is routed yet. The port skew and the clock levels of
-K14 are measured only by the next build of the top.
+None of these trees is routed yet. T14 built K14's tree again by ``make``
+and routed it globally before its detailed routing was lost (Routing and
+the first sign-off runs). Read on the global routes (``estimate_parasitics
+-global_routing``, the top's and the partitions' branches as the balance
+report gives them), it does not hold the tree stage's figures:
+
+===== ================= ================= ================ ================
+Run   Top branches      Top branches      Banks            Walker
+      SS (ps)           FF (ps)           SS / FF          SS / FF
+===== ================= ================= ================ ================
+R13   515 to 565        267 to 291        -61 to +16 /     -66 / -32
+                                          -11 to +45
+T14   528 to 624        270 to 317        -48 to -27 /     -25 / -13
+                                          -11 to +8
+===== ================= ================= ================ ================
+
+The partitions lie closer to the top's registers than in R13, but the top's
+own branches spread over 96 ps at SS: the south strip's branches
+(``u_master_ar``'s gates, ``_24799_``) read 528 to 541 ps and the north
+strip's 600 to 624 ps. The south trunk's feed runs about 200 um down a
+channel on M5 and M7, whose figures are lighter than the 26 ohm/um and
+0.17 fF/um averaged over every clock net of 40 um or more, so the tree stage
+padded the north strip against a south strip that it read too late. The
+next step is to estimate the feeds at the long nets' own figures (R12's
+nets over 100 um read 17.3 ohm/um and 0.155 fF/um) or to balance once more
+on the global routes.

@@ -26,9 +26,11 @@ and the tree's wire estimate, taken on the old power grid, read it 86 ps
 short at FF. The top's tree now has a trunk for each strip, repeats its
 wires every 60 um, estimates them at the figures measured on R12's
 extraction and balances every branch, the partitions included, on the mean
-of SS and FF (runs K12 to K17 in `runs/`). On estimates this puts every
-partition within 17 ps of the top's registers at both corners, against
-54 ps for R13's tree. No top with that tree has been routed yet: run T14
+of SS and FF (runs K12 to K17 in `runs/`). On the tree stage's estimates
+this puts every partition within 17 ps of the top's registers at both
+corners, against 54 ps for R13's tree; read on the global routes of T14 the
+partitions are within 48 ps (R13: 66 ps), but the top's own branches spread
+over 96 ps at SS, so the tree is not finished. No top with that tree has been routed yet: run T14
 built it to the tree stage, and its detailed routing was killed by the
 kernel's out-of-memory handler beside other runs.
 
@@ -146,7 +148,11 @@ those:
 - The top's new clock tree (trunks by strip, wires repeated every 60 um and
   estimated at 26 ohm/um and 0.17 fF/um, every branch balanced on the mean
   of SS and FF) is judged at the tree stage only (K14, and T14's tree stage,
-  which repeated it). It needs 3,788 hold buffers there, against R12's
+  which repeated it). Read on T14's global routes, its top branches
+  spread over 96 ps at SS (the south strip early, R13's tree 50 ps), while
+  the partitions lie within 48 ps of the top's mean (R13: 66 ps); the
+  south trunk's long feed is lighter than the averaged clock wire figures.
+  It needs 3,788 hold buffers at the tree stage, against R12's
   3,023; before repair 701 of the 789 hold misses of K13 lay on paths from
   input ports, which the constraints time from the register nearest the
   mean clock arrival with no minimum delay. Balanced at FF alone (K16) it
