@@ -20,8 +20,13 @@ SYNTH_SCRIPTS := $(LIB)/hierarchy.tcl $(LIB)/synth.tcl $(LIB)/platform.tcl
 STAGE_SCRIPTS := $(LIB)/common.tcl $(LIB)/platform.tcl
 FLOORPLAN_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/floorplan.tcl $(LIB)/pdn.tcl $(LIB)/scan.tcl
 PLACE_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/place.tcl $(LIB)/scan_stitch.tcl $(LIB)/channel_repeaters.tcl
-CTS_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/cts.tcl $(LIB)/memory_clock.tcl $(LIB)/scan_stitch.tcl $(LIB)/clock_balance.tcl
+CTS_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/cts.tcl $(LIB)/memory_clock.tcl $(LIB)/scan_stitch.tcl
 ROUTE_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/route.tcl
+# The branch balancing is read only by the top, which balances its own tree
+# at the tree stage and again on its global routes, so it is stamped for the
+# top alone and work on it leaves the partitions' databases as they are.
+LEVEL_SCRIPTS_cts_svx_slice := $(LIB)/clock_balance.tcl
+LEVEL_SCRIPTS_route_svx_slice := $(LIB)/clock_balance.tcl
 FINISH_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/finish.tcl
 # FUNC_SDC_<level> can name another file for a level, for example one in
 # its build folder while the committed constraints are being changed.
@@ -102,7 +107,7 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/place.stamp
 
 # clock tree
 $(BUILD)/%/cts.stamp: $(BUILD)/%/3_place.odb FORCE
-	@$(call update_stamp,$< $(CTS_SCRIPTS) flow/$*/setup.tcl $(call CONSTRAINT_FILES,$*))
+	@$(call update_stamp,$< $(CTS_SCRIPTS) $(LEVEL_SCRIPTS_cts_$*) flow/$*/setup.tcl $(call CONSTRAINT_FILES,$*))
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/cts.stamp
 	rm -f $(@D)/reports/4_cts.time
@@ -110,7 +115,7 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/cts.stamp
 
 # routing
 $(BUILD)/%/route.stamp: $(BUILD)/%/4_cts.odb FORCE
-	@$(call update_stamp,$< $(ROUTE_SCRIPTS) flow/$*/setup.tcl $(call CONSTRAINT_FILES,$*))
+	@$(call update_stamp,$< $(ROUTE_SCRIPTS) $(LEVEL_SCRIPTS_route_$*) flow/$*/setup.tcl $(call CONSTRAINT_FILES,$*))
 
 $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/route.stamp
 	rm -f $(@D)/reports/5_1_grt.time

@@ -15,6 +15,12 @@ set_dont_use $dont_use_cells
 # global route
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
 global_route -congestion_report_file $report_dir/5_1_congestion.rpt -verbose
+# A level that balances its own tree balances it once more on the global
+# routes, whose clock wires the tree stage could only estimate.
+if {[info exists route_clock_balance] && $route_clock_balance} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  balance_clock_on_global_routes
+}
 save_stage 5_1_grt
 
 # repair on global routes
