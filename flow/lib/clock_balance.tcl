@@ -229,7 +229,7 @@ proc balance_pad_chain {root_pins count} {
   }
   for {set i 0} {$i < $count} {incr i} {
     incr ::balance_pad_count
-    set name clkpad_$::balance_pad_count
+    set name ${::balance_pad_prefix}_$::balance_pad_count
     set cell [expr {$i == 0 ? $first : $balance_pad_cell}]
     insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
       -buffer_name $name -net_name ${name}_net
@@ -258,9 +258,10 @@ proc balance_report {branches file} {
 # latest. A round adds as many pad buffers as fit the shortfall at the
 # corner's step, which is kept above one buffer's delay there so that no
 # branch overshoots.
-proc balance_clock {clock_port report} {
+proc balance_clock {clock_port report {parasitics placement}} {
   global balance_tolerance_ps balance_rounds
   set ::balance_pad_count 0
+  set ::balance_pad_prefix [expr {$parasitics == "global_routing" ? "clkpad_routes_${clock_port}" : "clkpad"}]
   set out [open $report w]
   puts $out "Clock $clock_port: branches before balancing"
   close $out
@@ -273,6 +274,13 @@ proc balance_clock {clock_port report} {
   # branches still padded in the last).
   set target_latest ""
   for {set round 1} {$round <= $balance_rounds} {incr round} {
+    # The legalizer of a session that has not placed yet has no rows, and a
+    # pad buffer's legal position divides by them (signal 8 in
+    # pointOffMacro), so it runs once before any pad goes in.
+    if {$parasitics == "global_routing"} {
+      global_route -start_incremental
+      detailed_placement
+    }
     set branches [balance_branches $clock_port]
     set arrivals {}
     set latest [dict create slow 0.0 fast 0.0 both 0.0]
@@ -317,11 +325,16 @@ proc balance_clock {clock_port report} {
       $round [dict get $latest slow] [dict get $latest fast] [dict get $latest both] \
       [dict get $target_latest slow] [dict get $target_latest fast] [dict get $target_latest both] $padded $::balance_pad_count]
     close $out
+    if {$padded > 0} {
+      detailed_placement
+    }
+    if {$parasitics == "global_routing"} {
+      global_route -end_incremental
+    }
     if {$padded == 0} {
       break
     }
-    detailed_placement
-    estimate_parasitics -placement
+    estimate_parasitics -$parasitics
   }
   set out [open $report a]
   puts $out "Clock $clock_port: branches after balancing"
@@ -472,4 +485,21 @@ proc clock_tree_nets {roots} {
     }
   }
   return $names
+}
+
+# Balancing on global routes
+# The tree stage estimates every clock wire at one figure a micron, but the
+# global router puts a long feed on the upper layers, whose resistance is
+# lower. In run T14 the south trunk's feed, about 200 um down a channel on
+# M5 and M7, left the south strip's branches 60 to 90 ps ahead of the north
+# strip's at SS on the global routes, where the tree stage had them level.
+# The branches are therefore balanced once more on the routed wires before
+# the routes are repaired.
+proc balance_clock_on_global_routes {} {
+  global clock_balance report_dir
+  estimate_parasitics -global_routing
+  set ::balance_partition_latency [read_partition_latencies]
+  foreach clock_port $clock_balance {
+    balance_clock $clock_port $report_dir/clock_balance_routes_$clock_port.txt global_routing
+  }
 }

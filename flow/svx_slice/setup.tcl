@@ -207,6 +207,14 @@ set eco_repairs {slew timing}
 # router markers).
 set route_hold_repair 1
 
+# The tree is balanced once more on the global routes. Read on them, K14's
+# tree had the south strip 60 to 90 ps ahead of the north at SS (run T14),
+# because the long feeds run on upper layers lighter than the tree stage's
+# estimate. On R12's tree the global routes read every branch 26 ps later
+# than its extraction at SS, give or take 6 ps, so their spread is what the
+# balance needs (probe K18).
+set route_clock_balance 1
+
 # clock tree and routing
 # Hold keeps 10 ps beyond the block's own analysis, because flat timing
 # across the levels reads hold inside a block a few ps worse.
