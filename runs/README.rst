@@ -101,6 +101,7 @@ R13   global route      top     -27.7    -76.5     -0.0   0        --  4,303
 R13   detailed route    top     +1.0     --        -6.7   0        0   --
 R13   routed repair     top     stopped  --        --     --       881 --
 K14   clock tree        top     +1.8     0         +6.8   --       --  4,237
+K18   global route      top     -45.2    -81.9     +5.1   0        --  4,382
 ===== ================= ======= ======== ========= ====== ======== === ==========
 
 Sign-off rows are signoff's own figures, at the slow corner for setup and
@@ -298,6 +299,11 @@ T14    the top of commit 9c58d70 built by ``make`` from synthesis on R13's
        19.1 GB beside other runs, and the second ``make`` rebuilt the bank
        from synthesis instead (the top's synthesis stamp reaches the bank's
        finish stamp, which no ``-o`` named) and was stopped; no routed top
+K18    the routing stage of commit 2e6ea28's top, to the end of its
+       global routing and repair, on T14's tree stage and R13's
+       partitions, in a folder of their own (Clock trees and global
+       routing); with it, R12's tree read on its global routes and on its
+       extraction (probe of the same name)
 U1 to  the partitions' tree stage with the memory clocks and scan chains
 U9, G8 changed, on copies of R12's partitions (Utilization and its growth)
 C2     ``signoff run --only bench,mutants`` at every level after the

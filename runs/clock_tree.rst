@@ -337,3 +337,55 @@ padded the north strip against a south strip that it read too late. The
 next step is to estimate the feeds at the long nets' own figures (R12's
 nets over 100 um read 17.3 ohm/um and 0.155 fF/um) or to balance once more
 on the global routes.
+
+Balancing again on the global routes (K18)
+------------------------------------------
+
+Before the tree can be balanced on the global routes, the global routes'
+estimate must hold against the extraction. R12's tree, read on R12's
+global routes and on the extraction of its routed database, gives every
+branch 26.1 ps later on the global routes at SS, with a standard deviation
+of 5.8 ps over its 51 branches, and 16.1 ps later at FF (4.7 ps). Only
+one branch differs by more than 10 ps from that offset: the one of 9
+registers whose wire ran north, south and north again (R12's port skew
+miss), which the global routes read 29 ps too late against the rest. The
+spread between branches, which is all that balancing needs, therefore
+holds on the global routes to about 6 ps, where the tree stage's wire
+estimate missed by 60 to 90 ps.
+
+The routing stage now balances the tree once more right after global
+routing (``route_clock_balance``). It reads the branches on the global
+routes, pads the early ones to the latest on the mean of SS and FF, as
+the tree stage does, and routes the pads' nets incrementally before the
+routes are repaired. A pad buffer needs the legalizer's rows, which a
+session that has not placed yet lacks (signal 8 in ``pointOffMacro`` on
+the first try), so the legalizer runs once before the pads go in.
+
+K18 ran the routing stage of commit 2e6ea28 to the end of its global
+routing and repair, on T14's tree stage and R13's partitions. Global
+routing took 3.5 minutes with no overflow (894,518 um). The balance
+took four rounds and 73 pads on ``core_clk`` (29 on ``ring_clk``):
+
+===== ============== ============== ============== ============
+Run   Top branches   Top branches   Banks and      Banks and
+      SS (ps)        FF (ps)        walker at SS   walker at FF
+===== ============== ============== ============== ============
+T14   528 to 624     270 to 317     -48 to -25     -13 to +8
+K18   612 to 642     311 to 328     -21 to +3      +1 to +11
+===== ============== ============== ============== ============
+
+The partition columns give each partition's mean register arrival against
+the mean of the top's registers. The top's branches now spread over 30 ps
+at SS and 17 ps at FF, and every partition lies within 21 ps of the top.
+The latest branch rose from 470.6 to 484.5 ps on the mean of the corners,
+because the pads load the nets above it.
+
+The repairs that follow in the same stage left setup at -45.2 ps on 3
+end points (``m_axi_rvalid`` to ``fill_valid[0]`` and ``fill_valid[1]``):
+the setup repair reached +10.2 ps, and the second electrical pass, which
+buffers the wires that legalization stretched, took it back. Hold needed
+304 buffers on the global routes and ended at +5.1 ps. The routed repair
+works on the extraction after detailed routing, as in R12, whose global
+routes read -14.4 ps. K18 was not routed in detail, because the
+partitions of R14 were routing beside it.
+
