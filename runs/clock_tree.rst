@@ -389,3 +389,24 @@ works on the extraction after detailed routing, as in R12, whose global
 routes read -14.4 ps. K18 was not routed in detail, because the
 partitions of R14 were routing beside it.
 
+The port registers' arrivals were read with ``scripts/clock_arrivals.tcl``
+(every register that a port reaches through logic, clock gates left out)
+and ``scripts/port_skew.py``. On R12's final database and extraction the
+script finds ``fill_valid[3]`` 45.8 ps after the mean at SS and 72.2 ps at
+FF, where the sign-off's ``clocks`` check of S20 read 49.6 and 76.5 ps, so
+it tracks the check to about 4 ps:
+
+===== ===================== ================== ==================
+Run   Parasitics            SS, from the mean  FF, from the mean
+===== ===================== ================== ==================
+R12   extraction            -33.5 to +45.8     -13.0 to +72.2
+T14   global routes         -51.1 to +46.5     -23.6 to +24.0
+K18   global routes         -13.3 to +18.4     -6.4 to +10.6
+===== ===================== ================== ==================
+
+K18's 1,292 port registers lie within 19 ps of their mean at both corners
+on the global routes, against the 47.2 ps limit and the 35 ps aimed at.
+With the global routes' spread of about 6 ps against extraction, the
+margin is expected to hold after detailed routing, but no K18 or R14 top
+has been extracted yet.
+
