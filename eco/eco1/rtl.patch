@@ -34,15 +34,18 @@
    output logic                update_read,
    output logic                update_write,
  
-@@ -116,6 +117,7 @@
+@@ -116,6 +117,10 @@
    logic         s1_hit;
    logic [1:0]   s1_way;
    logic         s1_port_lost;
++  (* keep *) logic tag_hit;
++  (* keep *) logic [1:0] tag_way;
++  (* keep *) logic [1:0] tag_read;
 +  logic         update_way_hit;
    logic [1:0]   s2_way;
  
    logic [127:0] valid_bits;
-@@ -251,9 +253,16 @@
+@@ -251,9 +256,23 @@
    end
  
    assign s1_set_valid = valid_bits[{s1_meta[4:0], 2'b00} +: 4];
@@ -56,12 +59,37 @@
 +  // would leave.
 +  assign update_way_hit = s1_lookup & !s1_member & update_read & update_match;
 +
-+  assign s1_hit = s1_lookup & (way_hit != 4'd0) | update_way_hit;
-+  assign s1_way[1] = way_hit[2] | way_hit[3] | (update_way_hit & update_way[1]);
-+  assign s1_way[0] = way_hit[1] | way_hit[3] | (update_way_hit & update_way[0]);
++  // The tag compare's hit, way and pair read are kept as in the base, so
++  // that the layout's ECO reuses their gates. The update's hit is ORed in
++  // after them, beside the fill at the data pairs' enable. The two never hit
++  // together (update_alone below).
++  assign tag_hit = s1_lookup & (way_hit != 4'd0);
++  assign tag_way[1] = way_hit[2] | way_hit[3];
++  assign tag_way[0] = way_hit[1] | way_hit[3];
++
++  assign s1_hit = tag_hit | update_way_hit;
++  assign s1_way = tag_way | (update_way & {2{update_way_hit}});
  
    // S2 line register; misses are resolved in S2 against the current tables
    always_ff @(posedge core_clk) begin
+@@ -346,7 +365,8 @@
+   always_comb begin
+     for (int p = 0; p < 2; p++) begin
+       pair_fill[p] = fill_valid & (fill_way[1] == p[0]);
+-      pair_read[p] = s1_hit & (s1_way[1] == p[0]);
++      tag_read[p] = tag_hit & (tag_way[1] == p[0]);
++      pair_read[p] = tag_read[p] | update_way_hit & (update_way[1] == p[0]);
+     end
+   end
+ 
+@@ -388,6 +408,7 @@
+   always_ff @(posedge core_clk) begin
+     if (core_rst_n && checks_on) begin
+       one_way_hit : assert (!s1_lookup || (way_hit & (way_hit - 4'd1)) == 4'd0);
++      update_alone : assert (!update_way_hit || way_hit == 4'd0);
+       credit_in_flight : assert (!credit_reg || flight_count != 9'd0);
+     end
+   end
 --- a/rtl/svx_walker_miss.sv
 +++ b/rtl/svx_walker_miss.sv
 @@ -27,6 +27,7 @@

@@ -271,6 +271,15 @@ def start_value(key):
     return words[0] | ((COMMON ^ rare16) << WIDTH) | (rare8 << 2 * WIDTH) | ((full ^ rare8b) << 3 * WIDTH)
 
 
+# A register's QN takes the complement of its Q word. The kit's scan flops
+# have QN alone, so words drawn for QN would make every compare of a register
+# with a memory output or a port unequal in the skewed kinds.
+def state_value(inst, pin):
+    if pin == "QN":
+        return MASK ^ start_value(f"state:{register_key(inst)}/Q")
+    return start_value(f"state:{register_key(inst)}/{pin}")
+
+
 def signatures(netlist, cells):
     values = {"const0": 0, "const1": MASK}
     for name, (direction, net) in netlist.ports.items():
@@ -296,7 +305,7 @@ def signatures(netlist, cells):
             master, pins = netlist.insts[inst]
             cell = cells[master]
             if cell.sequential or cell.clock_gate or pin not in getattr(cell, "compiled", {}):
-                values[current] = start_value(f"state:{register_key(inst)}/{pin}")
+                values[current] = state_value(inst, pin)
                 stack.pop()
                 continue
             missing = [pins[p] for p in cell.inputs if p in pins and pins[p] not in values]
@@ -401,9 +410,9 @@ def cone_lines(netlist, cells, nets, prefix, names, inputs, lines):
                 stack += [pins[p] for p in used]
                 lines.append((name, cell, pin, [(prefix, pins[p]) for p in used], used))
                 continue
-            key = f"state:{register_key(inst)}/{pin}"
+            key = f"state:{register_key(inst)}/{'Q' if pin == 'QN' else pin}"
         inputs.setdefault(key, f"s{len(inputs)}")
-        lines.append(f".names {inputs[key]} {name}\n1 1\n")
+        lines.append(f".names {inputs[key]} {name}\n" + ("0 1\n" if inst != "port" and pin == "QN" else "1 1\n"))
 
 
 def prove_equal(new, old, cells, pairs, folder):

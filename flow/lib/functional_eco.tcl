@@ -143,6 +143,121 @@ if {$step == "place"} {
   }
   puts "eco: $emptied nets without pins taken away"
 
+  set ::clock_tree_built 1
+  read_constraints $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+  set_estimated_rc
+  set prefix $::env(ECO_PREFIX)
+
+  # new cells at the centre of their pins
+  proc centre_new_cells {} {
+    global block dbu new_cells
+    for {set round 0} {$round < 10} {incr round} {
+      foreach inst $new_cells {
+        if {[regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
+          continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+          }
+          set own_net [expr {[$iterm isOutputSignal] || [string match "${::prefix}_*" [$net getName]]}]
+          foreach other [$net getITerms] {
+            if {[$other getInst] == $inst || (!$own_net && ![$other isOutputSignal])} {
+              continue
+            }
+            set box [[$other getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+          }
+        }
+        if {[llength $xs] > 0} {
+          set master [$inst getMaster]
+          set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2.0}]
+          set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2.0}]
+          $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        }
+      }
+    }
+  }
+
+  # setup of the new cells
+  # The copied gates keep the sizes that synthesis gave them, while the cones
+  # that they replace had been sized and buffered by the base's repairs (the
+  # data pairs' enable of eco1 read -236.9 ps without this). Every other
+  # cell and net is dont_touch, so that only the new cells are sized and
+  # only their own nets buffered.
+  centre_new_cells
+  estimate_parasitics -placement
+  set own [dict create]
+  foreach inst $new_cells {
+    dict set own [$inst getName] 1
+  }
+  # The old cells that the new nets load stay free, because a buffer cannot
+  # be put ahead of a dont_touch pin. Their sizes are put back afterwards.
+  set loads [dict create]
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL"} {
+        foreach other [[$iterm getNet] getITerms] {
+          dict set loads [[$other getInst] getName] [[[$other getInst] getMaster] getName]
+        }
+      }
+    }
+  }
+  set frozen {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $own [$inst getName]]} {
+      dict set own [$inst getName] 0
+      if {![dict exists $loads [$inst getName]]} {
+        lappend frozen $inst
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && ![string match "${prefix}_*" [$net getName]]} {
+      lappend frozen $net
+    }
+  }
+  foreach object $frozen {
+    $object setDoNotTouch 1
+  }
+  report_worst_slack -max
+  repair_design -slew_margin 10 -cap_margin 10
+  reserve_slack 1
+  repair_timing -setup -setup_margin $setup_margin_ps -repair_tns 100 -skip_buffer_removal -skip_pin_swap -skip_gate_cloning
+  reserve_slack 0
+  foreach object $frozen {
+    $object setDoNotTouch 0
+  }
+  dict for {name master} $loads {
+    set inst [$block findInst $name]
+    if {$inst != "NULL" && ![dict get $own $name] && [[$inst getMaster] getName] != $master} {
+      $inst swapMaster [$db findMaster $master]
+      puts "eco: $name kept as $master"
+    }
+  }
+  set repaired 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $own [$inst getName]]} {
+      lappend new_cells $inst
+      incr repaired
+    }
+  }
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial]} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  estimate_parasitics -placement
+  report_worst_slack -max
+  puts "eco: $repaired cells added by the setup repair"
+
   # hold at the changed end points
   # A changed cone can be shorter than the old one, whose hold buffers went
   # with it, and a new register can sit right behind an input port (the
@@ -150,12 +265,6 @@ if {$step == "place"} {
   # Each end point under the hold margin on the placement's estimates takes
   # BUFx2 buffers on its pin, as the base's hold repair uses, while its
   # setup keeps 50 ps.
-  set ::clock_tree_built 1
-  read_constraints $::env(FUNC_SDC)
-  set_propagated_clock [all_clocks]
-  set_estimated_rc
-  estimate_parasitics -placement
-  set prefix $::env(ECO_PREFIX)
   set hold_buffers 0
   foreach name [split [string trim [read [open $build_dir/eco_ends.txt]]] "\n"] {
     set pin [get_pins -quiet $name]
