@@ -125,8 +125,8 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/route.stamp
 	rm -f $(@D)/reports/5_route.time
 	$(stage_env) $(TIME) $(@D)/reports/5_route.time $(OPENROAD) -log $(@D)/5_route.log $(LIB)/route.tcl
 
-# slew repair on the routed database, in the levels that need it
-ECO_LEVELS := svx_bank svx_slice
+# repairs on the routed database
+ECO_LEVELS := svx_bank svx_walker svx_slice
 ECO_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/eco.tcl
 
 $(BUILD)/%/eco.stamp: $(BUILD)/%/5_route.odb FORCE

@@ -103,7 +103,7 @@ simulation.
 | Command | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and scan stitching of every level into `build/LEVEL/` |
-| `make final` | clock tree, routing, the routed repairs (the bank's slew and timing, the top's slew and timing), fill and GDS of every level, the top on the partitions' routed views |
+| `make final` | clock tree, routing, the routed repair of slew and timing at every level, fill and GDS of every level, the top on the partitions' routed views |
 | `make signoff` | `make final` and the partitions' views, `signoff run` at every level, then `check-targets`, `scan-shift` and `measure` |
 | `make scan-shift` | a shift through every chain of each level's final netlist (Icarus) |
 | `make measure` | flat timing, clock skew and insertion across levels, IR share and idle power, from the sign-off runs |
