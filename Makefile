@@ -127,10 +127,10 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/route.stamp
 
 # repairs on the routed database
 ECO_LEVELS := svx_bank svx_walker svx_slice
-ECO_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/eco.tcl
+REPAIR_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/eco.tcl
 
 $(BUILD)/%/eco.stamp: $(BUILD)/%/5_route.odb FORCE
-	@$(call update_stamp,$< $(ECO_SCRIPTS) flow/$*/setup.tcl $(wildcard flow/$*/eco.tcl) $(call CONSTRAINT_FILES,$*))
+	@$(call update_stamp,$< $(REPAIR_SCRIPTS) flow/$*/setup.tcl $(wildcard flow/$*/eco.tcl) $(call CONSTRAINT_FILES,$*))
 
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/eco.stamp
 	rm -f $(@D)/reports/5_eco.time
