@@ -334,7 +334,7 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} {
     break
   }
-  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+  if {$attempt >= 6 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
     fail "detailed routing stopped: $message"
   }
   set net [get_nets -of_objects [get_pins $pin]]
@@ -357,8 +357,21 @@ for {set attempt 1} {1} {incr attempt} {
       lappend movers $other
     }
   }
+  # A pin of a cell that nothing changed near can lose its access too, when
+  # its net is routed again among the wires that the nets around it kept
+  # (run R14 of the walker: u_wait.g_slot[28].data[2]/D, 2 um or more from
+  # every changed cell). The nets of the pin's cell and of every cell within
+  # 1 um are then routed again with it.
   if {[llength $movers] == 0} {
-    fail "detailed routing stopped at $pin, with no wire to take off and no changed cell beside it"
+    set destroyed 0
+    foreach other [eco_neighbours [list $inst] 1.0] {
+      incr destroyed [eco_destroy_inst_wires $other 1]
+    }
+    if {$destroyed == 0} {
+      fail "detailed routing stopped at $pin, with no wire to take off around it and no changed cell beside it"
+    }
+    puts "eco: routing again without the wires of $destroyed nets around $pin"
+    continue
   }
   global_route -start_incremental
   eco_legalize $movers 2
