@@ -60,23 +60,37 @@ $(call eco_files,svx_walker/eco_placed.def): $(BUILD)/eco%/svx_walker/eco_placed
 	$(eco_env) ECO_STEP=place $(TIME) $(@D)/reports/eco_place.time $(OPENROAD) -log $(@D)/eco_place.log $(LIB)/functional_eco.tcl
 
 # routing of the changed nets
-# The nets that the router's markers name are routed again from the placed
-# DEF in the next pass, up to three passes; markers of the last pass stay for
-# the sign-off to judge.
+# The first pass routes the changed nets with every other wire held. The
+# router's own checker then reads the joined database around the new wires,
+# and the nets that its markers name are routed again in the next pass with
+# the rest held as it stands. The passes end when a pass leaves no more
+# markers than the one before, whose wiring is then kept, or after six.
+# Markers that stay are for the sign-off to judge.
 $(call eco_files,svx_walker/route.stamp): $(BUILD)/eco%/svx_walker/route.stamp: $(BUILD)/eco%/svx_walker/eco_placed.def FORCE
 	@$(call update_stamp,$< $(ECO_SCRIPTS))
 
 $(call eco_files,svx_walker/5_eco.odb): $(BUILD)/eco%/svx_walker/5_eco.odb: $(BUILD)/eco%/svx_walker/route.stamp
-	rm -f $(@D)/reports/5_eco.time
-	rm -f $(@D)/eco_release.txt
-	for pass in 1 2 3; do \
-	  $(TIME) $(@D)/reports/5_eco.time $(PYTHON) $(LIB)/functional_eco.py hold --placed $(@D)/eco_placed.def --views $(@D)/eco_views.txt \
-	    --cells $(@D)/eco_cells.txt --release $(@D)/eco_release.txt --out $(@D)/eco_held.def || exit 1; \
-	  $(eco_env) ECO_STEP=route $(TIME) $(@D)/reports/5_eco.time $(OPENROAD) -log $(@D)/eco_route_$$pass.log $(LIB)/functional_eco.tcl || exit 1; \
+	rm -f $(@D)/reports/5_eco.time $(@D)/eco_release.txt $(@D)/eco_release.new
+	cp $(@D)/eco_placed.def $(@D)/eco_joined.def
+	best=; \
+	for pass in 1 2 3 4 5 6; do \
+	  if [ $$pass = 1 ]; then release="--cells $(@D)/eco_cells.txt"; else release="--release $(@D)/eco_release.new"; fi; \
+	  $(TIME) $(@D)/reports/5_eco.time $(PYTHON) $(LIB)/functional_eco.py hold --placed $(@D)/eco_joined.def --views $(@D)/eco_views.txt \
+	    $$release --out $(@D)/eco_held.def || exit 1; \
+	  $(eco_env) ECO_STEP=route ECO_PASS=$$pass $(TIME) $(@D)/reports/5_eco.time $(OPENROAD) -log $(@D)/eco_route_$$pass.log $(LIB)/functional_eco.tcl || exit 1; \
+	  $(TIME) $(@D)/reports/5_eco.time $(PYTHON) $(LIB)/functional_eco.py join --placed $(@D)/eco_joined.def --routed $(@D)/eco_routed.def \
+	    --out $(@D)/eco_joined.tmp.def --boxes $(@D)/eco_boxes.txt || exit 1; \
+	  mv $(@D)/eco_joined.tmp.def $(@D)/eco_joined.def; \
+	  $(eco_env) ECO_STEP=check ECO_PASS=$$pass $(TIME) $(@D)/reports/5_eco.time $(OPENROAD) -log $(@D)/eco_check_$$pass.log $(LIB)/functional_eco.tcl || exit 1; \
+	  markers=$$(cat $(@D)/eco_markers.txt); \
+	  if [ -n "$$best" ] && [ $$markers -ge $$best ]; then \
+	    echo "pass $$pass left $$markers markers, pass $$((pass - 1)) $$best: its wiring is kept"; \
+	    cp $(@D)/eco_joined.best.def $(@D)/eco_joined.def; break; \
+	  fi; \
+	  best=$$markers; cp $(@D)/eco_joined.def $(@D)/eco_joined.best.def; \
 	  [ -s $(@D)/eco_release.new ] || break; \
 	  cat $(@D)/eco_release.new >> $(@D)/eco_release.txt; echo >> $(@D)/eco_release.txt; \
 	done
-	$(TIME) $(@D)/reports/5_eco.time $(PYTHON) $(LIB)/functional_eco.py join --placed $(@D)/eco_placed.def --routed $(@D)/eco_routed.def --out $(@D)/eco_joined.def
 	$(eco_env) ECO_STEP=save $(TIME) $(@D)/reports/5_eco.time $(OPENROAD) -log $(@D)/eco_save.log $(LIB)/functional_eco.tcl
 
 # fill, final database, netlist and parasitics

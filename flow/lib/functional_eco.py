@@ -950,8 +950,8 @@ def hold(arguments):
     parser = argparse.ArgumentParser(prog="functional_eco.py hold")
     parser.add_argument("--placed", required=True)
     parser.add_argument("--views", required=True)
-    parser.add_argument("--cells", required=True, help="boxes of the new cells")
-    parser.add_argument("--release", help="nets that the router's markers named in an earlier pass")
+    parser.add_argument("--cells", help="boxes of the new cells, in the first pass")
+    parser.add_argument("--release", help="nets that the check named in the pass before")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(arguments)
     tech_lef = next(line.split("\t")[1] for line in Path(args.views).read_text().splitlines() if line.startswith("tech_lef\t"))
@@ -959,11 +959,11 @@ def hold(arguments):
     scale = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     head, statements, tail = def_sections(text)
     widths, rules = layer_widths(tech_lef, scale), rule_widths(head)
-    boxes = [tuple(int(value) for value in line.split()) for line in Path(args.cells).read_text().splitlines() if line.strip()]
+    boxes = [tuple(int(value) for value in line.split()) for line in Path(args.cells).read_text().splitlines() if line.strip()] if args.cells else []
     reach = widths.get("M2", 0)
     released = set()
     if args.release and Path(args.release).is_file():
-        released = set(Path(args.release).read_text().split())
+        released = {plain(name) for name in Path(args.release).read_text().split()}
 
     # A net whose low wires cross a new cell would keep the router from its
     # pins, so it is routed again too.
@@ -972,7 +972,7 @@ def hold(arguments):
         routing = re.search(r"\s\+ (ROUTED|FIXED|COVER)\s", statement)
         if not routing:
             left.append(statement)
-        elif net_name(statement) in released or crosses(statement, boxes, reach):
+        elif plain(net_name(statement)) in released or (boxes and crosses(statement, boxes, reach)):
             left.append(statement[:routing.start()] + " ;")
             crossing += 1
         else:
@@ -989,6 +989,7 @@ def join(arguments):
     parser.add_argument("--placed", required=True)
     parser.add_argument("--routed", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--boxes", help="bounding boxes of the nets routed in this pass")
     args = parser.parse_args(arguments)
     placed_head, placed, tail = def_sections(Path(args.placed).read_text())
     routed_head, routed, _ = def_sections(Path(args.routed).read_text())
@@ -1003,6 +1004,13 @@ def join(arguments):
     if vias and old_vias:
         placed_head = placed_head[:old_vias.start()] + vias.group(0) + placed_head[old_vias.end():]
     Path(args.out).write_text(placed_head + f"\nNETS {len(joined)} ;\n    " + "\n    ".join(joined) + "\n" + tail)
+    if args.boxes:
+        with open(args.boxes, "w") as out:
+            for name, statement in new.items():
+                points = [(int(x), int(y)) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)", re.sub(r"RECT\s*\([^)]*\)", "", statement))]
+                if points:
+                    xs, ys = zip(*points)
+                    out.write(f"{name} {min(xs)} {min(ys)} {max(xs)} {max(ys)}\n")
     print(f"nets routed again {len(new)}")
 
 

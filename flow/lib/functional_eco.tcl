@@ -362,29 +362,100 @@ if {$step == "route"} {
   # The changed nets settle within a few rounds (the scratch eco1 held 4 to
   # 7 markers from its fifth round to its 64th), so the rounds are cut to
   # 20 and the markers are taken by another pass.
-  detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter 20 -verbose 1
+  detailed_route -output_drc $report_dir/5_eco_drc_$::env(ECO_PASS).rpt -droute_end_iter 20 -verbose 1
+  write_def $build_dir/eco_routed.def.tmp
+  file rename -force $build_dir/eco_routed.def.tmp $build_dir/eco_routed.def
+  exit
+}
 
-  # The nets that markers name, held ones too, are listed for the next pass,
-  # which routes them again from the placed DEF.
-  set in [open $report_dir/5_eco_drc.rpt]
-  set report [read $in]
-  close $in
+# Rule check of the new wires against every wire beside them
+# The router checks corner spacing only among the nets that it routes, not
+# against the held special wiring (F1 and F3 left 11 and 25 such faults on
+# M2 and M3). The joined database holds every net as routed wiring, so the
+# router's own checker sees both, over the boxes of the nets routed in this
+# pass. Both nets of each marker are routed again in the next pass, with
+# every other wire held as it stands.
+if {$step == "check"} {
+  read_cell_lefs
+  read_def $build_dir/eco_joined.def
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # The checker's workers follow the GCell grid. On the routed walker's own
+  # grid of 0.57 um it took 18 GB, on one of 2.16 um 5.6 GB and half a
+  # minute for an 80 by 55 um box.
+  set grid [$block getGCellGrid]
+  if {$grid == "NULL"} {
+    set grid [odb::dbGCellGrid_create $block]
+  }
+  $grid resetGrid
+  set die [$block getDieArea]
+  set step_size [expr {round(2.16 * $dbu)}]
+  $grid addGridPatternX [$die xMin] [expr {[$die dx] / $step_size}] $step_size
+  $grid addGridPatternY [$die yMin] [expr {[$die dy] / $step_size}] $step_size
+
+  # boxes of the new wires, a micron wider, merged where they meet
+  set reach $dbu
+  set boxes {}
+  foreach line [split [string trim [read [open $build_dir/eco_boxes.txt]]] "\n"] {
+    lassign $line name x1 y1 x2 y2
+    lappend boxes [list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]]
+  }
+  set merged 1
+  while {$merged} {
+    set merged 0
+    set kept {}
+    foreach box $boxes {
+      set joined 0
+      for {set index 0} {$index < [llength $kept]} {incr index} {
+        lassign [lindex $kept $index] a1 b1 a2 b2
+        lassign $box x1 y1 x2 y2
+        if {$x1 <= $a2 && $a1 <= $x2 && $y1 <= $b2 && $b1 <= $y2} {
+          lset kept $index [list [expr {min($a1, $x1)}] [expr {min($b1, $y1)}] [expr {max($a2, $x2)}] [expr {max($b2, $y2)}]]
+          set joined 1
+          set merged 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend kept $box
+      }
+    }
+    set boxes $kept
+  }
+
+  set report ""
+  set index 0
+  foreach box $boxes {
+    set file $report_dir/5_eco_check_$::env(ECO_PASS)_$index.rpt
+    drt::check_drc -box $box -output_file $file -marker_name eco_check_$index
+    set in [open $file]
+    append report [read $in]
+    close $in
+    incr index
+  }
+  # Both nets of each marker are routed again in the next pass, with every
+  # other wire held, so that the router sees the pair. Releasing the held net
+  # alone left 59 of 65 markers in F8's second pass, both nets 23 of 66 in
+  # F5's. A clock net keeps its wires.
   set named [dict create]
   foreach {all name} [regexp -all -inline {net:(\S+)} $report] {
-    set net [$block findNet $name]
-    if {$net == "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
-    if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net != "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
       dict set named [$net getName] 1
     }
+  }
+  set kinds [dict create]
+  foreach {all kind} [regexp -all -inline {violation type: ([^\n]+)} $report] {
+    dict incr kinds [string trim $kind]
   }
   set out [open $build_dir/eco_release.new w]
   puts -nonewline $out [join [dict keys $named] "\n"]
   close $out
-  puts "eco: [regexp -all {violation type} $report] router markers, on [dict size $named] signal nets"
-  write_def $build_dir/eco_routed.def.tmp
-  file rename -force $build_dir/eco_routed.def.tmp $build_dir/eco_routed.def
+  set out [open $build_dir/eco_markers.txt w]
+  puts $out [regexp -all {violation type} $report]
+  close $out
+  puts "eco: pass $::env(ECO_PASS), [llength $boxes] boxes checked, [regexp -all {violation type} $report] markers ($kinds) on [dict size $named] signal nets"
   exit
 }
 
