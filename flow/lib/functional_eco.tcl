@@ -149,9 +149,79 @@ if {$step == "place"} {
   set_estimated_rc
   set prefix $::env(ECO_PREFIX)
 
-  # new cells at the centre of their pins
+  # old nets read by new cells
+  # A new cone on a port's own net lengthens the wire of paths that the port
+  # budget already holds close (the scratch eco2 cost view_meta 7.9 ps from
+  # reg_write), and new loads far from an old net's own loads stretch its
+  # wire past the slew limit (eco1's first routed build read 343 ps on
+  # _14685_ against 320). Such new loads take the net through a buffer of
+  # their own, beside the old load nearest to them. Nets that reach no
+  # further than 10 um for the new loads stay as they are.
+  proc pin_place {iterm} {
+    global dbu
+    set box [[$iterm getInst] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+  proc half_perimeter {places} {
+    set xs [lmap place $places {lindex $place 0}]
+    set ys [lmap place $places {lindex $place 1}]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+  }
+  set read_nets [dict create]
+  foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && [$iterm isInputSignal] && ![string match "${prefix}_*" [$net getName]]
+          && [$net getSigType] ni {POWER GROUND CLOCK}} {
+        dict set read_nets [$net getName] $net
+      }
+    }
+  }
+  set load_buffers 0
+  foreach net [dict values $read_nets] {
+    set new_pins {}
+    set old_places {}
+    set new_places {}
+    set from_port [expr {[llength [$net getBTerms]] > 0 && [[lindex [$net getBTerms] 0] getIoType] == "INPUT"}]
+    foreach iterm [$net getITerms] {
+      if {[lsearch -exact $new_cells [$iterm getInst]] >= 0} {
+        lappend new_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        lappend new_places [pin_place $iterm]
+      } else {
+        lappend old_places [pin_place $iterm]
+      }
+    }
+    if {[llength $old_places] == 0 || (!$from_port && [llength $old_places] < 2)} {
+      continue
+    }
+    set growth [expr {[half_perimeter [concat $old_places $new_places]] - [half_perimeter $old_places]}]
+    if {!$from_port && $growth <= 10} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap place $new_places {lindex $place 0}]] / [llength $new_places]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap place $new_places {lindex $place 1}]] / [llength $new_places]}]
+    set location [lindex $old_places 0]
+    foreach place $old_places {
+      if {hypot([lindex $place 0] - $x, [lindex $place 1] - $y) < hypot([lindex $location 0] - $x, [lindex $location 1] - $y)} {
+        set location $place
+      }
+    }
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $new_pins -location $location \
+      -buffer_name ${prefix}_load_$load_buffers -net_name ${prefix}_load_net_$load_buffers]
+    lappend new_cells [sta::sta_to_db_inst $buffer]
+    dict set touched [$net getName] 1
+    puts [format "eco: %s takes %d new loads through %s_load_%d (%.1f um further)" [$net getName] [llength $new_pins] $prefix $load_buffers $growth]
+    incr load_buffers
+  }
+
+  # new cells at the centre of their drivers
+  # A new cell sits among the cells that drive it rather than between them
+  # and its loads, since its late inputs come from there and a long output
+  # wire is buffered by the repair below (eco1's enable gate, placed between
+  # the tag read and the far memory pins, loaded the tag read's AND3 with
+  # 12 fF and 131 ps).
   proc centre_new_cells {} {
-    global block dbu new_cells
+    global new_cells
     for {set round 0} {$round < 10} {incr round} {
       foreach inst $new_cells {
         if {[regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
@@ -161,17 +231,15 @@ if {$step == "place"} {
         set ys {}
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
-          if {$net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+          if {$net == "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} {
             continue
           }
-          set own_net [expr {[$iterm isOutputSignal] || [string match "${::prefix}_*" [$net getName]]}]
           foreach other [$net getITerms] {
-            if {[$other getInst] == $inst || (!$own_net && ![$other isOutputSignal])} {
-              continue
+            if {[$other isOutputSignal]} {
+              set box [[$other getInst] getBBox]
+              lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+              lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
             }
-            set box [[$other getInst] getBBox]
-            lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
-            lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
           }
         }
         if {[llength $xs] > 0} {
