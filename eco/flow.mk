@@ -92,6 +92,8 @@ $(call eco_files,svx_walker/5_eco.odb): $(BUILD)/eco%/svx_walker/5_eco.odb: $(BU
 	  cat $(@D)/eco_release.new >> $(@D)/eco_release.txt; echo >> $(@D)/eco_release.txt; \
 	done
 	$(eco_env) ECO_STEP=save $(TIME) $(@D)/reports/5_eco.time $(OPENROAD) -log $(@D)/eco_save.log $(LIB)/functional_eco.tcl
+	$(eco_env) ECO_STEP=vt $(TIME) $(@D)/reports/5_eco.time $(OPENROAD) -log $(@D)/eco_vt.log $(LIB)/functional_eco.tcl
+	$(eco_env) ECO_STEP=swap $(TIME) $(@D)/reports/5_eco.time $(OPENROAD) -log $(@D)/eco_swap.log $(LIB)/functional_eco.tcl
 
 # fill, final database, netlist and parasitics
 $(call eco_files,svx_walker/finish.stamp): $(BUILD)/eco%/svx_walker/finish.stamp: $(BUILD)/eco%/svx_walker/5_eco.odb FORCE

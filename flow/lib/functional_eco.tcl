@@ -539,4 +539,113 @@ if {$step == "save"} {
   exit
 }
 
+# threshold voltage swaps on the routed revision
+# The placement's estimates read the changed paths about 50 ps better than
+# extraction after the incremental route (eco1: +14.5 ps against -37.9 ps
+# at the data pairs' address), and sign-off reads them some 20 ps worse
+# again (F9: +13.8 ps here, -6.4 ps at sign-off). Cells on the data paths
+# under the setup margin and 30 ps more are taken to their SLVT twin, which
+# has the same outline and pins, so that no wire changes. The swaps are
+# chosen at the slow corner alone, because a cell replaced in a session with
+# both corners lost its fast timing (-1166 ps), and the next session puts
+# back each one whose output falls under the hold margin at the fast corner.
+# Extraction drops the router's patches from the database, so the database
+# is read afresh for the swaps.
+if {$step == "vt"} {
+  read_views slow
+  read_db $build_dir/5_eco.odb
+  set ::clock_tree_built 1
+  read_constraints $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $build_dir/5_eco.spef
+  read_spef $build_dir/5_eco.spef
+  report_worst_slack -max
+  set target [expr {($setup_margin_ps + 30) * 1e-3}]
+  set swaps [dict create]
+  for {set round 0} {$round < 10} {incr round} {
+    # The pins are gathered first, since a swap leaves the paths stale.
+    set pins {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 3 -slack_max $target] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] == "output"} {
+          lappend pins [get_full_name $pin]
+        }
+      }
+    }
+    set count 0
+    foreach name [lsort -unique $pins] {
+      set cell [get_cells -of_objects [get_pins $name]]
+      if {![regexp {^(\w+)_ASAP7_75t_(R|L)$} [get_property $cell ref_name] -> base]
+          || [regexp {^(DFF|SDF|ICG|DHL|DLL)} $base]} {
+        continue
+      }
+      set twin [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+      if {$twin == ""} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst $cell]
+      if {![dict exists $swaps [$inst getName]]} {
+        dict set swaps [$inst getName] [list [[$inst getMaster] getName] ${base}_ASAP7_75t_SL]
+      }
+      replace_cell $cell [lindex $twin 0]
+      incr count
+    }
+    if {$count == 0} {
+      break
+    }
+  }
+  report_worst_slack -max
+  report_checks -path_delay max -fields {slew cap} -digits 1
+  set out [open $build_dir/eco_vt.txt w]
+  dict for {name masters} $swaps {
+    puts $out "$name [join $masters]"
+  }
+  close $out
+  puts "eco: [dict size $swaps] cells taken to SLVT at the slow corner"
+  exit
+}
+
+if {$step == "swap"} {
+  read_views fast
+  read_db $build_dir/5_eco.odb
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set swaps {}
+  foreach line [split [string trim [read [open $build_dir/eco_vt.txt]]] "\n"] {
+    lassign $line name old_master new_master
+    set inst [$block findInst $name]
+    if {$inst == "NULL"} {
+      fail "eco: instance $name to swap is not found"
+    }
+    $inst swapMaster [$db findMaster $new_master]
+    lappend swaps $inst $old_master
+  }
+  set ::clock_tree_built 1
+  read_constraints $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $build_dir/5_eco.spef
+  report_worst_slack -min
+  set kept 0
+  foreach {inst old_master} $swaps {
+    set cell [get_cells [$inst getName]]
+    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+      if {[get_property $pin slack_min] < $hold_margin_ps * 1e-3} {
+        replace_cell $cell [lindex [get_lib_cells */$old_master] 0]
+        puts "eco: [$inst getName] kept as $old_master for hold"
+        break
+      }
+    }
+    if {[[$inst getMaster] getName] != $old_master} {
+      incr kept
+    }
+  }
+  report_worst_slack -min
+  puts "eco: $kept cells swapped to SLVT"
+  save_stage 5_eco
+  exit
+}
+
 fail "eco: unknown step $step"
