@@ -197,9 +197,32 @@ databases with the placement's chain reports, shifts every chain through
 five bad inputs failing its own item, among them a bank floorplan 5 points
 over its target and a bank database with cells of no known kind.
 
+Routed in R14
+-------------
+
+R14 built both partitions with the memory clocks and scan chains of U8
+from an empty build folder and routed them with no marker. ``make
+check-targets`` on their final databases (the bank after its routed
+repair, the walker before the routed repair that commit 73591a7 added):
+
+============================ ================= =================
+Figure                       Bank              Walker
+============================ ================= =================
+Utilization at the floorplan 45.5%             48.1%
+Utilization at ``6_final``   48.1% (R12 48.8%) 50.9% (R12 50.9%)
+Clock tree cells             +1.47 points      +1.15 points
+Hold buffers                 +0.15 (238)       +0.86 (2,558)
+Repair buffers               +1.11             +1.23
+Scan and lockup cells        +0.13             +0.06
+Taps and others              -0.27             -0.46
+============================ ================= =================
+
+The bank's hold buffers fell from R12's 1,435 to 238 and its growth after
+the floorplan from 3.3 to 2.6 points. The walker's stay as in R12, as U7
+foresaw, since its data memories' write data could not move.
+
 Not run
 -------
 
-Detailed routing, the routed repair, the final databases, the views and
-sign-off were not run on U8, so its final utilization and hold are not
-known. Both partitions went no further than global routing.
+The walker's final figure after its routed repair, and the sign-off of
+both partitions as built in R14, are not yet known.
