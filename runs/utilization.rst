@@ -218,8 +218,8 @@ Taps and others              -0.27             -0.46
 ============================ ================= =================
 
 The bank's hold buffers fell from R12's 1,435 to 238 and its growth after
-the floorplan from 3.3 to 2.6 points. The walker's stay as in R12, as U7
-foresaw, since its data memories' write data could not move.
+the floorplan from 3.3 to 2.6 points. The walker's stay as in R12,
+because its data memories stay on their register leaves (U9).
 
 Not run
 -------
