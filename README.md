@@ -14,34 +14,40 @@ The routed bank of run R12 and the routed walker of R11 (which R12 took
 unchanged from its cache) are in `runs/svx_bank_final.png` and
 `runs/svx_walker_final.png`.
 
-The design is **not signed off**. The last full build is R12, `make -j2
-signoff` of commit e48a60f on R11's partition folders: both partitions pass
-`signoff` in full on it (S18 and S19), and the top (S20) passes setup
-(+7.9 ps at SS), hold (+8.8 ps at FF), the static drop (1.49% on VDD,
-1.57% on VSS against 2%), routing, DRC and electrical, and misses the port
-skew at one register (`fill_valid[3]`, 49.6 ps after the mean at SS against
-47.2 ps). The cause is now found: a branch of the top's clock tree ran from
-the north strip down a channel to the south strip and back, 361 um of wire,
-and the tree's wire estimate, taken on the old power grid, read it 86 ps
-short at FF. The top's tree now has a trunk for each strip, repeats its
-wires every 60 um, estimates them at the figures measured on R12's
-extraction and balances every branch, the partitions included, on the mean
-of SS and FF (runs K12 to K17 in `runs/`). On the tree stage's estimates
-this puts every partition within 17 ps of the top's registers at both
-corners, against 54 ps for R13's tree; read on the global routes of T14 the
-partitions are within 48 ps (R13: 66 ps), but the top's own branches spread
-over 96 ps at SS, so the tree is not finished. No top with that tree has been routed yet: run T14
-built it to the tree stage, and its detailed routing was killed by the
-kernel's out-of-memory handler beside other runs.
+The design is **not signed off**. The last build with a full sign-off of
+every level is R12, `make -j2 signoff` of commit e48a60f on R11's partition
+folders: both partitions pass `signoff` in full on it (S18 and S19), and the
+top (S20) passes setup (+7.9 ps at SS), hold (+8.8 ps at FF), the static
+drop (1.49% on VDD, 1.57% on VSS against 2%), routing, DRC and electrical,
+and misses the port skew at one register (`fill_valid[3]`, 49.6 ps after
+the mean at SS against 47.2 ps).
 
-R13, `make -j2 signoff` of commit 91d2ed8 with the bank's routed hold
-repair, routed its top in 71 minutes at 20.3 GB, and its routed repair then
-stopped with DRT-1231 on a pin whose access a changed cell beside it took;
-commit ae6a9fa moves such cells off and routes again. The functional
-revisions `eco1` and `eco2` are specified, reviewed, patched and verified at
-RTL, and their physical ECO is scripted on the routed walker; the hand-off
-views build with `make handoff`. The RTL is frozen at commit 4267c1d (see
-RTL freeze in the slice specification).
+That miss came from a branch of the top's clock tree that ran from the
+north strip down a channel to the south strip and back, and from a wire
+estimate that read such long feeds too slow. The top's tree now has a
+trunk for each strip, repeats its wires every 60 um, balances every
+branch, the partitions included, on the mean of SS and FF, and is balanced
+once more on the global routes before they are repaired (runs K12 to K18
+in `runs/`). R12's global routes read its extracted branches within 6 ps of
+a common offset, and on the global routes of probe K18 the top's branches
+spread over 30 ps at SS and 17 ps at FF, every partition lies within 21 ps
+of the top's registers, and the 1,292 port registers lie within 19 ps of
+their mean at both corners. No top with this tree has been routed yet.
+
+R14 is `make -j2 signoff` in a clean clone with an empty build folder. It
+started on commit 1133687 and was moved forward to d0947ed while it ran,
+each time before the stages that the new commits touch, and started again
+from its stamps. Both partitions routed with no marker (the bank in 89
+minutes at 9.3 GB, the walker in 98 minutes at 16.9 GB). The walker read
+-1.9 ps of setup after routing, so it now has a routed repair, as the bank
+and the top do; that repair first stopped on a pin that lost its access
+with no changed cell beside it, which the repair now handles. R14 had not
+reached the top's routing when this was written, and goes on from its
+stamps. The functional revisions `eco1` and `eco2` are specified, reviewed,
+patched and verified at RTL, and their physical ECO is scripted on the
+routed walker (`runs/eco.rst`); the hand-off views build with `make
+handoff`. The RTL is frozen at commit 4267c1d (see RTL freeze in the slice
+specification).
 
 ![routed top level, run R12](runs/svx_slice_final.png)
 
@@ -50,29 +56,29 @@ it. The placed top at the head of this page is R12's placement.
 
 ## Targets and measured results
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Sustained rate, metadata hits | 1000 permille | 1000 permille | bench `test=workload`, runs C1, S4 |
-| Zero-line latency from AR | at most 18 cycles | 15 cycles | bench `test=workload`, runs C1, S4 |
-| Core clock, setup at SS after routing | 943 ps | bank +2.3 ps (S18), walker +0.9 ps (S19), top +7.9 ps after its routed repair (S20) | runs S18, S19 and S20 (R12) |
-| Hold at FF after routing | 0 ps | bank +0.6 ps (S18; +9.9 ps with the bank's routed hold repair, S21), walker +4.1 ps (S19), top +8.8 ps (S20) | runs S18 to S21 |
-| Static drop, partition share | 1% | bank 0.20%, walker 0.39% | runs S18 and S19 |
-| Static drop, top | 2% | 1.49% on VDD, 1.57% on VSS, worst at the walker | run S20 |
-| Sign-off verdict | SIGNOFF PASS | walker PASS, bank PASS, top FAIL: 27 passed, `clocks` (port skew) and `macros` open on their pending rows, `record` written for the first time (S20r; S20, against its commit's rows, failed routing, drc, electrical, slack and ir only on rows with nothing left under them) | runs S18, S19, S20 and S20r |
-| Placed cells | about 110,000 | bank 16,664 x 4, walker 30,212 and top 29,679 standard cells routed, without fill and taps (126,547 in all) | run R12, as `make check-targets` counts them at 6_final |
-| SLVT share of cells | at most 28% | bank 1.0%, walker 7.4%, top 0.4% | run S20's data (R12), `make check-targets` at 6_final |
-| Utilization | bank 46%, walker 48% (+/- 2 points), measured at the floorplan | bank 45.5%, walker 48.1% at the floorplan; 48.8% and 50.9% after routing, the growth by kind in `runs/utilization.rst` | R12's data, `make check-targets` |
-| Channels between partitions | at most 12 um | 11.10 to 11.15 um | run S20's data (R12), `make check-targets` |
-| Top outline | 2.5:1 | 524.0 x 209.5 um (2.50:1) | run P1 |
-| Power at TT on the workload | (none) | bank 15.6 mW, walker 39.5 mW, top 119.7 mW with the partitions at their own runs' figures | runs S18, S19 and S20 |
-| Scan shift through every chain | every chain | top 16 of 16, walker 4 of 4 and bank 2 of 2 on R12's final netlists (the flops with the 50 ps clock to output delay of commit 5a73955) | `make scan-shift` on the data of S20 |
-| Mutants caught | 26 of 30, 14 of 20 at each level | top 27 of 30 and 19 of 20, walker 29 of 30 and 20 of 20, bank 29 of 30 and 19 of 20; `eco1` and `eco2` walker 30 of 30 and 20 of 20 | runs C2 and the revisions' sign-off bench runs (`runs/eco_function.rst`) |
-| Line and branch coverage | 90% | passes at every level | runs S4, S3, S1 of the top, C2 |
-| Ring clock 200 MHz, setup at SS | 5000 ps | top +1,599.0 ps | run S11 of the top |
-| Standard-cell idle power against full load, TT | at most 15% | 4.55% (3.676 mW idle, 82.955 mW at full load) | `make measure-idle-power` on the data of S20 |
-| Flat timing across the levels | 0 ps | fails: func hold -3.9 ps at FF on 4 endpoints, one in each bank, at `u_line_high`'s write data; func setup +2.7 ps at SS, shift passes; with the bank's routed hold repair (E4) in place of R12's bank, func hold at FF passes at +5.0 ps (probe) | `make measure-flat-timing` on the data of S20; the probe by `scripts/flat_timing.sh` on S21's bank with S20's top and S19's walker |
-| Clock levels across boundaries | at most 47.2 ps | fails: 106.4 ps at the walker (its `u_issue.cmd_valid` to the top's `cmd_valid[2]`), 58.2 to 62.2 ps at banks 2 and 3 and 59.5 ps at bank 0 at SS; 107.2 ps at the walker and 63.8 to 67.5 ps at banks 2 and 3 at FF | `make measure-clock-levels` on the data of S20 |
-| IR share of each level | partition 1%, top 2%, top with a partition 3% | passes: top 1.49% on VDD and 1.57% on VSS, 1.96% with the walker, 1.77% with a bank; bank 0.20%, walker 0.39% | `make measure-ir-share` on the data of S20 |
+| Target | Limit | `base` | `eco1` | `eco2` | Run |
+|---|---|---|---|---|---|
+| Sustained rate, metadata hits | 1000 permille | 1000 permille | not measured | not measured | bench `test=workload`, runs C1, S4 |
+| Zero-line latency from AR | at most 18 cycles | 15 cycles | not measured | not measured | bench `test=workload`, runs C1, S4 |
+| Core clock, setup at SS after routing | 943 ps | bank +2.3 ps (S18), walker +0.9 ps (S19), top +7.9 ps after its routed repair (S20) | not built | not built | runs S18, S19 and S20 (R12) |
+| Hold at FF after routing | 0 ps | bank +0.6 ps (S18; +9.9 ps with the bank's routed hold repair, S21), walker +4.1 ps (S19), top +8.8 ps (S20) | not built | not built | runs S18 to S21 |
+| Static drop, partition share | 1% | bank 0.20%, walker 0.39% | not built | not built | runs S18 and S19 |
+| Static drop, top | 2% | 1.49% on VDD, 1.57% on VSS, worst at the walker | not built | not built | run S20 |
+| Sign-off verdict | SIGNOFF PASS | walker PASS, bank PASS, top FAIL: 27 passed, `clocks` (port skew) and `macros` open on their pending rows, `record` written for the first time (S20r; S20, against its commit's rows, failed routing, drc, electrical, slack and ir only on rows with nothing left under them) | not built | not built | runs S18, S19, S20 and S20r |
+| Placed cells | about 110,000 | bank 16,664 x 4, walker 30,212 and top 29,679 standard cells routed, without fill and taps (126,547 in all) | not built | not built | run R12, as `make check-targets` counts them at 6_final |
+| SLVT share of cells | at most 28% | bank 1.0%, walker 7.4%, top 0.4% | not built | not built | run S20's data (R12), `make check-targets` at 6_final |
+| Utilization | bank 46%, walker 48% (+/- 2 points), measured at the floorplan | bank 45.5%, walker 48.1% at the floorplan; 48.8% and 50.9% after routing, the growth by kind in `runs/utilization.rst` | not built | not built | R12's data, `make check-targets` |
+| Channels between partitions | at most 12 um | 11.10 to 11.15 um | as `base` (the top's layout is kept) | as `base` | run S20's data (R12), `make check-targets` |
+| Top outline | 2.5:1 | 524.0 x 209.5 um (2.50:1) | as `base` | as `base` | run P1 |
+| Power at TT on the workload | (none) | bank 15.6 mW, walker 39.5 mW, top 119.7 mW with the partitions at their own runs' figures | not built | not built | runs S18, S19 and S20 |
+| Scan shift through every chain | every chain | top 16 of 16, walker 4 of 4 and bank 2 of 2 on R12's final netlists (the flops with the 50 ps clock to output delay of commit 5a73955) | not built | not built | `make scan-shift` on the data of S20 |
+| Mutants caught | 26 of 30, 14 of 20 at each level | top 27 of 30 and 19 of 20, walker 29 of 30 and 20 of 20, bank 29 of 30 and 19 of 20 | walker 30 of 30 and 20 of 20 | walker 30 of 30 and 20 of 20 | runs C2 and the revisions' sign-off bench runs (`runs/eco_function.rst`) |
+| Line and branch coverage | 90% | passes at every level | walker 99.5% lines, 98.9% branches | walker 99.5% lines, 98.9% branches | runs S4, S3, S1 of the top, C2 |
+| Ring clock 200 MHz, setup at SS | 5000 ps | top +1,599.0 ps | not built | not built | run S11 of the top |
+| Standard-cell idle power against full load, TT | at most 15% | 4.55% (3.676 mW idle, 82.955 mW at full load) | not built | not built | `make measure-idle-power` on the data of S20 |
+| Flat timing across the levels | 0 ps | fails: func hold -3.9 ps at FF on 4 endpoints, one in each bank, at `u_line_high`'s write data; func setup +2.7 ps at SS, shift passes; with the bank's routed hold repair (E4) in place of R12's bank, func hold at FF passes at +5.0 ps (probe) | not built | not built | `make measure-flat-timing` on the data of S20; the probe by `scripts/flat_timing.sh` on S21's bank with S20's top and S19's walker |
+| Clock levels across boundaries | at most 47.2 ps | fails: 106.4 ps at the walker (its `u_issue.cmd_valid` to the top's `cmd_valid[2]`), 58.2 to 62.2 ps at banks 2 and 3 and 59.5 ps at bank 0 at SS; 107.2 ps at the walker and 63.8 to 67.5 ps at banks 2 and 3 at FF | not built | not built | `make measure-clock-levels` on the data of S20 |
+| IR share of each level | partition 1%, top 2%, top with a partition 3% | passes: top 1.49% on VDD and 1.57% on VSS, 1.96% with the walker, 1.77% with a bank; bank 0.20%, walker 0.39% | not built | not built | `make measure-ir-share` on the data of S20 |
 
 The revisions of the walker after netlist freeze stand as follows
 (`runs/eco_function.rst` and `runs/eco.rst`):
@@ -145,22 +151,17 @@ The documents are in `doc/`, in reStructuredText.
 Every unmet sign-off item and target stands in `signoff/pending`. Beyond
 those:
 
-- The top's new clock tree (trunks by strip, wires repeated every 60 um and
-  estimated at 26 ohm/um and 0.17 fF/um, every branch balanced on the mean
-  of SS and FF) is judged at the tree stage only (K14, and T14's tree stage,
-  which repeated it). Read on T14's global routes, its top branches
-  spread over 96 ps at SS (the south strip early, R13's tree 50 ps), while
-  the partitions lie within 48 ps of the top's mean (R13: 66 ps); the
-  south trunk's long feed is lighter than the averaged clock wire figures.
-  It needs 3,788 hold buffers at the tree stage, against R12's
-  3,023; before repair 701 of the 789 hold misses of K13 lay on paths from
-  input ports, which the constraints time from the register nearest the
-  mean clock arrival with no minimum delay. Balanced at FF alone (K16) it
-  needed 79, but spread 56 ps at SS. The port skew and the clock levels of
-  this tree after routing are not measured yet.
+- The top's tree, balanced again on its global routes, is judged on the
+  global routes of probe K18 only (port registers within 19 ps of their
+  mean at SS and FF); its port skew and the clock levels after detailed
+  routing and extraction are not measured yet. It needs 3,788 hold
+  buffers at the tree stage and 304 more on the global routes. Before
+  repair 689 of K13's hold misses lay on paths from input ports, which
+  the constraints time from the register nearest the mean clock arrival
+  with no minimum delay, so a register that takes an input directly needs
+  a buffer whatever the tree's balance.
 - Flat timing has not been measured on a top built on the bank's routed
-  hold repair: R13's top stopped in its routed repair, and T14's routing
-  was killed.
+  hold repair.
 - The partition views' covered top layer makes the global router take the
   layer above out of its resources over the partition (probes V1 to V5 in
   `runs/routing.rst`): M7 over the walker read 2,128,418 with the views as
@@ -172,23 +173,20 @@ those:
 - The top adds 13,738 cells to its netlist by R12's final database: 1,386
   clock tree cells and balance pads, 5,440 hold buffers, 5,668 repair
   and channel buffers, 30 scan and lockup cells
-  and 1,214 taps and others (`make check-targets` on R12's data). The hold
-  buffers are the share that a tree balanced to the partitions should cut;
-  K14's tree does not yet.
-- The utilization target is met where it is measured, at the floorplan;
-  the partitions grow 2.9 to 3.3 points after it. Clocking the bank's
-  memories from a gate leaf and restitching the chains by clock leaf cut
-  the bank's hold buffers at the tree stage from 1,306 to 182 (U1 to U8);
-  the walker's data memories cannot move without losing setup, and its
-  2,127 write-data hold buffers stay. No partition has been routed with
-  these changes.
-- `make signoff` has not yet ended as one command on one commit. R13's
-  routed repair stopped on DRT-1231 at a pin whose own net had no wire
-  left; the repair's retry now moves the changed cells beside such a pin
-  (commit ae6a9fa), which no run has exercised yet. With the tree,
-  scan and view changes since, the next full run rebuilds every level
-  from its clock tree (partitions about 4 to 5 hours each, the top about
-  3 hours).
+  and 1,214 taps and others (`make check-targets` on R12's data). Most hold
+  buffers lie on paths from input ports, which no balance of the tree
+  removes (see above).
+- The utilization target is met where it is measured, at the floorplan.
+  Routed in R14, the bank grows 2.6 points after it (48.1%, its hold
+  buffers down from R12's 1,435 to 238) and the walker 2.8 points (50.9%
+  before its routed repair), whose 2,558 hold buffers on its data
+  memories' write data stay (`runs/utilization.rst`).
+- `make signoff` has not yet ended as one command on one commit. R14 is
+  that run: it must go on from its stamps through the walker's routed
+  repair, the top, the revisions and every sign-off run. The routed
+  repair's retry that routes the nets around a pin that lost its access
+  again served in R14's walker. The retry that moves the changed cells
+  beside such a pin (commit ae6a9fa) has not run yet.
 - Mutants that survive: in the top's draw, three root-gate enables and
   hold-off counts, which only hold a clock gate open and which no port
   shows (a bench that looks inside the design is refused by the sign-off's
