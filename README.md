@@ -173,9 +173,10 @@ those:
 - The top adds 13,738 cells to its netlist by R12's final database: 1,386
   clock tree cells and balance pads, 5,440 hold buffers, 5,668 repair
   and channel buffers, 30 scan and lockup cells
-  and 1,214 taps and others (`make check-targets` on R12's data). Most hold
-  buffers lie on paths from input ports, which no balance of the tree
-  removes (see above).
+  and 1,214 taps and others (`make check-targets` on R12's data). Before
+  repair most hold misses lie on paths from input ports, which no balance
+  of the tree removes (see above); the buffers have not been counted by
+  path.
 - The utilization target is met where it is measured, at the floorplan.
   Routed in R14, the bank grows 2.6 points after it (48.1%, its hold
   buffers down from R12's 1,435 to 238) and the walker 2.8 points (50.9%
