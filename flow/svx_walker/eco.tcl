@@ -1,13 +1,12 @@
 # Repairs on the walker's routed database.
 # Setup is repaired again on the extracted parasitics: the walker of run R14
 # read -1.9 ps after routing on three paths from core_rst_n into the
-# register file's counters and the offset stage, where its global routes had
-# kept the 20 ps margin, and its sign-off would read about 2 ps worse (R12's
-# walker: +2.7 ps in the flow, +0.9 ps in sign-off run S19).
+# register file's counters and the offset stage (+1.2 ps on its global
+# routes), and its sign-off would read about 2 ps worse (R12's walker:
+# +2.7 ps in the flow, +0.9 ps in sign-off run S19).
 set eco_repairs {slew timing}
 
 # The margin here is the top's 10 ps rather than the 20 ps that the
-# walker's repairs keep on estimates, since the extraction is what sign-off
-# reads. At 20 ps the repair changed 53 cells and took the wires of 650 nets
-# off, and the router lost the access of a pin 3 um from any change.
+# walker's repairs aim for on estimates, since the extraction is what
+# sign-off reads. At 20 ps the repair changed 53 cells, at 10 ps 42.
 set setup_margin_ps 10
