@@ -10,9 +10,8 @@ hardened partitions (one walker, four assembly banks) and 14 SRAMs.
 
 ![placed top level](runs/svx_slice_place.png)
 
-The routed bank of run R12 and the routed walker of R11 (which R12 took
-unchanged from its cache) are in `runs/svx_bank_final.png` and
-`runs/svx_walker_final.png`.
+The routed bank of run R14 and the routed walker of R11 are in
+`runs/svx_bank_final.png` and `runs/svx_walker_final.png`.
 
 The design is **not signed off**. The last build with a full sign-off of
 every level is R12, `make -j2 signoff` of commit e48a60f on R11's partition
