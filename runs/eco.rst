@@ -16,33 +16,55 @@ routed database, end point by end point: register and clock-gate inputs,
 memory inputs and output ports. Both netlists are simulated with two draws
 of 65,536 random patterns, in four kinds (even, mostly equal, mostly 0 and
 mostly 1), with every register output, memory output and input port a
-shared start point by name and ``scan_en`` and ``test_mode`` held at 0. An
-end point whose values differ has changed. Its cone is copied from the new
-netlist back to the nets that already exist in the database with the same
-values. ABC proves each such match, and each unchanged end point that reads
-the new logic, before the patch is written. A match that fails is dropped
-and the patch made again. The gates of the old cones that no load reads any
-more are taken away.
+shared start point by name and ``scan_en`` and ``test_mode`` held at 0. A
+register's word is drawn for its Q, and its QN takes the complement, because
+the kit's scan flops have QN alone. An end point whose values differ has
+changed. Its cone is copied from the new netlist back to the nets that
+already exist in the database with the same values. ABC proves each such
+match, and each unchanged end point that reads the new logic, before the
+patch is written. A match that fails is dropped and the patch made again.
+The gates of the old cones that no load reads any more are taken away.
 
 A new register gets the scan twin of its cell. It joins the leaf clock net
 and the scan chain of the nearest register on the same clock gate, or on
 the ungated clock, right after it, so its chain grows by one flop and the
 copy of ``reports/scan_chains.txt`` says so.
 
-The placement step puts each new cell at the mean of the cells it meets and
-legalizes the new cells alone, every other cell locked, with one free site
-on each side. Each changed end point and new register is timed on the
-placement's estimates, and one under the 10 ps hold margin takes ``BUFx2``
-hold buffers on its pin. Wires are taken off the nets whose pins changed and the nets
-whose M1 or M2 wires cross a new cell, which would keep the router from its
-pins. The routing step reads the placed DEF with every other net made
-special and its wires made special wiring (each segment drawn out by its
-extension), so that the router keeps them as fixed shapes and routes only
-the nets without wires, in 20 rounds. The nets that its markers name are
-routed again from the placed DEF in a next pass, up to three passes. The
-new wiring is then joined to the placed DEF, fill
-is inserted by the base's ``finish.tcl``, and the views are written one
-corner a session by ``abstract.tcl``.
+The placement step works on the new cells alone, in this order:
+
+1. An old net that new cells read takes them through a ``BUFx2`` of its own,
+   placed beside the old load nearest to them, when they lie more than 10 um
+   beyond the net's own loads, and always when the net is an input port's.
+2. Each new cell is put at the centre of the cells that drive it.
+3. Setup is repaired on the placement's estimates (``repair_design``, then
+   ``repair_timing`` with the level's 20 ps margin and the coalescing
+   reserve). Every other cell and net is dont_touch, except the old cells
+   that the new nets load, whose sizes are put back afterwards.
+4. Each changed end point and new register under the 10 ps hold margin takes
+   ``BUFx2`` hold buffers on its pin, as the base's hold repair does.
+5. The new cells are legalized with every other cell locked, with one free
+   site on each side.
+
+Wires are taken off the nets whose pins changed and the nets whose M1 or M2
+wires cross a new cell, which would keep the router from its pins.
+
+The routing step reads the placed DEF with every other net made special and
+its wires made special wiring (each segment drawn out by its extension), so
+that the router keeps them as fixed shapes and routes only the nets without
+wires, in 20 rounds. The router checks corner spacing only among the nets
+that it routes, so after each pass the routed nets are joined to the DEF and
+the router's own checker (``drt::check_drc``) reads the joined database over
+the boxes of the nets routed in the pass. Both nets of each marker are routed
+again in the next pass with every other wire held. The passes end when a
+pass leaves no fewer markers than the one before, whose wiring is kept, or
+after six.
+
+The routed revision is then extracted, and at the slow corner every
+combinational cell on a path under 30 ps of setup slack (the margin and 10 ps)
+is taken to its SLVT twin, which has the same outline and pins, so no wire
+changes. A swapped cell whose output falls under the hold margin at the fast
+corner is put back. Fill is inserted by the base's ``finish.tcl``, and the
+views are written one corner a session by ``abstract.tcl``.
 
 The routed repair's way of routing (incremental global routing, then the
 detailed router on the whole database) was not used, because the detailed
@@ -90,12 +112,15 @@ R12   base walker                    +130.2         100      e48a60f
 F1    scratch ``eco1`` walker        +133.6         100      6e774db
 F2    scratch ``eco2`` walker        +133.6         100      6e774db
 F3    scratch ``eco2`` walker        +133.6         100      35df81d
+F5    ``eco1`` walker                +131.9         100      4656f8e
+F9    ``eco1`` walker                +136.2         100      9b7a2e9
+F10   ``eco1`` walker                +135.2         100      9b7a2e9
 ===== ============================== ============== ======== =============
 
 The worst path of the base runs from ``u_miss.allocated[5]`` to the clock
 gate of entry 1 (``u_miss.g_entry[1].u_gate``). On the scratch revisions it
-starts at ``u_miss.ahead_set`` and ends at the same gate. The loop's slack on
-a real ``eco1`` is still to be measured.
+starts at ``u_miss.ahead_set`` and ends at the same gate, and on the real
+``eco1`` it starts at ``u_miss.allocated[3]`` and ends there.
 
 Scratch runs
 ------------
@@ -238,21 +263,263 @@ threads and ended with 5 markers on 4 nets. The second pass, with 520 nets,
 was stopped when this work ran out of time, so F4 reached neither fill nor
 sign-off.
 
+Setup of the real ``eco1``
+--------------------------
+
+F4's enable path was traced on its placed DEF with the placement's
+estimates, against the same path of the base:
+
+=================================== ================= =====================
+Stage of the path                   R12 base          F4
+=================================== ================= =====================
+``s1_meta[0]`` to the valid-bit     881.1 ps          889.3 ps
+select (``_31704_``), old cells
+Select to the hit                   2 gates, 982.4 ps 5 new gates, 1222.8 ps
+Hit to ``ce_in``                    AND3, OR2x2,      ``AO21x1`` driving
+                                    ``BUFx2``,        25 fF (396 ps slew),
+                                    1160.0 ps         1453.5 ps
+Slack                               +60.1 ps          -233.4 ps
+=================================== ================= =====================
+
+Two causes stood behind the 116 copied cells. The simulation drew each
+register's word for QN, so a register compared with a memory output was
+inverted in the skewed kinds, the 21-bit tag compare never hit, and the hit
+and way nets were constant in both netlists and matched nothing: the patch
+copied the whole compare. And the term was ORed into ``s1_hit`` ahead of the
+data pairs' address and enable, so the new netlist held no net equal to the
+base's hit, way or pair read, and synthesis had put the term three gates
+deep into the hit. The copied gates also kept the sizes that synthesis gave
+them. The specification asks for the term beside the fill's, not behind the
+tag compare.
+
+The fixes: register words are drawn for Q. ``eco/eco1/rtl.patch`` keeps the
+compare's hit, way and pair read as the base has them (``tag_hit``,
+``tag_way`` and ``tag_read``, with the ``keep`` attribute) and ORs the term
+after them, the pair read beside the fill at the enable. The enable differs
+from the F4 patch's only when the compare and the term hit in the same
+cycle, which the new assertion ``update_alone`` excludes. The placement
+step repairs setup of the new cells alone (above). The revised patch passed
+``make sim-eco1`` (13 runs and the bank's 6), the same runs with Verilator's
+``--assert`` (``update_alone`` and the other assertions held), ``make
+model-eco1`` (``walker_messages`` and ``walker_pipeline``), ``make
+sim-model-eco1``, ``equiv`` in F5's sign-off, and the same for ``eco2`` on
+it. Each row below is the patch and placement step alone, on R12's walker:
+
+============================================== =========== ========= ==========
+Patch and placement                            Cells added Cells     Worst new
+                                                           removed   end point
+                                                                     (ps)
+============================================== =========== ========= ==========
+F4: first patch, no repair                     116         110       -236.9
+F4's patch, setup repair                       129         110       +4.6
+F4's patch, Q words, setup repair              117         65        -50.4
+Term beside the fill, no ``keep``, repair      314         168       -105.3
+Term beside the fill with ``keep``, repair     181         136       -1.7
+The same, Q words (F5)                         39          15        +14.5
+F5, driver centre and old-net buffers (F9)     49          15        +19.0
+============================================== =========== ========= ==========
+
+Two further RTL forms were tried and dropped. Comparing the line with the
+update's own address (``update_meta == s1_meta``) in place of the masked
+entry compare copied a 26-bit comparator far from its inputs (118 cells,
+-118.6 ps). Applying every early term to each entry's match before the
+reduction made synthesis restructure the entry compare (172 cells).
+
+After routing, F5's own final report read -37.9 ps, so the estimates were
+about 50 ps kind to the new paths, as they were to the base's enable path
+(+60.1 ps estimated, +4.5 ps extracted). F5's worst path no longer ran
+through the tag compare but through the S1 entry compare, which arrives
+(1009 ps) as late as the tag compare, and the term's six new gates::
+
+    u_lookup.s1_meta[0]$_DFF_P_/QN ... _42824_/Y (INVx1)   1009.4
+    eco1_cell_8/Y (AO33x2) ... eco1_cell_24/Y (AO21x2)     1191.4
+    wire10249/Y (BUFx6f), load_slew10248/Y (BUFx12f)       1236.6
+    u_lookup.g_data[3].u_data.u_macro/addr_in[0]           1242.3  slack -37.9
+
+The specification's premise that the term arrives well ahead of the tag
+compare does not hold in this layout. The VT swap step recovers most of
+this on the routed database without moving a cell: on F5's database 37 cells
+to SLVT took the worst setup slack from -37.9 ps to +1.2 ps, with the fast
+corner's hold at +2.4 ps unchanged, and in F9 and F10 16 cells took it from
+-43.2 and -44.7 ps to +13.8 and +14.6 ps.
+
+Corner spacing against held wires
+---------------------------------
+
+The router's checker on the joined database finds the faults that the
+sign-off's ``routing`` check reports. Its workers follow the GCell grid: on
+the routed walker's own grid of 0.57 um the first check took 18 GB and was
+killed, on one of 2.16 um it took 5.6 GB and half a minute for the 80 by
+55 um box of F5's new wires. The same boxes on R12's walker hold no marker.
+
+Which nets to route again decides whether the passes settle. None of the
+rules tried made them converge:
+
+=============================================== ======= ======= ======= =======
+Markers after each pass                         Pass 1  Pass 2  Pass 3  Pass 4
+=============================================== ======= ======= ======= =======
+F5: both nets of each marker                    66      23      31      29
+F6: marker boxes drawn into the held wiring     72      21 [#]_ --      --
+F8: the held net alone                          65      59      --      --
+F5's database, held net alone (probe)           29      23      22      --
+F9: both nets, the fewest kept                  65      69      --      --
+=============================================== ======= ======= ======= =======
+
+.. [#] The router's own violations, from its sixth round to its fifteenth,
+   when the pass was stopped.
+
+In F6 each marker's box, 20 nm wider, was drawn into its held net's special
+wiring so that the router would keep its distance. The router then stayed at
+21 violations of its own from its sixth round to its fifteenth and was
+stopped. A probe that gave the router the held nets within 1.5 um of the new
+cells as regular nets with ``FIXED`` wiring (1,878 nets) took 9.2 GB in its
+first round and was stopped. The flow now routes both nets again and keeps
+the wiring of the pass with the fewest markers (F9).
+
+Loads of old nets
+-----------------
+
+A new cone that reads an old net far from that net's loads stretches its
+wire. F5 read 8 slew faults at up to 353.8 ps (against 320) on ``_14685_``
+and ``_37259_``, and ``valid_bits`` registers lost up to 10.7 ps of setup on
+nets that the new cells load. The placement step now puts the new loads
+behind a buffer of their own beside the old load nearest to them when they
+lie more than 10 um beyond the net's own loads, and always on an input
+port's net, which is the scratch ``eco2``'s case (``reg_write``, -7.9 ps at
+``view_meta``). In F9 it buffered 6 nets and the slew faults were gone. In
+F7 (ECO 2) no new cell read an input port's own net, so the port rule has
+not met a real patch.
+
+ECO 2
+-----
+
+F7 is ``eco2`` on F5's walker, patch and placement alone. The patch found
+143 changed end points, 128 of them the ``valid_bits`` registers, because
+ECO 2's install term feeds every valid bit's set, and the patch copies each
+end point's cone back to the nets that it shares with the database. It added
+415 cells (one register) for 342 taken away, and the placement step put 60
+old-net buffers and 12 repair cells beside them: 487 new cells, about 1.6%
+of the walker's cells against the 1% bound, with the worst new end point at
+-91.1 ps on estimates after repair and 1,437 nets to route. The run was
+stopped before routing. A search for one database net whose new driver
+would serve all 128 registers (simulating each shared net of their cones
+driven by each candidate net of the new netlist) found none: in the base the
+install term enters each valid bit's cone through several gates, and the
+best candidate matched 114 of 174 end points. ``eco2`` is not built and not
+signed off.
+
+Runs F5 to F10
+--------------
+
+Each run is ``make eco1`` (or ``eco2``) on R12's walker with ``BUILD`` set to
+this work's build folder and ``ECO_THREADS=4``, with the base's folders held
+by ``make -o``. F6 ran in a folder of its own. F10 is F9 with one more
+routing pass and the swap step run again by hand (below).
+
+============================ ========== ========== ========= ========== ==========
+Figure                       F4         F5         F7        F9         F10
+                             ``eco1``   ``eco1``   ``eco2``  ``eco1``   ``eco1``
+============================ ========== ========== ========= ========== ==========
+Changed end points           12         12         143       12         12
+Cells added by the patch     116        30         415       30         30
+Cells added by the           --         9          72        19         19
+placement step
+Cells removed                110        15         342       15         15
+Worst new end point,         -236.9     +14.5      -91.1     +19.0      +19.0
+estimates (ps)
+Nets routed in pass 1        518        193        --        198        198
+Markers after each pass      5 (router) 66, 23,    --        65, 69     65, 69, 28
+                                        31, 29                          in the
+                                                                        fix's box
+Route time, peak memory      17 min,    30 min,    --        27 min,    +6 min
+                             7.5 GB     7.2 GB               7.0 GB
+Cells taken to SLVT          --         --         --        16         16
+Setup, flow (ps)             --         -37.9      --        +13.8      +14.6
+Hold, flow (ps)              --         +0.1       --        +2.1       +1.8
+Slew faults, flow            --         8          --        0          0
+Loop slack at SS (ps)        --         +131.9     --        +136.2     +135.2
+Scan shift                   --         4 chains   --        --         4 chains
+                                        pass                            pass
+============================ ========== ========== ========= ========== ==========
+
+F6 (marker boxes drawn into the held wiring) and F8 (held nets alone routed
+again) were stopped in their second pass and are described above. F9's
+second pass left more markers than its first, so the flow kept the first
+pass's wiring, which held a short between ``_04553_`` and ``_23136_`` on M2
+and an end-of-line fault between ``_00881_`` and ``_04457_``. F10 routed
+those six nets again with everything else held (24 nets with the nets
+that have no wire, 6 minutes) and ran the save, swap and finish steps on
+the result, with the swaps aimed at 30 ps over the margin instead of F9's
+10 ps (16 cells either way). The checker then found 28 corner spacing markers and nothing
+else in the boxes of those nets. A check of the whole area of the new wires
+on the same database was killed for memory while the machine was shared.
+
+The sign-off runs (``signoff run signoff/svx_walker_eco1.toml -D
+build=... -j 4``, 21 minutes and 7.6 GB each):
+
+================= ============================= ============================= =============================
+Check             F5                            F9                            F10
+================= ============================= ============================= =============================
+routing           FAIL: corner spacing 10 on    FAIL: corner spacing 24 M2,   FAIL: corner spacing 26 M2,
+                  M2, 14 on M3, 1 on M4         31 M3, 1 M5; end of line 4;   33 M3, 1 M5
+                                                short 1
+drc (52 of 256    FAIL: M2.S.6 3, M3.S.6 8      FAIL: M2.S.6 13, M3.S.6 11    FAIL: M2.S.6 14, M3.S.6 12
+windows)
+lvs               PASS                          FAIL: the short               PASS
+slack             FAIL: setup SS -59.7 ps,      FAIL: setup SS -6.4 ps,       FAIL: setup SS -8.2 ps,
+                  20 end points                 2 end points                  2 end points
+electrical        FAIL: 8 slew faults, worst    PASS                          PASS
+                  353.8 ps on eco1_cell_24/A2
+record            ERROR: no row for             ERROR: the same               ERROR: the same
+                  ``svx_walker_eco1`` in
+                  ``runs/signoff.csv``
+Checks passed     25                            25                            26
+================= ============================= ============================= =============================
+
+Every run passed lock, size, structure, design, frozen, placement, grid,
+crossings, equiv, macros, parasitics, corners, power, ir, exceptions,
+constrained, clocks, sdc, bench, rtl, gatesim, coverage, mutants and goals,
+and F10 passed lvs and electrical as well. Each worst setup path runs from
+``u_lookup.s1_meta[0]`` to ``u_lookup.g_data[3].u_data.u_macro/ce_in``.
+The frozen figures (``make check-frozen-eco1``):
+
+===== ====== ======= ======= ====== ============== ============ ========
+Run   Added  Removed Resized Moved  Nets rerouted  Share of     Check
+                                                   cells (%)
+===== ====== ======= ======= ====== ============== ============ ========
+F5    39     15      0       0      292            0.13         PASS
+F9    49     15      9       0      194            0.16         PASS
+F10   49     15      9       0      198            0.16         PASS
+===== ====== ======= ======= ====== ============== ============ ========
+
+``check-frozen-fails`` and ``coalescing-slack-fails`` fail as they must on
+their cases (2.00% and 30.2 ps).
+
 Open and not run
 ----------------
 
-* The new cells need a setup repair of their own (sizing and buffering of
-  the new cells alone, ahead of legalization) before the real ``eco1`` can
-  close. Neither real revision has been signed off, and the loop's slack on
-  the real ``eco1`` is not known.
-* Corner spacing against held wires (11 faults in F1, 23 in F2) is open.
-  The held nets beside the new wires must be routed with them, at a cost
-  that stays incremental.
-* No function group (bench, gate simulation, coverage, mutants) ran on a
-  revision, and no deck DRC ended.
+* F10 misses setup at SS by 8.2 ps at the data pairs' enable (2 end points),
+  on the path through the S1 entry compare, whose cells are all SLVT now.
+  Closing it needs the term's gates nearer their inputs or one gate fewer
+  after the entry compare, which synthesis did not give (above).
+* Corner spacing against held wires is found by the flow but not removed:
+  no rule for routing nets again converged (F10: 60 at sign-off). A router that
+  checks corner spacing against special wiring, or a held net given to the
+  router as routed wiring at less than the 9 GB that the probe took, is
+  needed.
+* ``eco2`` is not built: its patch copies the cones of all 128 valid bits
+  (1.6% of the walker's cells against 1%) and misses setup by 91.1 ps on
+  estimates. The patch needs to drive one shared net anew, which the base's
+  netlist does not hold, or ECO 2's RTL change must reach the valid bits
+  through a net that the base has.
+* ``record`` fails on every revision run because ``runs/signoff.csv`` has no
+  row for ``svx_walker_eco1``: a run with ``--record`` and that row are for
+  the file's owner.
 * The top's revisions (``svx_slice_eco1``, ``svx_slice_eco2``) were not
-  signed off. Their GDS rule streams the top's DEF with the revised walker,
-  and their ``levels`` check needs a walker run that passes in full.
+  signed off, and the top's GDS of ``eco1`` was not streamed again with
+  F10's walker. Their ``levels`` check needs a walker run that passes in
+  full.
+* The port rule of the placement step did not meet a real patch (above).
 * The top's pending rows (``svx_slice:macros``, ``svx_slice:clocks``) name
   the base's configuration alone. The same misses stand on the top of a
   revision, whose layout is the base's.
@@ -263,16 +530,6 @@ Open and not run
   patch uses and every unchanged end point that reads the new logic, but an
   end point that reads none of it and differs only on rare inputs would be
   missed until ``equiv`` fails at sign-off.
-
-In F3 the hold buffers on the new register cleared its hold (+0.7 ps in the
-flow's report, and every hold check of the sign-off passed), but setup
-still missed on four ``view_meta`` registers, by 7.9 ps at most::
-
-    fail setup/func/SS: -0.007908 ns (at least 0), reg_write to u_regs.view_meta[7]$_SDFFE_PN0P_/D; 4 of 12388 endpoints miss
-
-``reg_write`` has no buffered copy inside the walker, so the new cone takes
-the port's own net, and its wire to the new cells slows the paths that the
-port budget already holds close. A new cone that reads an input port should
-take it through a buffer of its own beside the port's existing loads. The
-real ECO 2 reads the ring's address in its status read, so it meets the same
-case. This is open.
+* The specification's text on ECO 1 (the term arrives well ahead of the tag
+  compare, and the term's place in ``rtl.patch``) does not yet describe the
+  revised patch.
