@@ -587,9 +587,16 @@ waiter. A beat that writes the other pair leaves the hit in place. A lookup
 that is in S1 one cycle before the update's read cycle is not changed by
 ECO 1: it misses, and S2 replays it.
 
-The term arrives well ahead of the tag compare from the macro outputs and
-adds one input to the data pair's address and enable, about 40 gates in
-all. It must enter them beside the fill's term, not behind the tag compare.
+The term adds one input to the data pair's address and enable, about 40
+gates in all. It must enter them beside the fill's term, not behind the tag
+compare. The enable differs from ``s1_hit & (s1_way[1] == p)`` only when the
+tag compare and the term hit together, which ``update_alone`` excludes. The
+``keep`` attribute holds the compare's hit, way and pair read through
+synthesis, so that the physical ECO finds them in the base's database and
+adds only the term and its OR gates. The term does not arrive ahead of the
+tag compare in the routed walker: it masks the S1 entry compare, which
+arrives at about 1,009 ps at SS there (run F10 in Functional ECOs of the
+walker).
 On the base's routed walker of run R12 at SS, the path from the tag macros
 to the data pairs' enable keeps 77.1 ps of setup slack, but the one from the
 S1 line register through the valid-bit select to the same enable keeps
@@ -608,11 +615,19 @@ File                     Change
                          with the complement of ``entry_stale``, reduced by OR.
 ``svx_walker_lookup.sv`` New input ``update_match`` and the term
                          ``update_way_hit = s1_lookup & !s1_member &
-                         update_read & update_match``. It is ORed into
-                         ``s1_hit``, and ``update_way`` gated by it is ORed
-                         into the two bits of ``s1_way``, which drive the data
-                         pairs' address and enable, ``s1_port_lost`` and the
-                         S2 registers.
+                         update_read & update_match``. The tag compare's
+                         hit, way and pair read (``tag_hit``, ``tag_way``,
+                         ``tag_read``) are the base's ``s1_hit``, ``s1_way``
+                         and ``pair_read`` and carry the ``keep``
+                         attribute. The term is ORed into ``s1_hit``, and
+                         ``update_way`` gated by it into ``s1_way``, which
+                         drive the data pairs' address, ``s1_port_lost``
+                         and the S2 registers. Each data pair's enable
+                         takes ``tag_read`` and the term's own read
+                         (``update_way_hit & (update_way[1] == p)``) beside
+                         the fill's term. The assertion ``update_alone``
+                         holds that the term and the tag compare never hit
+                         in the same cycle.
 ``svx_walker.sv``        The net ``update_match`` between the two.
 ======================== ====================================================
 
