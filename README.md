@@ -87,8 +87,8 @@ The revisions of the walker after netlist freeze stand as follows
 | Change | frozen RTL (4267c1d) | a lookup that hits the line whose tag update is being written proceeds instead of replaying | an SLVERR metadata read installs nothing, its waiters return zero lines, and STATUS bit 1 is set until cleared |
 | Bench, coverage, mutants (walker) | 12 of 12 runs, 99.5% lines, 98.9% branches, 29 of 30 and 20 of 20 | 12 of 12, 99.5%, 98.9%, 30 of 30 and 20 of 20 | 12 of 12, 99.5%, 98.9%, 30 of 30 and 20 of 20 |
 | Synthesized walker | 25,227 cells | 25,248 cells | 25,272 cells, one new flop |
-| Coalescing loop, setup at SS | +130.2 ps (R12's routed walker) | not reached (run F4 stopped in its second routing pass) | not built on the real patch |
-| Physical ECO | -- | F4: 12 end points, 116 cells added, 110 removed, none moved; 237 ps short of setup at the data pairs' enable on placement estimates | scratch patches only (F1 to F3) |
+| Coalescing loop, setup at SS | +130.2 ps (R12's routed walker) | +135.2 ps (F10) | not built on the real patch |
+| Physical ECO | -- | F10 on R12's walker: 49 cells added, 15 removed, 9 resized, none moved (0.16%); sign-off setup -8.2 ps at SS, 60 corner-spacing faults | F7: 487 new cells (1.6%, limit 1%), stopped before routing |
 | Sign-off | see above | not signed off | not signed off |
 
 Sign-off figures are `signoff`'s own, on extracted parasitics. The SRAM
@@ -194,17 +194,17 @@ those:
   bank's draw, the low macro's write during a drain read and one stall
   flag, which the bank's 4-deep queue never reaches. At a release the bank
   would count only the slice bench, 25 of 30.
-- The physical ECO of `eco1` on the real patch (F4) does not close: its
-  new gates leave the data memories' enable 237 ps short of setup on
-  placement estimates. The RTL record notes that the term must reach that
-  enable beside the fill's term, not behind the tag compare, where 2.7 ps
-  were left on the base; which way synthesis took is not traced yet, and
-  the ECO flow has no setup repair of new cells. Its incremental routing,
-  which holds every other net as fixed wiring, left corner-spacing faults
-  against the held wires on the scratch patches (11 in F1, 25 in F3). A
-  new cone that reads an input port's own net loads that port (F3: -7.9 ps
-  from `reg_write`). No revision is signed off, and `eco2` has been built
-  on a scratch patch only.
+- `eco1` on R12's routed walker (run F10) adds 49 cells, removes 15 and
+  resizes 9 (0.16% of the walker's cells, none moved), keeps +135.2 ps on
+  the coalescing loop and passes equivalence and the scan shift, but its
+  sign-off fails `slack` (-8.2 ps at SS on 2 end points, every cell on the
+  path already SLVT, through the S1 entry compare that the term masks),
+  `routing` (60 corner-spacing faults between new wires and held ones,
+  which no rerouting rule tried converged on), `drc` and `record` (no
+  recorded row for the revision). `eco2`'s patch reaches 143 end points
+  (128 of them valid bits, which its install term feeds) and comes to 1.6%
+  of the walker's cells against the 1% limit (F7), so it was not routed.
+  Neither revision is signed off (`runs/eco.rst`).
 - The revisions' gate-level simulation, the top's sign-off bench on the
   revisions, and an `eco2` run that holds a metadata read across an
   invalidate are not run yet. No hand-off views of a revision exist yet.
