@@ -39,10 +39,10 @@ each time before the stages that the new commits touch, and started again
 from its stamps. Both partitions routed with no marker (the bank in 89
 minutes at 9.3 GB, the walker in 98 minutes at 16.9 GB). The walker read
 -1.9 ps of setup after routing, so it now has a routed repair, as the bank
-and the top do; that repair first stopped on a pin that lost its access
-with no changed cell beside it, which the repair now handles. R14 had not
-reached the top's routing when this was written, and goes on from its
-stamps. The functional revisions `eco1` and `eco2` are specified, reviewed,
+and the top do. That repair first stopped on a pin that lost its access
+with no changed cell beside it, which the repair now handles, and then its
+router stayed at 1,330 markers from its ninth round to its 64th, so R14 has
+not reached the top (`runs/routing.rst`). The functional revisions `eco1` and `eco2` are specified, reviewed,
 patched and verified at RTL, and their physical ECO is scripted on the
 routed walker (`runs/eco.rst`); the hand-off views build with `make
 handoff`. The RTL is frozen at commit 4267c1d (see RTL freeze in the slice
@@ -183,7 +183,10 @@ those:
   memories' write data stay (`runs/utilization.rst`).
 - `make signoff` has not yet ended as one command on one commit. R14 is
   that run: it must go on from its stamps through the walker's routed
-  repair, the top, the revisions and every sign-off run. The routed
+  repair, the top, the revisions and every sign-off run. The walker's
+  routed repair does not converge yet (1,330 router markers after 64
+  rounds, with 42 cells changed and 613 nets taken off); it must change
+  fewer cells or take fewer nets off. The routed
   repair's retry that routes the nets around a pin that lost its access
   again served in R14's walker. The retry that moves the changed cells
   beside such a pin (commit ae6a9fa) has not run yet.
