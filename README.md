@@ -34,7 +34,7 @@ of the top's registers, and the 1,292 port registers lie within 19 ps of
 their mean at both corners. No top with this tree has been routed yet.
 
 R14 is `make -j2 signoff` in a clean clone with an empty build folder. It
-started on commit 1133687 and was moved forward to d0947ed while it ran,
+started on commit 1133687 and was moved forward to dc97c16 while it ran,
 each time before the stages that the new commits touch, and started again
 from its stamps. Both partitions routed with no marker (the bank in 89
 minutes at 9.3 GB, the walker in 98 minutes at 16.9 GB). The walker read
