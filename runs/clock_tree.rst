@@ -406,7 +406,21 @@ K18   global routes         -13.3 to +18.4     -6.4 to +10.6
 
 K18's 1,292 port registers lie within 19 ps of their mean at both corners
 on the global routes, against the 47.2 ps limit and the 35 ps aimed at.
-With the global routes' spread of about 6 ps against extraction, the
-margin is expected to hold after detailed routing, but no K18 or R14 top
-has been extracted yet.
+
+K18 was then routed in detail by the same routing stage (48 minutes at 8
+threads, 21.1 GB, no marker) and extracted, before any routed repair:
+
+===== ===================== ================== ==================
+Run   Parasitics            SS, from the mean  FF, from the mean
+===== ===================== ================== ==================
+K18   extraction            -14.5 to +27.6     -7.6 to +20.4
+===== ===================== ================== ==================
+
+The top's branches spread over 40 ps at SS and 27 ps at FF on the
+extraction, the banks lie 1 to 14 ps before the top's mean at SS and 8 to
+18 ps after it at FF, and the walker 7 and 6 ps after it. The latest port
+register is ``u_slave_write.id_queue[17]`` at SS and ``fill_valid[0]`` at
+FF. The port registers are inside the 35 ps aimed at, at both corners,
+before the routed repair; that repair changes no clock net. K18 has no
+sign-off run, so the check's own figure is not known.
 

@@ -17,9 +17,10 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) != ""} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $::env(SPEF)
-  } else {
-    read_spef $::env(SPEF)
   }
+  # The extraction annotates one corner in memory, so it is read back for
+  # both.
+  read_spef $::env(SPEF)
 } else {
   set_estimated_rc
   estimate_parasitics -global_routing

@@ -31,7 +31,10 @@ in `runs/`). R12's global routes read its extracted branches within 6 ps of
 a common offset, and on the global routes of probe K18 the top's branches
 spread over 30 ps at SS and 17 ps at FF, every partition lies within 21 ps
 of the top's registers, and the 1,292 port registers lie within 19 ps of
-their mean at both corners. No top with this tree has been routed yet.
+their mean at both corners. Routed in detail and extracted, K18's port
+registers lie within -14.5 to +27.6 ps of their mean at SS and -7.6 to
++20.4 ps at FF, and every partition within 18 ps of the top's registers;
+K18 has no sign-off run.
 
 R14 is `make -j2 signoff` in a clean clone with an empty build folder. It
 started on commit 1133687 and was moved forward to dc97c16 while it ran,
@@ -150,10 +153,10 @@ The documents are in `doc/`, in reStructuredText.
 Every unmet sign-off item and target stands in `signoff/pending`. Beyond
 those:
 
-- The top's tree, balanced again on its global routes, is judged on the
-  global routes of probe K18 only (port registers within 19 ps of their
-  mean at SS and FF); its port skew and the clock levels after detailed
-  routing and extraction are not measured yet. It needs 3,788 hold
+- The top's tree, balanced again on its global routes, is judged on probe
+  K18 only: port registers within 28 ps of their mean at SS and 21 ps at
+  FF after detailed routing and extraction, by the project's script. No
+  sign-off run and no clock-level measurement has read it. It needs 3,788 hold
   buffers at the tree stage and 304 more on the global routes. Before
   repair 689 of K13's hold misses lay on paths from input ports, which
   the constraints time from the register nearest the mean clock arrival
