@@ -102,6 +102,7 @@ R13   detailed route    top     +1.0     --        -6.7   0        0   --
 R13   routed repair     top     stopped  --        --     --       881 --
 K14   clock tree        top     +1.8     0         +6.8   --       --  4,237
 K18   global route      top     -45.2    -81.9     +5.1   0        --  4,382
+K18   detailed route    top     --       --        --     0        0   --
 R14   global route      bank    +15.0    0         +10.0  0        --  2,479
 R14   routed repair     bank    +19.6    0         +6.5   --       0   --
 R14   global route      walker  +1.2     0         +10.0  0        --  4,630
@@ -306,8 +307,10 @@ T14    the top of commit 9c58d70 built by ``make`` from synthesis on R13's
 K18    the routing stage of commit 2e6ea28's top, to the end of its
        global routing and repair, on T14's tree stage and R13's
        partitions, in a folder of their own (Clock trees and global
-       routing); with it, R12's tree read on its global routes and on its
-       extraction (probe of the same name)
+       routing); then routed in detail and extracted, its clock
+       arrivals read by ``scripts/clock_arrivals.tcl``; with it, R12's
+       tree read on its global routes and on its extraction (probe of the
+       same name)
 R14    ``make -j2 signoff`` in a clean clone from an empty build folder,
        started on commit 1133687 and moved forward by fast-forward to
        commit dc97c16, each time before the stages that the new commits
