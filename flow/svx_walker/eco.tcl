@@ -10,3 +10,12 @@ set eco_repairs {slew timing}
 # walker's repairs aim for on estimates, since the extraction is what
 # sign-off reads. At 20 ps the repair changed 53 cells, at 10 ps 42.
 set setup_margin_ps 10
+
+# Hold is repaired here only where it fails, not up to the 10 ps margin of
+# the earlier stages. R14's walker read hold +2.4 ps after routing, and a
+# repair to the 10 ps margin added 39 hold buffers across the block (48
+# endpoints within the margin, most of them scan inputs); with them the
+# router stayed at 1,330 markers from its 9th round to its 64th. Setup alone
+# resized 3 cells. Flat timing of R12's levels found its hold misses in the
+# banks only, with R12's walker at +1.7 ps after routing.
+set hold_margin_ps 0
