@@ -27,6 +27,8 @@ ROUTE_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/route.tcl
 # top alone and work on it leaves the partitions' databases as they are.
 LEVEL_SCRIPTS_cts_svx_slice := $(LIB)/clock_balance.tcl
 LEVEL_SCRIPTS_route_svx_slice := $(LIB)/clock_balance.tcl
+# The walker's routed repair swaps thresholds alone, in a script of its own.
+LEVEL_SCRIPTS_eco_svx_walker := $(LIB)/eco_threshold.tcl
 FINISH_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/finish.tcl
 # FUNC_SDC_<level> can name another file for a level, for example one in
 # its build folder while the committed constraints are being changed.
@@ -130,7 +132,7 @@ ECO_LEVELS := svx_bank svx_walker svx_slice
 REPAIR_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/eco.tcl
 
 $(BUILD)/%/eco.stamp: $(BUILD)/%/5_route.odb FORCE
-	@$(call update_stamp,$< $(REPAIR_SCRIPTS) flow/$*/setup.tcl $(wildcard flow/$*/eco.tcl) $(call CONSTRAINT_FILES,$*))
+	@$(call update_stamp,$< $(REPAIR_SCRIPTS) $(LEVEL_SCRIPTS_eco_$*) flow/$*/setup.tcl $(wildcard flow/$*/eco.tcl) $(call CONSTRAINT_FILES,$*))
 
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/eco.stamp
 	rm -f $(@D)/reports/5_eco.time
