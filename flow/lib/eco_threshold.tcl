@@ -1,64 +1,167 @@
-# threshold repair on the routed database
-# Every change here swaps a cell for the same cell of a faster threshold,
-# whose layout differs only in its implant layers, so every wire stays as
-# routed and the stage ends without routing. The walker of run R14 lost two
-# routed repairs to the router: with 42 cells changed it stayed at 1,330
+# threshold swaps on the routed database
+# A cell swapped for the same cell at another threshold differs only in its
+# implant layers, so every wire stays as routed. The walker of run R14 lost
+# two routed repairs to the router: with 42 cells changed it stayed at 1,330
 # markers, and with 3 (one of them a buffer sized up) it stopped twice on
 # pins of u_wait.g_slot[28], in a crowd of placement and hold buffers far
 # from any changed cell (DRT-1231).
-read_spef $build_dir/5_route.spef
-set_estimated_rc
+set eco_thresholds {SL L R}
 
-# The router's callback on each swap needs its data.
-set_routing_layers -signal $min_route_layer-$max_route_layer
-global_route -start_incremental
-
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-report_worst_slack -max
-report_worst_slack -min
-
-# The timing repair swaps no register, and the paths from core_rst_n are
-# SLVT from the port to the register, so the registers at the failing end
-# points take SLVT first.
-foreach path [find_timing_paths -path_delay max -slack_max $setup_margin_ps \
-    -group_path_count 1000 -endpoint_path_count 1] {
-  set cell [get_cells -of_objects [get_property $path endpoint]]
-  if {[regexp {^(\w+)_ASAP7_75t_[LR]$} [get_property $cell ref_name] -> base]} {
-    replace_cell $cell ${base}_ASAP7_75t_SL
+proc eco_threshold_cell {master vt} {
+  if {![regexp {^(\w+)_ASAP7_75t_(SL|L|R)$} $master -> base]
+      || [[ord::get_db] findMaster ${base}_ASAP7_75t_$vt] == "NULL"} {
+    return ""
   }
+  return ${base}_ASAP7_75t_$vt
 }
-repair_timing -setup -setup_margin $setup_margin_ps -sequence vt_swap -skip_pin_swap \
-  -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
-report_worst_slack -max
-report_worst_slack -min
 
-set swapped 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {![dict exists $masters $name]} {
-    fail "eco: threshold repair added $name"
-  }
-  set before [dict get $masters $name]
-  if {$before == $master} {
-    continue
-  }
-  if {[regsub {_ASAP7_75t_\w+$} $before {}] != [regsub {_ASAP7_75t_\w+$} $master {}]} {
-    fail "eco: threshold repair changed $name from $before to $master"
-  }
-  puts "eco: $name $before to $master"
-  incr swapped
+proc eco_threshold_start {} {
+  global build_dir min_route_layer max_route_layer
+  read_spef $build_dir/5_route.spef
+  set_estimated_rc
+  # The router's callback on each swap needs its data.
+  set_routing_layers -signal $min_route_layer-$max_route_layer
+  global_route -start_incremental
 }
-if {[llength [$block getInsts]] != [dict size $masters]} {
-  fail "eco: threshold repair removed cells"
-}
-save_stage 5_eco
 
-set out [open $report_dir/5_eco.txt w]
-puts $out "cells swapped to a faster threshold: $swapped"
-puts $out "cells resized or added: 0"
-close $out
-exit
+# The timing repair swaps no register, so the registers at the failing end
+# points take SLVT first (R14's walker: the paths from core_rst_n were SLVT
+# from the port to the register).
+proc eco_faster_thresholds {setup_margin} {
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $endpoint]
+    if {[regexp {^(\w+)_ASAP7_75t_[LR]$} [get_property $cell ref_name] -> base]} {
+      replace_cell $cell ${base}_ASAP7_75t_SL
+    }
+  }
+  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap \
+    -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+}
+
+# Each cell that drives a short path, the launching register too, takes the
+# slowest threshold that keeps its own setup slack within the margin, from
+# the end point back, until the end point meets its hold margin.
+proc eco_slower_thresholds {hold_margin setup_margin} {
+  global eco_thresholds
+  set swaps 0
+  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    set drivers {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {![get_property $pin is_port] && [get_property $pin direction] == "output"
+          && [llength [get_property $pin clocks]] == 0} {
+        set drivers [linsert $drivers 0 $pin]
+      }
+    }
+    foreach pin $drivers {
+      if {[get_property $endpoint slack_min] >= $hold_margin} {
+        break
+      }
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      set now [lsearch -exact $eco_thresholds [regsub {^.*_ASAP7_75t_} $master {}]]
+      foreach vt [lreverse [lrange $eco_thresholds [expr {$now + 1}] end]] {
+        set slower [eco_threshold_cell $master $vt]
+        if {$now < 0 || $slower == ""} {
+          continue
+        }
+        replace_cell $cell $slower
+        if {[get_property $pin slack_max] >= $setup_margin} {
+          incr swaps
+          break
+        }
+        replace_cell $cell $master
+      }
+    }
+  }
+  puts "eco: $swaps cells swapped to a slower threshold for hold"
+}
+
+# A register that still misses setup after the data path's swaps takes its
+# clock later: its leaf buffer takes a slower threshold where no hold slack
+# anywhere falls below what it was (R14's walker: the paths from core_rst_n
+# stayed at +2.8 ps on the extraction, where sign-off read 5 to 6 ps less
+# from the input delay's reference register, and one leaf buffer of the
+# register file's counters taken from LVT to RVT gave +11.8 ps).
+proc eco_later_capture {setup_margin test_ports} {
+  global eco_thresholds
+  unset_case_analysis [get_ports $test_ports]
+  set hold_floor [sta::worst_slack_cmd min]
+  set leaves {}
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_property $path endpoint]
+    if {[get_property $endpoint is_port]} {
+      continue
+    }
+    set clock_pin [get_pins -quiet -of_objects [get_cells -of_objects $endpoint] -filter "name == CLK"]
+    if {$clock_pin == ""} {
+      continue
+    }
+    set leaf [get_pins -of_objects [get_nets -of_objects $clock_pin] -filter "direction == output"]
+    set cell [get_cells -of_objects $leaf]
+    if {[regexp {^BUF} [get_property $cell ref_name]] && [lsearch -exact $leaves [get_full_name $cell]] < 0} {
+      lappend leaves [get_full_name $cell]
+    }
+  }
+  foreach name $leaves {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    set now [lsearch -exact $eco_thresholds [regsub {^.*_ASAP7_75t_} $master {}]]
+    set setup [sta::worst_slack_cmd max]
+    foreach vt [lreverse [lrange $eco_thresholds [expr {$now + 1}] end]] {
+      set slower [eco_threshold_cell $master $vt]
+      if {$now < 0 || $slower == ""} {
+        continue
+      }
+      replace_cell $cell $slower
+      if {[sta::worst_slack_cmd max] > $setup && [sta::worst_slack_cmd min] >= $hold_floor} {
+        puts "eco: clock leaf $name $master to $slower"
+        break
+      }
+      replace_cell $cell $master
+    }
+  }
+  set_case_analysis 0 [get_ports $test_ports]
+}
+
+# Every change must be a swap of threshold alone.
+proc eco_threshold_check {masters} {
+  set block [ord::get_db_block]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $name]} {
+      fail "eco: threshold repair added $name"
+    }
+    set before [dict get $masters $name]
+    if {$before == $master} {
+      continue
+    }
+    if {[regsub {_ASAP7_75t_\w+$} $before {}] != [regsub {_ASAP7_75t_\w+$} $master {}]} {
+      fail "eco: threshold repair changed $name from $before to $master"
+    }
+    puts "eco: $name $before to $master"
+    incr swapped
+  }
+  if {[llength [$block getInsts]] != [dict size $masters]} {
+    fail "eco: threshold repair removed cells"
+  }
+  return $swapped
+}
+
+proc eco_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}

@@ -2,13 +2,30 @@
 # Setup is repaired again on the extracted parasitics: the walker of run R14
 # read -1.9 ps after routing on three paths from core_rst_n into the
 # register file's counters and the offset stage (+1.2 ps on its global
-# routes), and its sign-off would read about 2 ps worse (R12's walker:
-# +2.7 ps in the flow, +0.9 ps in sign-off run S19). The repair swaps
-# thresholds alone and routes nothing.
-set setup_margin_ps 10
-
+# routes). Sign-off reads these paths 5 ps worse than the flow's final
+# report, from the clock arrival at the input delay's reference register
+# (R14's walker after the data paths' swaps: -3.6 ps against +1.3). The
+# repair swaps
+# thresholds alone, on the data paths and then on the clock leaves of the
+# registers that still miss, and routes nothing, so the stage ends here.
 # Hold stays as routed (+2.4 ps in R14). A repair to the 10 ps margin of the
 # earlier stages added 39 hold buffers across the block, most of them on scan
 # inputs. Flat timing of R12's levels found its hold misses in the banks
 # only, with R12's walker at +1.7 ps after routing.
 source $flow_dir/lib/eco_threshold.tcl
+eco_threshold_start
+set masters [eco_masters]
+report_worst_slack -max
+report_worst_slack -min
+eco_faster_thresholds 10
+eco_later_capture 10 $test_ports
+report_worst_slack -max
+report_worst_slack -min
+set swapped [eco_threshold_check $masters]
+save_stage 5_eco
+
+set out [open $report_dir/5_eco.txt w]
+puts $out "cells swapped to a faster threshold: $swapped"
+puts $out "cells resized or added: 0"
+close $out
+exit
