@@ -5,9 +5,9 @@
 # routes). Sign-off reads these paths 5 ps worse than the flow's final
 # report, from the clock arrival at the input delay's reference register
 # (R14's walker after the data paths' swaps: -3.6 ps against +1.3). The
-# repair swaps
-# thresholds alone, on the data paths and then on the clock leaves of the
-# registers that still miss, and routes nothing, so the stage ends here.
+# repair swaps thresholds alone, on the data paths and then on the clock
+# leaves of the registers that still miss, and routes nothing, so the stage
+# ends here.
 # Hold stays as routed (+2.4 ps in R14). A repair to the 10 ps margin of the
 # earlier stages added 39 hold buffers across the block, most of them on scan
 # inputs. Flat timing of R12's levels found its hold misses in the banks
