@@ -27,8 +27,10 @@ ROUTE_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/route.tcl
 # top alone and work on it leaves the partitions' databases as they are.
 LEVEL_SCRIPTS_cts_svx_slice := $(LIB)/clock_balance.tcl
 LEVEL_SCRIPTS_route_svx_slice := $(LIB)/clock_balance.tcl
-# The walker's routed repair swaps thresholds alone, in a script of its own.
+# The routed repairs of the walker and the top swap thresholds first, in a
+# script of their own.
 LEVEL_SCRIPTS_eco_svx_walker := $(LIB)/eco_threshold.tcl
+LEVEL_SCRIPTS_eco_svx_slice := $(LIB)/eco_threshold.tcl
 FINISH_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/finish.tcl
 # FUNC_SDC_<level> can name another file for a level, for example one in
 # its build folder while the committed constraints are being changed.
@@ -97,7 +99,7 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.stamp
 
 # placement
 $(BUILD)/%/place.stamp: $(BUILD)/%/2_floorplan.odb FORCE
-	@$(call update_stamp,$< $(PLACE_SCRIPTS) flow/$*/setup.tcl $(call CONSTRAINT_FILES,$*))
+	@$(call update_stamp,$< $(PLACE_SCRIPTS) flow/$*/setup.tcl $(call CONSTRAINT_FILES,$*) $(PARTITION_VIEWS_$*))
 
 $(BUILD)/%/3_1_global.odb: $(BUILD)/%/place.stamp
 	rm -f $(@D)/reports/3_1_global.time
@@ -109,7 +111,7 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/place.stamp
 
 # clock tree
 $(BUILD)/%/cts.stamp: $(BUILD)/%/3_place.odb FORCE
-	@$(call update_stamp,$< $(CTS_SCRIPTS) $(LEVEL_SCRIPTS_cts_$*) flow/$*/setup.tcl $(call CONSTRAINT_FILES,$*))
+	@$(call update_stamp,$< $(CTS_SCRIPTS) $(LEVEL_SCRIPTS_cts_$*) flow/$*/setup.tcl $(call CONSTRAINT_FILES,$*) $(PARTITION_VIEWS_$*))
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/cts.stamp
 	rm -f $(@D)/reports/4_cts.time
@@ -117,7 +119,7 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/cts.stamp
 
 # routing
 $(BUILD)/%/route.stamp: $(BUILD)/%/4_cts.odb FORCE
-	@$(call update_stamp,$< $(ROUTE_SCRIPTS) $(LEVEL_SCRIPTS_route_$*) flow/$*/setup.tcl $(call CONSTRAINT_FILES,$*))
+	@$(call update_stamp,$< $(ROUTE_SCRIPTS) $(LEVEL_SCRIPTS_route_$*) flow/$*/setup.tcl $(call CONSTRAINT_FILES,$*) $(PARTITION_VIEWS_$*))
 
 $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/route.stamp
 	rm -f $(@D)/reports/5_1_grt.time
@@ -132,7 +134,7 @@ ECO_LEVELS := svx_bank svx_walker svx_slice
 REPAIR_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/eco.tcl
 
 $(BUILD)/%/eco.stamp: $(BUILD)/%/5_route.odb FORCE
-	@$(call update_stamp,$< $(REPAIR_SCRIPTS) $(LEVEL_SCRIPTS_eco_$*) flow/$*/setup.tcl $(wildcard flow/$*/eco.tcl) $(call CONSTRAINT_FILES,$*))
+	@$(call update_stamp,$< $(REPAIR_SCRIPTS) $(LEVEL_SCRIPTS_eco_$*) flow/$*/setup.tcl $(wildcard flow/$*/eco.tcl) $(call CONSTRAINT_FILES,$*) $(PARTITION_VIEWS_$*))
 
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/eco.stamp
 	rm -f $(@D)/reports/5_eco.time
@@ -144,7 +146,7 @@ routed = $(BUILD)/$(1)/$(if $(filter $(1),$(ECO_LEVELS)),5_eco,5_route).odb
 
 .SECONDEXPANSION:
 $(BUILD)/%/finish.stamp: $$(call routed,$$*) FORCE
-	@$(call update_stamp,$< $(FINISH_SCRIPTS) flow/$*/setup.tcl $(call CONSTRAINT_FILES,$*))
+	@$(call update_stamp,$< $(FINISH_SCRIPTS) flow/$*/setup.tcl $(call CONSTRAINT_FILES,$*) $(PARTITION_VIEWS_$*))
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/finish.stamp
 	rm -f $(@D)/reports/6_final.time
@@ -171,7 +173,10 @@ $(BUILD)/svx_slice/6_final.gds: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/
 
 # partition views for the top
 # They come from the routed partitions, with extracted parasitics and the
-# clock trees' insertion delays.
+# clock trees' insertion delays. Every stage of the top reads them, so every
+# stage's stamp holds them: with the floorplan's stamp alone, R14's top kept
+# a placement made on the walker's earlier views, since the floorplan came
+# out the same.
 CORNERS := slow fast typical
 PARTITION_VIEWS_svx_slice := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef $(foreach corner,$(CORNERS),$(BUILD)/$(level)/timing_$(corner).lib $(BUILD)/$(level)/clock_latency_$(corner).txt))
 $(BUILD)/svx_slice/floorplan.stamp: $(PARTITION_VIEWS_svx_slice)

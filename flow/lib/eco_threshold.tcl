@@ -27,14 +27,17 @@ proc eco_threshold_start {} {
 # The timing repair swaps no register, so the registers at the failing end
 # points take SLVT first (R14's walker: the paths from core_rst_n were SLVT
 # from the port to the register).
+# A swap leaves the timer's paths stale, so the end points are read first.
 proc eco_faster_thresholds {setup_margin} {
+  set registers {}
   foreach path [find_timing_paths -path_delay max -slack_max $setup_margin \
       -group_path_count 1000 -endpoint_path_count 1] {
     set endpoint [get_property $path endpoint]
-    if {[get_property $endpoint is_port]} {
-      continue
+    if {![get_property $endpoint is_port]} {
+      lappend registers [get_cells -of_objects $endpoint]
     }
-    set cell [get_cells -of_objects $endpoint]
+  }
+  foreach cell $registers {
     if {[regexp {^(\w+)_ASAP7_75t_[LR]$} [get_property $cell ref_name] -> base]} {
       replace_cell $cell ${base}_ASAP7_75t_SL
     }
@@ -49,9 +52,16 @@ proc eco_faster_thresholds {setup_margin} {
 proc eco_slower_thresholds {hold_margin setup_margin} {
   global eco_thresholds
   set swaps 0
+  set endpoints {}
   foreach path [find_timing_paths -path_delay min -slack_max $hold_margin \
       -group_path_count 100000 -endpoint_path_count 1] {
-    set endpoint [get_property $path endpoint]
+    lappend endpoints [get_property $path endpoint]
+  }
+  foreach endpoint $endpoints {
+    if {[get_property $endpoint slack_min] >= $hold_margin} {
+      continue
+    }
+    set path [find_timing_paths -path_delay min -to $endpoint -endpoint_path_count 1]
     set drivers {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
