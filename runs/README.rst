@@ -107,6 +107,9 @@ R14   global route      bank    +15.0    0         +10.0  0        --  2,479
 R14   routed repair     bank    +19.6    0         +6.5   --       0   --
 R14   global route      walker  +1.2     0         +10.0  0        --  4,630
 R14   detailed route    walker  -1.9     -4.8      +2.4   --       0   --
+R14   routed repair     walker  +11.8    0         +2.4   --       --  --
+R14   final             walker  +9.8     0         +2.4   --       --  --
+K18   routed repair     top     +10.8    0         +4.0   --       --  --
 ===== ================= ======= ======== ========= ====== ======== === ==========
 
 Sign-off rows are signoff's own figures, at the slow corner for setup and
@@ -310,14 +313,14 @@ K18    the routing stage of commit 2e6ea28's top, to the end of its
        routing); then routed in detail and extracted, its clock
        arrivals read by ``scripts/clock_arrivals.tcl``; with it, R12's
        tree read on its global routes and on its extraction (probe of the
-       same name)
+       same name); its routed repair of commit c652c79 was run up to the
+       detailed routing, which was left out
 R14    ``make -j2 signoff`` in a clean clone from an empty build folder,
-       started on commit 1133687 and moved forward by fast-forward to
-       commit dc97c16, each time before the stages that the new commits
-       touch, and started again from its stamps (Routing and the first
-       sign-off runs); the routed rows are the flow's readings on the
-       extraction of the final database, the walker's before the routed
-       repair that it has since commit 73591a7
+       started on commit 1133687 and moved forward by fast-forward,
+       each time before the stages that the new commits touch, and
+       started again from its stamps (Routing and the first sign-off
+       runs); the routed rows are the flow's readings on the extraction
+       of the database of that stage
 U1 to  the partitions' tree stage with the memory clocks and scan chains
 U9, G8 changed, on copies of R12's partitions (Utilization and its growth)
 C2     ``signoff run --only bench,mutants`` at every level after the
