@@ -239,31 +239,47 @@ clean-flow:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
 
 # sign-off
-# Every level is built to GDS and judged, the partitions first, since the
-# top's run reads theirs, and then each revision of the walker with the top
-# that holds it. Each verdict is printed and the project's own scripts run
-# after them, whatever the verdicts.
+# Every level is built to GDS and judged, each partition as soon as it is
+# built, so that its run goes on beside the top's build, and the top after
+# them, since its run reads theirs. Then each revision of the walker is
+# built and judged with the top that holds it. Each verdict is printed, and
+# the project's own scripts run after them, whatever the verdicts.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_SCRIPTS := check-targets scan-shift measure
 
-.PHONY: signoff
+.PHONY: signoff signoff-levels
 signoff:
-	$(MAKE) final abstracts
-	@mkdir -p $(SIGNOFF_OUT); \
-	failed=0; \
+	@$(MAKE) --no-print-directory signoff-levels; \
+	failed=$$(cat $(foreach level,$(LEVELS),$(SIGNOFF_OUT)/$(level).verdict) | grep -vc ' exit 0$$'); \
+	for target in $(SIGNOFF_SCRIPTS); do \
+	  if $(MAKE) --no-print-directory $$target CHECK_TARGETS_STAGE=6_final; then echo "$$target: pass"; \
+	  else echo "$$target: FAIL"; failed=$$((failed + 1)); fi; \
+	done; \
 	if $(MAKE) --no-print-directory $(ECO_REVISIONS) > $(SIGNOFF_OUT).revisions.log 2>&1; then echo "revisions $(ECO_REVISIONS): built"; \
 	else echo "revisions $(ECO_REVISIONS): FAIL, see $(SIGNOFF_OUT).revisions.log"; failed=$$((failed + 1)); fi; \
-	for level in $(LEVELS) $(ECO_SIGNOFF); do \
+	for level in $(ECO_SIGNOFF); do \
 	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level > $(SIGNOFF_OUT).$$level.log 2>&1 || failed=$$((failed + 1)); \
 	  echo "$$level: $$(tail -n 1 $(SIGNOFF_OUT).$$level.log)"; \
 	done; \
-	for target in $(SIGNOFF_SCRIPTS) $(ECO_SIGNOFF_SCRIPTS); do \
+	for target in $(ECO_SIGNOFF_SCRIPTS); do \
 	  if $(MAKE) --no-print-directory $$target CHECK_TARGETS_STAGE=6_final; then echo "$$target: pass"; \
 	  else echo "$$target: FAIL"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "make signoff: $$failed failed"; \
 	python3 scripts/stage_times.py --build $(BUILD) > $(SIGNOFF_OUT).stage_times.rst || failed=$$((failed + 1)); \
 	[ $$failed -eq 0 ]
+
+signoff-levels: $(foreach level,$(LEVELS),$(SIGNOFF_OUT)/$(level).verdict)
+
+# A verdict file holds the run's last line and its exit status.
+$(SIGNOFF_OUT)/%.verdict: FORCE
+	@mkdir -p $(SIGNOFF_OUT)
+	@signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT).$*.log 2>&1; \
+	status=$$?; echo "$*: $$(tail -n 1 $(SIGNOFF_OUT).$*.log), exit $$status" | tee $@
+
+$(SIGNOFF_OUT)/svx_bank.verdict: $(BUILD)/svx_bank/6_final.gds $(BUILD)/svx_bank/timing_slow.lib
+$(SIGNOFF_OUT)/svx_walker.verdict: $(BUILD)/svx_walker/6_final.gds $(BUILD)/svx_walker/timing_slow.lib
+$(SIGNOFF_OUT)/svx_slice.verdict: $(BUILD)/svx_slice/6_final.gds $(SIGNOFF_OUT)/svx_bank.verdict $(SIGNOFF_OUT)/svx_walker.verdict
 
 # wall time and peak memory of every stage run so far
 .PHONY: stage-times
