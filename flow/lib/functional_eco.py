@@ -440,9 +440,12 @@ def prove_equal(new, old, cells, pairs, folder):
     blif = Path(folder) / "eco_proof.blif"
     blif.write_text(".model proof\n.inputs " + " ".join(inputs.values()) + "\n.outputs "
                     + " ".join(f"m{index}" for index in range(len(pairs))) + "\n" + "".join(text) + ".end\n")
-    script = "; ".join(f"read_blif {blif}; strash; cone -O {index}; sat" for index in range(len(pairs)))
+    # Each cone is swept (fraig) ahead of SAT: plain SAT had not ended after
+    # 12 minutes on the valid-bit selects of the second eco2 patch, which
+    # fraig proves at once. A proof still undecided counts as refuted.
+    script = "; ".join(f"read_blif {blif}; strash; cone -O {index}; fraig; sat -C 1000000" for index in range(len(pairs)))
     result = subprocess.run(["yosys-abc", "-c", script], capture_output=True, text=True, timeout=3600)
-    verdicts = re.findall(r"^(UNSATISFIABLE|SATISFIABLE)", result.stdout, re.M)
+    verdicts = re.findall(r"^(UNSATISFIABLE|SATISFIABLE|UNDECIDED)", result.stdout, re.M)
     if len(verdicts) != len(pairs):
         raise PatchError(f"ABC gave {len(verdicts)} verdicts for {len(pairs)} proofs: {result.stdout[-500:]}")
     return {pair for pair, verdict in zip(pairs, verdicts) if verdict == "UNSATISFIABLE"}
@@ -517,6 +520,55 @@ def patch(arguments):
             raise PatchError(f"end point {key} of the netlist is not in the database")
         if new_values[net] != old_values[old_ends[key][2]]:
             changed.append(key)
+
+    # buffer trees ahead of the end points
+    # A changed end point often sits behind buffers that the base's repairs
+    # sized and placed (eco1's data pair enable behind place4627, F10). The
+    # patch drives the top of the chain of buffers that leads to changed end
+    # points alone, all with the same new value, so that the buffers stay.
+    def single_output(inst):
+        master, pins = old.insts[inst]
+        cell = cells[master]
+        outputs = [net for pin, net in pins.items() if bit_base(pin) in cell.outputs]
+        return outputs[0] if len(outputs) == 1 else None
+
+    def is_buffer(inst):
+        cell = cells[old.insts[inst][0]]
+        return (not cell.sequential and not cell.clock_gate and len(cell.inputs) == 1 and len(cell.outputs) == 1
+                and cell.functions.get(cell.outputs[0], "").strip() == cell.inputs[0])
+
+    def leaves(net):
+        found = []
+        for inst, pin in old.loads.get(net, []):
+            if inst != "port" and is_buffer(inst) and single_output(inst):
+                found += leaves(single_output(inst))
+            else:
+                found.append((inst, pin))
+        return found
+
+    def tree_tops(keys):
+        end_of = {old_ends[key][:2]: key for key in keys if old_ends[key][0] != "port"}
+
+        def exclusive(net, value):
+            found = leaves(net)
+            return bool(found) and all(item in end_of and new_values[new_ends[end_of[item]][2]] == value for item in found)
+
+        tops = {}
+        for item, key in end_of.items():
+            value = new_values[new_ends[key][2]]
+            top = old_ends[key][2]
+            if not exclusive(top, value):
+                continue
+            while True:
+                driver = old.drivers.get(top)
+                if driver is None or driver[0] == "port" or not is_buffer(driver[0]):
+                    break
+                above = old.insts[driver[0]][1].get(cells[old.insts[driver[0]][0]].inputs[0])
+                if above is None or not exclusive(above, value):
+                    break
+                top = above
+            tops[key] = top
+        return tops
 
     # database nets by signature, constants left out
     by_value = defaultdict(list)
@@ -601,10 +653,44 @@ def patch(arguments):
         matches.clear()
         copied.clear()
         edits = []  # (instance or port, pin, net)
+        tops = tree_tops(changed)
+        top_results = {}
         for key in changed:
             inst, pin, net = old_ends[key]
             anchor = old.places.get(inst) if inst != "port" else None
-            edits.append((inst, pin, resolve(new_ends[key][2], anchor)))
+            result = resolve(new_ends[key][2], anchor)
+            if key in tops:
+                top_results[tops[key]] = result
+            else:
+                edits.append((inst, pin, result))
+
+        # The new driver takes the place of the top's old driver where that
+        # is a gate of its own and the new cone does not read the top; else
+        # the top buffer's input, or the top's loads, take the new net.
+        driven = {}  # top net: the old driver that the new cell replaces
+        renamed = {}
+        outputs_of = {connections[pin]: name for name, master, connections in created
+                      for pin in cells[master].outputs if pin in connections}
+        read = {net for name, master, connections in created for pin, net in connections.items() if pin in cells[master].inputs}
+        for top, result in top_results.items():
+            driver = old.drivers.get(top)
+            if (driver and driver[0] != "port" and not is_buffer(driver[0]) and single_output(driver[0]) == top
+                    and not cells[old.insts[driver[0]][0]].sequential and result in outputs_of
+                    and result not in renamed and top not in read):
+                renamed[result] = top
+                driven[top] = (driver[0], outputs_of[result])
+            elif driver and driver[0] != "port" and is_buffer(driver[0]):
+                edits.append((driver[0], cells[old.insts[driver[0]][0]].inputs[0], result))
+            else:
+                edits += [(inst, pin, result) for inst, pin in old.loads.get(top, [])]
+        for name, master, connections in created:
+            for pin, net in connections.items():
+                connections[pin] = renamed.get(net, net)
+        edits = [(inst, pin, renamed.get(net, net)) for inst, pin, net in edits]
+        for net in renamed:
+            new_nets.discard(net)
+        for net, result in resolved.items():
+            resolved[net] = renamed.get(result, result)
 
         # new registers, with their data and output
         flop_cells = {}
@@ -648,6 +734,9 @@ def patch(arguments):
     # cells that it meets, the database's own and the new ones as they stand
     positions = {name: anchors.get(name) for name, _, _ in created}
     fixed = set()
+    for top, (driver, name) in driven.items():
+        positions[name] = old.places[driver]
+        fixed.add(name)
     relax(created, positions, fixed, edits, new_nets, place_of_net, old, cells)
 
     # Each new register takes the leaf clock net and the scan chain place of
@@ -701,6 +790,14 @@ def patch(arguments):
     for inst, pin, net in edits:
         loads[net].add((inst, pin))
     removed_cells = []
+    for top, (driver, name) in driven.items():
+        removed_cells.append(driver)
+        master, pins = old.insts[driver]
+        for pin, net in pins.items():
+            if bit_base(pin) in cells[master].inputs:
+                loads[net].discard((driver, pin))
+                if net in old.drivers and old.drivers[net][0] != "port":
+                    queue.append(old.drivers[net][0])
     while queue:
         inst = queue.pop()
         if inst in removed_cells or inst in was_dead or not dead(inst, loads):
@@ -714,13 +811,18 @@ def patch(arguments):
                     queue.append(old.drivers[net][0])
 
     write_patch(args, old, created, edits, removed_cells, positions, new_nets)
+    (Path(args.out) / "eco_fixed.txt").write_text("".join(f"{name}\n" for driver, name in driven.values()))
     ends = [old_ends[key][:2] for key in changed if old_ends[key][0] != "port"] + [(flop, "D") for flop in flop_cells]
     (Path(args.out) / "eco_ends.txt").write_text("".join(f"{plain(inst)}/{pin}\n" for inst, pin in ends))
     write_chains(args, chain_added)
     with (Path(args.out) / "frozen.toml").open("w") as out:
         out.write(f"# Written by flow/lib/functional_eco.py with the patch of {args.prefix}.\n[frozen]\nexcept = [\n")
+        replaced = {driver: name for driver, name in driven.values()}
         for name in sorted(removed_cells):
-            out.write(f'  "{name}",  # removed, since no load is left on its output\n')
+            if name in replaced:
+                out.write(f'  "{name}",  # removed, since {replaced[name]} drives its net\n')
+            else:
+                out.write(f'  "{name}",  # removed, since no load is left on its output\n')
         for flop, neighbour in sorted(neighbours.items()):
             out.write(f'  "{flop}",  # new register, on the leaf clock net and chain of {neighbour}\n')
         out.write("]\n")
@@ -736,6 +838,9 @@ def patch(arguments):
         for name in sorted(removed_cells):
             out.write(f"  {name} {old.insts[name][0]}\n")
         out.write(f"pins reconnected {len(edits)}\n")
+        out.write(f"nets driven by a new cell in place of the old driver {len(driven)}\n")
+        for top, (driver, name) in sorted(driven.items()):
+            out.write(f"  {top}: {name} for {driver}\n")
     print(report.read_text().splitlines()[0], f"; cells added {len(created)}, removed {len(removed_cells)}")
 
 

@@ -220,11 +220,14 @@ if {$step == "place"} {
   # wire is buffered by the repair below (eco1's enable gate, placed between
   # the tag read and the far memory pins, loaded the tag read's AND3 with
   # 12 fF and 131 ps).
+  # A cell that drives an old net in place of its old driver stays where
+  # that driver stood, beside the buffers that the base sized for the net.
   proc centre_new_cells {} {
-    global new_cells
+    global new_cells build_dir
+    set kept [split [string trim [read [open $build_dir/eco_fixed.txt]]] "\n"]
     for {set round 0} {$round < 10} {incr round} {
       foreach inst $new_cells {
-        if {[regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]] || [$inst getName] in $kept} {
           continue
         }
         set xs {}
@@ -428,9 +431,11 @@ if {$step == "route"} {
   global_route -allow_congestion -verbose
 
   # The changed nets settle within a few rounds (the scratch eco1 held 4 to
-  # 7 markers from its fifth round to its 64th), so the rounds are cut to
-  # 20 and the markers are taken by another pass.
-  detailed_route -output_drc $report_dir/5_eco_drc_$::env(ECO_PASS).rpt -droute_end_iter 20 -verbose 1
+  # 7 markers from its fifth round to its 64th), and the router's stubborn
+  # rounds from the sixth on took F10's first pass from 6.3 GB to 10.3 GB
+  # without removing a marker. The rounds are cut to 6, and the markers are
+  # taken by another pass.
+  detailed_route -output_drc $report_dir/5_eco_drc_$::env(ECO_PASS).rpt -droute_end_iter 6 -verbose 1
   write_def $build_dir/eco_routed.def.tmp
   file rename -force $build_dir/eco_routed.def.tmp $build_dir/eco_routed.def
   exit
