@@ -11,22 +11,45 @@
      .count_miss        (count_miss),
 --- a/rtl/svx_walker_miss.sv
 +++ b/rtl/svx_walker_miss.sv
-@@ -235,11 +235,12 @@
-   assign update_set = update_meta[4:0];
+@@ -237,7 +237,9 @@
    assign update_tag = update_meta[25:5];
    assign update_way = entry_way[update_entry];
--  assign update_install = ((entry_stale & update_onehot) == 8'd0) & !invalidate;
+   assign update_install = ((entry_stale & update_onehot) == 8'd0) & !invalidate;
 -  assign update_rearm = update_write & !update_install;
-+  // a failed read installs its entry but leaves the way invalid
-+  assign update_install = ((entry_stale & update_onehot) == 8'd0) & !invalidate & ((entry_result & update_onehot) == 8'd0);
-+  assign update_rearm = update_write & (((entry_stale & update_onehot) != 8'd0) | invalidate);
++  // a failed read is held in the stale bit too, but only a stale entry with
++  // its result clear reads again
++  assign update_rearm = update_write & (((entry_stale & ~entry_result & update_onehot) != 8'd0) | invalidate);
  
    // S1 compare against the update's entry, if that entry will install
--  assign update_match = (compare_line & update_onehot & ~entry_stale) != 8'd0;
-+  assign update_match = (compare_line & update_onehot & ~entry_stale & ~entry_result) != 8'd0;
+   assign update_match = (compare_line & update_onehot & ~entry_stale) != 8'd0;
+@@ -290,16 +292,24 @@
+         entry_state[i] <= FILLED;
+       else if (update_write && update_onehot[i])
+         entry_state[i] <= INSTALLED;
++      // A failed read is marked stale at its fill, so that its update installs
++      // nothing through the same term as a stale one.
+       if (restart[i])
+         entry_stale[i] <= 1'b0;
+-      else if (invalidate && entry_used[i] && !entry_asked[i])
++      else if ((invalidate && entry_used[i] && !entry_asked[i]) || (fill_valid && fill_entry == i[2:0] && fill_resp != 2'd0))
+         entry_stale[i] <= 1'b1;
+     end
+   end
  
-   assign fill_set = 5'(entry_meta[fill_entry]);
-   assign fill_way = entry_way[fill_entry];
+   always_ff @(posedge core_clk) begin
+-    if (fill_valid)
+-      entry_result[fill_entry] <= fill_resp != 2'd0;
++    // The result is cleared for an entry that an invalidate has made stale
++    // before its update, which tells a stale entry from a failed one.
++    for (int i = 0; i < 8; i++) begin
++      if (fill_valid && fill_entry == i[2:0])
++        entry_result[i] <= (fill_resp != 2'd0) & !entry_stale[i] & !invalidate;
++      else if (invalidate && entry_state[i] != INSTALLED)
++        entry_result[i] <= 1'b0;
++    end
+     for (int i = 0; i < 8; i++) begin
+       if (allocate && free_onehot[i])
+         entry_count[i] <= 6'd1;
 --- a/rtl/svx_walker_offset.sv
 +++ b/rtl/svx_walker_offset.sv
 @@ -92,7 +92,7 @@
