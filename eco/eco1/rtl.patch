@@ -100,7 +100,17 @@
  
    input  logic                fill_valid,
    input  logic [2:0]          fill_entry,
-@@ -237,6 +238,9 @@
+@@ -74,7 +75,8 @@
+   logic [25:0]       update_meta;
+   logic              update_rearm;
+ 
+-  logic [7:0]        compare_line;
++  // kept, so that the layout ECO of ECO 1 finds the base compare that S1 registers
++  (* keep *) logic [7:0] compare_line;
+   logic [7:0]        compare_set;
+   logic [7:0]        earlier_line;
+   logic [7:0]        earlier_set;
+@@ -237,6 +239,9 @@
    assign update_install = ((entry_stale & update_onehot) == 8'd0) & !invalidate;
    assign update_rearm = update_write & !update_install;
  
