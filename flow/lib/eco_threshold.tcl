@@ -5,6 +5,10 @@
 # markers, and with 3 (one of them a buffer sized up) it stopped twice on
 # pins of u_wait.g_slot[28], in a crowd of placement and hold buffers far
 # from any changed cell (DRT-1231).
+# The swaps go through the database alone. Through the resizer, each swap
+# took the wires of the cell's nets off (R14's walker: 27 open nets at
+# sign-off), and with no global routing loaded it crashed in the router's
+# callback.
 set eco_thresholds {SL L R}
 
 proc eco_threshold_cell {master vt} {
@@ -15,35 +19,57 @@ proc eco_threshold_cell {master vt} {
   return ${base}_ASAP7_75t_$vt
 }
 
-proc eco_threshold_start {} {
-  global build_dir min_route_layer max_route_layer
-  read_spef $build_dir/5_route.spef
-  set_estimated_rc
-  # The router's callback on each swap needs its data.
-  set_routing_layers -signal $min_route_layer-$max_route_layer
-  global_route -start_incremental
+proc eco_swap {cell master} {
+  [sta::sta_to_db_inst $cell] swapMaster [[ord::get_db] findMaster $master]
 }
 
-# The timing repair swaps no register, so the registers at the failing end
-# points take SLVT first (R14's walker: the paths from core_rst_n were SLVT
-# from the port to the register).
-# A swap leaves the timer's paths stale, so the end points are read first.
+proc eco_threshold_start {} {
+  global build_dir
+  read_spef $build_dir/5_route.spef
+}
+
+# data pins on a path that a cell drives, from the end point back
+proc eco_path_drivers {path} {
+  set drivers {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {![get_property $pin is_port] && [get_property $pin direction] == "output"
+        && [llength [get_property $pin clocks]] == 0} {
+      set drivers [linsert $drivers 0 $pin]
+    }
+  }
+  return $drivers
+}
+
+# Each end point under the margin takes SLVT at its register and on every
+# cell of its worst path. A swap leaves the timer's paths stale, so the end
+# points are read first and each path just before its swaps.
 proc eco_faster_thresholds {setup_margin} {
-  set registers {}
+  set endpoints {}
   foreach path [find_timing_paths -path_delay max -slack_max $setup_margin \
       -group_path_count 1000 -endpoint_path_count 1] {
-    set endpoint [get_property $path endpoint]
+    lappend endpoints [get_property $path endpoint]
+  }
+  set swaps 0
+  foreach endpoint $endpoints {
+    set cells {}
     if {![get_property $endpoint is_port]} {
-      lappend registers [get_cells -of_objects $endpoint]
+      lappend cells [get_cells -of_objects $endpoint]
+    }
+    set path [find_timing_paths -path_delay max -to $endpoint -endpoint_path_count 1]
+    foreach pin [eco_path_drivers $path] {
+      lappend cells [get_cells -of_objects $pin]
+    }
+    foreach cell $cells {
+      set master [get_property $cell ref_name]
+      set faster [eco_threshold_cell $master SL]
+      if {$faster != "" && $faster != $master} {
+        eco_swap $cell $faster
+        incr swaps
+      }
     }
   }
-  foreach cell $registers {
-    if {[regexp {^(\w+)_ASAP7_75t_[LR]$} [get_property $cell ref_name] -> base]} {
-      replace_cell $cell ${base}_ASAP7_75t_SL
-    }
-  }
-  repair_timing -setup -setup_margin $setup_margin -sequence vt_swap -skip_pin_swap \
-    -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp
+  puts "eco: $swaps cells swapped to SLVT for setup"
 }
 
 # Each cell that drives a short path, the launching register too, takes the
@@ -51,43 +77,38 @@ proc eco_faster_thresholds {setup_margin} {
 # the end point back, until the end point meets its hold margin.
 proc eco_slower_thresholds {hold_margin setup_margin} {
   global eco_thresholds
-  set swaps 0
   set endpoints {}
   foreach path [find_timing_paths -path_delay min -slack_max $hold_margin \
       -group_path_count 100000 -endpoint_path_count 1] {
     lappend endpoints [get_property $path endpoint]
   }
+  set swaps 0
   foreach endpoint $endpoints {
     if {[get_property $endpoint slack_min] >= $hold_margin} {
       continue
     }
     set path [find_timing_paths -path_delay min -to $endpoint -endpoint_path_count 1]
-    set drivers {}
-    foreach point [get_property $path points] {
-      set pin [get_property $point pin]
-      if {![get_property $pin is_port] && [get_property $pin direction] == "output"
-          && [llength [get_property $pin clocks]] == 0} {
-        set drivers [linsert $drivers 0 $pin]
-      }
-    }
-    foreach pin $drivers {
+    foreach pin [eco_path_drivers $path] {
       if {[get_property $endpoint slack_min] >= $hold_margin} {
         break
       }
       set cell [get_cells -of_objects $pin]
       set master [get_property $cell ref_name]
       set now [lsearch -exact $eco_thresholds [regsub {^.*_ASAP7_75t_} $master {}]]
+      if {$now < 0} {
+        continue
+      }
       foreach vt [lreverse [lrange $eco_thresholds [expr {$now + 1}] end]] {
         set slower [eco_threshold_cell $master $vt]
-        if {$now < 0 || $slower == ""} {
+        if {$slower == ""} {
           continue
         }
-        replace_cell $cell $slower
+        eco_swap $cell $slower
         if {[get_property $pin slack_max] >= $setup_margin} {
           incr swaps
           break
         }
-        replace_cell $cell $master
+        eco_swap $cell $master
       }
     }
   }
@@ -131,18 +152,18 @@ proc eco_later_capture {setup_margin test_ports} {
       if {$now < 0 || $slower == ""} {
         continue
       }
-      replace_cell $cell $slower
+      eco_swap $cell $slower
       if {[sta::worst_slack_cmd max] > $setup && [sta::worst_slack_cmd min] >= $hold_floor} {
         puts "eco: clock leaf $name $master to $slower"
         break
       }
-      replace_cell $cell $master
+      eco_swap $cell $master
     }
   }
   set_case_analysis 0 [get_ports $test_ports]
 }
 
-# Every change must be a swap of threshold alone.
+# Every change must be a swap of threshold alone, with every wire kept.
 proc eco_threshold_check {masters} {
   set block [ord::get_db_block]
   set swapped 0
@@ -158,6 +179,13 @@ proc eco_threshold_check {masters} {
     }
     if {[regsub {_ASAP7_75t_\w+$} $before {}] != [regsub {_ASAP7_75t_\w+$} $master {}]} {
       fail "eco: threshold repair changed $name from $before to $master"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net != "NULL" && ![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1
+          && [$net getWire] == "NULL"} {
+        fail "eco: net [$net getName] of $name lost its wires"
+      }
     }
     puts "eco: $name $before to $master"
     incr swapped

@@ -15,7 +15,6 @@ eco_slower_thresholds $hold_margin_ps $setup_margin_ps
 set_case_analysis 0 [get_ports $test_ports]
 report_worst_slack -max
 report_worst_slack -min
-global_route -end_incremental
 
 # New cells then repair only what the swaps leave under a few ps, so that
 # few nets are routed again.
