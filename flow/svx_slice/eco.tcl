@@ -3,8 +3,8 @@
 # K18's top read 592 hold end points within the 10 ps margin after detailed
 # routing and 29 under zero, and R13's repair of that kind (509 cells, 5,224
 # nets taken off) stopped on a pin without access (DRT-1231). On K18's top
-# the swaps took 631 cells to a slower threshold and left 18 hold end points
-# under 3 ps, and the new cells then came to 19 (8 of them hold buffers).
+# the swaps took 13 cells to SLVT and 631 to a slower threshold, and the new
+# cells then came to 20 (18 hold buffers), with 588 nets taken off.
 source $flow_dir/lib/eco_threshold.tcl
 eco_threshold_start
 report_worst_slack -max
