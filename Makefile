@@ -244,10 +244,14 @@ clean-flow:
 # them, since its run reads theirs. Then each revision of the walker is
 # built and judged with the top that holds it. Each verdict is printed, and
 # the project's own scripts run after them, whatever the verdicts.
-# With make -j3, the two partitions are judged while the top is built.
+# With make -j2, the partitions are judged while the top is built.
 SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_SCRIPTS := check-targets scan-shift measure
 SIGNOFF_JOBS ?= 4
+# SIGNOFF_RECORD=1 writes each run's figures to runs/signoff.csv, for the
+# commit after a change that moves them. The runs then go one at a time,
+# since each rewrites that file.
+SIGNOFF_RECORD ?=
 
 .PHONY: signoff signoff-levels
 signoff:
@@ -260,7 +264,7 @@ signoff:
 	if $(MAKE) --no-print-directory $(ECO_REVISIONS) > $(SIGNOFF_OUT).revisions.log 2>&1; then echo "revisions $(ECO_REVISIONS): built"; \
 	else echo "revisions $(ECO_REVISIONS): FAIL, see $(SIGNOFF_OUT).revisions.log"; failed=$$((failed + 1)); fi; \
 	for level in $(ECO_SIGNOFF); do \
-	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level -j $(SIGNOFF_JOBS) > $(SIGNOFF_OUT).$$level.log 2>&1 || failed=$$((failed + 1)); \
+	  signoff run signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) > $(SIGNOFF_OUT).$$level.log 2>&1 || failed=$$((failed + 1)); \
 	  echo "$$level: $$(tail -n 1 $(SIGNOFF_OUT).$$level.log)"; \
 	done; \
 	for target in $(ECO_SIGNOFF_SCRIPTS); do \
@@ -276,11 +280,11 @@ signoff-levels: $(foreach level,$(LEVELS),$(SIGNOFF_OUT)/$(level).verdict)
 # A verdict file holds the run's last line and its exit status.
 $(SIGNOFF_OUT)/%.verdict: FORCE
 	@mkdir -p $(SIGNOFF_OUT)
-	@signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* -j $(SIGNOFF_JOBS) > $(SIGNOFF_OUT).$*.log 2>&1; \
+	@signoff run signoff/$*.toml --out $(SIGNOFF_OUT)/$* -j $(SIGNOFF_JOBS) $(if $(SIGNOFF_RECORD),--record) > $(SIGNOFF_OUT).$*.log 2>&1; \
 	status=$$?; echo "$*: $$(tail -n 1 $(SIGNOFF_OUT).$*.log), exit $$status" | tee $@
 
 $(SIGNOFF_OUT)/svx_bank.verdict: $(BUILD)/svx_bank/6_final.gds $(BUILD)/svx_bank/timing_slow.lib
-$(SIGNOFF_OUT)/svx_walker.verdict: $(BUILD)/svx_walker/6_final.gds $(BUILD)/svx_walker/timing_slow.lib
+$(SIGNOFF_OUT)/svx_walker.verdict: $(BUILD)/svx_walker/6_final.gds $(BUILD)/svx_walker/timing_slow.lib $(SIGNOFF_OUT)/svx_bank.verdict
 $(SIGNOFF_OUT)/svx_slice.verdict: $(BUILD)/svx_slice/6_final.gds $(SIGNOFF_OUT)/svx_bank.verdict $(SIGNOFF_OUT)/svx_walker.verdict
 
 # wall time and peak memory of every stage run so far
