@@ -249,8 +249,8 @@ SIGNOFF_OUT := $(BUILD)/signoff
 SIGNOFF_SCRIPTS := check-targets scan-shift measure
 SIGNOFF_JOBS ?= 4
 # SIGNOFF_RECORD=1 writes each run's figures to runs/signoff.csv, for the
-# commit after a change that moves them. The runs then go one at a time,
-# since each rewrites that file.
+# commit after a change that moves them. The levels are judged one at a
+# time, since a recording run rewrites that file.
 SIGNOFF_RECORD ?=
 
 .PHONY: signoff signoff-levels
