@@ -36,16 +36,24 @@ registers lie within -14.5 to +27.6 ps of their mean at SS and -7.6 to
 +20.4 ps at FF, and every partition within 18 ps of the top's registers;
 K18 has no sign-off run.
 
-R14 is `make -j2 signoff` in a clean clone with an empty build folder. It
-started on commit 1133687 and was moved forward to dc97c16 while it ran,
-each time before the stages that the new commits touch, and started again
-from its stamps. Both partitions routed with no marker (the bank in 89
-minutes at 9.3 GB, the walker in 98 minutes at 16.9 GB). The walker read
--1.9 ps of setup after routing, so it now has a routed repair, as the bank
-and the top do. That repair first stopped on a pin that lost its access
-with no changed cell beside it, which the repair now handles, and then its
-router stayed at 1,330 markers from its ninth round to its 64th, so R14 has
-not reached the top (`runs/routing.rst`). The functional revisions `eco1` and `eco2` are specified, reviewed,
+R14 is `make signoff` in a clean clone with an empty build folder. It
+started on commit 1133687 and was moved forward by fast-forward while it
+ran, each time before the stages that the new commits touch, and started
+again from its stamps. Both partitions routed with no marker (the bank in
+89 minutes at 9.3 GB, the walker in 98 minutes at 16.9 GB). The walker
+read -1.9 ps of setup after routing, and two routed repairs that changed
+cells and routed their nets again could not be routed: the router stopped
+on pins in a crowd of buffers away from every changed cell. The routed
+repairs of the walker and the top now swap thresholds first, which keeps
+every wire, and the walker's repair swaps thresholds alone: 27 cells to
+SLVT on the failing paths and one clock leaf to RVT, setup +11.8 ps and
+hold +2.4 ps on its extraction, with `slack` passing in a sign-off probe
+(`runs/routing.rst`). On probe K18's routed top the same swaps left 20
+new cells to route where R13's repair had changed 509. R14 was building
+the top when this was written. `make signoff` now judges each partition
+while the top is built.
+
+The functional revisions `eco1` and `eco2` are specified, reviewed,
 patched and verified at RTL, and their physical ECO is scripted on the
 routed walker (`runs/eco.rst`); the hand-off views build with `make
 handoff`. The RTL is frozen at commit 4267c1d (see RTL freeze in the slice
@@ -112,7 +120,7 @@ simulation.
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan swap, placement and scan stitching of every level into `build/LEVEL/` |
 | `make final` | clock tree, routing, the routed repair of slew and timing at every level, fill and GDS of every level, the top on the partitions' routed views |
-| `make signoff` | `make final` and the partitions' views, `signoff run` at every level, then `check-targets`, `scan-shift` and `measure` |
+| `make signoff` | every level to GDS, `signoff run` at every level (each partition as soon as it is built, beside the top's build under `make -j2`), then `check-targets`, `scan-shift` and `measure`, then the revisions; `SIGNOFF_JOBS` sets signoff's own job count (4) and `SIGNOFF_RECORD=1` records the figures in `runs/signoff.csv` |
 | `make scan-shift` | a shift through every chain of each level's final netlist (Icarus) |
 | `make measure` | flat timing, clock skew and insertion across levels, IR share and idle power, from the sign-off runs |
 | `make sim` | the top-level testbench, every run |
