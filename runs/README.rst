@@ -109,6 +109,9 @@ R14   global route      walker  +1.2     0         +10.0  0        --  4,630
 R14   detailed route    walker  -1.9     -4.8      +2.4   --       0   --
 R14   routed repair     walker  +11.8    0         +2.4   --       --  --
 R14   final             walker  +9.8     0         +2.4   --       --  --
+R14   sign-off          bank    +3.7     0         +10.0  0        0   2,481
+R14   sign-off          walker  +9.5     0         +1.0   0        0   4,630
+R14   global route      top     -75.0    -170.8    -1.4   0        --  --
 K18   routed repair     top     +10.8    0         +4.0   --       --  --
 ===== ================= ======= ======== ========= ====== ======== === ==========
 
