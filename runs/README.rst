@@ -339,8 +339,8 @@ The records in this folder are Placement at 943 ps (P0 to P1), Mutants
 and the first sign-off runs (R1, S1 to S4, P2, K1, G1, K2, K3, and every
 run since). The pictures are made by ``flow/lib/image.py``, as ``make
 build/LEVEL/final.png`` and ``make build/LEVEL/place.png`` run it: the
-final bank of R14 after its routed repair (``svx_bank_final.png``), the final walker of R11, which
-R12 took from its cache unchanged (``svx_walker_final.png``), the top as
+final bank and walker of R14 after their routed repairs
+(``svx_bank_final.png``, ``svx_walker_final.png``), the top as
 placed in R12 (``svx_slice_place.png``) and in G5, the top as routed,
 repaired and filled in R12 (``svx_slice_final.png``), and the partitions
 as placed in P1 (``svx_bank_place.png``, ``svx_walker_place.png``).

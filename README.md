@@ -10,7 +10,7 @@ hardened partitions (one walker, four assembly banks) and 14 SRAMs.
 
 ![placed top level](runs/svx_slice_place.png)
 
-The routed bank of run R14 and the routed walker of R11 are in
+The routed bank and walker of run R14 are in
 `runs/svx_bank_final.png` and `runs/svx_walker_final.png`.
 
 The design is **not signed off**. The last build with a full sign-off of
