@@ -6,18 +6,18 @@ svx_bank,bench_line_rate_permille,1000
 svx_bank,bench_load_end_ns,4487
 svx_bank,bench_load_start_ns,2557
 svx_bank,bench_zero_line_latency_cycles,15
-svx_bank,cell_area_um2,2567.32
+svx_bank,cell_area_um2,2480.85
 svx_bank,core_area_um2,11726.5
 svx_bank,die_area_um2,12738
 svx_bank,excepted_endpoints,0
 svx_bank,exceptions,2
-svx_bank,hold_slack_ns,0.000497
+svx_bank,hold_slack_ns,0.010031
 svx_bank,period_ns,0.943
-svx_bank,power_mw,15.58
-svx_bank,setup_slack_ns,0.000906
+svx_bank,power_mw,15.4913
+svx_bank,setup_slack_ns,0.003672
 svx_bank,synth_cells,13598
 svx_bank,timed_endpoints,16730
-svx_bank,wire_length_um,170490
+svx_bank,wire_length_um,155590
 svx_slice,bench_cycles,8161
 svx_slice,bench_idle_end_ns,6792
 svx_slice,bench_idle_start_ns,4813
@@ -45,15 +45,15 @@ svx_walker,bench_line_rate_permille,1000
 svx_walker,bench_load_end_ns,4487
 svx_walker,bench_load_start_ns,2557
 svx_walker,bench_zero_line_latency_cycles,15
-svx_walker,cell_area_um2,4635.35
+svx_walker,cell_area_um2,4630.14
 svx_walker,core_area_um2,21700.6
 svx_walker,die_area_um2,22992.1
 svx_walker,excepted_endpoints,0
 svx_walker,exceptions,2
-svx_walker,hold_slack_ns,0.004063
+svx_walker,hold_slack_ns,0.001049
 svx_walker,period_ns,0.943
-svx_walker,power_mw,39.5257
-svx_walker,setup_slack_ns,0.000918
+svx_walker,power_mw,39.5218
+svx_walker,setup_slack_ns,0.0095
 svx_walker,synth_cells,25221
 svx_walker,timed_endpoints,24968
-svx_walker,wire_length_um,308331
+svx_walker,wire_length_um,309314

@@ -70,17 +70,17 @@ it. The placed top at the head of this page is R12's placement.
 |---|---|---|---|---|---|
 | Sustained rate, metadata hits | 1000 permille | 1000 permille | not measured | not measured | bench `test=workload`, runs C1, S4 |
 | Zero-line latency from AR | at most 18 cycles | 15 cycles | not measured | not measured | bench `test=workload`, runs C1, S4 |
-| Core clock, setup at SS after routing | 943 ps | bank +2.3 ps (S18), walker +0.9 ps (S19), top +7.9 ps after its routed repair (S20) | walker -8.2 ps at sign-off (F10, on R12's walker) | not built | runs S18, S19 and S20 (R12) |
-| Hold at FF after routing | 0 ps | bank +0.6 ps (S18; +9.9 ps with the bank's routed hold repair, S21), walker +4.1 ps (S19), top +8.8 ps (S20) | not built | not built | runs S18 to S21 |
-| Static drop, partition share | 1% | bank 0.20%, walker 0.39% | not built | not built | runs S18 and S19 |
+| Core clock, setup at SS after routing | 943 ps | bank +3.7 ps and walker +9.5 ps (R14), top +7.9 ps after its routed repair (S20, R12) | walker -8.2 ps at sign-off (F10, on R12's walker) | not built | R14's sign-off runs of the partitions, S20 (R12) |
+| Hold at FF after routing | 0 ps | bank +10.0 ps and walker +1.0 ps (R14), top +8.8 ps (S20, R12) | not built | not built | R14's sign-off runs of the partitions, S20 (R12) |
+| Static drop, partition share | 1% | bank 0.33%, walker 0.39% | not built | not built | R14's sign-off runs of the partitions |
 | Static drop, top | 2% | 1.49% on VDD, 1.57% on VSS, worst at the walker | not built | not built | run S20 |
-| Sign-off verdict | SIGNOFF PASS | walker PASS, bank PASS, top FAIL: 27 passed, `clocks` (port skew) and `macros` open on their pending rows, `record` written for the first time (S20r; S20, against its commit's rows, failed routing, drc, electrical, slack and ir only on rows with nothing left under them) | walker FAIL: slack, routing, drc and record (F10) | not built | runs S18, S19, S20 and S20r |
+| Sign-off verdict | SIGNOFF PASS | bank PASS and walker PASS in R14 (recorded in `runs/signoff.csv`); top FAIL in R12: 27 passed, `clocks` (port skew) and `macros` open on their pending rows, `record` written for the first time (S20r; S20, against its commit's rows, failed routing, drc, electrical, slack and ir only on rows with nothing left under them) | walker FAIL: slack, routing, drc and record (F10) | not built | R14's partition runs, S20 and S20r (R12) |
 | Placed cells | about 110,000 | bank 16,664 x 4, walker 30,212 and top 29,679 standard cells routed, without fill and taps (126,547 in all) | not built | not built | run R12, as `make check-targets` counts them at 6_final |
 | SLVT share of cells | at most 28% | bank 1.0%, walker 7.4%, top 0.4% | not built | not built | run S20's data (R12), `make check-targets` at 6_final |
 | Utilization | bank 46%, walker 48% (+/- 2 points), measured at the floorplan | bank 45.5%, walker 48.1% at the floorplan; 48.8% and 50.9% after routing, the growth by kind in `runs/utilization.rst` | not built | not built | R12's data, `make check-targets` |
 | Channels between partitions | at most 12 um | 11.10 to 11.15 um | as `base` (the top's layout is kept) | as `base` | run S20's data (R12), `make check-targets` |
 | Top outline | 2.5:1 | 524.0 x 209.5 um (2.50:1) | as `base` | as `base` | run P1 |
-| Power at TT on the workload | (none) | bank 15.6 mW, walker 39.5 mW, top 119.7 mW with the partitions at their own runs' figures | not built | not built | runs S18, S19 and S20 |
+| Power at TT on the workload | (none) | bank 15.5 mW and walker 39.5 mW (R14), top 119.7 mW with the partitions at their own runs' figures (S20, R12) | not built | not built | R14's sign-off runs of the partitions, S20 (R12) |
 | Scan shift through every chain | every chain | top 16 of 16, walker 4 of 4 and bank 2 of 2 on R12's final netlists (the flops with the 50 ps clock to output delay of commit 5a73955) | walker 4 of 4 (F10) | not built | `make scan-shift` on the data of S20 |
 | Mutants caught | 26 of 30, 14 of 20 at each level | top 27 of 30 and 19 of 20, walker 29 of 30 and 20 of 20, bank 29 of 30 and 19 of 20 | walker 30 of 30 and 20 of 20 | walker 30 of 30 and 20 of 20 | runs C2 and the revisions' sign-off bench runs (`runs/eco_function.rst`) |
 | Line and branch coverage | 90% | passes at every level | walker 99.5% lines, 98.9% branches | walker 99.5% lines, 98.9% branches | runs S4, S3, S1 of the top, C2 |
