@@ -611,6 +611,49 @@ module svx_slice_tb;
     $finish;
   endtask
 
+  // fill to first beat, for a fetch line alone in the slice
+
+  longint fill_edges = 0;
+  longint fill_edge = -1;
+  int fill_to_beat = -1;
+
+  always @(posedge core_clk) begin
+    fill_edges++;
+    if (core_rst_n && m_axi_rvalid && m_axi_rready && !m_axi_rid[8])
+      fill_edge = fill_edges;
+    if (core_rst_n && s_axi_rvalid && fill_edge >= 0 && fill_to_beat < 0)
+      fill_to_beat = int'(fill_edges - fill_edge - 1);
+  end
+
+  // A fill held in the top's R input register from its handshake takes the zero line's path of the
+  // latency table from the top's command register on, with one more cycle for the read of the pair.
+  localparam int FETCH_LINE_CYCLES = 6;
+
+  task automatic fetch_lines_from_idle(input int count);
+    int fetch_lines[$];
+    int worst = 0;
+    bit [479:0] bitmap;
+    for (int meta = 0; meta < 8; meta++) begin
+      bitmap = bitmap_of(0, meta);
+      for (int bit_index = 0; bit_index < 480; bit_index++)
+        if (bitmap[bit_index])
+          fetch_lines.push_back(480 * meta + bit_index);
+    end
+    for (int i = 0; i < count; i++) begin
+      fill_edge = -1;
+      fill_to_beat = -1;
+      read_at(0, fetch_lines[$urandom_range(fetch_lines.size() - 1)], 0);
+      wait_quiet();
+      if (fill_to_beat < 0 || fill_to_beat > FETCH_LINE_CYCLES)
+        fail($sformatf("a fetch line from idle was valid on R in cycle %0d after its fill, expected at most %0d",
+                       fill_to_beat, FETCH_LINE_CYCLES));
+      worst = fill_to_beat > worst ? fill_to_beat : worst;
+      cycles(40);
+    end
+    fill_edge = -1;
+    $display("fetch lines from idle: %0d, first beat valid by cycle %0d after the fill", count, worst);
+  endtask
+
   // runs
 
   task automatic run_workload();
@@ -638,6 +681,7 @@ module svx_slice_tb;
       wait_quiet();
       cycles(40);
     end
+    fetch_lines_from_idle(8);
 
     // sustained 16-beat bursts on hits
     for (int i = 0; i < 180; i++)
