@@ -63,9 +63,10 @@ $(call eco_files,svx_walker/eco_placed.def): $(BUILD)/eco%/svx_walker/eco_placed
 # The first pass routes the changed nets with every other wire held. The
 # router's own checker then reads the joined database around the new wires,
 # and the nets that its markers name are routed again in the next pass with
-# the rest held as it stands. The passes end when a pass leaves no more
-# markers than the one before, whose wiring is then kept, or after six.
-# Markers that stay are for the sign-off to judge.
+# the rest held as it stands. Each pass is scored by its markers, those other
+# than corner spacing weighing a thousand each. The passes end when a pass
+# scores no better than the one before, whose wiring is then kept, or after
+# six. Markers that stay are for the sign-off to judge.
 $(call eco_files,svx_walker/route.stamp): $(BUILD)/eco%/svx_walker/route.stamp: $(BUILD)/eco%/svx_walker/eco_placed.def FORCE
 	@$(call update_stamp,$< $(ECO_SCRIPTS))
 
@@ -84,7 +85,7 @@ $(call eco_files,svx_walker/5_eco.odb): $(BUILD)/eco%/svx_walker/5_eco.odb: $(BU
 	  $(eco_env) ECO_STEP=check ECO_PASS=$$pass $(TIME) $(@D)/reports/5_eco.time $(OPENROAD) -log $(@D)/eco_check_$$pass.log $(LIB)/functional_eco.tcl || exit 1; \
 	  markers=$$(cat $(@D)/eco_markers.txt); \
 	  if [ -n "$$best" ] && [ $$markers -ge $$best ]; then \
-	    echo "pass $$pass left $$markers markers, pass $$((pass - 1)) $$best: its wiring is kept"; \
+	    echo "pass $$pass scored $$markers, pass $$((pass - 1)) $$best: its wiring is kept"; \
 	    cp $(@D)/eco_joined.best.def $(@D)/eco_joined.def; break; \
 	  fi; \
 	  best=$$markers; cp $(@D)/eco_joined.def $(@D)/eco_joined.best.def; \

@@ -497,13 +497,32 @@ if {$step == "check"} {
     set boxes $kept
   }
 
+  # The checker's memory follows its box (8.7 GB for F13's 81 by 65 um), so
+  # each box is checked in tiles of at most 40 um a side, which overlap by
+  # a micron. A marker that two tiles find counts once.
+  set tile [expr {40 * $dbu}]
+  set tiles {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    for {set x $x1} {$x < $x2} {incr x $tile} {
+      for {set y $y1} {$y < $y2} {incr y $tile} {
+        lappend tiles [list $x $y [expr {min($x + $tile + $dbu, $x2)}] [expr {min($y + $tile + $dbu, $y2)}]]
+      }
+    }
+  }
+  set seen [dict create]
   set report ""
   set index 0
-  foreach box $boxes {
+  foreach box $tiles {
     set file $report_dir/5_eco_check_$::env(ECO_PASS)_$index.rpt
     drt::check_drc -box $box -output_file $file -marker_name eco_check_$index
     set in [open $file]
-    append report [read $in]
+    foreach marker [regexp -all -inline {violation type:[^\n]*\n[^\n]*\n[^\n]*\n?} [read $in]] {
+      if {![dict exists $seen $marker]} {
+        dict set seen $marker 1
+        append report $marker
+      }
+    }
     close $in
     incr index
   }
@@ -525,10 +544,16 @@ if {$step == "check"} {
   set out [open $build_dir/eco_release.new w]
   puts -nonewline $out [join [dict keys $named] "\n"]
   close $out
+  # A pass is judged by its markers other than corner spacing first, then by
+  # all of them. F12's first pass left a short and 40 corner spacing markers,
+  # its second 43 corner spacing markers alone, and a plain count kept the
+  # first pass with its short.
+  set total [regexp -all {violation type} $report]
+  set others [expr {$total - [regexp -all {violation type: Corner Spacing} $report]}]
   set out [open $build_dir/eco_markers.txt w]
-  puts $out [regexp -all {violation type} $report]
+  puts $out [expr {$others * 1000 + $total}]
   close $out
-  puts "eco: pass $::env(ECO_PASS), [llength $boxes] boxes checked, [regexp -all {violation type} $report] markers ($kinds) on [dict size $named] signal nets"
+  puts "eco: pass $::env(ECO_PASS), [llength $boxes] boxes checked in [llength $tiles] tiles, [regexp -all {violation type} $report] markers ($kinds) on [dict size $named] signal nets"
   exit
 }
 
