@@ -681,7 +681,6 @@ module svx_slice_tb;
       wait_quiet();
       cycles(40);
     end
-    fetch_lines_from_idle(8);
 
     // sustained 16-beat bursts on hits
     for (int i = 0; i < 180; i++)
@@ -714,6 +713,7 @@ module svx_slice_tb;
   task automatic run_backpressure();
     bit [31:0] value;
     bring_up();
+    fetch_lines_from_idle(8);
 
     // STATUS shows busy while a fetch is held in memory
     memory.hold = 1'b1;
