@@ -28,9 +28,32 @@ proc eco_threshold_start {} {
   read_spef $build_dir/5_route.spef
 }
 
+# A swap through the database makes the timer's objects of that cell anew,
+# so end points are kept by name and found again before each use (R14's top:
+# an end point kept as an object across the swaps found no path).
+proc eco_endpoint {name} {
+  set pin [sta::find_pin $name]
+  if {$pin == "NULL" || $pin == ""} {
+    set pin [get_ports -quiet $name]
+  }
+  return $pin
+}
+
+proc eco_endpoint_names {delay margin} {
+  set names {}
+  foreach path [find_timing_paths -path_delay $delay -slack_max $margin \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    lappend names [get_full_name [get_property $path endpoint]]
+  }
+  return $names
+}
+
 # data pins on a path that a cell drives, from the end point back
 proc eco_path_drivers {path} {
   set drivers {}
+  if {$path == ""} {
+    return $drivers
+  }
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {![get_property $pin is_port] && [get_property $pin direction] == "output"
@@ -45,18 +68,17 @@ proc eco_path_drivers {path} {
 # cell of its worst path. A swap leaves the timer's paths stale, so the end
 # points are read first and each path just before its swaps.
 proc eco_faster_thresholds {setup_margin} {
-  set endpoints {}
-  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin \
-      -group_path_count 1000 -endpoint_path_count 1] {
-    lappend endpoints [get_property $path endpoint]
-  }
   set swaps 0
-  foreach endpoint $endpoints {
+  foreach name [eco_endpoint_names max $setup_margin] {
+    set endpoint [eco_endpoint $name]
+    if {$endpoint == ""} {
+      fail "eco: end point $name is not found"
+    }
     set cells {}
     if {![get_property $endpoint is_port]} {
       lappend cells [get_cells -of_objects $endpoint]
     }
-    set path [find_timing_paths -path_delay max -to $endpoint -endpoint_path_count 1]
+    set path [lindex [find_timing_paths -path_delay max -to $endpoint -endpoint_path_count 1 -sort_by_slack] 0]
     foreach pin [eco_path_drivers $path] {
       lappend cells [get_cells -of_objects $pin]
     }
@@ -77,22 +99,25 @@ proc eco_faster_thresholds {setup_margin} {
 # the end point back, until the end point meets its hold margin.
 proc eco_slower_thresholds {hold_margin setup_margin} {
   global eco_thresholds
-  set endpoints {}
-  foreach path [find_timing_paths -path_delay min -slack_max $hold_margin \
-      -group_path_count 100000 -endpoint_path_count 1] {
-    lappend endpoints [get_property $path endpoint]
-  }
   set swaps 0
-  foreach endpoint $endpoints {
+  foreach name [eco_endpoint_names min $hold_margin] {
+    set endpoint [eco_endpoint $name]
+    if {$endpoint == ""} {
+      fail "eco: end point $name is not found"
+    }
     if {[get_property $endpoint slack_min] >= $hold_margin} {
       continue
     }
-    set path [find_timing_paths -path_delay min -to $endpoint -endpoint_path_count 1]
+    set path [lindex [find_timing_paths -path_delay min -to $endpoint -endpoint_path_count 1 -sort_by_slack] 0]
+    set drivers {}
     foreach pin [eco_path_drivers $path] {
-      if {[get_property $endpoint slack_min] >= $hold_margin} {
+      lappend drivers [get_full_name $pin]
+    }
+    foreach driver $drivers {
+      if {[get_property [eco_endpoint $name] slack_min] >= $hold_margin} {
         break
       }
-      set cell [get_cells -of_objects $pin]
+      set cell [get_cells -of_objects [sta::find_pin $driver]]
       set master [get_property $cell ref_name]
       set now [lsearch -exact $eco_thresholds [regsub {^.*_ASAP7_75t_} $master {}]]
       if {$now < 0} {
@@ -104,7 +129,7 @@ proc eco_slower_thresholds {hold_margin setup_margin} {
           continue
         }
         eco_swap $cell $slower
-        if {[get_property $pin slack_max] >= $setup_margin} {
+        if {[get_property [sta::find_pin $driver] slack_max] >= $setup_margin} {
           incr swaps
           break
         }
