@@ -4,6 +4,7 @@
 import argparse
 import gzip
 import hashlib
+import itertools
 import json
 import math
 import random
@@ -620,7 +621,7 @@ def patch(arguments):
             if result is None:
                 raise PatchError(f"{inst}/{pin} has no net in the database")
         elif inst in added_flops:
-            result = f"{args.prefix}_q_{len(new_nets)}"
+            result = f"{args.prefix}_q_{next(serial)}"
             new_nets.add(result)
         elif [o for o in by_value.get(new_values[net], []) if (net, o) not in refuted]:
             result = nearest([o for o in by_value[new_values[net]] if (net, o) not in refuted], anchor)
@@ -629,7 +630,7 @@ def patch(arguments):
             master, pins = new.insts[inst]
             if cells[master].sequential or cells[master].clock_gate:
                 raise PatchError(f"{inst} ({master}) of the netlist has no counterpart in the database")
-            result = f"{args.prefix}_net_{len(new_nets)}"
+            result = f"{args.prefix}_net_{next(serial)}"
             new_nets.add(result)
             copied.add(net)
             resolved[net] = result
@@ -646,6 +647,9 @@ def patch(arguments):
     # Nets matched by simulation are proved by ABC, and a patch that used a
     # match that fails is made again without it.
     for attempt in range(20):
+        # Net names take a count of their own, since a net that takes an old
+        # net's name leaves the set (F14's new register cone reused a name).
+        serial = itertools.count()
         created.clear()
         new_nets.clear()
         resolved.clear()
