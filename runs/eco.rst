@@ -22,8 +22,18 @@ the kit's scan flops have QN alone. An end point whose values differ has
 changed. Its cone is copied from the new netlist back to the nets that
 already exist in the database with the same values. ABC proves each such
 match, and each unchanged end point that reads the new logic, before the
-patch is written. A match that fails is dropped and the patch made again.
-The gates of the old cones that no load reads any more are taken away.
+patch is written. Each proof sweeps its cone (``fraig``) ahead of the SAT
+call, and a proof left undecided counts as refuted. A match that fails is
+dropped and the patch made again. The gates of the old cones that no load
+reads any more are taken away.
+
+An end point that sits behind buffers is patched at the top of its chain
+when the chain leads to changed end points alone, all with the same new
+value, so that the buffers that the base's repairs sized and placed stay.
+Where a gate of its own drives the top and the new cone does not read it,
+the new driver takes that gate's net and its place, and the gate is taken
+away (``frozen.toml`` names the new cell beside it). Otherwise the top
+buffer's input, or the top net's loads, take the new net.
 
 A new register gets the scan twin of its cell. It joins the leaf clock net
 and the scan chain of the nearest register on the same clock gate, or on
@@ -35,7 +45,8 @@ The placement step works on the new cells alone, in this order:
 1. An old net that new cells read takes them through a ``BUFx2`` of its own,
    placed beside the old load nearest to them, when they lie more than 10 um
    beyond the net's own loads, and always when the net is an input port's.
-2. Each new cell is put at the centre of the cells that drive it.
+2. Each new cell is put at the centre of the cells that drive it, except a
+   driver that took an old gate's place.
 3. Setup is repaired on the placement's estimates (``repair_design``, then
    ``repair_timing`` with the level's 20 ps margin and the coalescing
    reserve). Every other cell and net is dont_touch, except the old cells
@@ -51,13 +62,15 @@ wires cross a new cell, which would keep the router from its pins.
 The routing step reads the placed DEF with every other net made special and
 its wires made special wiring (each segment drawn out by its extension), so
 that the router keeps them as fixed shapes and routes only the nets without
-wires, in 20 rounds. The router checks corner spacing only among the nets
+wires, in 6 rounds. The router checks corner spacing only among the nets
 that it routes, so after each pass the routed nets are joined to the DEF and
 the router's own checker (``drt::check_drc``) reads the joined database over
-the boxes of the nets routed in the pass. Both nets of each marker are routed
-again in the next pass with every other wire held. The passes end when a
-pass leaves no fewer markers than the one before, whose wiring is kept, or
-after six.
+the boxes of the nets routed in the pass, in tiles of at most 40 um, since
+its memory follows the box. Both nets of each marker are routed
+again in the next pass with every other wire held. A pass scores its
+markers, each one other than corner spacing counting as a thousand. The
+passes end when a pass scores no better than the one before, whose wiring
+is kept, or after six.
 
 The routed revision is then extracted, and at the slow corner every
 combinational cell on a path under 30 ps of setup slack (the margin and 10 ps)
@@ -115,12 +128,15 @@ F3    scratch ``eco2`` walker        +133.6         100      35df81d
 F5    ``eco1`` walker                +131.9         100      4656f8e
 F9    ``eco1`` walker                +136.2         100      9b7a2e9
 F10   ``eco1`` walker                +135.2         100      9b7a2e9
+F12   ``eco1`` walker                +133.2         100      9e8d57c
+F13   ``eco1`` walker                +132.1         100      78e518b
 ===== ============================== ============== ======== =============
 
 The worst path of the base runs from ``u_miss.allocated[5]`` to the clock
 gate of entry 1 (``u_miss.g_entry[1].u_gate``). On the scratch revisions it
 starts at ``u_miss.ahead_set`` and ends at the same gate, and on the real
-``eco1`` it starts at ``u_miss.allocated[3]`` and ends there.
+``eco1`` it starts at ``u_miss.allocated[3]`` and ends there. On F12 and
+F13 it starts at ``u_miss.ahead_set``.
 
 Scratch runs
 ------------
@@ -405,8 +421,54 @@ stopped before routing. A search for one database net whose new driver
 would serve all 128 registers (simulating each shared net of their cones
 driven by each candidate net of the new netlist) found none: in the base the
 install term enters each valid bit's cone through several gates, and the
-best candidate matched 114 of 174 end points. ``eco2`` is not built and not
-signed off.
+best candidate matched 114 of 174 end points.
+
+The install decision is therefore cut in the RTL at a register that the base
+holds and that every valid bit's set reads: the entry's stale bit, which
+``update_install`` masks with the update queue's head. ``eco/eco2/rtl.patch``
+marks an entry stale at a fill whose response is not OKAY, so the install
+term, and with it every valid bit's cone, keeps its base logic. The stale bit
+then no longer tells the re-arm whether the entry was invalidated, so the
+result bit does: it takes the beat's response only for an entry that is not
+stale and sees no invalidate in the fill's cycle, and an invalidate clears it
+in every entry that is not installed. The re-arm reads stale with the result
+bit clear, or an invalidate, and ECO 1's match term needs no change, since
+the stale bit now covers a failed read. Only the meaning of the two bits
+differs from F7's patch, and the walker behaves as before. The patch passed
+``make sim-eco2`` (14 runs and the bank's 6), the same 14 runs with
+Verilator's ``--assert``,
+``make model-eco2`` (``walker_messages`` and ``walker_pipeline``) and
+``make sim-model-eco2``. A bounded model check (SymbiYosys, ``abc bmc3``)
+of the miss table against the F7 form of the patch, with the table's own
+assertions taken as assumptions, the update's read and write cycles in
+order and each line's S2 address its S1 address of the cycle before, found
+the outputs equal for 12 cycles from reset (the re-arm, the install term in
+the write cycle and ECO 1's match term in the read cycle compared). The 13th
+cycle did not end in 40 minutes and was stopped. The miter is not kept in
+the project.
+
+F11 is the patch and placement step of ``eco2`` on F10's walker, against F7:
+
+=============================== ============= =============
+Figure                          F7            F11
+=============================== ============= =============
+Changed end points              143           43
+Valid bits among them           128           0
+Cells added by the patch        415           208
+(registers)                     (1)           (1)
+Cells removed                   342           101
+Old-net and repair buffers      72            10
+Share of the walker's cells     1.6%          0.72%
+Worst new end point, estimates  -91.1 ps      +21.0 ps
+Nets to route                   1,437         459
+=============================== ============= =============
+
+The 43 end points are the eight entries' stale, result and asked bits, their
+two state bits each, ``s3_error``, ``s3_zero`` and ``reg_rdata[1]``, beside
+the new ``meta_error`` register. The asked and state bits change because each
+entry's restart reads the re-arm. The patch step's proofs had not ended
+after 12 minutes of plain SAT on F11's valid-bit selects; swept with
+``fraig`` first, all 412 took 21 seconds.
 
 Runs F5 to F10
 --------------
@@ -495,30 +557,216 @@ F10   49     15      9       0      198            0.16         PASS
 ``check-frozen-fails`` and ``coalescing-slack-fails`` fail as they must on
 their cases (2.00% and 30.2 ps).
 
+Setup at the data pairs' enable
+-------------------------------
+
+F10's miss was traced on its database with the sign-off's own SS
+parasitics (``report_checks`` through the new cells). It does not pass
+through the S1 entry compare. It runs from ``s1_meta[0]`` through the
+valid-bit select and the tag compare to the kept ``tag_way[1]``, which
+arrives at 1,021 ps as in the base, and then through the patch's cells:
+
+=============================== ========================== ==========================
+Stage                           R12 base                   F10
+=============================== ========================== ==========================
+``tag_way[1]`` (``_32477_``)    1021.9 ps                  1021.2 ps
+Pair read (AND3 ``_42889_``)    1088.2 ps, 1.2 fF load     1109.4 ps, 4.6 fF load
+Enable gate                     ``OR2x2`` ``_42890_``,     new ``OR3x1``, 1138.9 ps
+                                1136.1 ps
+To ``g_data[3]`` ``ce_in``      ``place4627`` (``BUFx3``), three new buffers,
+                                1196.4 ps                  1220.3 ps
+Slack                           +11.4 ps                   -8.2 ps
+=============================== ========================== ==========================
+
+The base's column is the flow's extraction, F10's the sign-off's. The patch
+had taken away the base's enable gate together with the buffers behind it
+(``place4624`` to ``place4627``, ``place4629``, ``place4650`` and
+``place4683``), put the new
+OR3 among its drivers, and the setup repair drove the two macros' pins from
+there through three new buffers, 24 ps more than the base's one. The second
+miss, ``s2_port_lost`` (-5.5 ps), took four new gates after ``tag_way[1]``.
+The cause is the new cells' place and the loss of the base's buffers, not
+the depth of the term after the entry compare.
+
+The patch step now patches a changed end point at the top of its buffer
+chain (see Flow), so the new enable and address gates drive the base's own
+nets from the places of the gates that they replace, and the base's buffers
+stay. An RTL form that kept the lost port beside the tag compare as well
+(``tag_lost``, with the ``keep`` attribute) was dropped: synthesis then
+mapped the pair address straight from the tag macros' outputs, and the
+patch copied the tag compare (83 cells against 30). ``eco/eco1/rtl.patch``
+keeps F10's logic and adds the ``keep`` attribute to ``compare_line``. The
+patched bench, the ``--assert`` runs, ``model-eco1``, ``sim-model-eco1`` and
+``sim-eco1-before`` passed with it.
+
+F12 and F13 are ``make eco1`` on R12's walker with these changes. F12 kept
+its first routing pass, which held a short, because its second left one
+marker more, so the passes are now scored with a marker other than corner
+spacing counting as a thousand, and F13 is F12 with that rule (commit
+78e518b, whose tiled check came after F13). Setup of the changed end points
+at SS with the sign-off's parasitics:
+
+============================================= ========== ========== ==========
+End point (ps)                                F10        F12        F13
+============================================= ========== ========== ==========
+``g_data[0]`` ``ce_in``                       +13.0      +25.4      +25.7
+``g_data[1]`` ``ce_in``                       +20.2      +14.7      +13.7
+``g_data[2]`` ``ce_in``                       +0.3       +35.2      +35.4
+``g_data[3]`` ``ce_in``                       -8.2       +39.2      +38.4
+``g_data[0]`` ``addr_in[0]``                  +22.2      +62.4      +62.5
+``g_data[1]`` ``addr_in[0]``                  +32.5      +45.8      +43.8
+``g_data[2]`` ``addr_in[0]``                  +8.0       +27.3      +27.3
+``g_data[3]`` ``addr_in[0]``                  +7.7       +65.7      +65.0
+``s2_hit``                                    +51.7      +75.3      +74.1
+``s2_way[0]``, ``s2_way[1]``                  +68.6,     +102.0,    +105.8,
+                                              +79.6      +91.6      +90.0
+``s2_port_lost``                              -5.5       +35.3      +32.9
+Worst setup of the walker                     -8.2       +3.2       +3.6
+============================================= ========== ========== ==========
+
+The walker's worst path in F12 is the base's own, from ``reg_write`` to
+``u_regs.view_meta[7]``, which R12 signed off at +0.9 ps.
+
+Runs F11 to F16
+---------------
+
+F11 is the patch and placement step of ``eco2`` on F10's walker (above).
+F12 and F13 are ``make eco1`` on R12's walker, and F14 and F16 are ``make
+eco2`` on F13's walker, each with ``BUILD`` set to this work's build folder,
+the base's folders held by ``make -o`` and F13's folder held as well for
+``eco2``. The base's Makefile changed while F13 ran, and on its way to the top's GDS
+the first F13 run synthesized the top again and rebuilt the bank up to its
+routing, where it was stopped. The
+base's folders were copied again from R12, and every stamp, routed
+database, final database and slow view of the three base levels is now held
+with ``-o`` besides the four files that the hold list named. F14's first
+attempt reached 9.1 GB in the router's first round on 4 threads and was
+stopped. On 2 threads it still took 8.4 GB in the first round and 9.8 GB
+(10.1 GB by ``time``) later in the pass, over the 9 GB that a process of
+this work may take, so the thread count is not what sets the router's
+memory here. F16 ran on 4 threads, and its first pass (684 nets) was
+stopped in the router's first round when it passed 9 GB, so ``eco2`` is
+not routed within that bound and F16 reached neither fill nor sign-off.
+
+F14's first pass (677 nets) left 165 markers, 3 of them shorts, and its
+second (252 nets) 131, with 5 shorts and 4 end-of-line faults, so the flow
+kept the first. Its sign-off was stopped after two failures: ``structure``
+found a loop through ``eco2_cell_163`` and a net, ``eco2_net_163``, with
+four drivers, and ``lvs`` the three shorts. The patch step had named new
+nets by the size of its set of new nets, which shrinks when a net is driven
+anew in an old net's place, so the cone of the new register, resolved after
+that, took names already in use. New nets now take a count of their own
+(commit 72a8139), and F16 is ``eco2`` built again with it. F15 is one pass by
+hand on F14's kept wiring that routed again only the nets of the 5 markers
+other than corner spacing (8 nets and the 18 without wires, 4 minutes,
+4.9 GB): it left 127 corner spacing markers in its box and nothing else,
+which suggests releasing those nets alone while such markers remain. F15
+was not signed off, since F14's netlist was wrong.
+
+============================ ========== ========== ========== ==========
+Figure                       F12        F13        F14        F16
+                             ``eco1``   ``eco1``   ``eco2``   ``eco2``
+============================ ========== ========== ========== ==========
+Changed end points           12         12         43         43
+Cells added by the patch     30         30         208        208
+Cells added by the           7          7          10         10
+placement step
+Cells removed                8          8          101        101
+Worst new end point,         -15.2      -15.2      +21.0      +21.0
+estimates (ps)
+Nets routed in pass 1        171        171        677        684
+Markers after each pass      43, 44     43, 44,    165, 131   --
+                                        38, 32, 29
+Route time, peak memory      14 min,    32 min,    44 min,    stopped,
+                             7.0 GB     6.9 GB     10.1 GB    9.1 GB
+Cells taken to SLVT          28         28         10         --
+Setup, flow (ps)             +13.6      +14.4      +11.9      --
+Hold, flow (ps)              +2.8       +2.6       -2.2       --
+Loop slack at SS (ps)        +133.2     +132.1     --         --
+Scan shift                   --         4 chains   4 chains   --
+                                        pass       pass
+============================ ========== ========== ========== ==========
+
+F14's hold miss in the flow is a base path, from ``u_lookup.fill_data[396]``
+through its hold buffer to ``g_data[3]``'s ``wd_in[140]`` at FF.
+
+The sign-off runs (``signoff run signoff/svx_walker_eco1.toml -D
+build=... -j 4``, likewise ``eco2``, each in an output folder of its own):
+
+================= ============================= ============================= =============================
+Check             F12                           F13                           F14 (stopped)
+================= ============================= ============================= =============================
+structure         PASS                          PASS                          FAIL: a loop through
+                                                                              ``eco2_cell_163``, a net with
+                                                                              four drivers
+routing           FAIL: corner spacing 14 M2,   FAIL: corner spacing 13 M2,   --
+                  24 M3; short 1                18 M3
+drc (52 of 256    FAIL: M2.S.6 5, M3.S.6 13     FAIL: M2.S.6 7, M3.S.6 9      --
+windows)
+lvs               FAIL: the short               PASS                          FAIL: 3 shorts
+slack             PASS: setup SS +3.2 ps,       PASS: setup SS +3.6 ps,       --
+                  hold +4.0 ps                  hold +3.9 ps
+record            ERROR: no row for             ERROR: the same               --
+                  ``svx_walker_eco1`` in
+                  ``runs/signoff.csv``
+Checks passed     26                            27                            --
+================= ============================= ============================= =============================
+
+F12 and F13 passed lock, size, structure, design, frozen, placement, grid,
+crossings, equiv, electrical, macros, parasitics, corners, power, ir,
+exceptions, constrained, clocks, sdc, bench, rtl, gatesim, coverage,
+mutants and goals. F14's run had passed lock, size, design, frozen,
+placement and grid when it was stopped. Its frozen figures come from a run
+of ``--only frozen,placement,goals`` on the same database, whose cells are
+those of F16's patch. The frozen figures (``scripts/check_frozen.py`` on
+each run's report):
+
+===== ====== ======= ======= ====== ============== ============ ========
+Run   Added  Removed Resized Moved  Nets rerouted  Share of     Check
+                                                   cells (%)
+===== ====== ======= ======= ====== ============== ============ ========
+F12   37     8       22      0      234            0.12         PASS
+F13   37     8       22      0      234            0.12         PASS
+F14   218    101     10      0      715            0.72         PASS
+===== ====== ======= ======= ====== ============== ============ ========
+
 Open and not run
 ----------------
 
-* F10 misses setup at SS by 8.2 ps at the data pairs' enable (2 end points),
-  on the path through the S1 entry compare, whose cells are all SLVT now.
-  Closing it needs the term's gates nearer their inputs or one gate fewer
-  after the entry compare, which synthesis did not give (above).
-* Corner spacing against held wires is found by the flow but not removed:
-  no rule for routing nets again converged (F10: 60 at sign-off). A router that
-  checks corner spacing against special wiring, or a held net given to the
-  router as routed wiring at less than the 9 GB that the probe took, is
-  needed.
-* ``eco2`` is not built: its patch copies the cones of all 128 valid bits
-  (1.6% of the walker's cells against 1%) and misses setup by 91.1 ps on
-  estimates. The patch needs to drive one shared net anew, which the base's
-  netlist does not hold, or ECO 2's RTL change must reach the valid bits
-  through a net that the base has.
+* ``eco2`` is not routed within 9 GB. Its first pass routes about 680 nets
+  (the 460 whose pins changed and the 200 whose low wires cross a new cell)
+  over much of the walker, and the router took 9.1 GB in its first round on
+  4 threads and 9.8 GB on 2 (F14, F16). Routing the first pass in parts by
+  area, or the 200 crossing nets only where a new cell's pins need it, is
+  not tried. ``eco2`` is therefore not signed off, and its scan shift and
+  frozen figures come from F14, whose netlist held the naming fault.
+* When a pass leaves markers other than corner spacing, the next pass might
+  route again those markers' nets alone (F15: F14's 3 shorts and 2 other
+  faults gone with 26 nets routed). The flow still releases every marker's
+  nets.
+* Corner spacing against held wires is found by the flow but not removed.
+  F13's passes went from 43 markers to 32 and its sign-off read 31 (13 on
+  M2, 18 on M3, against F10's 60), with the deck's M2.S.6 and M3.S.6 at 7
+  and 9 in its 52 windows. A probe on F13's kept wiring gave the router the
+  47 nets of its last markers that the patch had not changed as regular nets
+  with ``FIXED`` wiring, and released the other 2. It took 6 minutes and
+  5.6 GB and left 32 markers, 2 of them shorts, so fixed wiring does not make
+  the router keep its corner distance either. A router that checks corner
+  spacing against wiring that it may not move is still needed.
 * ``record`` fails on every revision run because ``runs/signoff.csv`` has no
-  row for ``svx_walker_eco1``: a run with ``--record`` and that row are for
-  the file's owner.
+  row for ``svx_walker_eco1`` or ``svx_walker_eco2``: a run with
+  ``--record`` and those rows are for the file's owner.
 * The top's revisions (``svx_slice_eco1``, ``svx_slice_eco2``) were not
-  signed off, and the top's GDS of ``eco1`` was not streamed again with
-  F10's walker. Their ``levels`` check needs a walker run that passes in
-  full.
+  signed off. F13's walker GDS was streamed into the top's GDS of ``eco1``
+  by ``make eco1``, but the top's ``levels`` check needs a walker run that
+  passes in full, which no revision has while corner spacing stays.
+* ECO 2's patch rests on the re-arm, which reaches each entry's asked and
+  state bits, so 24 of its 43 end points are those cones copied. A patch
+  that drives a new re-arm into the base's restart terms would need a net
+  of the new netlist with the function that the old readers want, which
+  synthesis did not give.
+* The bounded check of ECO 2's two encodings reached 12 cycles. The bench
+  and the models cover the function beyond that, not a proof.
 * The port rule of the placement step did not meet a real patch (above).
 * The top's pending rows (``svx_slice:macros``, ``svx_slice:clocks``) name
   the base's configuration alone. The same misses stand on the top of a
@@ -529,7 +777,9 @@ Open and not run
 * The changed end points rest on simulation. ABC proves every match that a
   patch uses and every unchanged end point that reads the new logic, but an
   end point that reads none of it and differs only on rare inputs would be
-  missed until ``equiv`` fails at sign-off.
-* The specification's text on ECO 1 (the term arrives well ahead of the tag
-  compare, and the term's place in ``rtl.patch``) does not yet describe the
-  revised patch.
+  missed until ``equiv`` fails at sign-off. A buffer chain's top is chosen by
+  the same simulated values.
+* The specification's revisions section does not yet describe the keep
+  attribute on ``compare_line`` (ECO 1), ECO 2's stale and result bits as
+  ``rtl.patch`` now sets them, or the cause of F10's setup miss, which lay
+  in the new cells' place and not in the entry compare.
