@@ -161,3 +161,84 @@ Not run
   by the testbench.
 * The coalescing loop's slack on the patched walker is the physical ECO's
   (``make coalescing-slack-eco1``).
+
+Mutants at release
+------------------
+
+A release counts only the slice testbench for the mutant check, and not the
+bank's own bench. On R14's release runs the bank's draw caught 25 of 30
+(83.3%, under the bar of 85%) and 16 of 20, and the walker's 29 of 30 and
+20 of 20. Every bank survivor was examined against the slice's ports.
+
+Only the bypass of a fill into the output queue shows at a port. With ``fill_at_pointer`` stuck at 0 (mutant 20), or the fill's slot
+compare with the waiting drain pointer stuck at 0 (control 108), a fill that
+meets the pointer is written, read back from the pair and pushed two cycles
+later. The table in Latency of a zero line (Slice specification) puts the
+bank's slot state one cycle after the top's command register, the drain and
+output queue one cycle later, then the two merge stages and the slave R
+register. A fill enters the top's R input register at its ``m_axi_r``
+handshake and needs one more cycle for the pair's read, so the first beat of
+a fetch line in an idle slice must be valid by cycle 6 after that handshake.
+The specification gives no latency for a fetch line, so this bound is
+derived here. ``backpressure`` now starts with eight single fetch lines from
+idle and checks it. The RTL gives cycle 5, and both mutants fail the run::
+
+  20   BENCH FAIL at 2389.091 ns: a fetch line from idle was valid on R in cycle 7 after its fill, expected at most 6
+  108  BENCH FAIL at 2389.091 ns: a fetch line from idle was valid on R in cycle 7 after its fill, expected at most 6
+
+The check first stood in ``workload``. The release's record check then
+failed on five figures of that run (``bench_cycles`` 8856 against 8161 and
+the load and idle windows), so it was moved, and the workload's figures are
+as recorded again.
+
+The other bank survivors change nothing at the slice's ports:
+
+=========== ===================================== ==========================================
+Mutant      Change                                Why no port shows it
+=========== ===================================== ==========================================
+3           low macro written in a drain read     only the slot being drained is written,
+                                                  and its next fill writes it again before
+                                                  any read
+4, 10, 13   ``slot_waiting`` bits in ``busy``     ``busy`` only holds the bank's root clock
+                                                  gate open, or lets it close while a slot
+                                                  waits, and every command and fill opens
+                                                  the gate in its own cycle
+control 103 ``busy``'s input and slot terms       as for 4, 10 and 13
+            inverted
+control 97  a zero line behind a read line waits  the merge takes a bank's line once in four
+            for the stage to empty                lines, and the queue of 4 absorbs the
+                                                  lost cycle
+control 101 ``stage_stuck`` stuck at 0            the stage never stalls at a queue depth
+                                                  of 4 (see Mutants)
+=========== ===================================== ==========================================
+
+The walker's survivor is mutant 8, bit 6 of the wait buffer's registered
+copy of the installed entries, inverted in the ready test of slot 8. A
+waiter of entry 6 in slot 8 replays while its entry is pending, misses
+and waits again. It is stranded only if it sits in slot 8 when entry 6
+installs while a lower slot is being replayed. Rounds that held every
+coalescing entry in turn, with the metadata beats returned together in and
+out of order, never placed it there in a copy of the RTL with that fault,
+so no run was added.
+
+Results of ``signoff run signoff/NAME.toml --release`` on R14's database,
+where only the bench changed:
+
+====== ============ ================= ================ =================
+Level  Testbench    Mutants, all      Mutants, control Verdict
+====== ============ ================= ================ =================
+bank   R14's        25 of 30 (83.3%)  16 of 20         FAIL (mutants)
+bank   this record  26 of 30 (86.7%)  17 of 20         PASS
+walker R14's        29 of 30 (96.7%)  20 of 20         PASS
+walker this record  29 of 30 (96.7%)  20 of 20         PASS
+====== ============ ================= ================ =================
+
+The draw is the same in each pair, since no RTL changed. The twelve slice
+runs took 4.9 s together in the bank's release and 5.3 s in the walker's,
+against 4.6 s and 4.4 s before. The patches of both revisions still apply
+to the testbench, and ``make sim-eco1 sim-eco2`` pass every slice and bank
+run.
+
+The sign-off refuses ``--release`` together with ``--only``, so the
+release runs above are full runs of every check into their own folders.
+The top's release run was not made.
