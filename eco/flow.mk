@@ -60,13 +60,20 @@ $(call eco_files,svx_walker/eco_placed.def): $(BUILD)/eco%/svx_walker/eco_placed
 	$(eco_env) ECO_STEP=place $(TIME) $(@D)/reports/eco_place.time $(OPENROAD) -log $(@D)/eco_place.log $(LIB)/functional_eco.tcl
 
 # routing of the changed nets
+# The first pass routes its nets in ECO_PARTS strips, one router session
+# each, because the router's memory follows the nets that it routes.
+# ECO_PASSES bounds the passes.
+ECO_PARTS ?= 2
+ECO_PARTS_LIST = $(shell seq $(ECO_PARTS))
+ECO_PASSES ?= 6
+ECO_PASS_LIST = $(shell seq $(ECO_PASSES))
 # The first pass routes the changed nets with every other wire held. The
 # router's own checker then reads the joined database around the new wires,
 # and the nets that its markers name are routed again in the next pass with
 # the rest held as it stands. Each pass is scored by its markers, those other
 # than corner spacing weighing a thousand each. The passes end when a pass
 # scores no better than the one before, whose wiring is then kept, or after
-# six. Markers that stay are for the sign-off to judge.
+# ECO_PASSES. Markers that stay are for the sign-off to judge.
 $(call eco_files,svx_walker/route.stamp): $(BUILD)/eco%/svx_walker/route.stamp: $(BUILD)/eco%/svx_walker/eco_placed.def FORCE
 	@$(call update_stamp,$< $(ECO_SCRIPTS))
 
@@ -74,14 +81,20 @@ $(call eco_files,svx_walker/5_eco.odb): $(BUILD)/eco%/svx_walker/5_eco.odb: $(BU
 	rm -f $(@D)/reports/5_eco.time $(@D)/eco_release.txt $(@D)/eco_release.new
 	cp $(@D)/eco_placed.def $(@D)/eco_joined.def
 	best=; \
-	for pass in 1 2 3 4 5 6; do \
-	  if [ $$pass = 1 ]; then release="--cells $(@D)/eco_cells.txt"; else release="--release $(@D)/eco_release.new"; fi; \
-	  $(TIME) $(@D)/reports/5_eco.time $(PYTHON) $(LIB)/functional_eco.py hold --placed $(@D)/eco_joined.def --views $(@D)/eco_views.txt \
-	    $$release --out $(@D)/eco_held.def || exit 1; \
-	  $(eco_env) ECO_STEP=route ECO_PASS=$$pass $(TIME) $(@D)/reports/5_eco.time $(OPENROAD) -log $(@D)/eco_route_$$pass.log $(LIB)/functional_eco.tcl || exit 1; \
-	  $(TIME) $(@D)/reports/5_eco.time $(PYTHON) $(LIB)/functional_eco.py join --placed $(@D)/eco_joined.def --routed $(@D)/eco_routed.def \
-	    --out $(@D)/eco_joined.tmp.def --boxes $(@D)/eco_boxes.txt || exit 1; \
-	  mv $(@D)/eco_joined.tmp.def $(@D)/eco_joined.def; \
+	for pass in $(ECO_PASS_LIST); do \
+	  if [ $$pass = 1 ]; then parts="$(ECO_PARTS_LIST)"; else parts=1; fi; \
+	  : > $(@D)/eco_boxes.pass; \
+	  for part in $$parts; do \
+	    if [ $$pass = 1 ]; then release="--cells $(@D)/eco_cells.txt --part $$part/$(ECO_PARTS)"; else release="--release $(@D)/eco_release.new"; fi; \
+	    $(TIME) $(@D)/reports/5_eco.time $(PYTHON) $(LIB)/functional_eco.py hold --placed $(@D)/eco_joined.def --views $(@D)/eco_views.txt \
+	      $$release --out $(@D)/eco_held.def || exit 1; \
+	    $(eco_env) ECO_STEP=route ECO_PASS=$$pass.$$part $(TIME) $(@D)/reports/5_eco.time $(OPENROAD) -log $(@D)/eco_route_$$pass.$$part.log $(LIB)/functional_eco.tcl || exit 1; \
+	    $(TIME) $(@D)/reports/5_eco.time $(PYTHON) $(LIB)/functional_eco.py join --placed $(@D)/eco_joined.def --routed $(@D)/eco_routed.def \
+	      --out $(@D)/eco_joined.tmp.def --boxes $(@D)/eco_boxes.txt || exit 1; \
+	    mv $(@D)/eco_joined.tmp.def $(@D)/eco_joined.def; \
+	    cat $(@D)/eco_boxes.txt >> $(@D)/eco_boxes.pass; \
+	  done; \
+	  mv $(@D)/eco_boxes.pass $(@D)/eco_boxes.txt; \
 	  $(eco_env) ECO_STEP=check ECO_PASS=$$pass $(TIME) $(@D)/reports/5_eco.time $(OPENROAD) -log $(@D)/eco_check_$$pass.log $(LIB)/functional_eco.tcl || exit 1; \
 	  markers=$$(cat $(@D)/eco_markers.txt); \
 	  if [ -n "$$best" ] && [ $$markers -ge $$best ]; then \

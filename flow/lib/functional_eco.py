@@ -1061,6 +1061,7 @@ def hold(arguments):
     parser.add_argument("--views", required=True)
     parser.add_argument("--cells", help="boxes of the new cells, in the first pass")
     parser.add_argument("--release", help="nets that the check named in the pass before")
+    parser.add_argument("--part", help="K/N: route the nets whose first pin lies in the K-th of N strips of the new cells")
     parser.add_argument("--out", required=True)
     args = parser.parse_args(arguments)
     tech_lef = next(line.split("\t")[1] for line in Path(args.views).read_text().splitlines() if line.startswith("tech_lef\t"))
@@ -1086,6 +1087,34 @@ def hold(arguments):
             crossing += 1
         else:
             held.append(special_wiring(statement, widths, rules))
+
+    # The router's memory grows with the nets that it routes (eco2's first
+    # pass of 677 nets passed 9 GB), so the first pass can route its nets in
+    # parts, upright strips split at quantiles of the new cells' x, each net
+    # taken by the x of its first pin. The nets of the other strips wait as
+    # special nets: held with their wires, or left out if they have none.
+    if args.part:
+        part, parts = (int(value) for value in args.part.split("/"))
+        places = {name: int(x) for name, x in re.findall(r"\n\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED) \( (-?\d+) -?\d+ \)", head)}
+
+        def first_x(statement):
+            pins = re.findall(r"\( (\S+) \S+ \)", statement.split("+")[0])
+            return next((places[pin] for pin in pins if pin in places), 0)
+
+        centres = sorted((x1 + x2) // 2 for x1, y1, x2, y2 in boxes)
+        low = centres[len(centres) * (part - 1) // parts] if part > 1 else None
+        high = centres[len(centres) * part // parts] if part < parts else None
+        originals = {net_name(statement): statement for statement in statements}
+        kept = []
+        for statement in left:
+            x = first_x(statement)
+            if (low is None or x >= low) and (high is None or x < high):
+                kept.append(statement)
+            else:
+                original = originals[net_name(statement)]
+                routed = re.search(r"\s\+ (ROUTED|FIXED|COVER)\s", original)
+                held.append(special_wiring(original, widths, rules) if routed else statement)
+        left = kept
     match = re.search(r"\nSPECIALNETS (\d+) ;(.*?)\nEND SPECIALNETS", head, re.S)
     total = int(match.group(1)) + len(held)
     head = head[:match.start()] + f"\nSPECIALNETS {total} ;" + match.group(2) + "\n    " + "\n    ".join(held) + "\nEND SPECIALNETS" + head[match.end():]
