@@ -161,15 +161,18 @@ The documents are in `doc/`, in reStructuredText.
 Every unmet sign-off item and target stands in `signoff/pending`. Beyond
 those:
 
-- The top's tree, balanced again on its global routes, is judged on probe
-  K18 only: port registers within 28 ps of their mean at SS and 21 ps at
-  FF after detailed routing and extraction, by the project's script. No
-  sign-off run and no clock-level measurement has read it. It needs 3,788 hold
-  buffers at the tree stage and 304 more on the global routes. Before
-  repair 689 of K13's hold misses lay on paths from input ports, which
-  the constraints time from the register nearest the mean clock arrival
-  with no minimum delay, so a register that takes an input directly needs
-  a buffer whatever the tree's balance.
+- The top's tree, balanced again on its global routes, has no sign-off run
+  yet. On R14's routed top, before its routed repair, the port registers
+  lie within -16.2 to +20.9 ps of their mean at SS and -7.4 to +16.8 ps at
+  FF (`scripts/clock_arrivals.tcl` on the extraction, against 47.2 ps).
+  Its global routes still took 1,465 hold buffers for 1,439 end points
+  under the 10 ps margin (K18: 304). Before repair 689 of K13's hold misses
+  lay on paths from input ports, which the constraints time from the
+  register nearest the mean clock arrival with no minimum delay, so a
+  register that takes an input directly needs a buffer whatever the tree's
+  balance. Since the routed repair now swaps thresholds first (795 cells of
+  R14's top to a slower threshold for hold), the repair on the global
+  routes could leave hold to it; that has not been tried.
 - Flat timing has not been measured on a top built on the bank's routed
   hold repair.
 - The partition views' covered top layer makes the global router take the
@@ -193,21 +196,24 @@ those:
   before its routed repair), whose 2,558 hold buffers on its data
   memories' write data stay (`runs/utilization.rst`).
 - `make signoff` has not yet ended as one command on one commit. R14 is
-  that run: it must go on from its stamps through the walker's routed
-  repair, the top, the revisions and every sign-off run. The walker's
-  routed repair does not converge yet (1,330 router markers after 64
-  rounds, with 42 cells changed and 613 nets taken off); it must change
-  fewer cells or take fewer nets off. The routed
-  repair's retry that routes the nets around a pin that lost its access
-  again served in R14's walker. The retry that moves the changed cells
-  beside such a pin (commit ae6a9fa) has not run yet.
+  that run. Both partitions pass in it, and the top's routed repair was
+  routing when this was written: the router left one marker, a spacing
+  fault between `bank_beat[1463]` and the obstruction of `u_bank1`, and the
+  repair's marker pass took the wires of all 1,075 nets of that partition
+  instance off to route them again. A marker that names a partition or a
+  memory should release only the nets that it names; that is not changed
+  yet. The routed repairs' threshold swaps leave the clock leaves they slow
+  at RVT, which sign-off's `clocks` check has read only on the walker.
 - Mutants that survive: in the top's draw, three root-gate enables and
   hold-off counts, which only hold a clock gate open and which no port
   shows (a bench that looks inside the design is refused by the sign-off's
   design check); in the walker's base draw, one wait-buffer bit; in the
   bank's draw, the low macro's write during a drain read and one stall
   flag, which the bank's 4-deep queue never reaches. At a release the bank
-  would count only the slice bench, 25 of 30.
+  counts only the slice bench: R14's release run caught 25 of 30 (FAIL),
+  and with the fetch-line check of commit ce2a989 a release run of the bank
+  passes at 26 of 30 and 17 of 20, the walker's at 29 of 30 and 20 of 20
+  (`runs/eco_function.rst`). The top has no release run.
 - `eco1` on R12's routed walker (run F10) adds 49 cells, removes 15 and
   resizes 9 (0.16% of the walker's cells, none moved), keeps +135.2 ps on
   the coalescing loop and passes equivalence and the scan shift, but its
