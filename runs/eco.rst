@@ -70,7 +70,11 @@ its memory follows the box. Both nets of each marker are routed
 again in the next pass with every other wire held. A pass scores its
 markers, each one other than corner spacing counting as a thousand. The
 passes end when a pass scores no better than the one before, whose wiring
-is kept, or after six.
+is kept, or after ``ECO_PASSES`` (6 by default). The first pass routes its
+nets in ``ECO_PARTS`` upright strips (2 by default), split at quantiles of
+the new cells' x and each net taken by the x of its first pin, one router
+session each, while the other strips' nets wait as special nets, because
+the router's memory follows the nets that it routes.
 
 The routed revision is then extracted, and at the slow corner every
 combinational cell on a path under 30 ps of setup slack (the margin and 10 ps)
@@ -627,12 +631,12 @@ Worst setup of the walker                     -8.2       +3.2       +3.6
 The walker's worst path in F12 is the base's own, from ``reg_write`` to
 ``u_regs.view_meta[7]``, which R12 signed off at +0.9 ps.
 
-Runs F11 to F16
+Runs F11 to F18
 ---------------
 
 F11 is the patch and placement step of ``eco2`` on F10's walker (above).
-F12 and F13 are ``make eco1`` on R12's walker, and F14 and F16 are ``make
-eco2`` on F13's walker, each with ``BUILD`` set to this work's build folder,
+F12 and F13 are ``make eco1`` on R12's walker, and F14 and F16 to F18 are
+``make eco2`` on F13's walker, each with ``BUILD`` set to this work's build folder,
 the base's folders held by ``make -o`` and F13's folder held as well for
 ``eco2``. The base's Makefile changed while F13 ran, and on its way to the top's GDS
 the first F13 run synthesized the top again and rebuilt the bank up to its
@@ -645,8 +649,18 @@ stopped. On 2 threads it still took 8.4 GB in the first round and 9.8 GB
 (10.1 GB by ``time``) later in the pass, over the 9 GB that a process of
 this work may take, so the thread count is not what sets the router's
 memory here. F16 ran on 4 threads, and its first pass (684 nets) was
-stopped in the router's first round when it passed 9 GB, so ``eco2`` is
-not routed within that bound and F16 reached neither fill nor sign-off.
+stopped in the router's first round when it passed 9 GB. The first pass now
+routes its nets in strips (see Flow). F17 used two: the first (290 nets)
+took 5 minutes and 4.2 GB, and the second (394 nets, nearer the data
+macros) passed 9 GB in its first round and was stopped. F18 used four and
+one pass (``ECO_PARTS=4 ECO_PASSES=1``), so that its sign-off could run in
+the time left. Its strips of 175, 115, 129 and 265 nets took 4 to 12
+minutes and 3.9, 5.5, 5.0 and 9.4 GB (8.9 GiB, just under this work's
+watch, which counted in GiB), and the pass left 334 markers: 201 corner
+spacing, 59 shorts, 12 metal spacing, 60 end-of-line faults, a cut short
+and a min width. In strips the first pass left 59 shorts where F14's one
+session left 3, so the strips trade memory for faults where they meet, and
+a second pass on them was not run.
 
 F14's first pass (677 nets) left 165 markers, 3 of them shorts, and its
 second (252 nets) 131, with 5 shorts and 4 end-of-line faults, so the flow
@@ -664,7 +678,7 @@ which suggests releasing those nets alone while such markers remain. F15
 was not signed off, since F14's netlist was wrong.
 
 ============================ ========== ========== ========== ==========
-Figure                       F12        F13        F14        F16
+Figure                       F12        F13        F14        F18
                              ``eco1``   ``eco1``   ``eco2``   ``eco2``
 ============================ ========== ========== ========== ==========
 Changed end points           12         12         43         43
@@ -675,16 +689,16 @@ Cells removed                8          8          101        101
 Worst new end point,         -15.2      -15.2      +21.0      +21.0
 estimates (ps)
 Nets routed in pass 1        171        171        677        684
-Markers after each pass      43, 44     43, 44,    165, 131   --
+Markers after each pass      43, 44     43, 44,    165, 131   334
                                         38, 32, 29
-Route time, peak memory      14 min,    32 min,    44 min,    stopped,
-                             7.0 GB     6.9 GB     10.1 GB    9.1 GB
-Cells taken to SLVT          28         28         10         --
-Setup, flow (ps)             +13.6      +14.4      +11.9      --
-Hold, flow (ps)              +2.8       +2.6       -2.2       --
+Route time, peak memory      14 min,    32 min,    44 min,    27 min,
+                             7.0 GB     6.9 GB     10.1 GB    9.4 GB
+Cells taken to SLVT          28         28         10         0
+Setup, flow (ps)             +13.6      +14.4      +11.9      +9.8
+Hold, flow (ps)              +2.8       +2.6       -2.2       +3.3
 Loop slack at SS (ps)        +133.2     +132.1     --         --
-Scan shift                   --         4 chains   4 chains   --
-                                        pass       pass
+Scan shift                   --         4 chains   4 chains   4 chains
+                                        pass       pass       pass
 ============================ ========== ========== ========== ==========
 
 F14's hold miss in the flow is a base path, from ``u_lookup.fill_data[396]``
@@ -693,33 +707,41 @@ through its hold buffer to ``g_data[3]``'s ``wd_in[140]`` at FF.
 The sign-off runs (``signoff run signoff/svx_walker_eco1.toml -D
 build=... -j 4``, likewise ``eco2``, each in an output folder of its own):
 
-================= ============================= ============================= =============================
-Check             F12                           F13                           F14 (stopped)
-================= ============================= ============================= =============================
-structure         PASS                          PASS                          FAIL: a loop through
-                                                                              ``eco2_cell_163``, a net with
-                                                                              four drivers
-routing           FAIL: corner spacing 14 M2,   FAIL: corner spacing 13 M2,   --
-                  24 M3; short 1                18 M3
-drc (52 of 256    FAIL: M2.S.6 5, M3.S.6 13     FAIL: M2.S.6 7, M3.S.6 9      --
+================= ========================== ========================== ========================== ==========================
+Check             F12                        F13                        F14 (stopped)              F18
+================= ========================== ========================== ========================== ==========================
+structure         PASS                       PASS                       FAIL: a loop through       PASS
+                                                                        ``eco2_cell_163``, a net
+                                                                        with four drivers
+routing           FAIL: corner spacing 14    FAIL: corner spacing 13    --                         FAIL: shorts 59, corner
+                  M2, 24 M3; short 1         M2, 18 M3                                             spacing 201, end of line
+                                                                                                   60, metal spacing 12, cut
+                                                                                                   short 1
+drc (52 of 256    FAIL: M2.S.6 5, M3.S.6 13  FAIL: M2.S.6 7, M3.S.6 9   --                         FAIL: M2.S.6 34, M3.S.6 60
 windows)
-lvs               FAIL: the short               PASS                          FAIL: 3 shorts
-slack             PASS: setup SS +3.2 ps,       PASS: setup SS +3.6 ps,       --
-                  hold +4.0 ps                  hold +3.9 ps
-record            ERROR: no row for             ERROR: the same               --
-                  ``svx_walker_eco1`` in
+lvs               FAIL: the short            PASS                       FAIL: 3 shorts             FAIL: 28 shorts
+slack             PASS: setup SS +3.2 ps,    PASS: setup SS +3.6 ps,    --                         FAIL: setup SS -14.4 ps,
+                  hold +4.0 ps               hold +3.9 ps                                          13 end points
+record            ERROR: no row for          ERROR: the same            --                         ERROR: the same for
+                  ``svx_walker_eco1`` in                                                           ``svx_walker_eco2``
                   ``runs/signoff.csv``
-Checks passed     26                            27                            --
-================= ============================= ============================= =============================
+Checks passed     26                         27                         --                         25
+================= ========================== ========================== ========================== ==========================
 
 F12 and F13 passed lock, size, structure, design, frozen, placement, grid,
 crossings, equiv, electrical, macros, parasitics, corners, power, ir,
 exceptions, constrained, clocks, sdc, bench, rtl, gatesim, coverage,
 mutants and goals. F14's run had passed lock, size, design, frozen,
-placement and grid when it was stopped. Its frozen figures come from a run
-of ``--only frozen,placement,goals`` on the same database, whose cells are
-those of F16's patch. The frozen figures (``scripts/check_frozen.py`` on
-each run's report):
+placement and grid when it was stopped, and its frozen figures come from a
+run of ``--only frozen,placement,goals`` on the same database. F18 passed
+25 checks, structure and equiv among them with the fixed names, and failed
+routing, drc, lvs, slack and record. Its setup miss at SS is a base
+path, from the ``reg_write`` port through the register block's write decode
+to ``u_regs.view_meta[7]`` (F13: +3.6 ps). The new flag's clear reads that
+decode (``_14855_``, through a load buffer of its own), and the strips
+routed nets around the new cells again. Which of the two costs the 18 ps
+was not traced. The frozen figures
+(``scripts/check_frozen.py`` on each run's report):
 
 ===== ====== ======= ======= ====== ============== ============ ========
 Run   Added  Removed Resized Moved  Nets rerouted  Share of     Check
@@ -728,18 +750,22 @@ Run   Added  Removed Resized Moved  Nets rerouted  Share of     Check
 F12   37     8       22      0      234            0.12         PASS
 F13   37     8       22      0      234            0.12         PASS
 F14   218    101     10      0      715            0.72         PASS
+F18   218    101     0       0      720            0.72         PASS
 ===== ====== ======= ======= ====== ============== ============ ========
 
 Open and not run
 ----------------
 
-* ``eco2`` is not routed within 9 GB. Its first pass routes about 680 nets
-  (the 460 whose pins changed and the 200 whose low wires cross a new cell)
-  over much of the walker, and the router took 9.1 GB in its first round on
-  4 threads and 9.8 GB on 2 (F14, F16). Routing the first pass in parts by
-  area, or the 200 crossing nets only where a new cell's pins need it, is
-  not tried. ``eco2`` is therefore not signed off, and its scan shift and
-  frozen figures come from F14, whose netlist held the naming fault.
+* ``eco2`` is not routed clean within 9 GB. Its first pass routes about 680
+  nets (the 460 whose pins changed and the 200 whose low wires cross a new
+  cell) over much of the walker. In one router session that took 9.1 GB in
+  the first round on 4 threads and 9.8 GB on 2 (F14, F16). In four strips
+  (F18) it stayed at 9.4 GB (8.9 GiB) in its largest strip but left 59
+  shorts where the strips meet, and no second pass was run for lack of
+  time. Strips that overlap, or a second pass in strips, are not tried.
+* F18 misses setup at SS by 14.4 ps on the base's path from ``reg_write``
+  to ``u_regs.view_meta[7]`` (13 end points, 66.3 ps in all), which F13
+  signed off at +3.6 ps. Its cause is not traced.
 * When a pass leaves markers other than corner spacing, the next pass might
   route again those markers' nets alone (F15: F14's 3 shorts and 2 other
   faults gone with 26 nets routed). The flow still releases every marker's
