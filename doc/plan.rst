@@ -547,8 +547,8 @@ none from a macro, and the term is true when:
 * the S1 entry compare (the line's metadata address against the address of
   every entry, the compare that is registered for S2), masked with the
   registered one-hot of the tag-update queue head, is not zero;
-* the head entry's stale bit, as it stands in the read cycle, is clear, and
-  in ECO 2 its result bit is clear.
+* the head entry's stale bit, as it stands in the read cycle, is clear. In
+  ECO 2 a failed read sets it too.
 
 The head entry is filled, so its address does not change in the cycle and
 needs none of the correction that S2 applies to an entry allocated by the
@@ -593,10 +593,11 @@ compare. The enable differs from ``s1_hit & (s1_way[1] == p)`` only when the
 tag compare and the term hit together, which ``update_alone`` excludes. The
 ``keep`` attribute holds the compare's hit, way and pair read through
 synthesis, so that the physical ECO finds them in the base's database and
-adds only the term and its OR gates. The term does not arrive ahead of the
-tag compare in the routed walker: it masks the S1 entry compare, which
-arrives at about 1,009 ps at SS there (run F10 in Functional ECOs of the
-walker).
+adds only the term and its OR gates. In run F10 the path that missed setup
+at SS ran through the valid-bit select and the tag compare to the new enable
+gate, which drove the macros through three new buffers. The physical ECO now
+drives the base's enable net from the old gate's place, behind the base's
+buffers (run F13 in Functional ECOs of the walker).
 On the base's routed walker of run R12 at SS, the path from the tag macros
 to the data pairs' enable keeps 77.1 ps of setup slack, but the one from the
 S1 line register through the valid-bit select to the same enable keeps
@@ -613,6 +614,9 @@ File                     Change
 ``svx_walker_miss.sv``   New output ``update_match``: the S1 compare
                          ``compare_line`` masked with ``update_onehot`` and
                          with the complement of ``entry_stale``, reduced by OR.
+                         ``compare_line`` carries the ``keep`` attribute, so
+                         that synthesis keeps the eight compares that S2
+                         registers and the term reads them.
 ``svx_walker_lookup.sv`` New input ``update_match`` and the term
                          ``update_way_hit = s1_lookup & !s1_member &
                          update_read & update_match``. The tag compare's
@@ -679,7 +683,8 @@ gates and one flop.
   OKAY. It misses the tag compare, because the way is invalid, so it counts
   in neither HITS nor the pseudo-LRU bits, as in the base, where it hits
   the installed way but is not counted either.
-* ECO 1's term also requires the head entry's result bit to be clear.
+* ECO 1's term stays off for a head entry whose read failed, since its stale
+  bit is set.
 
 Every waiter returns the outcome of the read whose update installs its
 entry. A line that joins an entry while its read is pending or filled is a
@@ -707,12 +712,19 @@ File                     Change
                          reads it instead of that input.
 ``svx_walker.sv``        ``status_meta_error`` is driven with
                          ``fill_valid & (fill_resp != 0)`` instead of 0.
-``svx_walker_miss.sv``   ``update_install`` also requires the head entry's
-                         ``entry_result`` clear. ``update_rearm`` is written
-                         as ``update_write`` and (stale or ``invalidate``),
-                         the same function as before, so an error update
-                         still installs its entry. ``update_match`` also
-                         masks with the complement of ``entry_result``.
+``svx_walker_miss.sv``   A metadata beat whose response is not OKAY also
+                         sets its entry's ``entry_stale`` bit, so
+                         ``update_install`` keeps its base form and the valid
+                         bits' logic is unchanged. ``entry_result`` takes the
+                         beat's response only when the entry is not stale and
+                         no invalidate is written in the beat's cycle, and an
+                         invalidate clears it in every entry that is not
+                         installed. ``update_rearm`` is ``update_write`` and
+                         (stale with the result bit clear, or
+                         ``invalidate``), so a failed read installs its entry
+                         without reading again and a stale one re-arms as
+                         before. ``update_match`` is ECO 1's, since the stale
+                         bit now covers a failed read.
 ``svx_walker_offset.sv`` ``s3_error`` no longer takes ``s2_error_replay``,
                          which goes into ``s3_zero`` instead.
 ======================== ====================================================
