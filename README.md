@@ -70,18 +70,18 @@ it. The placed top at the head of this page is R12's placement.
 |---|---|---|---|---|---|
 | Sustained rate, metadata hits | 1000 permille | 1000 permille | not measured | not measured | bench `test=workload`, runs C1, S4 |
 | Zero-line latency from AR | at most 18 cycles | 15 cycles | not measured | not measured | bench `test=workload`, runs C1, S4 |
-| Core clock, setup at SS after routing | 943 ps | bank +3.7 ps and walker +9.5 ps (R14), top +7.9 ps after its routed repair (S20, R12) | walker -8.2 ps at sign-off (F10, on R12's walker) | not built | R14's sign-off runs of the partitions, S20 (R12) |
+| Core clock, setup at SS after routing | 943 ps | bank +3.7 ps and walker +9.5 ps (R14), top +7.9 ps after its routed repair (S20, R12) | walker +3.6 ps at sign-off (F13, on R12's walker) | walker -14.4 ps at sign-off (F18, on R12's walker) | R14's sign-off runs of the partitions, S20 (R12) |
 | Hold at FF after routing | 0 ps | bank +10.0 ps and walker +1.0 ps (R14), top +8.8 ps (S20, R12) | not built | not built | R14's sign-off runs of the partitions, S20 (R12) |
 | Static drop, partition share | 1% | bank 0.33%, walker 0.39% | not built | not built | R14's sign-off runs of the partitions |
 | Static drop, top | 2% | 1.49% on VDD, 1.57% on VSS, worst at the walker | not built | not built | run S20 |
-| Sign-off verdict | SIGNOFF PASS | bank PASS and walker PASS in R14 (recorded in `runs/signoff.csv`); top FAIL in R12: 27 passed, `clocks` (port skew) and `macros` open on their pending rows, `record` written for the first time (S20r; S20, against its commit's rows, failed routing, drc, electrical, slack and ir only on rows with nothing left under them) | walker FAIL: slack, routing, drc and record (F10) | not built | R14's partition runs, S20 and S20r (R12) |
+| Sign-off verdict | SIGNOFF PASS | bank PASS and walker PASS in R14 (recorded in `runs/signoff.csv`); top FAIL in R12: 27 passed, `clocks` (port skew) and `macros` open on their pending rows, `record` written for the first time (S20r; S20, against its commit's rows, failed routing, drc, electrical, slack and ir only on rows with nothing left under them) | walker FAIL: routing (31 corner-spacing faults), drc and record (F13) | walker FAIL: slack, lvs (28 shorts), routing, drc and record (F18) | R14's partition runs, S20 and S20r (R12) |
 | Placed cells | about 110,000 | bank 16,664 x 4, walker 30,212 and top 29,679 standard cells routed, without fill and taps (126,547 in all) | not built | not built | run R12, as `make check-targets` counts them at 6_final |
 | SLVT share of cells | at most 28% | bank 1.0%, walker 7.4%, top 0.4% | not built | not built | run S20's data (R12), `make check-targets` at 6_final |
 | Utilization | bank 46%, walker 48% (+/- 2 points), measured at the floorplan | bank 45.5%, walker 48.1% at the floorplan; 48.8% and 50.9% after routing, the growth by kind in `runs/utilization.rst` | not built | not built | R12's data, `make check-targets` |
 | Channels between partitions | at most 12 um | 11.10 to 11.15 um | as `base` (the top's layout is kept) | as `base` | run S20's data (R12), `make check-targets` |
 | Top outline | 2.5:1 | 524.0 x 209.5 um (2.50:1) | as `base` | as `base` | run P1 |
 | Power at TT on the workload | (none) | bank 15.5 mW and walker 39.5 mW (R14), top 119.7 mW with the partitions at their own runs' figures (S20, R12) | not built | not built | R14's sign-off runs of the partitions, S20 (R12) |
-| Scan shift through every chain | every chain | top 16 of 16, walker 4 of 4 and bank 2 of 2 on R12's final netlists (the flops with the 50 ps clock to output delay of commit 5a73955) | walker 4 of 4 (F10) | not built | `make scan-shift` on the data of S20 |
+| Scan shift through every chain | every chain | top 16 of 16, walker 4 of 4 and bank 2 of 2 on R12's final netlists (the flops with the 50 ps clock to output delay of commit 5a73955) | walker 4 of 4 (F13) | walker 4 of 4 (F18) | `make scan-shift` on the data of S20 |
 | Mutants caught | 26 of 30, 14 of 20 at each level | top 27 of 30 and 19 of 20, walker 29 of 30 and 20 of 20, bank 29 of 30 and 19 of 20 | walker 30 of 30 and 20 of 20 | walker 30 of 30 and 20 of 20 | runs C2 and the revisions' sign-off bench runs (`runs/eco_function.rst`) |
 | Line and branch coverage | 90% | passes at every level | walker 99.5% lines, 98.9% branches | walker 99.5% lines, 98.9% branches | runs S4, S3, S1 of the top, C2 |
 | Ring clock 200 MHz, setup at SS | 5000 ps | top +1,599.0 ps | not built | not built | run S11 of the top |
@@ -98,9 +98,9 @@ The revisions of the walker after netlist freeze stand as follows
 | Change | frozen RTL (4267c1d) | a lookup that hits the line whose tag update is being written proceeds instead of replaying | an SLVERR metadata read installs nothing, its waiters return zero lines, and STATUS bit 1 is set until cleared |
 | Bench, coverage, mutants (walker) | 12 of 12 runs, 99.5% lines, 98.9% branches, 29 of 30 and 20 of 20 | 12 of 12, 99.5%, 98.9%, 30 of 30 and 20 of 20 | 12 of 12, 99.5%, 98.9%, 30 of 30 and 20 of 20 |
 | Synthesized walker | 25,227 cells | 25,248 cells | 25,272 cells, one new flop |
-| Coalescing loop, setup at SS | +130.2 ps (R12's routed walker) | +135.2 ps (F10) | not built on the real patch |
-| Physical ECO | -- | F10 on R12's walker: 49 cells added, 15 removed, 9 resized, none moved (0.16%); sign-off setup -8.2 ps at SS, 60 corner-spacing faults | F7: 487 new cells (1.6%, limit 1%), stopped before routing |
-| Sign-off | see above | not signed off | not signed off |
+| Coalescing loop, setup at SS | +130.2 ps (R12's routed walker) | +132.1 ps (F13) | not measured on F18 |
+| Physical ECO | -- | F13 on R12's walker: 0.12% of the cells added or removed, none moved; worst setup of the walker +3.6 ps at SS, 31 corner-spacing faults | F18 on R12's walker: 218 new cells (0.72%, limit 1%); 28 shorts, 201 corner-spacing faults, setup -14.4 ps at SS |
+| Sign-off | see above | walker FAIL (F13), top not run | walker FAIL (F18), top not run |
 
 Sign-off figures are `signoff`'s own, on extracted parasitics. The SRAM
 timing views are typical only and are derated by 10%, so every figure that
@@ -214,17 +214,20 @@ those:
   and with the fetch-line check of commit ce2a989 a release run of the bank
   passes at 26 of 30 and 17 of 20, the walker's at 29 of 30 and 20 of 20
   (`runs/eco_function.rst`). The top has no release run.
-- `eco1` on R12's routed walker (run F10) adds 49 cells, removes 15 and
-  resizes 9 (0.16% of the walker's cells, none moved), keeps +135.2 ps on
-  the coalescing loop and passes equivalence and the scan shift, but its
-  sign-off fails `slack` (-8.2 ps at SS on 2 end points, every cell on the
-  path already SLVT, through the S1 entry compare that the term masks),
-  `routing` (60 corner-spacing faults between new wires and held ones,
-  which no rerouting rule tried converged on), `drc` and `record` (no
-  recorded row for the revision). `eco2`'s patch reaches 143 end points
-  (128 of them valid bits, which its install term feeds) and comes to 1.6%
-  of the walker's cells against the 1% limit (F7), so it was not routed.
-  Neither revision is signed off (`runs/eco.rst`).
+- `eco1` on R12's routed walker (run F13) adds or removes 0.12% of the
+  walker's cells, none moved, keeps +132.1 ps on the coalescing loop,
+  passes equivalence, `slack` (+3.6 ps at SS, on a path of the base) and
+  the scan shift, and fails `routing` (31 corner-spacing faults between new
+  wires and held ones), `drc` (M2.S.6 and M3.S.6) and `record` (no recorded
+  row for the revision). `eco2`'s patch now marks a failed read stale at
+  its fill, so the valid bits keep their base logic: 43 end points and 218
+  new cells, 0.72% of the walker's cells (F18). Its first routing pass
+  needs more than 9 GB in one router session, and routed in four strips it
+  left 28 shorts where the strips meet, 201 corner-spacing faults and setup
+  -14.4 ps at SS on a path of the base. Neither revision is signed off, and
+  neither top of a revision has been judged (`runs/eco.rst`). ECO 2's
+  changed mechanism (the stale bit at the fill) has had no design review of
+  its own.
 - The revisions' gate-level simulation, the top's sign-off bench on the
   revisions, and an `eco2` run that holds a metadata read across an
   invalidate are not run yet. No hand-off views of a revision exist yet.
