@@ -408,7 +408,11 @@ proc eco_marker_nets {report} {
         if {$inst == "NULL"} {
           set inst [$block findInst [string map {\\ {}} $name]]
         }
-        if {$inst != "NULL"} {
+        # A partition or a memory stands for its obstruction, and the net
+        # named beside it is routed again alone (R14's top: one marker
+        # between bank_beat[1463] and u_bank1 took all 1,075 nets of that
+        # partition off in each pass).
+        if {$inst != "NULL" && ![[$inst getMaster] isBlock]} {
           foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net != "NULL" && ![$net isSpecial]} {
