@@ -200,9 +200,10 @@ those:
   routing when this was written: the router left one marker, a spacing
   fault between `bank_beat[1463]` and the obstruction of `u_bank1`, and the
   repair's marker pass took the wires of all 1,075 nets of that partition
-  instance off to route them again. A marker that names a partition or a
-  memory should release only the nets that it names; that is not changed
-  yet. The routed repairs' threshold swaps leave the clock leaves they slow
+  instance off to route them again, in each pass. A marker beside a
+  partition or a memory now releases only its own net (commit 3a17bc7), and
+  R14 was started again on that commit, so the bank's repair and the top's
+  run again. The routed repairs' threshold swaps leave the clock leaves they slow
   at RVT, which sign-off's `clocks` check has read only on the walker.
 - Mutants that survive: in the top's draw, three root-gate enables and
   hold-off counts, which only hold a clock gate open and which no port
