@@ -112,6 +112,8 @@ R14   final             walker  +9.8     0         +2.4   --       --  --
 R14   sign-off          bank    +3.7     0         +10.0  0        0   2,481
 R14   sign-off          walker  +9.5     0         +1.0   0        0   4,630
 R14   global route      top     -75.0    -170.8    -1.4   0        --  --
+R14   detailed route    top     -78.3    --        -16.6  --       0   --
+R14   threshold swaps   top     +5.3     --        -2.3   --       --  --
 K18   routed repair     top     +10.8    0         +4.0   --       --  --
 ===== ================= ======= ======== ========= ====== ======== === ==========
 

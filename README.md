@@ -49,9 +49,15 @@ every wire, and the walker's repair swaps thresholds alone: 27 cells to
 SLVT on the failing paths and one clock leaf to RVT, setup +11.8 ps and
 hold +2.4 ps on its extraction, with `slack` passing in a sign-off probe
 (`runs/routing.rst`). On probe K18's routed top the same swaps left 20
-new cells to route where R13's repair had changed 509. R14 was building
-the top when this was written. `make signoff` now judges each partition
-while the top is built.
+new cells to route where R13's repair had changed 509. In R14 both
+partitions pass sign-off in full (bank setup +3.7 ps and hold +10.0 ps,
+walker +9.5 ps and +1.0 ps). The top routed with no marker in 80 minutes at
+20.4 GB. Its repair's swaps took setup from -78.3 to +5.3 ps, and 135 hold
+buffers took hold from -2.3 to +3.0 ps on estimates. Its router then left
+one spacing marker beside `u_bank1`, whose marker pass released all of the
+partition's nets. That pass is fixed, and R14 was started again on commit
+3a17bc7, so the top has no sign-off run yet. `make signoff` now judges each
+partition while the top is built.
 
 The functional revisions `eco1` and `eco2` are specified, reviewed,
 patched and verified at RTL, and their physical ECO is scripted on the
