@@ -76,7 +76,7 @@ def utilization_figure(block):
 # taken out.
 GROWTH_KINDS = ("clock tree cells", "hold buffers", "repair buffers", "scan and lockup cells", "taps and others")
 ADDED_CELLS = (
-    ("clock tree cells", r"(clkbuf_|clkload\d|delaybuf_|clkmem_|clkpad_|clkdrv_)", r"(BUF|INV|CKINV)"),
+    ("clock tree cells", r"(clkbuf_|clkload\d|delaybuf_|clkmem_|clkpad_|clkdrv_|clktrunk_)", r"(BUF|INV|CKINV)"),
     ("hold buffers", r"hold\d+$", r"(BUF|HB)"),
     ("repair buffers", r"(place|rebuffer|split|wire|load_slew|max_cap|max_length|fanout)\d+$", r"(BUF|INV)"),
     ("repair buffers", r"clone\d+$", r"(?!SDF|DFF|DLL|DHL|ICG|TAP|FILLER|DECAP)"),
