@@ -189,13 +189,15 @@ those:
   than twice as long in global routing and had not ended after 40 minutes,
   so the top still reads views without their top layer
   (`svx_slice:macros`).
-- The top adds 13,738 cells to its netlist by R12's final database: 1,386
-  clock tree cells and balance pads, 5,440 hold buffers, 5,668 repair
-  and channel buffers, 30 scan and lockup cells
-  and 1,214 taps and others (`make check-targets` on R12's data). Before
-  repair most hold misses lie on paths from input ports, which no balance
-  of the tree removes (see above); the buffers have not been counted by
-  path.
+- The top adds 15,135 cells to its netlist by R14's routed database, before
+  its routed repair: 1,869 clock tree cells, trunks and balance pads, 6,212
+  hold buffers, 5,810 repair and channel buffers, 30 scan and lockup cells
+  and 1,214 taps and others, 31,076 standard cells in all (`make
+  check-targets` at the 5_route stage; R12's final database had 5,440 hold
+  buffers). The balanced tree has not cut the hold buffers: most of them
+  come at the tree stage and on the global routes, on paths from input
+  ports (see above). The count after the routed repair and by path is
+  not made.
 - The utilization target is met where it is measured, at the floorplan.
   Routed in R14, the bank grows 2.6 points after it (48.1%, its hold
   buffers down from R12's 1,435 to 238) and the walker 2.8 points (50.9%
