@@ -174,12 +174,13 @@ $(BUILD)/svx_slice/6_final.gds: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/
 # partition views for the top
 # They come from the routed partitions, with extracted parasitics and the
 # clock trees' insertion delays. Every stage of the top reads them, so every
-# stage's stamp holds them: with the floorplan's stamp alone, R14's top kept
-# a placement made on the walker's earlier views, since the floorplan came
-# out the same.
+# stage's stamp holds them and waits for them: with the floorplan's stamp
+# alone, R14's top kept a placement made on the walker's earlier views,
+# since the floorplan came out the same, and its routed repair started
+# while the bank's views were being made again.
 CORNERS := slow fast typical
 PARTITION_VIEWS_svx_slice := $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef $(foreach corner,$(CORNERS),$(BUILD)/$(level)/timing_$(corner).lib $(BUILD)/$(level)/clock_latency_$(corner).txt))
-$(BUILD)/svx_slice/floorplan.stamp: $(PARTITION_VIEWS_svx_slice)
+$(foreach stage,floorplan place cts route eco finish,$(BUILD)/svx_slice/$(stage).stamp): $(PARTITION_VIEWS_svx_slice)
 
 $(BUILD)/%/abstract.stamp: $(BUILD)/%/6_final.odb FORCE
 	@$(call update_stamp,$< $(@D)/6_final.spef $(STAGE_SCRIPTS) $(LIB)/abstract.tcl $(LIB)/clock_balance.tcl $(call CONSTRAINT_FILES,$*))
