@@ -1,6 +1,3 @@
-# units
-set_cmd_units -time ps -capacitance fF
-
 # uncertainty
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]

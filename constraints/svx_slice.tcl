@@ -1,3 +1,9 @@
+# units
+# Times are in ps and capacitances in fF. They are set before the first
+# clock, so that the order in which a session reads Liberty files (the
+# memories' views are in ns and pF, the cells' in ps and fF) changes no value.
+set_cmd_units -time ps -capacitance fF
+
 # clocks
 set core_period [dict get {func 943 shift 10000} $sdc_mode]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
