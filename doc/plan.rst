@@ -493,6 +493,21 @@ missed the gates' enables by 377 ps with the six merged into one). A later
 change to the RTL needs a reason from a report, a review or a failing test,
 given in its commit.
 
+Changes after the freeze:
+
+* The view match of the walker's front end waits while a view's base or
+  length is being written. The failing case: with view 2 streaming
+  single-line reads, a write that moves view 0's base from above view 2's
+  lines to below them made view 0 hold [new base, old end) for two cycles,
+  because the end is formed two cycles after the base and length. A line of
+  view 2 matched in those cycles was taken as view 0's, read view 0's
+  metadata and was answered with OKAY, also with view 0 disabled by LENGTH
+  0 before the write. The front end now matches no line in those two
+  cycles, and takes a line's lines-left bound from its view's length at the
+  match, as it takes the offset from the base, so that the view, the offset
+  and the bound come from one state of the view registers. The bench run
+  ``view_move`` fails on the RTL before the change.
+
 
 Revisions
 ---------

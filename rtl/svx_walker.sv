@@ -52,6 +52,7 @@ module svx_walker (
   logic [3:0][23:0]   view_length;
   logic [3:0][25:0]   view_meta;
   logic [3:0][25:0]   view_packed;
+  logic               view_updating;
   logic               status_busy;
   logic               count_line;
   logic               count_hit;
@@ -167,6 +168,7 @@ module svx_walker (
     .invalidate        (invalidate),
     .view_shadow       (view_shadow),
     .view_end          (view_end),
+    .view_updating     (view_updating),
     .view_length       (view_length),
     .view_meta         (view_meta),
     .view_packed       (view_packed),
@@ -194,6 +196,7 @@ module svx_walker (
     .view_end    (view_end),
     .view_length (view_length),
     .view_meta   (view_meta),
+    .view_updating (view_updating),
     .line_valid  (line_valid),
     .line_ready  (line_ready),
     .line_meta   (line_meta),

@@ -15,6 +15,7 @@ module svx_walker_front (
   input  logic [3:0][42:0] view_end,
   input  logic [3:0][23:0] view_length,
   input  logic [3:0][25:0] view_meta,
+  input  logic             view_updating,
 
   output logic             line_valid,
   input  logic             line_ready,
@@ -38,6 +39,7 @@ module svx_walker_front (
   logic head_free;
   logic match_valid;
   logic match_free;
+  logic match_take;
   logic divide_valid;
   logic divide_free;
   logic split_load;
@@ -48,6 +50,11 @@ module svx_walker_front (
   assign split_load = divide_valid & (!line_valid | (line_ready & line_last));
   assign divide_free = !divide_valid | split_load;
   assign match_free = !match_valid | divide_free;
+  // A line is matched only while no view's base or length is being updated,
+  // so that its view, offset and lines-left bound come from one state of the
+  // view registers, and every AR taken from the write's edge on sees the
+  // new state.
+  assign match_take = match_free & !view_updating;
 
   // input register with a skid entry, so that ar_ready comes from a flop
   logic        skid_valid;
@@ -66,7 +73,7 @@ module svx_walker_front (
 
   logic        skid_valid_next;
 
-  assign head_free = !head_valid | match_free;
+  assign head_free = !head_valid | match_take;
   assign skid_valid_next = (skid_valid | ar_take) & !head_free;
 
   always_ff @(posedge core_clk) begin
@@ -124,6 +131,7 @@ module svx_walker_front (
   logic        pick_low;
   logic [1:0]  pick_view;
   logic [32:0] pick_offset;
+  logic [23:0] pick_length;
 
   assign pick_low = view_hit[0] | view_hit[1];
   assign pick_view[1] = !pick_low;
@@ -132,8 +140,10 @@ module svx_walker_front (
   always_comb begin
     if (pick_low) begin
       pick_offset = view_hit[0] ? view_offset[0][32:0] : view_offset[1][32:0];
+      pick_length = view_hit[0] ? view_length[0] : view_length[1];
     end else begin
       pick_offset = view_hit[2] ? view_offset[2][32:0] : view_offset[3][32:0];
+      pick_length = view_hit[2] ? view_length[2] : view_length[3];
     end
   end
 
@@ -159,22 +169,24 @@ module svx_walker_front (
   logic [1:0]  match_resp;
   logic [1:0]  match_view;
   logic [32:0] match_offset;
+  logic [23:0] match_length;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       match_valid <= 1'b0;
     end else if (match_free) begin
-      match_valid <= head_valid;
+      match_valid <= head_valid & !view_updating;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (match_free & head_valid) begin
+    if (match_take & head_valid) begin
       match_id <= head_id;
       match_len <= head_len;
       match_resp <= head_resp;
       match_view <= pick_view;
       match_offset <= pick_offset;
+      match_length <= pick_length;
     end
   end
 
@@ -212,7 +224,7 @@ module svx_walker_front (
       divide_resp <= match_resp;
       divide_view <= match_view;
       divide_meta <= view_meta[match_view];
-      divide_final <= view_length[match_view] - 24'd1;
+      divide_final <= match_length - 24'd1;
     end
   end
 

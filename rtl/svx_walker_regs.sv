@@ -17,6 +17,7 @@ module svx_walker_regs (
   output logic [3:0][23:0] view_length,
   output logic [3:0][25:0] view_meta,
   output logic [3:0][25:0] view_packed,
+  output logic             view_updating,
 
   input  logic             status_busy,
   input  logic             status_meta_error,
@@ -112,6 +113,10 @@ module svx_walker_regs (
       end_pending <= span_pending;
     end
   end
+
+  // From the write to the new end, a view's base and length are new and its
+  // end is old, so no line is matched until all three agree.
+  assign view_updating = span_pending | end_pending;
 
   always_ff @(posedge core_clk) begin
     if (view_write) begin
