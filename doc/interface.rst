@@ -23,7 +23,9 @@ Clocks and resets
 Port            Direction Description
 =============== ========= ====================================================
 ``core_clk``    in        Core clock, 1.06 GHz (943 ps) in functional mode,
-                          100 MHz during scan shift.
+                          100 MHz during scan shift. It may run slower in
+                          functional mode. A register access then takes
+                          longer, and its reply may come in a later frame.
 ``core_rst_n``  in        Core reset, active low, asynchronous assertion.
                           Also ARESETn of both AXI4 interfaces.
 ``ring_clk``    in        Ring clock, 200 MHz, asynchronous to ``core_clk``.
@@ -73,7 +75,9 @@ Behaviour of each reset:
   while the core is in reset; an access in progress when the core reset
   arrives is abandoned and reported as error.
 * **Ring reset alone.** The ring node loses its node number, its reply
-  register and its last accepted toggle. The core keeps running, and its
+  register and its last accepted toggle. Its reply register then reads
+  {0, none, 0}, and the node does not treat the next request as a repeat,
+  whatever that request's toggle. The core keeps running, and its
   registers and traffic are unchanged. ``ring_out_valid`` is low from the
   moment ``ring_rst_n`` falls and stays low after release until an idle
   input cycle (``ring_in_valid`` low) has been seen; the node parses and
@@ -155,9 +159,9 @@ Every accepted AR produces exactly ``arlen + 1`` R beats, each a 64-byte
 line, with ``rid`` equal to the AR's ID and ``rlast`` on the final beat.
 Bursts are answered in the order in which their ARs were accepted, whatever
 their IDs, and never interleaved. The slice accepts a new AR while earlier
-bursts are still being answered; at most 256 lines are in flight, and
-``s_axi_arready`` is low while the line budget or the input register is
-full.
+bursts are still being answered. It issues a line only while fewer than 256
+of its issued lines have not yet left on R. Bursts accepted beyond that wait
+in its input stages, and ``s_axi_arready`` is low while those are full.
 
 Beat ``j`` of an AR at address ``A`` is the dense line at
 ``(A & ~63) + 64*j``. The low six address bits are ignored. Its outcome is
@@ -172,10 +176,10 @@ decided in this order:
    DECERR (3); the burst does not continue into another view.
 4. For a line inside the view, let ``L = (line address - SHADOW_BASE)/64``,
    ``M = L / 480`` and ``b = L mod 480``. The metadata line is the 64 bytes
-   at ``META_BASE + 64*M``. Its bits [31:0] are the base index ``base`` and
-   bits [511:32] the bitmap, in which bit ``32 + i`` belongs to dense line
-   ``i`` of the metadata line. If the bitmap bit of ``b`` is 0, the line
-   returns zeros with OKAY.
+   at ``META_BASE + 64*M``, modulo 2\ :sup:`32`. Its bits [31:0] are the
+   base index ``base`` and bits [511:32] the bitmap, in which bit ``32 + i``
+   belongs to dense line ``i`` of the metadata line. If the bitmap bit of
+   ``b`` is 0, the line returns zeros with OKAY.
 5. Otherwise the packed index is ``base + popcount(bitmap bits 0 to b-1)``,
    modulo 2\ :sup:`32`, and the line is read from
    ``PACKED_BASE + 64*index``, modulo 2\ :sup:`32`. The beat returns the
@@ -210,7 +214,9 @@ read whose ``m_axi_ar`` handshake is at or before that edge is read again
 before its lines use it, unless its line was installed before that edge.
 A line is installed at the fourth edge after its beat's handshake at the
 earliest. A read whose handshake comes after that edge may be read once or
-twice, and its lines get the outcome of the last read either way.
+twice, and its lines get the outcome of the last read either way. While
+invalidates come faster than the memory answers a metadata read, lines that
+need one wait until they stop.
 
 Timing figures
 ~~~~~~~~~~~~~~
@@ -230,10 +236,11 @@ AW and W are accepted independently. Each W beat is taken and dropped; a
 beat with ``wlast`` set closes one write burst. For every AW one B beat is
 returned, with ``bid`` equal to ``awid`` and ``bresp`` SLVERR, once both
 the AW and a closing W beat for it have been accepted, in AW order. Up to
-four write bursts may be outstanding; ``s_axi_awready`` is low while four
-AWs are waiting for their B, and ``s_axi_wready`` is low while four closed
-W bursts are waiting for their AW. Reads and writes are independent and
-their relative order is free.
+four write bursts may be outstanding. Outside reset ``s_axi_awready`` is low
+while four AWs are waiting for their B, and high otherwise. In the same way
+``s_axi_wready`` is low while four closed W bursts are waiting for their AW,
+and high otherwise. Reads and writes are independent and their relative
+order is free.
 
 AXI4 master port (channel controller)
 -------------------------------------
@@ -261,7 +268,9 @@ single 64-byte beat. The memory may return beats in any order and on
 consecutive cycles; ``m_axi_rready`` never falls outside reset. At most 256
 line reads and 8 metadata reads are outstanding at once. The ID of a line
 read carries the line's sequence number, so a line's address is never read
-twice at once under one ID.
+twice at once under one ID. The walker numbers every line that it issues,
+zero and error lines included. The first line after a core reset is 0, and
+the number counts up by one a line, modulo 256.
 
 Register ring
 -------------
@@ -297,7 +306,8 @@ Byte  Field
 
 **Enumeration.** A frame with operation 3 is taken by every node whatever
 its byte 0. The node stores byte 2 as its own number and forwards byte 2
-plus one (modulo 256). A node without a number forwards every other frame
+plus one (modulo 256). An enumerate frame is addressed to no node, so bytes
+7 to 11 pass unchanged. A node without a number forwards every other frame
 unchanged.
 
 **Requests.** A frame whose byte 0 equals the node's number is addressed to
@@ -316,6 +326,11 @@ follows:
   data} or, for an unmapped address, {toggle, error, 0}. A write replies
   with data 0.
 
+A request whose byte 11 is taken within 2 core cycles and 3 ring cycles
+after ``core_rst_n`` rises may be refused with busy or accepted, because the
+node sees the core leave reset through its synchronizer. An accepted one
+completes.
+
 A request whose toggle equals the last accepted toggle is a repeat and is
 ignored. A poll only collects the reply. The controller alternates the
 toggle between requests and polls until the reply carries the request's
@@ -323,15 +338,17 @@ toggle with done or error. An access takes about 6 ring cycles, so its
 reply comes in the next frame addressed to the node.
 
 If the core is reset while an access is in progress, the access is
-abandoned and the reply register becomes {toggle, error, 0}; a write may or
-may not have taken effect.
+abandoned and the reply register becomes {toggle, error, 0}. A write may
+have taken effect before the reset, which then clears it, but it never takes
+effect after the reset.
 
 Registers
 ---------
 
 Registers are 32 bits wide and addressed by an 8-bit register number.
 Unlisted numbers reply error. Writes to read-only registers are ignored and
-reply done. All registers reset with the core.
+reply done. Bits that the table does not name read 0, and writes to them are
+ignored. All registers reset with the core.
 
 ======== =================== ==== ============================================
 Number   Name                Type Contents
@@ -365,7 +382,10 @@ Number   Name                Type Contents
 
 View v is 0 to 3. Counters wrap at 2\ :sup:`32`. Software changes a view
 only while no request to that view is in flight; lines in flight at such a
-write may see either value.
+write may see either value. A write to ``CONTROL`` or to a view register is
+seen by every AR accepted at or after the ``core_clk`` edge at which the
+walker takes it (see Register timing), so every AR accepted after the ring
+reports such a write as done sees the new value.
 
 In ECO 1 a lookup that takes the way of its own metadata line's tag update
 counts once in ``HITS``, and once more if it loses the data port and its
