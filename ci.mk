@@ -7,7 +7,7 @@ CI_CHECKS := lock,design,bench,coverage,mutants
 
 ci:
 	@failed=0; \
-	for target in ci-signoff ci-flow ci-early xcheck; do \
+	for target in ci-signoff ci-flow ci-early xcheck check-sdc-units check-sdc-units-fails; do \
 	  echo "=== make $$target"; \
 	  if $(MAKE) --no-print-directory $$target; then echo "=== $$target passed"; \
 	  else echo "=== $$target FAILED"; failed=$$((failed + 1)); fi; \

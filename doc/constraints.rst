@@ -6,8 +6,9 @@ with its own SDC file in ``constraints/``. The walker and the bank share one
 set of partition constraints, and every level shares the uncertainty and
 derates. The implementation flow reads the ``func`` file of its level, and
 sign-off reads both. Times are in ps and capacitances in fF, which the SDC
-states itself, so the order in which a session reads Liberty files does not
-change them.
+states itself before its first clock, so the order in which a session reads
+Liberty files does not change them. The memories' views are in ns and pF,
+and ``make check-sdc-units`` reads every file after them.
 
 ============ =========================== ===========================
 Level        ``func``                    ``shift``

@@ -330,6 +330,8 @@ U1 to  the partitions' tree stage with the memory clocks and scan chains
 U9, G8 changed, on copies of R12's partitions (Utilization and its growth)
 C2     ``signoff run --only bench,mutants`` at every level after the
        benches' new checks (Mutants)
+N1     every SDC read after the memories' Liberty views, before and
+       after the units were moved ahead of the clocks (SDC units)
 ====== ==============================================================
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for
@@ -337,7 +339,7 @@ each level, which its ``record`` check compares every later run with: the
 walker's from S8, the bank's from S15 and the top's from S20r.
 
 The records in this folder are Placement at 943 ps (P0 to P1), Mutants
-(M0 to C1), CI run C1, Clock trees and global routing (T1, R1) and Routing
+(M0 to C1), CI run C1, SDC units (N1), Clock trees and global routing (T1, R1) and Routing
 and the first sign-off runs (R1, S1 to S4, P2, K1, G1, K2, K3, and every
 run since). The pictures are made by ``flow/lib/image.py``, as ``make
 build/LEVEL/final.png`` and ``make build/LEVEL/place.png`` run it: the

@@ -64,3 +64,32 @@ endif
 	$(call expect_target_failure,--floorplan $(CHECKS_BUILD)/targets/bank_utilization.odb $(CHECK_TARGETS_BANK),bank_utilization,svx_bank utilization at the floorplan)
 	$(call expect_target_failure,--floorplan $(CHECK_TARGETS_BANK_FLOORPLAN) $(CHECKS_BUILD)/targets/bank_unknown_cells.odb,bank_unknown_cells,svx_bank cells at bank_unknown_cells of a known kind)
 	$(call expect_target_failure,--build $(CHECKS_BUILD)/targets/empty,missing,missing)
+
+# sdc units
+# Every SDC of every level and mode is read after the memories' Liberty views,
+# whose units are ns and pF, and must still give its clocks in ps.
+SDC_UNITS_STA := sta -no_init -no_splash -exit
+
+define sdc_units_run
+LEVEL=$(1) NETLIST=build/$(1)/synth.v MODE=$(2) SDC=$(3) $(SDC_UNITS_STA) scripts/sdc_units.tcl > $(CHECKS_BUILD)/sdc_units/$(4).log 2>&1
+endef
+
+.PHONY: check-sdc-units check-sdc-units-fails
+
+check-sdc-units: $(foreach level,$(CHECKS_LEVELS),build/$(level)/synth.v)
+	@mkdir -p $(CHECKS_BUILD)/sdc_units
+	@failed=0; \
+	for level in $(CHECKS_LEVELS); do \
+	  for mode in func shift; do \
+	    if $(call sdc_units_run,$$level,$$mode,$(CONSTRAINTS)/$${level}_$$mode.sdc,$${level}_$$mode); then :; else failed=1; fi; \
+	    grep -e ' ps (expected' -e '^sdc units' $(CHECKS_BUILD)/sdc_units/$${level}_$$mode.log || failed=1; \
+	  done; \
+	done; \
+	exit $$failed
+
+# A clock created before the units are set must fail at 943 ns.
+check-sdc-units-fails: build/svx_bank/synth.v
+	@mkdir -p $(CHECKS_BUILD)/sdc_units
+	if $(call sdc_units_run,svx_bank,func,tests/cases/sdc_units/clock_before_units.sdc,bad); then \
+	  echo "sdc units passed a clock created before the units"; exit 1; fi
+	grep 'sdc units FAIL: .* gives core_clk a period of 943000' $(CHECKS_BUILD)/sdc_units/bad.log

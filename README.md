@@ -119,8 +119,8 @@ in `runs/`.
 The test command is `make ci` (CI calls it through `.ci/run`). It runs
 `signoff run --only lock,design,bench,coverage,mutants` at every level,
 synthesis and global placement of the walker with the floorplan and scan
-chain check, `signoff run --early` at every level, and the four-state
-simulation.
+chain check, `signoff run --early` at every level, the four-state
+simulation, and the SDC units check.
 
 | Command | What it does |
 |---|---|
@@ -133,6 +133,7 @@ simulation.
 | `make model` | the two Murphi models of the miss path (needs rumur; outside CI) |
 | `make xcheck` | four-state simulation of the RTL (Icarus) |
 | `make check-targets` | SLVT share, utilization and channel widths (`CHECK_TARGETS_STAGE=6_final` for the routed levels) |
+| `make check-sdc-units` | every SDC of every level and mode read after the memories' Liberty views (ns, pF), which must still give its clocks in ps |
 | `make stage-times` | wall time and peak memory of every stage run so far |
 | `make sim-eco1`, `make sim-eco2` | every bench run on a revision's patched tree (`eco/`); `sim-eco1-before` and `sim-eco2-before` show the directed runs failing on the revision before |
 | `make model-eco1`, `make model-eco2` | the Murphi models with a revision's rules |
@@ -145,7 +146,7 @@ on the machine), Yosys with read_slang, OpenROAD with OpenSTA, KLayout,
 Verilator, Icarus Verilog, and rumur for `make model`. Each of the
 project's own checks has a target that shows it failing on a bad input:
 `check-floorplan-fails`, `check-targets-fails`, `xcheck-fails`,
-`scan-shift-fails` and `measure-fails`. The ASAP7 platform is read where it lies in
+`check-sdc-units-fails`, `scan-shift-fails` and `measure-fails`. The ASAP7 platform is read where it lies in
 `$FLOW_HOME/platforms/asap7`. `build/` holds every generated file and can
 be a link to a cache folder.
 
