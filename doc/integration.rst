@@ -347,7 +347,8 @@ copies of the base's bank views.
 ======== ===================================================================
 Revision Change
 ======== ===================================================================
-``base`` Frozen design (RTL freeze at commit 4267c1d).
+``base`` Frozen design (RTL freeze at commit 4267c1d, with the view match
+         change of commit fb6dcbf).
 ``eco1`` ECO 1. A lookup that hits a metadata line whose fill is written in
          the same cycle proceeds, where the base replays it. No beat changes
          its data or response, and such a line returns sooner.

@@ -522,7 +522,9 @@ still builds the base.
 ======== =========================== =========================================
 Revision Change                      Visible at the ports and registers
 ======== =========================== =========================================
-``base`` Frozen at commit 4267c1d.   As given in the interface description.
+``base`` Frozen at commit 4267c1d,   As given in the interface description.
+         with the view match change
+         of fb6dcbf.
 ``eco1`` Base with ECO 1. A lookup   A line that meets the update of its own
          that meets the tag update   metadata line returns sooner, because it
          of its own metadata line    is not replayed. Its beat is the same as

@@ -62,8 +62,8 @@ partition while the top is built.
 The functional revisions `eco1` and `eco2` are specified, reviewed,
 patched and verified at RTL, and their physical ECO is scripted on the
 routed walker (`runs/eco.rst`); the hand-off views build with `make
-handoff`. The RTL is frozen at commit 4267c1d (see RTL freeze in the slice
-specification).
+handoff`. The RTL is frozen at commit 4267c1d, with one change since, in the walker's
+view match (fb6dcbf, see RTL freeze in the slice specification).
 
 ![routed top level, run R12](runs/svx_slice_final.png)
 
@@ -101,7 +101,7 @@ The revisions of the walker after netlist freeze stand as follows
 
 | | `base` | `eco1` | `eco2` |
 |---|---|---|---|
-| Change | frozen RTL (4267c1d) | a lookup that hits the line whose tag update is being written proceeds instead of replaying | an SLVERR metadata read installs nothing, its waiters return zero lines, and STATUS bit 1 is set until cleared |
+| Change | frozen RTL (4267c1d, view match of fb6dcbf) | a lookup that hits the line whose tag update is being written proceeds instead of replaying | an SLVERR metadata read installs nothing, its waiters return zero lines, and STATUS bit 1 is set until cleared |
 | Bench, coverage, mutants (walker) | 12 of 12 runs, 99.5% lines, 98.9% branches, 29 of 30 and 20 of 20 | 12 of 12, 99.5%, 98.9%, 30 of 30 and 20 of 20 | 12 of 12, 99.5%, 98.9%, 30 of 30 and 20 of 20 |
 | Synthesized walker | 25,227 cells | 25,248 cells | 25,272 cells, one new flop |
 | Coalescing loop, setup at SS | +130.2 ps (R12's routed walker) | +132.1 ps (F13) | not measured on F18 |
