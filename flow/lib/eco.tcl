@@ -323,13 +323,19 @@ puts "eco: wires of $destroyed nets taken off, on [llength $resized] changed cel
 # and its markers are the check; the router logs the overflow as GRT-0115
 # (the incremental routing writes no congestion report).
 global_route -end_incremental -allow_congestion
+# The repair's routing is cut at 20 rounds. Every repair so far settled
+# within ten: R14's bank from 1,496 markers to none in five, R14's top from
+# 4,210 to one in four, and R14's first walker repair from 3,589 to 1,330
+# in nine. The top then kept its one marker from the 5th round to the 64th,
+# 34 minutes a pass, and the marker passes below get that time instead.
+set eco_route_rounds 20
 # The router can stop with DRT-1231 on a pin of a net that was not touched,
 # whose access the new cells took (run R4 of the top:
 # u_ring_node.request_data[28]/SE). That net's wires are taken off too and
 # the routing is run again.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]
+  set failed [catch {detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter $eco_route_rounds -verbose 1} message]
   set log [utl::teeStringEnd]
   if {!$failed} {
     break
@@ -448,7 +454,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   if {$destroyed == 0} {
     break
   }
-  detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter $eco_route_rounds -verbose 1
 }
 global_connect
 save_stage 5_eco
