@@ -98,6 +98,10 @@ model-checking page, or a flow check.
      - ``ring_out_valid`` stays low after ring reset until an idle input cycle, and a frame cut short starts nothing.
      - ``ring_reset``
 
+The view match during a write of a view's base or length, changed after the
+RTL freeze (slice specification, section RTL freeze), is covered by
+``view_move``, whose steps also run at the end of ``ring``.
+
 Revisions
 ---------
 

@@ -1521,6 +1521,111 @@ module svx_slice_tb;
     end
   endtask
 
+  // stream of single-line ARs into view 2
+  localparam bit [47:0] STREAM_BASE = 48'h5000_0000_0000;
+  localparam bit [31:0] STREAM_META = 32'h3100_0000;
+
+  bit streaming = 1'b0;
+  bit stream_watch = 1'b0;
+  bit [47:0] stream_next = STREAM_BASE;
+  int stream_lines = 0;
+
+  // metadata lines that the stream needs, set once read
+  bit stream_metas[int];
+
+  initial forever begin
+    int meta;
+    @(posedge core_clk);
+    if (streaming && core_rst_n && noc.reads.size() < 3) begin
+      meta = int'((stream_next - STREAM_BASE) / 64 / 480);
+      if (!stream_metas.exists(meta))
+        stream_metas[meta] = 1'b0;
+      noc.read(stream_next, 8'($urandom), 8'd0);
+      stream_next += 48'd1024;
+      stream_lines++;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    int meta;
+    if (stream_watch && core_rst_n && m_axi_arvalid && m_axi_arready && m_axi_arid[8]) begin
+      meta = int'((m_axi_araddr - STREAM_META) / 64);
+      if (m_axi_araddr < STREAM_META || !stream_metas.exists(meta))
+        fail($sformatf("metadata read at %h, which no line of the stream in view 2 needs", m_axi_araddr));
+      else if (stream_metas[meta])
+        fail($sformatf("metadata line %0d of view 2 read twice", meta));
+      stream_metas[meta] = 1'b1;
+    end
+  end
+
+  task automatic move_view0(input int pairs, input bit [7:0] number, input bit [31:0] below,
+                            input bit [31:0] above);
+    repeat (pairs) begin
+      cycles($urandom_range(60));
+      write_register(number, below);
+      cycles($urandom_range(60));
+      write_register(number, above);
+    end
+  endtask
+
+  // View 0 is written from above the stream's lines to below them and back while the stream runs. It
+  // never contains a line of the stream, so every line must read view 2's metadata.
+  task automatic view_move_steps();
+    bit [47:0] shadow_bases[4] = '{48'h7000_0000_0000, 48'h1000_0000_0000, STREAM_BASE, 48'h2000_0000_0000};
+    bit [23:0] lengths[4] = '{24'd2, 24'd1, 24'hffff, 24'd1};
+    bit [31:0] meta_bases[4] = '{32'h1100_0000, 32'h2100_0000, STREAM_META, 32'h4100_0000};
+    bit [31:0] packed_bases[4] = '{32'h1200_0000, 32'h2200_0000, 32'h3200_0000, 32'h4200_0000};
+    int meta_reads;
+    for (int view = 0; view < 4; view++) begin
+      write_register(8'(16 + 8 * view), shadow_bases[view][31:0]);
+      write_register(8'(17 + 8 * view), {16'h0, shadow_bases[view][47:32]});
+      write_register(8'(19 + 8 * view), meta_bases[view]);
+      write_register(8'(20 + 8 * view), packed_bases[view]);
+      write_register(8'(18 + 8 * view), {8'h0, lengths[view]});
+    end
+    set_enable(1'b1);
+    invalidate();
+    memory.out_of_order = 1'b1;
+    memory.latency_min = 4;
+    memory.latency_max = 24;
+    memory.ready_percent = 100;
+    stream_metas.delete();
+    stream_next = STREAM_BASE;
+    stream_lines = 0;
+    meta_reads = memory.meta_reads;
+    stream_watch = 1'b1;
+    streaming = 1'b1;
+    cycles(100);
+
+    // view 0 enabled
+    move_view0(6, 8'h11, 32'h3000, 32'h7000);
+
+    // view 0 disabled by LENGTH 0 first
+    write_register(8'h12, 32'd0);
+    move_view0(6, 8'h11, 32'h3000, 32'h7000);
+
+    // SHADOW_LO moves the base between view 2's end and its first lines, which the stream has passed
+    write_register(8'h10, 32'h8000_0000);
+    write_register(8'h11, 32'h5000);
+    write_register(8'h12, 32'd2);
+    move_view0(6, 8'h10, 32'h0, 32'h8000_0000);
+
+    cycles(100);
+    streaming = 1'b0;
+    wait_quiet();
+    stream_watch = 1'b0;
+    foreach (stream_metas[meta])
+      if (!stream_metas[meta])
+        fail($sformatf("metadata line %0d of view 2 was never read", meta));
+    $display("view_move: %0d lines, %0d metadata reads", stream_lines, memory.meta_reads - meta_reads);
+    check_counters();
+  endtask
+
+  task automatic run_view_move();
+    bring_up(1'b0, 4'b0000);
+    view_move_steps();
+  endtask
+
   task automatic run_random();
     bring_up(1'b1, 4'b1111);
 
@@ -1589,13 +1694,17 @@ module svx_slice_tb;
       "reorder": run_reorder();
       "miss_storm": run_miss_storm();
       "errors": run_errors();
-      "ring": run_ring();
+      "ring": begin
+        run_ring();
+        view_move_steps();
+      end
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "both_reset": run_both_reset();
       "invalidate": run_invalidate();
       "first_cycle": run_first_cycle();
       "random": run_random();
+      "view_move": run_view_move();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

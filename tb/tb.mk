@@ -3,7 +3,7 @@ TB_SOURCES := tb/svx_memory_image.sv tb/svx_ref_model.sv tb/svx_axi_memory.sv tb
   tb/svx_noc_master.sv tb/svx_slice_tb.sv
 TB_DESIGN ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)) $(wildcard sim/*.v)
 TB_RUNS := workload backpressure reorder miss_storm errors ring core_reset ring_reset both_reset \
-  invalidate first_cycle random
+  invalidate first_cycle random view_move
 TB_PERIOD_NS := 0.943
 TB_VERILATOR := verilator --timing --timescale 1ns/1ps --top-module svx_slice_tb
 TEST ?= $(TB_RUNS)

@@ -1,6 +1,6 @@
 --- a/tb/svx_slice_tb.sv
 +++ b/tb/svx_slice_tb.sv
-@@ -1518,6 +1518,77 @@
+@@ -1667,6 +1667,77 @@
      end
    endtask
  
@@ -78,7 +78,7 @@
    initial begin
      model = new();
      noc.model = model;
-@@ -1549,9 +1620,13 @@
+@@ -1701,10 +1772,14 @@
        "core_reset": run_core_reset();
        "ring_reset": run_ring_reset();
        "both_reset": run_both_reset();
@@ -89,6 +89,7 @@
 +      end
        "first_cycle": run_first_cycle();
        "random": run_random();
+       "view_move": run_view_move();
 +      "update_hit": run_update_hit();
        default: fail($sformatf("unknown test %s", test));
      endcase

@@ -25,7 +25,7 @@
      read_register(LINES, value);
      if (value != 32'(noc.beats))
        fail($sformatf("LINES reads %0d, %0d beats were returned", value, noc.beats));
-@@ -783,7 +784,7 @@
+@@ -827,7 +828,7 @@
          high = way == 2;
      endfunction
  
@@ -34,7 +34,7 @@
      function bit access(int meta, bit read_fails = 1'b0);
        int way;
        foreach (line[w])
-@@ -791,10 +792,11 @@
+@@ -835,10 +836,11 @@
            touch(w);
            return 1'b0;
          end
@@ -48,7 +48,7 @@
        return 1'b1;
      endfunction
    endclass
-@@ -1584,6 +1586,86 @@
+@@ -1733,6 +1735,86 @@
      check_counters();
    endtask
  
@@ -135,7 +135,7 @@
    task automatic run_update_hit();
      bring_up(1'b1, 4'b0001);
      update_hit_rounds();
-@@ -1615,7 +1697,10 @@
+@@ -1764,7 +1846,10 @@
        "backpressure": run_backpressure();
        "reorder": run_reorder();
        "miss_storm": run_miss_storm();
@@ -144,12 +144,12 @@
 +        run_errors();
 +        meta_error_steps();
 +      end
-       "ring": run_ring();
-       "core_reset": run_core_reset();
-       "ring_reset": run_ring_reset();
-@@ -1627,6 +1712,7 @@
-       "first_cycle": run_first_cycle();
+       "ring": begin
+         run_ring();
+         view_move_steps();
+@@ -1780,6 +1865,7 @@
        "random": run_random();
+       "view_move": run_view_move();
        "update_hit": run_update_hit();
 +      "meta_error": run_meta_error();
        default: fail($sformatf("unknown test %s", test));
