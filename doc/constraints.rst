@@ -85,6 +85,7 @@ every input        in        55%    AR, command, fill or reset register
 ``out_ready``      in        40%    the merge stage's ready register
 ``mem_ar_ready``   in        40%    the master AR skid's ready register
 ``reg_*``          in        40%    the ring access registers
+``core_rst_n``     in        40%    the walker's reset register (walker only)
 every output       out       55%    merge stage, master AR register, command
                                     register or ring access
 ``busy``           out       60%    enable of the partition's root clock gate
@@ -102,14 +103,18 @@ and the register's setup. The output budget is the same. The top then has
 register, and the partition 394 ps for clock-to-output and a buffer to the
 pin, about 220 ps.
 
-Three groups of inputs take 40% (377 ps). Each is driven from a top
+Four groups of inputs take 40% (377 ps). Each is driven from a top
 register beside the partition's edge, so the top needs little more than a
 clock-to-output and one repeater. Inside, ``out_ready`` and ``mem_ar_ready``
 reach the enables of clock gates, which sit near the root of the partition's
 tree and see the clock up to 180 ps before the registers do, and the
 register block decodes ``reg_addr`` into the write enables of 400 flops.
 After the clock tree, both kinds of path missed the 55% budget by 30 to
-55 ps at the slow corner.
+55 ps at the slow corner. The walker's ``core_rst_n`` comes from the top's
+``walker_rst_n`` register beside its root clock gate, and reaches about
+1,500 registers through a chain of slew buffers. At 55% it missed by
+18.6 ps on the global routes. The banks' reset reaches fewer registers and
+keeps 55%.
 
 Every input's least delay outside is 0, except the banks' ``fill_*`` and
 the walker's ``meta_*`` buses, which take 10% (94 ps). They are driven from

@@ -51,7 +51,7 @@ load_ff = 10.0
 
 # inputs from a top register near the partition
 [[timing.port]]
-name = ["mem_ar_ready", "reg_valid", "reg_write", "reg_addr*", "reg_wdata*"]
+name = ["mem_ar_ready", "reg_valid", "reg_write", "reg_addr*", "reg_wdata*", "core_rst_n"]
 input_pct = [0.0, 40.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
