@@ -1,4 +1,4 @@
-set thread_count 8
+set thread_count 12
 set partitions {svx_bank svx_walker}
 set memories {}
 
