@@ -115,6 +115,12 @@ R14   global route      top     -75.0    -170.8    -1.4   0        --  --
 R14   detailed route    top     -78.3    --        -16.6  --       0   --
 R14   threshold swaps   top     +5.3     --        -2.3   --       --  --
 K18   routed repair     top     +10.8    0         +4.0   --       --  --
+R15   global route      bank    +15.0    0         +10.0  0        --  2,479
+R15   routed repair     bank    +19.6    0         +6.5   --       0   --
+R15   sign-off          bank    +3.7     0         +10.0  0        0   2,481
+R15   placement         walker  +19.2    0         --     --       --  --
+R15   clock tree        walker  -25.7    -25.7     +9.8   --       --  --
+R15   global route      walker  -0.0     -0.0      +10.0  0        --  4,644
 ===== ================= ======= ======== ========= ====== ======== === ==========
 
 Sign-off rows are signoff's own figures, at the slow corner for setup and
@@ -332,6 +338,12 @@ C2     ``signoff run --only bench,mutants`` at every level after the
        benches' new checks (Mutants)
 N1     every SDC read after the memories' Liberty views, before and
        after the units were moved ahead of the clocks (SDC units)
+R15    every level built again from an empty build folder on the
+       walker RTL of commit fb6dcbf, by ``make abstract-LEVEL`` and
+       ``make final-svx_slice`` in the working checkout, with the
+       sign-off runs that ``make signoff`` would start (Routing and the
+       first sign-off runs); the walker's first placement, on the 55%
+       reset budget, was stopped in its detailed routing
 ====== ==============================================================
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for

@@ -10,54 +10,31 @@ hardened partitions (one walker, four assembly banks) and 14 SRAMs.
 
 ![placed top level](runs/svx_slice_place.png)
 
-The routed bank and walker of run R14 are in
-`runs/svx_bank_final.png` and `runs/svx_walker_final.png`.
+The routed bank of run R15, which is R14's to the bit, is in
+`runs/svx_bank_final.png`, and the routed walker of R14, on the RTL before
+the view match change, in `runs/svx_walker_final.png`.
 
-The design is **not signed off**. The last build with a full sign-off of
-every level is R12, `make -j2 signoff` of commit e48a60f on R11's partition
-folders: both partitions pass `signoff` in full on it (S18 and S19), and the
-top (S20) passes setup (+7.9 ps at SS), hold (+8.8 ps at FF), the static
-drop (1.49% on VDD, 1.57% on VSS against 2%), routing, DRC and electrical,
-and misses the port skew at one register (`fill_valid[3]`, 49.6 ps after
-the mean at SS against 47.2 ps).
+The design is **not signed off**. The walker's view match changed after the
+RTL freeze (commit fb6dcbf, see RTL freeze in the slice specification), so
+every level is being built again on it, in run R15 (`runs/routing.rst`). In
+R15 the bank passes `signoff` in full, with setup +3.7 ps at SS, hold +10.0
+ps at FF and 15.5 mW, and repeats R14's bank to the figure. The walker of
+R15 was still in its detailed routing when this was written, at 2 markers
+from its 16th round to its 21st, so the walker's figures below are R14's,
+on the RTL before the change. The top of R15 waits for its walker, so no
+top of the current RTL is judged.
 
-That miss came from a branch of the top's clock tree that ran from the
-north strip down a channel to the south strip and back, and from a wire
-estimate that read such long feeds too slow. The top's tree now has a
-trunk for each strip, repeats its wires every 60 um, balances every
-branch, the partitions included, on the mean of SS and FF, and is balanced
-once more on the global routes before they are repaired (runs K12 to K18
-in `runs/`). R12's global routes read its extracted branches within 6 ps of
-a common offset, and on the global routes of probe K18 the top's branches
-spread over 30 ps at SS and 17 ps at FF, every partition lies within 21 ps
-of the top's registers, and the 1,292 port registers lie within 19 ps of
-their mean at both corners. Routed in detail and extracted, K18's port
-registers lie within -14.5 to +27.6 ps of their mean at SS and -7.6 to
-+20.4 ps at FF, and every partition within 18 ps of the top's registers;
-K18 has no sign-off run.
-
-R14 is `make signoff` in a clean clone with an empty build folder. It
-started on commit 1133687 and was moved forward by fast-forward while it
-ran, each time before the stages that the new commits touch, and started
-again from its stamps. Both partitions routed with no marker (the bank in
-89 minutes at 9.3 GB, the walker in 98 minutes at 16.9 GB). The walker
-read -1.9 ps of setup after routing, and two routed repairs that changed
-cells and routed their nets again could not be routed: the router stopped
-on pins in a crowd of buffers away from every changed cell. The routed
-repairs of the walker and the top now swap thresholds first, which keeps
-every wire, and the walker's repair swaps thresholds alone: 27 cells to
-SLVT on the failing paths and one clock leaf to RVT, setup +11.8 ps and
-hold +2.4 ps on its extraction, with `slack` passing in a sign-off probe
-(`runs/routing.rst`). On probe K18's routed top the same swaps left 20
-new cells to route where R13's repair had changed 509. In R14 both
-partitions pass sign-off in full (bank setup +3.7 ps and hold +10.0 ps,
-walker +9.5 ps and +1.0 ps). The top routed with no marker in 80 minutes at
-20.4 GB. Its repair's swaps took setup from -78.3 to +5.3 ps, and 135 hold
-buffers took hold from -2.3 to +3.0 ps on estimates. Its router then left
-one spacing marker beside `u_bank1`, whose marker pass released all of the
-partition's nets. That pass is fixed, and R14 was started again on commit
-3a17bc7, so the top has no sign-off run yet. `make signoff` now judges each
-partition while the top is built.
+The last top with a full sign-off is R12 (commit e48a60f, on the RTL before
+the view match change): it passes setup (+7.9 ps at SS), hold (+8.8 ps at
+FF), the static drop (1.49% on VDD, 1.57% on VSS against 2%), routing, DRC
+and electrical, and misses the port skew at one register (`fill_valid[3]`,
+49.6 ps after the mean at SS against 47.2 ps). The top's tree now has a
+trunk for each strip, repeats its wires every 60 um, balances every branch,
+the partitions included, on the mean of SS and FF, and is balanced again on
+the global routes. On R14's routed top the port registers lay within -16.2
+to +20.9 ps of their mean at SS and -7.4 to +16.8 ps at FF. The routed
+repairs swap thresholds before they add cells, since a swap keeps every
+wire (`runs/routing.rst`, R14).
 
 The functional revisions `eco1` and `eco2` are specified, reviewed,
 patched and verified at RTL, and their physical ECO is scripted on the
@@ -74,19 +51,19 @@ it. The placed top at the head of this page is R12's placement.
 
 | Target | Limit | `base` | `eco1` | `eco2` | Run |
 |---|---|---|---|---|---|
-| Sustained rate, metadata hits | 1000 permille | 1000 permille | not measured | not measured | bench `test=workload`, runs C1, S4 |
-| Zero-line latency from AR | at most 18 cycles | 15 cycles | not measured | not measured | bench `test=workload`, runs C1, S4 |
-| Core clock, setup at SS after routing | 943 ps | bank +3.7 ps and walker +9.5 ps (R14), top +7.9 ps after its routed repair (S20, R12) | walker +3.6 ps at sign-off (F13, on R12's walker) | walker -14.4 ps at sign-off (F18, on R12's walker) | R14's sign-off runs of the partitions, S20 (R12) |
-| Hold at FF after routing | 0 ps | bank +10.0 ps and walker +1.0 ps (R14), top +8.8 ps (S20, R12) | not built | not built | R14's sign-off runs of the partitions, S20 (R12) |
-| Static drop, partition share | 1% | bank 0.33%, walker 0.39% | not built | not built | R14's sign-off runs of the partitions |
+| Sustained rate, metadata hits | 1000 permille | 1000 permille | not measured | not measured | bench `test=workload` in R15's bank sign-off run, on the current RTL |
+| Zero-line latency from AR | at most 18 cycles | 15 cycles | not measured | not measured | bench `test=workload` in R15's bank sign-off run, on the current RTL |
+| Core clock, setup at SS after routing | 943 ps | bank +3.7 ps (R15); walker +9.5 ps in R14, on the RTL before fb6dcbf; top +7.9 ps after its routed repair (S20, R12, on the RTL before fb6dcbf) | walker +3.6 ps at sign-off (F13, on R12's walker) | walker -14.4 ps at sign-off (F18, on R12's walker) | R15's sign-off runs of the partitions, S20 (R12) |
+| Hold at FF after routing | 0 ps | bank +10.0 ps (R15); walker +1.0 ps in R14, on the RTL before fb6dcbf; top +8.8 ps (S20, R12, on the RTL before fb6dcbf) | not built | not built | R15's sign-off runs of the partitions, S20 (R12) |
+| Static drop, partition share | 1% | bank 0.33% (R15); walker 0.39% in R14, on the RTL before fb6dcbf | not built | not built | R15's sign-off runs of the partitions |
 | Static drop, top | 2% | 1.49% on VDD, 1.57% on VSS, worst at the walker | not built | not built | run S20 |
-| Sign-off verdict | SIGNOFF PASS | bank PASS and walker PASS in R14 (recorded in `runs/signoff.csv`); top FAIL in R12: 27 passed, `clocks` (port skew) and `macros` open on their pending rows, `record` written for the first time (S20r; S20, against its commit's rows, failed routing, drc, electrical, slack and ir only on rows with nothing left under them) | walker FAIL: routing (31 corner-spacing faults), drc and record (F13) | walker FAIL: slack, lvs (28 shorts), routing, drc and record (F18) | R14's partition runs, S20 and S20r (R12) |
+| Sign-off verdict | SIGNOFF PASS | bank PASS in R15 (the figures of `runs/signoff.csv`); walker PASS in R14 on the RTL before fb6dcbf, not yet judged on the current RTL; top not judged on the current RTL, and FAIL in R12: 27 passed, `clocks` (port skew) and `macros` open on their pending rows, `record` written for the first time (S20r; S20, against its commit's rows, failed routing, drc, electrical, slack and ir only on rows with nothing left under them) | walker FAIL: routing (31 corner-spacing faults), drc and record (F13) | walker FAIL: slack, lvs (28 shorts), routing, drc and record (F18) | R15's partition runs, S20 and S20r (R12) |
 | Placed cells | about 110,000 | bank 16,664 x 4, walker 30,212 and top 29,679 standard cells routed, without fill and taps (126,547 in all) | not built | not built | run R12, as `make check-targets` counts them at 6_final |
 | SLVT share of cells | at most 28% | bank 1.0%, walker 7.4%, top 0.4% | not built | not built | run S20's data (R12), `make check-targets` at 6_final |
 | Utilization | bank 46%, walker 48% (+/- 2 points), measured at the floorplan | bank 45.5%, walker 48.1% at the floorplan; 48.8% and 50.9% after routing, the growth by kind in `runs/utilization.rst` | not built | not built | R12's data, `make check-targets` |
 | Channels between partitions | at most 12 um | 11.10 to 11.15 um | as `base` (the top's layout is kept) | as `base` | run S20's data (R12), `make check-targets` |
 | Top outline | 2.5:1 | 524.0 x 209.5 um (2.50:1) | as `base` | as `base` | run P1 |
-| Power at TT on the workload | (none) | bank 15.5 mW and walker 39.5 mW (R14), top 119.7 mW with the partitions at their own runs' figures (S20, R12) | not built | not built | R14's sign-off runs of the partitions, S20 (R12) |
+| Power at TT on the workload | (none) | bank 15.5 mW (R15); walker 39.5 mW in R14, on the RTL before fb6dcbf; top 119.7 mW with the partitions at their own runs' figures (S20, R12, on the RTL before fb6dcbf) | not built | not built | R15's sign-off runs of the partitions, S20 (R12) |
 | Scan shift through every chain | every chain | top 16 of 16, walker 4 of 4 and bank 2 of 2 on R12's final netlists (the flops with the 50 ps clock to output delay of commit 5a73955) | walker 4 of 4 (F13) | walker 4 of 4 (F18) | `make scan-shift` on the data of S20 |
 | Mutants caught | 26 of 30, 14 of 20 at each level | top 27 of 30 and 19 of 20, walker 29 of 30 and 20 of 20, bank 29 of 30 and 19 of 20 | walker 30 of 30 and 20 of 20 | walker 30 of 30 and 20 of 20 | runs C2 and the revisions' sign-off bench runs (`runs/eco_function.rst`) |
 | Line and branch coverage | 90% | passes at every level | walker 99.5% lines, 98.9% branches | walker 99.5% lines, 98.9% branches | runs S4, S3, S1 of the top, C2 |
@@ -168,6 +145,14 @@ The documents are in `doc/`, in reStructuredText.
 Every unmet sign-off item and target stands in `signoff/pending`. Beyond
 those:
 
+- R15, the build of every level on the current RTL, is not complete. The
+  bank passes sign-off. The walker's detailed routing was still running
+  when this was written, at 2 markers from its 16th round to its 21st,
+  where R14's walker had routed with none in 98 minutes. The top of R15 and
+  the revisions on R15's walker are not built, so no top of the current RTL
+  and no revision is judged, and the project's scripts (flat timing, clock
+  levels, IR share, idle power, check-targets, scan shift) have not run on
+  R15.
 - The top's tree, balanced again on its global routes, has no sign-off run
   yet. On R14's routed top, before its routed repair, the port registers
   lie within -16.2 to +20.9 ps of their mean at SS and -7.4 to +16.8 ps at
@@ -204,16 +189,13 @@ those:
   buffers down from R12's 1,435 to 238) and the walker 2.8 points (50.9%
   before its routed repair), whose 2,558 hold buffers on its data
   memories' write data stay (`runs/utilization.rst`).
-- `make signoff` has not yet ended as one command on one commit. R14 is
-  that run. Both partitions pass in it, and the top's routed repair was
-  routing when this was written: the router left one marker, a spacing
-  fault between `bank_beat[1463]` and the obstruction of `u_bank1`, and the
-  repair's marker pass took the wires of all 1,075 nets of that partition
-  instance off to route them again, in each pass. A marker beside a
-  partition or a memory now releases only its own net (commit 3a17bc7), and
-  R14 was started again on that commit, so the bank's repair and the top's
-  run again. The routed repairs' threshold swaps leave the clock leaves they slow
-  at RVT, which sign-off's `clocks` check has read only on the walker.
+- `make signoff` has not yet ended as one command on one commit. R14
+  was that run on the RTL before fb6dcbf, and was stopped in the top's
+  routed repair. A marker beside a partition or a memory now releases only
+  its own net (commit 3a17bc7), and the routed repair's detailed routing
+  stops at 20 rounds (3d236d9); neither has run on a top yet. The routed
+  repairs' threshold swaps leave the clock leaves they slow at RVT, which
+  sign-off's `clocks` check has read only on R14's walker.
 - Mutants that survive: in the top's draw, three root-gate enables and
   hold-off counts, which only hold a clock gate open and which no port
   shows (a bench that looks inside the design is refused by the sign-off's
