@@ -338,6 +338,10 @@ C2     ``signoff run --only bench,mutants`` at every level after the
        benches' new checks (Mutants)
 N1     every SDC read after the memories' Liberty views, before and
        after the units were moved ahead of the clocks (SDC units)
+C5     ``.ci/run`` in a clean clone of commit c1efc90 with an empty
+       build folder and HOME (passed, 4 of 4 steps; the commit before it,
+       9ac3cc6, failed the early run's ``sdc`` check on the walker's reset
+       budget)
 R15    every level built again from an empty build folder on the
        walker RTL of commit fb6dcbf, by ``make abstract-LEVEL`` and
        ``make final-svx_slice`` in the working checkout, with the

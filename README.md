@@ -65,8 +65,8 @@ it. The placed top at the head of this page is R12's placement.
 | Top outline | 2.5:1 | 524.0 x 209.5 um (2.50:1) | as `base` | as `base` | run P1 |
 | Power at TT on the workload | (none) | bank 15.5 mW (R15); walker 39.5 mW in R14, on the RTL before fb6dcbf; top 119.7 mW with the partitions at their own runs' figures (S20, R12, on the RTL before fb6dcbf) | not built | not built | R15's sign-off runs of the partitions, S20 (R12) |
 | Scan shift through every chain | every chain | top 16 of 16, walker 4 of 4 and bank 2 of 2 on R12's final netlists (the flops with the 50 ps clock to output delay of commit 5a73955) | walker 4 of 4 (F13) | walker 4 of 4 (F18) | `make scan-shift` on the data of S20 |
-| Mutants caught | 26 of 30, 14 of 20 at each level | top 27 of 30 and 19 of 20, walker 29 of 30 and 20 of 20, bank 29 of 30 and 19 of 20 | walker 30 of 30 and 20 of 20 | walker 30 of 30 and 20 of 20 | runs C2 and the revisions' sign-off bench runs (`runs/eco_function.rst`) |
-| Line and branch coverage | 90% | passes at every level | walker 99.5% lines, 98.9% branches | walker 99.5% lines, 98.9% branches | runs S4, S3, S1 of the top, C2 |
+| Mutants caught | 26 of 30, 14 of 20 at each level | top 27 of 30 and 19 of 20, walker 29 of 30 and 20 of 20, bank 29 of 30 and 19 of 20 | walker 30 of 30 and 20 of 20 | walker 30 of 30 and 20 of 20 | `base` in run C5 on the current RTL, as in C2; the revisions in their sign-off bench runs (`runs/eco_function.rst`) |
+| Line and branch coverage | 90% | passes at every level (walker 99.5% lines and 98.9% branches, bank 92.6% and 93.9%, top 98.8% and 98.4%) | walker 99.5% lines, 98.9% branches | walker 99.5% lines, 98.9% branches | run C5 on the current RTL |
 | Ring clock 200 MHz, setup at SS | 5000 ps | top +1,599.0 ps | not built | not built | run S11 of the top |
 | Standard-cell idle power against full load, TT | at most 15% | 4.55% (3.676 mW idle, 82.955 mW at full load) | not built | not built | `make measure-idle-power` on the data of S20 |
 | Flat timing across the levels | 0 ps | fails: func hold -3.9 ps at FF on 4 endpoints, one in each bank, at `u_line_high`'s write data; func setup +2.7 ps at SS, shift passes; with the bank's routed hold repair (E4) in place of R12's bank, func hold at FF passes at +5.0 ps (probe) | not built | not built | `make measure-flat-timing` on the data of S20; the probe by `scripts/flat_timing.sh` on S21's bank with S20's top and S19's walker |
