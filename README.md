@@ -19,8 +19,8 @@ RTL freeze (commit fb6dcbf, see RTL freeze in the slice specification), so
 every level is being built again on it, in run R15 (`runs/routing.rst`). In
 R15 the bank passes `signoff` in full, with setup +3.7 ps at SS, hold +10.0
 ps at FF and 15.5 mW, and repeats R14's bank to the figure. The walker of
-R15 was still in its detailed routing when this was written, at 2 markers
-from its 16th round to its 21st, so the walker's figures below are R14's,
+R15 was still in its detailed routing when this was written, at one marker
+from its 26th round to its 32nd, so the walker's figures below are R14's,
 on the RTL before the change. The top of R15 waits for its walker, so no
 top of the current RTL is judged.
 
@@ -147,8 +147,10 @@ those:
 
 - R15, the build of every level on the current RTL, is not complete. The
   bank passes sign-off. The walker's detailed routing was still running
-  when this was written, at 2 markers from its 16th round to its 21st,
-  where R14's walker had routed with none in 98 minutes. The top of R15 and
+  when this was written, at one marker from its 26th round to its 32nd,
+  where R14's walker had routed with none in 98 minutes. A partition's
+  routing goes on to its 64th round while markers stay, and has no marker
+  pass of its own as the routed repair has. The top of R15 and
   the revisions on R15's walker are not built, so no top of the current RTL
   and no revision is judged, and the project's scripts (flat timing, clock
   levels, IR share, idle power, check-targets, scan shift) have not run on
