@@ -21,7 +21,7 @@ STAGE_SCRIPTS := $(LIB)/common.tcl $(LIB)/platform.tcl
 FLOORPLAN_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/floorplan.tcl $(LIB)/pdn.tcl $(LIB)/scan.tcl
 PLACE_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/place.tcl $(LIB)/scan_stitch.tcl $(LIB)/channel_repeaters.tcl
 CTS_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/cts.tcl $(LIB)/memory_clock.tcl $(LIB)/scan_stitch.tcl
-ROUTE_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/route.tcl
+ROUTE_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/route.tcl $(LIB)/markers.tcl
 # The branch balancing is read only by the top, which balances its own tree
 # at the tree stage and again on its global routes, so it is stamped for the
 # top alone and work on it leaves the partitions' databases as they are.
@@ -131,7 +131,7 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/route.stamp
 
 # repairs on the routed database
 ECO_LEVELS := svx_bank svx_walker svx_slice
-REPAIR_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/eco.tcl
+REPAIR_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/eco.tcl $(LIB)/markers.tcl
 
 $(BUILD)/%/eco.stamp: $(BUILD)/%/5_route.odb FORCE
 	@$(call update_stamp,$< $(REPAIR_SCRIPTS) $(LEVEL_SCRIPTS_eco_$*) flow/$*/setup.tcl $(wildcard flow/$*/eco.tcl) $(call CONSTRAINT_FILES,$*) $(PARTITION_VIEWS_$*))

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] markers.tcl]
 
 # Extraction drops the router's patches from the database, so the pins over
 # their slew limit are found in a session of their own, and the repair reads
@@ -226,18 +227,6 @@ proc eco_legalize {movers sites} {
 # router stopped on a scan input beside them that had no access point left
 # (DRT-1231).
 eco_legalize $resized 1
-# The nets of the changed cells are routed again, and so are the nets of
-# the cells beside them: the router keeps a routed net as it is, so a wire of
-# a neighbour that the moved cell now meets stays a marker to the end (run
-# R4 of the top: 587 markers from the second round to the 64th, around the
-# resized and added cells).
-proc eco_destroy_wire {net} {
-  if {$net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    return 1
-  }
-  return 0
-}
 
 # A clock net: one that the tree builder typed so, or one whose driver the
 # timer finds on a clock's network.
@@ -253,6 +242,11 @@ proc eco_is_clock_net {net} {
   return [expr {$pin != "" && [llength [get_property $pin clocks]] > 0}]
 }
 
+# The nets of the changed cells are routed again, and so are the nets of
+# the cells beside them: the router keeps a routed net as it is, so a wire of
+# a neighbour that the moved cell now meets stays a marker to the end (run
+# R4 of the top: 587 markers from the second round to the 64th, around the
+# resized and added cells).
 proc eco_destroy_inst_wires {inst keep_clocks} {
   set count 0
   foreach iterm [$inst getITerms] {
@@ -260,7 +254,7 @@ proc eco_destroy_inst_wires {inst keep_clocks} {
     if {$keep_clocks && $net != "NULL" && [eco_is_clock_net $net]} {
       continue
     }
-    incr count [eco_destroy_wire $net]
+    incr count [route_destroy_wire $net]
   }
   return $count
 }
@@ -391,71 +385,7 @@ for {set attempt 1} {1} {incr attempt} {
 
 # Markers that the router leaves are routed once more without the wires of
 # the nets and cells that they name, up to three times.
-proc eco_marker_nets {report} {
-  set block [ord::get_db_block]
-  set nets [dict create]
-  set in [open $report]
-  while {[gets $in line] >= 0} {
-    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      continue
-    }
-    # The names keep their escapes, as the database holds them.
-    foreach source [regexp -all -inline {\S+} $sources] {
-      if {[regexp {^net:(.+)$} $source -> name]} {
-        set net [$block findNet $name]
-        if {$net == "NULL"} {
-          set net [$block findNet [string map {\\ {}} $name]]
-        }
-        if {$net != "NULL" && ![$net isSpecial]} {
-          dict set nets $net 1
-        }
-      } elseif {[regexp {^inst:(.+)$} $source -> name]} {
-        set inst [$block findInst $name]
-        if {$inst == "NULL"} {
-          set inst [$block findInst [string map {\\ {}} $name]]
-        }
-        # A partition or a memory stands for its obstruction, and the net
-        # named beside it is routed again alone (R14's top: one marker
-        # between bank_beat[1463] and u_bank1 took all 1,075 nets of that
-        # partition off in each pass).
-        if {$inst != "NULL" && ![[$inst getMaster] isBlock]} {
-          foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net != "NULL" && ![$net isSpecial]} {
-              dict set nets $net 1
-            }
-          }
-        }
-      }
-    }
-  }
-  close $in
-  return [dict keys $nets]
-}
-
-proc eco_marker_count {report} {
-  set in [open $report]
-  set count [regexp -all {violation type} [read $in]]
-  close $in
-  return $count
-}
-
-for {set pass 1} {$pass <= 3} {incr pass} {
-  set markers [eco_marker_count $report_dir/5_eco_drc.rpt]
-  if {$markers == 0} {
-    break
-  }
-  set nets [eco_marker_nets $report_dir/5_eco_drc.rpt]
-  set destroyed 0
-  foreach net $nets {
-    incr destroyed [eco_destroy_wire $net]
-  }
-  puts "eco: $markers markers left; routing again without the wires of $destroyed nets that they name"
-  if {$destroyed == 0} {
-    break
-  }
-  detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter $eco_route_rounds -verbose 1
-}
+route_marker_passes $report_dir/5_eco_drc.rpt $eco_route_rounds 3
 global_connect
 save_stage 5_eco
 

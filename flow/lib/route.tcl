@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] markers.tcl]
 
 read_views_corners {slow fast}
 read_db $build_dir/4_cts.odb
@@ -52,7 +53,13 @@ if {[info exists ::env(STOP_AFTER_GLOBAL)] && $::env(STOP_AFTER_GLOBAL)} {
 }
 
 # detailed route
+# The rounds are cut at 20, and the markers left then are routed again
+# without the wires of the nets that they name. R15's walker went from
+# 16,010 markers to 2 by its 16th round and then kept one or two to its
+# 32nd, after more than four hours; R14's levels had routed within 20.
+set route_rounds 20
 detailed_route -output_drc $report_dir/5_2_route_drc.rpt \
-  -droute_end_iter 64 -verbose 1
+  -droute_end_iter $route_rounds -verbose 1
+route_marker_passes $report_dir/5_2_route_drc.rpt $route_rounds 3
 global_connect
 save_stage 5_route
