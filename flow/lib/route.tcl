@@ -53,11 +53,12 @@ if {[info exists ::env(STOP_AFTER_GLOBAL)] && $::env(STOP_AFTER_GLOBAL)} {
 }
 
 # detailed route
-# The rounds are cut at 20, and the markers left then are routed again
+# The rounds are cut at 12, and the markers left then are routed again
 # without the wires of the nets that they name. R15's walker went from
-# 16,010 markers to 2 by its 16th round and then kept one or two to its
-# 32nd, after more than four hours; R14's levels had routed within 20.
-set route_rounds 20
+# 16,010 markers after its first round to 9 after its 12th; its next 20
+# rounds, up to 18 minutes each on 8 threads, left one marker, after more
+# than four hours of routing in all.
+set route_rounds 12
 detailed_route -output_drc $report_dir/5_2_route_drc.rpt \
   -droute_end_iter $route_rounds -verbose 1
 route_marker_passes $report_dir/5_2_route_drc.rpt $route_rounds 3
