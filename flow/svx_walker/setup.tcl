@@ -60,4 +60,11 @@ set slack_reserves {
 # Hold keeps 10 ps beyond the block's own analysis, because flat timing
 # across the levels reads hold inside a block a few ps worse.
 set hold_margin_ps 10
+# The tree's nets take no non-default rule. The tree builder gives one
+# (double spacing) to the root net below every clock gate, and the 32 gates
+# of the wait buffer's slots sit with their root buffers in about 6 by 8 um,
+# 32 such nets leaving it: in R16, 8 of the 9 markers left after the
+# walker's 12th routing round named those nets, and each late round took
+# about 10 minutes for them.
+set cts_args {-apply_ndr none}
 set route_adjustment 0.25
