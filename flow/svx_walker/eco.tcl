@@ -8,10 +8,14 @@
 # repair swaps thresholds alone, on the data paths and then on the clock
 # leaves of the registers that still miss, and routes nothing, so the stage
 # ends here.
-# Hold stays as routed (+2.4 ps in R14). A repair to the 10 ps margin of the
-# earlier stages added 39 hold buffers across the block, most of them on scan
-# inputs. Flat timing of R12's levels found its hold misses in the banks
-# only, with R12's walker at +1.7 ps after routing.
+# Hold takes no new cell: a repair to the 10 ps margin of the earlier stages
+# added 39 hold buffers across the block, most of them on scan inputs.
+# Flat timing of R12's levels found its hold misses in the banks only, with
+# R12's walker at +1.7 ps after routing. Hold is repaired instead by slower
+# thresholds on the short paths, as the top's repair does, since the swaps
+# to SLVT for setup take registers that also launch short paths: in R16 the
+# walker read hold -0.02 ps at FF after routing and -4.66 ps after those
+# swaps, at its data memories' write data.
 source $flow_dir/lib/eco_threshold.tcl
 eco_threshold_start
 set masters [eco_masters]
@@ -19,13 +23,16 @@ report_worst_slack -max
 report_worst_slack -min
 eco_faster_thresholds 10
 eco_later_capture 10 $test_ports
+unset_case_analysis [get_ports $test_ports]
+eco_slower_thresholds $hold_margin_ps 10
+set_case_analysis 0 [get_ports $test_ports]
 report_worst_slack -max
 report_worst_slack -min
 set swapped [eco_threshold_check $masters]
 save_stage 5_eco
 
 set out [open $report_dir/5_eco.txt w]
-puts $out "cells swapped to a faster threshold: $swapped"
+puts $out "cells swapped to another threshold: $swapped"
 puts $out "cells resized or added: 0"
 close $out
 exit
