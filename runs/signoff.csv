@@ -45,15 +45,15 @@ svx_walker,bench_line_rate_permille,1000
 svx_walker,bench_load_end_ns,4487
 svx_walker,bench_load_start_ns,2557
 svx_walker,bench_zero_line_latency_cycles,15
-svx_walker,cell_area_um2,4630.14
+svx_walker,cell_area_um2,4646
 svx_walker,core_area_um2,21700.6
 svx_walker,die_area_um2,22992.1
 svx_walker,excepted_endpoints,0
 svx_walker,exceptions,2
-svx_walker,hold_slack_ns,0.001049
+svx_walker,hold_slack_ns,0.007248
 svx_walker,period_ns,0.943
-svx_walker,power_mw,39.5218
-svx_walker,setup_slack_ns,0.0095
-svx_walker,synth_cells,25221
-svx_walker,timed_endpoints,24968
-svx_walker,wire_length_um,309314
+svx_walker,power_mw,39.4198
+svx_walker,setup_slack_ns,0.019731
+svx_walker,synth_cells,25210
+svx_walker,timed_endpoints,25064
+svx_walker,wire_length_um,311178
