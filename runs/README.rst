@@ -121,6 +121,13 @@ R15   sign-off          bank    +3.7     0         +10.0  0        0   2,481
 R15   placement         walker  +19.2    0         --     --       --  --
 R15   clock tree        walker  -25.7    -25.7     +9.8   --       --  --
 R15   global route      walker  -0.0     -0.0      +10.0  0        --  4,644
+R16   sign-off          bank    +3.7     0         +10.0  0        0   2,481
+R16   detailed route    walker  --       --        --     --       9   --
+R16   global route      walker  -0.4     -0.5      +10.0  0        --  4,646
+R16   detailed route    walker  --       --        --     --       0   --
+R16   routed repair     walker  +12.3    0         +5.2   --       0   --
+R16   sign-off          walker  +19.7    0         +7.2   0        0   4,646
+R16   global route      top     -55.2    -118.1    +9.9   0        --  --
 ===== ================= ======= ======== ========= ====== ======== === ==========
 
 Sign-off rows are signoff's own figures, at the slow corner for setup and
@@ -348,6 +355,16 @@ R15    every level built again from an empty build folder on the
        sign-off runs that ``make signoff`` would start (Routing and the
        first sign-off runs); the walker's first placement, on the 55%
        reset budget, was stopped in its detailed routing
+C6     ``.ci/run`` in a clean clone of commit 32c1b98 with an empty
+       build folder and HOME (passed, 4 of 4 steps)
+R16    every level built again from an empty build folder on the RTL
+       of R15, with the round cap and marker passes of commit 32c1b98,
+       as R15 was run (Routing and the first sign-off runs); the
+       walker's first build, with its tree's non-default rules, was
+       stopped in its first marker pass (first ``detailed route``
+       row), and the walker of commit 70d45a4, built in a clone of the
+       checkout and copied into the build folder, took its place; the
+       bank's release run went into a folder of its own
 ====== ==============================================================
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for
@@ -359,8 +376,9 @@ The records in this folder are Placement at 943 ps (P0 to P1), Mutants
 and the first sign-off runs (R1, S1 to S4, P2, K1, G1, K2, K3, and every
 run since). The pictures are made by ``flow/lib/image.py``, as ``make
 build/LEVEL/final.png`` and ``make build/LEVEL/place.png`` run it: the
-final bank and walker of R14 after their routed repairs
-(``svx_bank_final.png``, ``svx_walker_final.png``), the top as
+final bank of R16 (R14's to the bit) and the final walker of R16, both
+after their routed repairs (``svx_bank_final.png``,
+``svx_walker_final.png``), the top as
 placed in R12 (``svx_slice_place.png``) and in G5, the top as routed,
 repaired and filled in R12 (``svx_slice_final.png``), and the partitions
 as placed in P1 (``svx_bank_place.png``, ``svx_walker_place.png``).

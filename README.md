@@ -10,19 +10,20 @@ hardened partitions (one walker, four assembly banks) and 14 SRAMs.
 
 ![placed top level](runs/svx_slice_place.png)
 
-The routed bank of run R15, which is R14's to the bit, is in
-`runs/svx_bank_final.png`, and the routed walker of R14, on the RTL before
-the view match change, in `runs/svx_walker_final.png`.
+The routed bank and walker of run R16, on the current RTL, are in
+`runs/svx_bank_final.png` and `runs/svx_walker_final.png`.
 
 The design is **not signed off**. The walker's view match changed after the
 RTL freeze (commit fb6dcbf, see RTL freeze in the slice specification), so
-every level is being built again on it, in run R15 (`runs/routing.rst`). In
-R15 the bank passes `signoff` in full, with setup +3.7 ps at SS, hold +10.0
-ps at FF and 15.5 mW, and repeats R14's bank to the figure. The walker of
-R15 was still in its detailed routing when this was written, at one marker
-from its 26th round to its 32nd, so the walker's figures below are R14's,
-on the RTL before the change. The top of R15 waits for its walker, so no
-top of the current RTL is judged.
+every level is being built again on it, in run R16 (`runs/routing.rst`),
+which started from an empty build folder. In R16 both partitions pass
+`signoff` in full on the current RTL: the bank with setup +3.7 ps at SS,
+hold +10.0 ps at FF and 15.5 mW (R14's and R15's bank to the figure), and
+the walker with setup +19.7 ps, hold +7.2 ps, 39.4 mW, 0.39% drop and port
+skew 44.1 ps against 47.2 ps. The walker's tree now has no non-default
+rules, which took its detailed routing from more than 2.5 hours and nine
+markers left to 11 minutes and none. The top of R16 was still being built
+when this was written, so no top of the current RTL is judged.
 
 The last top with a full sign-off is R12 (commit e48a60f, on the RTL before
 the view match change): it passes setup (+7.9 ps at SS), hold (+8.8 ps at
@@ -51,19 +52,19 @@ it. The placed top at the head of this page is R12's placement.
 
 | Target | Limit | `base` | `eco1` | `eco2` | Run |
 |---|---|---|---|---|---|
-| Sustained rate, metadata hits | 1000 permille | 1000 permille | not measured | not measured | bench `test=workload` in R15's bank sign-off run, on the current RTL |
-| Zero-line latency from AR | at most 18 cycles | 15 cycles | not measured | not measured | bench `test=workload` in R15's bank sign-off run, on the current RTL |
-| Core clock, setup at SS after routing | 943 ps | bank +3.7 ps (R15); walker +9.5 ps in R14, on the RTL before fb6dcbf; top +7.9 ps after its routed repair (S20, R12, on the RTL before fb6dcbf) | walker +3.6 ps at sign-off (F13, on R12's walker) | walker -14.4 ps at sign-off (F18, on R12's walker) | R15's sign-off runs of the partitions, S20 (R12) |
-| Hold at FF after routing | 0 ps | bank +10.0 ps (R15); walker +1.0 ps in R14, on the RTL before fb6dcbf; top +8.8 ps (S20, R12, on the RTL before fb6dcbf) | not built | not built | R15's sign-off runs of the partitions, S20 (R12) |
-| Static drop, partition share | 1% | bank 0.33% (R15); walker 0.39% in R14, on the RTL before fb6dcbf | not built | not built | R15's sign-off runs of the partitions |
+| Sustained rate, metadata hits | 1000 permille | 1000 permille | not measured | not measured | bench `test=workload` in R16's bank and walker sign-off runs, on the current RTL |
+| Zero-line latency from AR | at most 18 cycles | 15 cycles | not measured | not measured | bench `test=workload` in R16's bank and walker sign-off runs, on the current RTL |
+| Core clock, setup at SS after routing | 943 ps | bank +3.7 ps, walker +19.7 ps (R16); top +7.9 ps after its routed repair (S20, R12, on the RTL before fb6dcbf) | walker +3.6 ps at sign-off (F13, on R12's walker) | walker -14.4 ps at sign-off (F18, on R12's walker) | R16's sign-off runs of the partitions, S20 (R12) |
+| Hold at FF after routing | 0 ps | bank +10.0 ps, walker +7.2 ps (R16); top +8.8 ps (S20, R12, on the RTL before fb6dcbf) | not built | not built | R16's sign-off runs of the partitions, S20 (R12) |
+| Static drop, partition share | 1% | bank 0.33%, walker 0.39% (R16) | not built | not built | R16's sign-off runs of the partitions |
 | Static drop, top | 2% | 1.49% on VDD, 1.57% on VSS, worst at the walker | not built | not built | run S20 |
-| Sign-off verdict | SIGNOFF PASS | bank PASS in R15 (the figures of `runs/signoff.csv`); walker PASS in R14 on the RTL before fb6dcbf, not yet judged on the current RTL; top not judged on the current RTL, and FAIL in R12: 27 passed, `clocks` (port skew) and `macros` open on their pending rows, `record` written for the first time (S20r; S20, against its commit's rows, failed routing, drc, electrical, slack and ir only on rows with nothing left under them) | walker FAIL: routing (31 corner-spacing faults), drc and record (F13) | walker FAIL: slack, lvs (28 shorts), routing, drc and record (F18) | R15's partition runs, S20 and S20r (R12) |
+| Sign-off verdict | SIGNOFF PASS | bank and walker PASS in R16 (the figures of `runs/signoff.csv`), and the bank's release run PASS; top not judged on the current RTL, and FAIL in R12: 27 passed, `clocks` (port skew) and `macros` open on their pending rows, `record` written for the first time (S20r; S20, against its commit's rows, failed routing, drc, electrical, slack and ir only on rows with nothing left under them) | walker FAIL: routing (31 corner-spacing faults), drc and record (F13) | walker FAIL: slack, lvs (28 shorts), routing, drc and record (F18) | R16's partition runs, S20 and S20r (R12) |
 | Placed cells | about 110,000 | bank 16,664 x 4, walker 30,212 and top 29,679 standard cells routed, without fill and taps (126,547 in all) | not built | not built | run R12, as `make check-targets` counts them at 6_final |
 | SLVT share of cells | at most 28% | bank 1.0%, walker 7.4%, top 0.4% | not built | not built | run S20's data (R12), `make check-targets` at 6_final |
 | Utilization | bank 46%, walker 48% (+/- 2 points), measured at the floorplan | bank 45.5%, walker 48.1% at the floorplan; 48.8% and 50.9% after routing, the growth by kind in `runs/utilization.rst` | not built | not built | R12's data, `make check-targets` |
 | Channels between partitions | at most 12 um | 11.10 to 11.15 um | as `base` (the top's layout is kept) | as `base` | run S20's data (R12), `make check-targets` |
 | Top outline | 2.5:1 | 524.0 x 209.5 um (2.50:1) | as `base` | as `base` | run P1 |
-| Power at TT on the workload | (none) | bank 15.5 mW (R15); walker 39.5 mW in R14, on the RTL before fb6dcbf; top 119.7 mW with the partitions at their own runs' figures (S20, R12, on the RTL before fb6dcbf) | not built | not built | R15's sign-off runs of the partitions, S20 (R12) |
+| Power at TT on the workload | (none) | bank 15.5 mW, walker 39.4 mW (R16); top 119.7 mW with the partitions at their own runs' figures (S20, R12, on the RTL before fb6dcbf) | not built | not built | R16's sign-off runs of the partitions, S20 (R12) |
 | Scan shift through every chain | every chain | top 16 of 16, walker 4 of 4 and bank 2 of 2 on R12's final netlists (the flops with the 50 ps clock to output delay of commit 5a73955) | walker 4 of 4 (F13) | walker 4 of 4 (F18) | `make scan-shift` on the data of S20 |
 | Mutants caught | 26 of 30, 14 of 20 at each level | top 27 of 30 and 19 of 20, walker 29 of 30 and 20 of 20, bank 29 of 30 and 19 of 20 | walker 30 of 30 and 20 of 20 | walker 30 of 30 and 20 of 20 | `base` in run C5 on the current RTL, as in C2; the revisions in their sign-off bench runs (`runs/eco_function.rst`) |
 | Line and branch coverage | 90% | passes at every level (walker 99.5% lines and 98.9% branches, bank 92.6% and 93.9%, top 98.8% and 98.4%) | walker 99.5% lines, 98.9% branches | walker 99.5% lines, 98.9% branches | run C5 on the current RTL |
@@ -145,16 +146,22 @@ The documents are in `doc/`, in reStructuredText.
 Every unmet sign-off item and target stands in `signoff/pending`. Beyond
 those:
 
-- R15, the build of every level on the current RTL, is not complete. The
-  bank passes sign-off. The walker's detailed routing was still running
-  when this was written, at one marker from its 26th round to its 32nd,
-  where R14's walker had routed with none in 98 minutes. A partition's
-  routing goes on to its 64th round while markers stay, and has no marker
-  pass of its own as the routed repair has. The top of R15 and
-  the revisions on R15's walker are not built, so no top of the current RTL
-  and no revision is judged, and the project's scripts (flat timing, clock
-  levels, IR share, idle power, check-targets, scan shift) have not run on
-  R15.
+- R16, the build of every level on the current RTL, is not complete. Both
+  partitions pass sign-off. The top of R16 and the revisions on R16's
+  walker were still being built when this was written, so no top of the
+  current RTL and no revision is judged, and the project's scripts (flat
+  timing, clock levels, IR share, idle power, check-targets, scan shift)
+  have not run on R16.
+- Detailed routing now stops at 12 rounds and routes the nets that its
+  markers name again, up to three times. Those marker passes have run only
+  on R16's first walker, whose first pass (10 nets) went from 780 markers
+  to 66 in three rounds before it was stopped; no build has yet ended in
+  them.
+- The bank's detailed routing takes 83 minutes on 4 threads, 10 to 15
+  minutes a round at first. Whether the non-default rules of its tree cost
+  it time, as they cost the walker's, is not checked, and the bank keeps
+  them.
+- The walker's port skew at SS, 44.1 ps against 47.2 ps, leaves 3.1 ps.
 - The top's tree, balanced again on its global routes, has no sign-off run
   yet. On R14's routed top, before its routed repair, the port registers
   lie within -16.2 to +20.9 ps of their mean at SS and -7.4 to +16.8 ps at
@@ -206,7 +213,7 @@ those:
   flag, which the bank's 4-deep queue never reaches. At a release the bank
   counts only the slice bench: R14's release run caught 25 of 30 (FAIL),
   and with the fetch-line check of commit ce2a989 a release run of the bank
-  passes at 26 of 30 and 17 of 20, the walker's at 29 of 30 and 20 of 20
+  passes at 26 of 30 and 17 of 20 (again in R16, SIGNOFF PASS), the walker's at 29 of 30 and 20 of 20
   (`runs/eco_function.rst`). The top has no release run.
 - `eco1` on R12's routed walker (run F13) adds or removes 0.12% of the
   walker's cells, none moved, keeps +132.1 ps on the coalescing loop,
