@@ -162,6 +162,10 @@ those:
   it time, as they cost the walker's, is not checked, and the bank keeps
   them.
 - The walker's port skew at SS, 44.1 ps against 47.2 ps, leaves 3.1 ps.
+- The walker's `core_rst_n` reaches about 1,500 registers through a chain
+  of ten `BUFx16f` slew buffers (280 ps from the pin buffer to the last
+  gate in R15), which is why it takes the near inputs' 40% budget; a
+  reset tree of its own is not built.
 - The top's tree, balanced again on its global routes, has no sign-off run
   yet. On R14's routed top, before its routed repair, the port registers
   lie within -16.2 to +20.9 ps of their mean at SS and -7.4 to +16.8 ps at
