@@ -162,6 +162,11 @@ those:
   it time, as they cost the walker's, is not checked, and the bank keeps
   them.
 - The walker's port skew at SS, 44.1 ps against 47.2 ps, leaves 3.1 ps.
+- The revisions route their changed nets among held wires, which the
+  router does not check for corner spacing, because routing them the
+  routed repair's way meant a detailed routing of the whole walker, then
+  2.4 hours and 17 GB (`runs/eco.rst`). R16's walker routes in full in 11
+  minutes at 8.2 GB, so that way is now affordable; it has not been tried.
 - The walker's `core_rst_n` reaches about 1,500 registers through a chain
   of ten `BUFx16f` slew buffers (280 ps from the pin buffer to the last
   gate in R15), which is why it takes the near inputs' 40% budget; a
