@@ -54,11 +54,11 @@ it. The placed top at the head of this page is R12's placement.
 |---|---|---|---|---|---|
 | Sustained rate, metadata hits | 1000 permille | 1000 permille | not measured | not measured | bench `test=workload` in R16's bank and walker sign-off runs, on the current RTL |
 | Zero-line latency from AR | at most 18 cycles | 15 cycles | not measured | not measured | bench `test=workload` in R16's bank and walker sign-off runs, on the current RTL |
-| Core clock, setup at SS after routing | 943 ps | bank +3.7 ps, walker +19.7 ps (R16); top +7.9 ps after its routed repair (S20, R12, on the RTL before fb6dcbf) | walker +3.6 ps at sign-off (F13, on R12's walker) | walker -14.4 ps at sign-off (F18, on R12's walker) | R16's sign-off runs of the partitions, S20 (R12) |
-| Hold at FF after routing | 0 ps | bank +10.0 ps, walker +7.2 ps (R16); top +8.8 ps (S20, R12, on the RTL before fb6dcbf) | not built | not built | R16's sign-off runs of the partitions, S20 (R12) |
+| Core clock, setup at SS after routing | 943 ps | bank +3.7 ps, walker +19.7 ps (R16); top +7.9 ps after its routed repair (S20, R12, on the RTL before fb6dcbf) | walker -1.6 ps at sign-off on one end point (F19, on R16's walker); +3.6 ps on R12's (F13) | walker -14.4 ps at sign-off (F18, on R12's walker) | R16's sign-off runs of the partitions, S20 (R12) |
+| Hold at FF after routing | 0 ps | bank +10.0 ps, walker +7.2 ps (R16); top +8.8 ps (S20, R12, on the RTL before fb6dcbf) | walker +7.4 ps (F19) | not built | R16's sign-off runs of the partitions, S20 (R12) |
 | Static drop, partition share | 1% | bank 0.33%, walker 0.39% (R16) | not built | not built | R16's sign-off runs of the partitions |
 | Static drop, top | 2% | 1.49% on VDD, 1.57% on VSS, worst at the walker | not built | not built | run S20 |
-| Sign-off verdict | SIGNOFF PASS | bank and walker PASS in R16 (the figures of `runs/signoff.csv`), and the bank's release run PASS; top not judged on the current RTL, and FAIL in R12: 27 passed, `clocks` (port skew) and `macros` open on their pending rows, `record` written for the first time (S20r; S20, against its commit's rows, failed routing, drc, electrical, slack and ir only on rows with nothing left under them) | walker FAIL: routing (31 corner-spacing faults), drc and record (F13) | walker FAIL: slack, lvs (28 shorts), routing, drc and record (F18) | R16's partition runs, S20 and S20r (R12) |
+| Sign-off verdict | SIGNOFF PASS | bank and walker PASS in R16 (the figures of `runs/signoff.csv`), and the bank's release run PASS; top not judged on the current RTL, and FAIL in R12: 27 passed, `clocks` (port skew) and `macros` open on their pending rows, `record` written for the first time (S20r; S20, against its commit's rows, failed routing, drc, electrical, slack and ir only on rows with nothing left under them) | walker FAIL on R16's walker: routing (80 corner-spacing faults), drc, slack and record (F19); on R12's: routing (31), drc and record (F13) | walker FAIL: slack, lvs (28 shorts), routing, drc and record (F18) | R16's partition runs, S20 and S20r (R12) |
 | Placed cells | about 110,000 | bank 16,664 x 4, walker 30,212 and top 29,679 standard cells routed, without fill and taps (126,547 in all) | not built | not built | run R12, as `make check-targets` counts them at 6_final |
 | SLVT share of cells | at most 28% | bank 1.0%, walker 7.4%, top 0.4% | not built | not built | run S20's data (R12), `make check-targets` at 6_final |
 | Utilization | bank 46%, walker 48% (+/- 2 points), measured at the floorplan | bank 45.5%, walker 48.1% at the floorplan; 48.8% and 50.9% after routing, the growth by kind in `runs/utilization.rst` | not built | not built | R12's data, `make check-targets` |
@@ -147,11 +147,12 @@ Every unmet sign-off item and target stands in `signoff/pending`. Beyond
 those:
 
 - R16, the build of every level on the current RTL, is not complete. Both
-  partitions pass sign-off. The top of R16 and the revisions on R16's
-  walker were still being built when this was written, so no top of the
-  current RTL and no revision is judged, and the project's scripts (flat
-  timing, clock levels, IR share, idle power, check-targets, scan shift)
-  have not run on R16.
+  partitions pass sign-off. The top of R16 was still in its detailed
+  routing when this was written (4 markers after its 7th round), so no
+  top of the current RTL is judged, and the project's scripts that read
+  the top (flat timing, clock levels, IR share, idle power, check-targets,
+  the top's scan shift) have not run on R16. Of the revisions, `eco1` is
+  built and judged on R16's walker (F19, FAIL) and `eco2` is not built.
 - Detailed routing now stops at 12 rounds and routes the nets that its
   markers name again, up to three times. Those marker passes have run only
   on R16's first walker, whose first pass (10 nets) went from 780 markers
@@ -224,6 +225,12 @@ those:
   and with the fetch-line check of commit ce2a989 a release run of the bank
   passes at 26 of 30 and 17 of 20 (again in R16, SIGNOFF PASS), the walker's at 29 of 30 and 20 of 20
   (`runs/eco_function.rst`). The top has no release run.
+- `eco1` on R16's routed walker (run F19) adds 35 cells and removes 8
+  (0.12%), passes 26 checks, frozen, equiv and lvs among them, and fails
+  `routing` and `drc` (80 corner-spacing faults between new wires and held
+  ones), `slack` (-1.6 ps at SS on one end point, `u_lookup.s1_meta[0]` to
+  a data memory's `ce_in`) and `record`. `eco2` has not been built on
+  R16's walker.
 - `eco1` on R12's routed walker (run F13) adds or removes 0.12% of the
   walker's cells, none moved, keeps +132.1 ps on the coalescing loop,
   passes equivalence, `slack` (+3.6 ps at SS, on a path of the base) and
