@@ -322,7 +322,10 @@ global_route -end_incremental -allow_congestion
 # 4,210 to one in four, and R14's first walker repair from 3,589 to 1,330
 # in nine. The top then kept its one marker from the 5th round to the 64th,
 # 34 minutes a pass, and the marker passes below get that time instead.
-set eco_route_rounds 20
+# A level may cut them sooner.
+if {![info exists eco_route_rounds]} {
+  set eco_route_rounds 20
+}
 # The router can stop with DRT-1231 on a pin of a net that was not touched,
 # whose access the new cells took (run R4 of the top:
 # u_ring_node.request_data[28]/SE). That net's wires are taken off too and

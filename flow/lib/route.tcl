@@ -57,10 +57,14 @@ if {[info exists ::env(STOP_AFTER_GLOBAL)] && $::env(STOP_AFTER_GLOBAL)} {
 # without the wires of the nets that they name. R15's walker went from
 # 16,010 markers after its first round to 9 after its 12th; its next 20
 # rounds, up to 18 minutes each on 8 threads, left one marker, after more
-# than four hours of routing in all.
-set route_rounds 12
+# than four hours of routing in all. A level may cut them sooner.
+if {![info exists route_rounds]} {
+  set route_rounds 12
+}
 detailed_route -output_drc $report_dir/5_2_route_drc.rpt \
   -droute_end_iter $route_rounds -verbose 1
+# The routing before the marker passes, from which they can be run again.
+save_stage 5_2_drt
 route_marker_passes $report_dir/5_2_route_drc.rpt $route_rounds 3
 global_connect
 save_stage 5_route
