@@ -7,7 +7,7 @@ ECO_REVISIONS := eco1 eco2
 ECO_START_eco1 := $(BUILD)/svx_walker
 ECO_START_eco2 := $(BUILD)/eco1/svx_walker
 ECO_THREADS ?= 4
-ECO_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/functional_eco.tcl $(LIB)/functional_eco.py flow/svx_walker/setup.tcl
+ECO_SCRIPTS := $(STAGE_SCRIPTS) $(LIB)/functional_eco.tcl $(LIB)/functional_eco.py $(LIB)/markers.tcl flow/svx_walker/setup.tcl
 
 # Static pattern rules, so that the base flow's pattern rules never take a
 # revision's files.
@@ -60,7 +60,11 @@ $(call eco_files,svx_walker/eco_placed.def): $(BUILD)/eco%/svx_walker/eco_placed
 	$(eco_env) ECO_STEP=place $(TIME) $(@D)/reports/eco_place.time $(OPENROAD) -log $(@D)/eco_place.log $(LIB)/functional_eco.tcl
 
 # routing of the changed nets
-# The first pass routes its nets in ECO_PARTS strips, one router session
+# ECO_ROUTE = database routes them in the database among every other wire,
+# as the routed repair does. ECO_ROUTE = held routes them in passes of
+# their own with every other wire held, as below.
+ECO_ROUTE ?= database
+# The first pass of the held routing routes its nets in ECO_PARTS strips, one router session
 # each, because the router's memory follows the nets that it routes.
 # ECO_PASSES bounds the passes.
 ECO_PARTS ?= 2
@@ -75,10 +79,14 @@ ECO_PASS_LIST = $(shell seq $(ECO_PASSES))
 # scores no better than the one before, whose wiring is then kept, or after
 # ECO_PASSES. Markers that stay are for the sign-off to judge.
 $(call eco_files,svx_walker/route.stamp): $(BUILD)/eco%/svx_walker/route.stamp: $(BUILD)/eco%/svx_walker/eco_placed.def FORCE
-	@$(call update_stamp,$< $(ECO_SCRIPTS))
+	@echo $(ECO_ROUTE) | cmp -s - $(@D)/eco_route.txt || echo $(ECO_ROUTE) > $(@D)/eco_route.txt
+	@$(call update_stamp,$< $(@D)/eco_route.txt $(ECO_SCRIPTS))
 
 $(call eco_files,svx_walker/5_eco.odb): $(BUILD)/eco%/svx_walker/5_eco.odb: $(BUILD)/eco%/svx_walker/route.stamp
 	rm -f $(@D)/reports/5_eco.time $(@D)/eco_release.txt $(@D)/eco_release.new
+ifeq ($(ECO_ROUTE),database)
+	$(eco_env) ECO_STEP=route_database $(TIME) $(@D)/reports/5_eco.time $(OPENROAD) -log $(@D)/eco_route.log $(LIB)/functional_eco.tcl
+else
 	cp $(@D)/eco_placed.def $(@D)/eco_joined.def
 	best=; \
 	for pass in $(ECO_PASS_LIST); do \
@@ -106,6 +114,7 @@ $(call eco_files,svx_walker/5_eco.odb): $(BUILD)/eco%/svx_walker/5_eco.odb: $(BU
 	  cat $(@D)/eco_release.new >> $(@D)/eco_release.txt; echo >> $(@D)/eco_release.txt; \
 	done
 	$(eco_env) ECO_STEP=save $(TIME) $(@D)/reports/5_eco.time $(OPENROAD) -log $(@D)/eco_save.log $(LIB)/functional_eco.tcl
+endif
 	$(eco_env) ECO_STEP=vt $(TIME) $(@D)/reports/5_eco.time $(OPENROAD) -log $(@D)/eco_vt.log $(LIB)/functional_eco.tcl
 	$(eco_env) ECO_STEP=swap $(TIME) $(@D)/reports/5_eco.time $(OPENROAD) -log $(@D)/eco_swap.log $(LIB)/functional_eco.tcl
 

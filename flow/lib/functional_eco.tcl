@@ -74,6 +74,12 @@ if {$step == "place"} {
   set dbu [$block getDbUnitsPerMicron]
   remove_fillers
 
+  # The incremental global routing follows every edit from here on, so that
+  # the changed nets get guides among the routed ones.
+  set clock_bottom [expr {[info exists clock_min_route_layer] ? $clock_min_route_layer : $min_route_layer}]
+  set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_bottom-$max_route_layer
+  global_route -start_incremental
+
   set new_cells {}
   set touched [dict create]
   proc eco_net {name} {
@@ -415,6 +421,24 @@ if {$step == "place"} {
   puts "eco: [llength $new_cells] cells placed, [dict size $reroute] nets with changed pins to route again"
   write_def $build_dir/eco_placed.def.tmp
   file rename -force $build_dir/eco_placed.def.tmp $build_dir/eco_placed.def
+  global_route -end_incremental -allow_congestion
+  save_stage eco_placed
+  exit
+}
+
+# Routing in the database, as in the routed repair: the router takes the
+# changed nets among every other wire and checks the new wires against all
+# of them, corner spacing included. Markers left after the rounds are routed
+# again without the wires of the nets that they name.
+if {$step == "route_database"} {
+  source [file join [file dirname [info script]] markers.tcl]
+  read_db $build_dir/eco_placed.odb
+  set rounds 12
+  detailed_route -output_drc $report_dir/5_eco_drc.rpt -droute_end_iter $rounds -verbose 1
+  route_marker_passes $report_dir/5_eco_drc.rpt $rounds 3
+  global_connect
+  check_supplies
+  save_stage 5_eco
   exit
 }
 
