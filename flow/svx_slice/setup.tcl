@@ -215,14 +215,14 @@ set route_hold_repair 1
 # balance needs (probe K18).
 set route_clock_balance 1
 
-# Detailed routing stops after its 7th round (rounds 0 to 6), and the
-# markers left then go to the marker passes. R16's first top build came to
-# 4 markers in its 6th round (M2 and M4 spacing, one M7 short); its 7th
-# round grew from 17.5 GB past 36 GB within four minutes, and the kernel
-# ended it at 43.6 GB on the 47 GB machine. The routed repair's rounds are
-# cut at the same count.
-set route_rounds 7
-set eco_route_rounds 7
+# Detailed routing stops after round 6, ahead of the router's stubborn-tile
+# rounds, which start at round 7, and the markers left then go to the marker
+# passes. R16's top came to 4 markers in round 5 (M2 and M4 spacing, one M7
+# short). Its round 7 grew from 17.5 GB past 35 GB within three minutes, and
+# the kernel ended it at 40 to 44 GB on the 47 GB machine, twice. The routed
+# repair's rounds are cut at the same count.
+set route_rounds 6
+set eco_route_rounds 6
 
 # clock tree and routing
 # Hold keeps 10 ps beyond the block's own analysis, because flat timing
