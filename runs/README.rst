@@ -128,6 +128,8 @@ R16   detailed route    walker  --       --        --     --       0   --
 R16   routed repair     walker  +12.3    0         +5.2   --       0   --
 R16   sign-off          walker  +19.7    0         +7.2   0        0   4,646
 R16   global route      top     -55.2    -118.1    +9.9   0        --  --
+F20   sign-off          eco1    +3.8     0         +6.1   0        0   4,648
+F21   sign-off          eco2    +0.9     0         +6.6   0        0   4,662
 ===== ================= ======= ======== ========= ====== ======== === ==========
 
 Sign-off rows are signoff's own figures, at the slow corner for setup and
@@ -372,7 +374,8 @@ R16    every level built again from an empty build folder on the RTL
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for
 each level, which its ``record`` check compares every later run with: the
-walker's from S8, the bank's from S15 and the top's from S20r.
+walker's from R16, the bank's from S15, the top's from S20r, and the
+walker revisions' from F20 and F21 (``runs/eco.rst``).
 
 The records in this folder are Placement at 943 ps (P0 to P1), Mutants
 (M0 to C1), CI run C1, SDC units (N1), Clock trees and global routing (T1, R1) and Routing

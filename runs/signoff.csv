@@ -57,3 +57,43 @@ svx_walker,setup_slack_ns,0.019731
 svx_walker,synth_cells,25210
 svx_walker,timed_endpoints,25064
 svx_walker,wire_length_um,311178
+svx_walker_eco1,bench_cycles,8161
+svx_walker_eco1,bench_idle_end_ns,6792
+svx_walker_eco1,bench_idle_start_ns,4813
+svx_walker_eco1,bench_line_rate_permille,1000
+svx_walker_eco1,bench_load_end_ns,4487
+svx_walker_eco1,bench_load_start_ns,2557
+svx_walker_eco1,bench_zero_line_latency_cycles,15
+svx_walker_eco1,cell_area_um2,4648.41
+svx_walker_eco1,core_area_um2,21700.6
+svx_walker_eco1,die_area_um2,22992.1
+svx_walker_eco1,eco_changed_pct,0.115443
+svx_walker_eco1,excepted_endpoints,0
+svx_walker_eco1,exceptions,2
+svx_walker_eco1,hold_slack_ns,0.006087
+svx_walker_eco1,period_ns,0.943
+svx_walker_eco1,power_mw,39.4208
+svx_walker_eco1,setup_slack_ns,0.00382
+svx_walker_eco1,synth_cells,25227
+svx_walker_eco1,timed_endpoints,25064
+svx_walker_eco1,wire_length_um,311647
+svx_walker_eco2,bench_cycles,8161
+svx_walker_eco2,bench_idle_end_ns,6792
+svx_walker_eco2,bench_idle_start_ns,4813
+svx_walker_eco2,bench_line_rate_permille,1000
+svx_walker_eco2,bench_load_end_ns,4487
+svx_walker_eco2,bench_load_start_ns,2557
+svx_walker_eco2,bench_zero_line_latency_cycles,15
+svx_walker_eco2,cell_area_um2,4661.53
+svx_walker_eco2,core_area_um2,21700.6
+svx_walker_eco2,die_area_um2,22992.1
+svx_walker_eco2,eco_changed_pct,0.972154
+svx_walker_eco2,excepted_endpoints,0
+svx_walker_eco2,exceptions,2
+svx_walker_eco2,hold_slack_ns,0.006562
+svx_walker_eco2,period_ns,0.943
+svx_walker_eco2,power_mw,39.4345
+svx_walker_eco2,setup_slack_ns,0.000908
+svx_walker_eco2,synth_cells,25293
+svx_walker_eco2,timed_endpoints,25068
+svx_walker_eco2,wire_length_um,315512

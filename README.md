@@ -54,11 +54,11 @@ it. The placed top at the head of this page is R12's placement.
 |---|---|---|---|---|---|
 | Sustained rate, metadata hits | 1000 permille | 1000 permille | not measured | not measured | bench `test=workload` in R16's bank and walker sign-off runs, on the current RTL |
 | Zero-line latency from AR | at most 18 cycles | 15 cycles | not measured | not measured | bench `test=workload` in R16's bank and walker sign-off runs, on the current RTL |
-| Core clock, setup at SS after routing | 943 ps | bank +3.7 ps, walker +19.7 ps (R16); top +7.9 ps after its routed repair (S20, R12, on the RTL before fb6dcbf) | walker -1.6 ps at sign-off on one end point (F19, on R16's walker); +3.6 ps on R12's (F13) | walker -14.4 ps at sign-off (F18, on R12's walker) | R16's sign-off runs of the partitions, S20 (R12) |
-| Hold at FF after routing | 0 ps | bank +10.0 ps, walker +7.2 ps (R16); top +8.8 ps (S20, R12, on the RTL before fb6dcbf) | walker +7.4 ps (F19) | not built | R16's sign-off runs of the partitions, S20 (R12) |
+| Core clock, setup at SS after routing | 943 ps | bank +3.7 ps, walker +19.7 ps (R16); top +7.9 ps after its routed repair (S20, R12, on the RTL before fb6dcbf) | walker +3.8 ps (F20, on R16's walker) | walker +0.9 ps (F21, on F20) | R16's sign-off runs of the partitions, S20 (R12) |
+| Hold at FF after routing | 0 ps | bank +10.0 ps, walker +7.2 ps (R16); top +8.8 ps (S20, R12, on the RTL before fb6dcbf) | walker +6.1 ps (F20) | walker +6.6 ps (F21) | R16's sign-off runs of the partitions, S20 (R12) |
 | Static drop, partition share | 1% | bank 0.33%, walker 0.39% (R16) | not built | not built | R16's sign-off runs of the partitions |
 | Static drop, top | 2% | 1.49% on VDD, 1.57% on VSS, worst at the walker | not built | not built | run S20 |
-| Sign-off verdict | SIGNOFF PASS | bank and walker PASS in R16 (the figures of `runs/signoff.csv`), and the bank's release run PASS; top not judged on the current RTL, and FAIL in R12: 27 passed, `clocks` (port skew) and `macros` open on their pending rows, `record` written for the first time (S20r; S20, against its commit's rows, failed routing, drc, electrical, slack and ir only on rows with nothing left under them) | walker FAIL on R16's walker: routing (80 corner-spacing faults), drc, slack and record (F19); on R12's: routing (31), drc and record (F13) | walker FAIL: slack, lvs (28 shorts), routing, drc and record (F18) | R16's partition runs, S20 and S20r (R12) |
+| Sign-off verdict | SIGNOFF PASS | bank and walker PASS in R16 (the figures of `runs/signoff.csv`), and the bank's release run PASS; top not judged on the current RTL, and FAIL in R12: 27 passed, `clocks` (port skew) and `macros` open on their pending rows, `record` written for the first time (S20r; S20, against its commit's rows, failed routing, drc, electrical, slack and ir only on rows with nothing left under them) | walker PASS, 29 checks, in the run that recorded its row (F20); the run before failed `record` alone | walker PASS, 29 checks (F21) | R16's partition runs, S20 and S20r (R12) |
 | Placed cells | about 110,000 | bank 16,664 x 4, walker 30,212 and top 29,679 standard cells routed, without fill and taps (126,547 in all) | not built | not built | run R12, as `make check-targets` counts them at 6_final |
 | SLVT share of cells | at most 28% | bank 1.0%, walker 7.4%, top 0.4% | not built | not built | run S20's data (R12), `make check-targets` at 6_final |
 | Utilization | bank 46%, walker 48% (+/- 2 points), measured at the floorplan | bank 45.5%, walker 48.1% at the floorplan; 48.8% and 50.9% after routing, the growth by kind in `runs/utilization.rst` | not built | not built | R12's data, `make check-targets` |
@@ -83,8 +83,8 @@ The revisions of the walker after netlist freeze stand as follows
 | Bench, coverage, mutants (walker) | 12 of 12 runs, 99.5% lines, 98.9% branches, 29 of 30 and 20 of 20 | 12 of 12, 99.5%, 98.9%, 30 of 30 and 20 of 20 | 12 of 12, 99.5%, 98.9%, 30 of 30 and 20 of 20 |
 | Synthesized walker | 25,227 cells | 25,248 cells | 25,272 cells, one new flop |
 | Coalescing loop, setup at SS | +130.2 ps (R12's routed walker) | +132.1 ps (F13) | not measured on F18 |
-| Physical ECO | -- | F13 on R12's walker: 0.12% of the cells added or removed, none moved; worst setup of the walker +3.6 ps at SS, 31 corner-spacing faults | F18 on R12's walker: 218 new cells (0.72%, limit 1%); 28 shorts, 201 corner-spacing faults, setup -14.4 ps at SS |
-| Sign-off | see above | walker FAIL (F13), top not run | walker FAIL (F18), top not run |
+| Physical ECO | -- | F20 on R16's walker: 35 cells added (0.12%), 8 removed, none moved, 108 nets rerouted, routed in the database with no marker | F21 on F20: 295 cells added (0.97%, limit 1%), 145 removed, 757 nets rerouted, no marker |
+| Sign-off | see above | walker PASS (F20), top not run on R16 | walker PASS (F21), top not run on R16 |
 
 Sign-off figures are `signoff`'s own, on extracted parasitics. The SRAM
 timing views are typical only and are derated by 10%, so every figure that
@@ -163,11 +163,6 @@ those:
   it time, as they cost the walker's, is not checked, and the bank keeps
   them.
 - The walker's port skew at SS, 44.1 ps against 47.2 ps, leaves 3.1 ps.
-- The revisions route their changed nets among held wires, which the
-  router does not check for corner spacing, because routing them the
-  routed repair's way meant a detailed routing of the whole walker, then
-  2.4 hours and 17 GB (`runs/eco.rst`). R16's walker routes in full in 11
-  minutes at 8.2 GB, so that way is now affordable; it has not been tried.
 - The walker's `core_rst_n` reaches about 1,500 registers through a chain
   of ten `BUFx16f` slew buffers (280 ps from the pin buffer to the last
   gate in R15), which is why it takes the near inputs' 40% budget; a
@@ -225,24 +220,13 @@ those:
   and with the fetch-line check of commit ce2a989 a release run of the bank
   passes at 26 of 30 and 17 of 20 (again in R16, SIGNOFF PASS), the walker's at 29 of 30 and 20 of 20
   (`runs/eco_function.rst`). The top has no release run.
-- `eco1` on R16's routed walker (run F19) adds 35 cells and removes 8
-  (0.12%), passes 26 checks, frozen, equiv and lvs among them, and fails
-  `routing` and `drc` (80 corner-spacing faults between new wires and held
-  ones), `slack` (-1.6 ps at SS on one end point, `u_lookup.s1_meta[0]` to
-  a data memory's `ce_in`) and `record`. `eco2` has not been built on
-  R16's walker.
-- `eco1` on R12's routed walker (run F13) adds or removes 0.12% of the
-  walker's cells, none moved, keeps +132.1 ps on the coalescing loop,
-  passes equivalence, `slack` (+3.6 ps at SS, on a path of the base) and
-  the scan shift, and fails `routing` (31 corner-spacing faults between new
-  wires and held ones), `drc` (M2.S.6 and M3.S.6) and `record` (no recorded
-  row for the revision). `eco2`'s patch now marks a failed read stale at
-  its fill, so the valid bits keep their base logic: 43 end points and 218
-  new cells, 0.72% of the walker's cells (F18). Its first routing pass
-  needs more than 9 GB in one router session, and routed in four strips it
-  left 28 shorts where the strips meet, 201 corner-spacing faults and setup
-  -14.4 ps at SS on a path of the base. Neither revision is signed off, and
-  neither top of a revision has been judged (`runs/eco.rst`). ECO 2's
+- Both revisions now route their changed nets in the database among every
+  other wire, as the routed repair does (commit 2ecbd94), and both walkers
+  pass sign-off: `eco1` (F20) with setup +3.8 ps and hold +6.1 ps, `eco2`
+  (F21) with setup +0.9 ps and hold +6.6 ps. `eco2` adds 0.97% of the
+  walker's cells against the 1% limit. The earlier way, with every other
+  wire held, left corner-spacing faults on every revision that it built
+  (F10 to F19) and is kept as `ECO_ROUTE=held` (`runs/eco.rst`). ECO 2's
   changed mechanism (the stale bit at the fill) has had no design review of
   its own.
 - The revisions' gate-level simulation, the top's sign-off bench on the
