@@ -65,7 +65,7 @@ it. The placed top at the head of this page is R12's placement.
 | Channels between partitions | at most 12 um | 11.10 to 11.15 um | as `base` (the top's layout is kept) | as `base` | run S20's data (R12), `make check-targets` |
 | Top outline | 2.5:1 | 524.0 x 209.5 um (2.50:1) | as `base` | as `base` | run P1 |
 | Power at TT on the workload | (none) | bank 15.5 mW, walker 39.4 mW (R16); top 119.7 mW with the partitions at their own runs' figures (S20, R12, on the RTL before fb6dcbf) | not built | not built | R16's sign-off runs of the partitions, S20 (R12) |
-| Scan shift through every chain | every chain | walker 4 of 4 and bank 2 of 2 on R16's final netlists; top 16 of 16 on R12's (the flops with the 50 ps clock to output delay of commit 5a73955) | walker 4 of 4 (F13) | walker 4 of 4 (F18) | `make scan-shift-svx_walker` and `scan-shift-svx_bank` on R16's data; `make scan-shift` on the data of S20 |
+| Scan shift through every chain | every chain | walker 4 of 4 and bank 2 of 2 on R16's final netlists; top 16 of 16 on R12's (the flops with the 50 ps clock to output delay of commit 5a73955) | walker 4 of 4 (F20) | walker 4 of 4 (F21) | `make scan-shift-svx_walker` and `scan-shift-svx_bank` on R16's data, `make eco-scan-shift-eco1` and `eco-scan-shift-eco2`; `make scan-shift` on the data of S20 |
 | Mutants caught | 26 of 30, 14 of 20 at each level | top 27 of 30 and 19 of 20, walker 29 of 30 and 20 of 20, bank 29 of 30 and 19 of 20 | walker 30 of 30 and 20 of 20 | walker 30 of 30 and 20 of 20 | `base` in run C5 on the current RTL, as in C2; the revisions in their sign-off bench runs (`runs/eco_function.rst`) |
 | Line and branch coverage | 90% | passes at every level (walker 99.5% lines and 98.9% branches, bank 92.6% and 93.9%, top 98.8% and 98.4%) | walker 99.5% lines, 98.9% branches | walker 99.5% lines, 98.9% branches | run C5 on the current RTL |
 | Ring clock 200 MHz, setup at SS | 5000 ps | top +1,599.0 ps | not built | not built | run S11 of the top |
@@ -82,7 +82,7 @@ The revisions of the walker after netlist freeze stand as follows
 | Change | frozen RTL (4267c1d, view match of fb6dcbf) | a lookup that hits the line whose tag update is being written proceeds instead of replaying | an SLVERR metadata read installs nothing, its waiters return zero lines, and STATUS bit 1 is set until cleared |
 | Bench, coverage, mutants (walker) | 12 of 12 runs, 99.5% lines, 98.9% branches, 29 of 30 and 20 of 20 | 12 of 12, 99.5%, 98.9%, 30 of 30 and 20 of 20 | 12 of 12, 99.5%, 98.9%, 30 of 30 and 20 of 20 |
 | Synthesized walker | 25,227 cells | 25,248 cells | 25,272 cells, one new flop |
-| Coalescing loop, setup at SS | +130.2 ps (R12's routed walker) | +132.1 ps (F13) | not measured on F18 |
+| Coalescing loop, setup at SS | +120.8 ps (R16's routed walker) | +119.6 ps (F20) | not measured |
 | Physical ECO | -- | F20 on R16's walker: 35 cells added (0.12%), 8 removed, none moved, 108 nets rerouted, routed in the database with no marker | F21 on F20: 295 cells added (0.97%, limit 1%), 145 removed, 757 nets rerouted, no marker |
 | Sign-off | see above | walker PASS (F20), top not run on R16 | walker PASS (F21), top not run on R16 |
 
