@@ -388,7 +388,10 @@ for {set attempt 1} {1} {incr attempt} {
 
 # Markers that the router leaves are routed once more without the wires of
 # the nets and cells that they name, up to three times.
-route_marker_passes $report_dir/5_eco_drc.rpt $eco_route_rounds 3
+if {![info exists route_marker_pass_count]} {
+  set route_marker_pass_count 3
+}
+route_marker_passes $report_dir/5_eco_drc.rpt $eco_route_rounds $route_marker_pass_count
 global_connect
 save_stage 5_eco
 

@@ -65,6 +65,9 @@ detailed_route -output_drc $report_dir/5_2_route_drc.rpt \
   -droute_end_iter $route_rounds -verbose 1
 # The routing before the marker passes, from which they can be run again.
 save_stage 5_2_drt
-route_marker_passes $report_dir/5_2_route_drc.rpt $route_rounds 3
+if {![info exists route_marker_pass_count]} {
+  set route_marker_pass_count 3
+}
+route_marker_passes $report_dir/5_2_route_drc.rpt $route_rounds $route_marker_pass_count
 global_connect
 save_stage 5_route

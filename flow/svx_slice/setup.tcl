@@ -224,6 +224,13 @@ set route_clock_balance 1
 set route_rounds 6
 set eco_route_rounds 6
 
+# No marker pass runs on the top. Each one is a detailed routing of the
+# whole die: R16's first pass took the wires of the 4 nets named off, and
+# the router's first round over the die came back with 513 markers and its
+# second had not ended 45 minutes into the pass. The markers left go to
+# the routed repair's routing.
+set route_marker_pass_count 0
+
 # clock tree and routing
 # Hold keeps 10 ps beyond the block's own analysis, because flat timing
 # across the levels reads hold inside a block a few ps worse.
