@@ -215,14 +215,15 @@ set route_hold_repair 1
 # balance needs (probe K18).
 set route_clock_balance 1
 
-# Detailed routing stops after round 6, ahead of the router's stubborn-tile
-# rounds, which start at round 7, and the markers left then go to the marker
-# passes. R16's top came to 4 markers in round 5 (M2 and M4 spacing, one M7
-# short). Its round 7 grew from 17.5 GB past 35 GB within three minutes, and
-# the kernel ended it at 40 to 44 GB on the 47 GB machine, twice. The routed
-# repair's rounds are cut at the same count.
+# Detailed routing stops after round 6, and the routed repair's after round
+# 5, ahead of the router's stubborn-tile rounds. Those start after a round
+# that removes no marker, at round 7 in R16's routing and at round 6 in its
+# routed repair, and on the top their first round grew from 17.5 GB past 35
+# GB within three minutes: the kernel ended it at 38 to 44 GB on the 47 GB
+# machine, three times. R16's top kept 4 markers from round 5 on in both
+# stages (M2 and M4 spacing, and an M7 short with VSS along 151 um).
 set route_rounds 6
-set eco_route_rounds 6
+set eco_route_rounds 5
 
 # No marker pass runs on the top. Each one is a detailed routing of the
 # whole die: R16's first pass took the wires of the 4 nets named off, and
