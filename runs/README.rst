@@ -128,6 +128,9 @@ R16   detailed route    walker  --       --        --     --       0   --
 R16   routed repair     walker  +12.3    0         +5.2   --       0   --
 R16   sign-off          walker  +19.7    0         +7.2   0        0   4,646
 R16   global route      top     -55.2    -118.1    +9.9   0        --  --
+R16   detailed route    top     --       --        --     --       4   --
+R16   routed repair     top     +10.2    0         +9.2   --       4   --
+R16   sign-off          top     +11.7    0         +9.4   0        5   4,301
 F20   sign-off          eco1    +3.8     0         +6.1   0        0   4,648
 F21   sign-off          eco2    +0.9     0         +6.6   0        0   4,662
 ===== ================= ======= ======== ========= ====== ======== === ==========
@@ -376,7 +379,7 @@ R16    every level built again from an empty build folder on the RTL
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for
 each level, which its ``record`` check compares every later run with: the
-walker's from R16, the bank's from S15, the top's from S20r, and the
+walker's and the top's from R16, the bank's from S15, and the
 walker revisions' from F20 and F21 (``runs/eco.rst``).
 
 The records in this folder are Placement at 943 ps (P0 to P1), Mutants
@@ -387,6 +390,6 @@ build/LEVEL/final.png`` and ``make build/LEVEL/place.png`` run it: the
 final bank of R16 (R14's to the bit) and the final walker of R16, both
 after their routed repairs (``svx_bank_final.png``,
 ``svx_walker_final.png``), the top as
-placed in R12 (``svx_slice_place.png``) and in G5, the top as routed,
-repaired and filled in R12 (``svx_slice_final.png``), and the partitions
+placed in R16 (``svx_slice_place.png``) and in G5, the top as routed,
+repaired and filled in R16 (``svx_slice_final.png``), and the partitions
 as placed in P1 (``svx_bank_place.png``, ``svx_walker_place.png``).

@@ -15,27 +15,23 @@ The routed bank and walker of run R16, on the current RTL, are in
 
 The design is **not signed off**. The walker's view match changed after the
 RTL freeze (commit fb6dcbf, see RTL freeze in the slice specification), so
-every level is being built again on it, in run R16 (`runs/routing.rst`),
-which started from an empty build folder. In R16 both partitions pass
-`signoff` in full on the current RTL: the bank with setup +3.7 ps at SS,
-hold +10.0 ps at FF and 15.5 mW (R14's and R15's bank to the figure), and
-the walker with setup +19.7 ps, hold +7.2 ps, 39.4 mW, 0.39% drop and port
-skew 44.1 ps against 47.2 ps. The walker's tree now has no non-default
-rules, which took its detailed routing from more than 2.5 hours and nine
-markers left to 11 minutes and none. The top of R16 was still being built
-when this was written, so no top of the current RTL is judged.
+every level was built again on it, in run R16 (`runs/routing.rst`), from an
+empty build folder. Both partitions pass `signoff` in full: the bank with
+setup +3.7 ps at SS, hold +10.0 ps at FF and 15.5 mW, and the walker with
+setup +19.7 ps, hold +7.2 ps, 39.4 mW, 0.39% drop and port skew 44.1 ps
+against 47.2 ps. Both revisions of the walker pass as well (F20 and F21,
+`runs/eco.rst`).
 
-The last top with a full sign-off is R12 (commit e48a60f, on the RTL before
-the view match change): it passes setup (+7.9 ps at SS), hold (+8.8 ps at
-FF), the static drop (1.49% on VDD, 1.57% on VSS against 2%), routing, DRC
-and electrical, and misses the port skew at one register (`fill_valid[3]`,
-49.6 ps after the mean at SS against 47.2 ps). The top's tree now has a
-trunk for each strip, repeats its wires every 60 um, balances every branch,
-the partitions included, on the mean of SS and FF, and is balanced again on
-the global routes. On R14's routed top the port registers lay within -16.2
-to +20.9 ps of their mean at SS and -7.4 to +16.8 ps at FF. The routed
-repairs swap thresholds before they add cells, since a swap keeps every
-wire (`runs/routing.rst`, R14).
+The top of R16 passes setup (+11.7 ps at SS), hold (+9.4 ps at FF), the
+port skew (25.4 ps), the static drop (1.48% on VDD, 1.56% on VSS against
+2%), equivalence and the bench, and fails on four router faults that its
+routing and routed repair kept (`routing`, `drc`, and `lvs` on an M7 short
+with VSS) and on four pins over the slew limit on the net of one slew
+buffer of the routed repair (`electrical`). Its `clocks` check failed only
+because the pending row for the port skew had nothing left under it, and
+that row is gone. Flat timing across the levels passes (setup +10.0 ps at
+SS, hold +4.1 ps at FF), and the clock levels across the boundaries do not
+(73.0 ps at bank 0 at SS against 47.2 ps).
 
 The functional revisions `eco1` and `eco2` are specified, reviewed,
 patched and verified at RTL, and their physical ECO is scripted on the
@@ -43,10 +39,10 @@ routed walker (`runs/eco.rst`); the hand-off views build with `make
 handoff`. The RTL is frozen at commit 4267c1d, with one change since, in the walker's
 view match (fb6dcbf, see RTL freeze in the slice specification).
 
-![routed top level, run R12](runs/svx_slice_final.png)
+![routed top level, run R16](runs/svx_slice_final.png)
 
-The routed top above is R12's final database with fill, as S20 judged
-it. The placed top at the head of this page is R12's placement.
+The routed top above is R16's final database with fill, as its sign-off
+run judged it. The placed top at the head of this page is R16's placement.
 
 ## Targets and measured results
 
@@ -54,25 +50,25 @@ it. The placed top at the head of this page is R12's placement.
 |---|---|---|---|---|---|
 | Sustained rate, metadata hits | 1000 permille | 1000 permille | not measured | not measured | bench `test=workload` in R16's bank and walker sign-off runs, on the current RTL |
 | Zero-line latency from AR | at most 18 cycles | 15 cycles | not measured | not measured | bench `test=workload` in R16's bank and walker sign-off runs, on the current RTL |
-| Core clock, setup at SS after routing | 943 ps | bank +3.7 ps, walker +19.7 ps (R16); top +7.9 ps after its routed repair (S20, R12, on the RTL before fb6dcbf) | walker +3.8 ps (F20, on R16's walker) | walker +0.9 ps (F21, on F20) | R16's sign-off runs of the partitions, S20 (R12) |
-| Hold at FF after routing | 0 ps | bank +10.0 ps, walker +7.2 ps (R16); top +8.8 ps (S20, R12, on the RTL before fb6dcbf) | walker +6.1 ps (F20) | walker +6.6 ps (F21) | R16's sign-off runs of the partitions, S20 (R12) |
-| Static drop, partition share | 1% | bank 0.33%, walker 0.39% (R16) | not built | not built | R16's sign-off runs of the partitions |
-| Static drop, top | 2% | 1.49% on VDD, 1.57% on VSS, worst at the walker | not built | not built | run S20 |
-| Sign-off verdict | SIGNOFF PASS | bank and walker PASS in R16 (the figures of `runs/signoff.csv`), and the bank's release run PASS; top not judged on the current RTL, and FAIL in R12: 27 passed, `clocks` (port skew) and `macros` open on their pending rows, `record` written for the first time (S20r; S20, against its commit's rows, failed routing, drc, electrical, slack and ir only on rows with nothing left under them) | walker PASS, 29 checks, in the run that recorded its row (F20); the run before failed `record` alone | walker PASS, 29 checks (F21) | R16's partition runs, S20 and S20r (R12) |
-| Placed cells | about 110,000 | bank 16,664 x 4, walker 30,212 and top 29,679 standard cells routed, without fill and taps (126,547 in all) | not built | not built | run R12, as `make check-targets` counts them at 6_final |
-| SLVT share of cells | at most 28% | bank 1.0%, walker 7.4%, top 0.4% | not built | not built | run S20's data (R12), `make check-targets` at 6_final |
-| Utilization | bank 46%, walker 48% (+/- 2 points), measured at the floorplan | bank 45.5%, walker 48.1% at the floorplan; 48.8% and 50.9% after routing, the growth by kind in `runs/utilization.rst` | not built | not built | R12's data, `make check-targets` |
-| Channels between partitions | at most 12 um | 11.10 to 11.15 um | as `base` (the top's layout is kept) | as `base` | run S20's data (R12), `make check-targets` |
+| Core clock, setup at SS after routing | 943 ps | bank +3.7 ps, walker +19.7 ps, top +11.7 ps | walker +3.8 ps (F20, on R16's walker) | walker +0.9 ps (F21, on F20) | R16's sign-off runs |
+| Hold at FF after routing | 0 ps | bank +10.0 ps, walker +7.2 ps, top +9.4 ps | walker +6.1 ps (F20) | walker +6.6 ps (F21) | R16's sign-off runs |
+| Static drop, partition share | 1% | bank 0.33%, walker 0.39% (R16) | walker 0.39% (F20) | walker 0.39% (F21) | R16's sign-off runs of the partitions, F20 and F21 |
+| Static drop, top | 2% | 1.48% on VDD, 1.56% on VSS | not built | not built | R16's sign-off run of the top |
+| Sign-off verdict | SIGNOFF PASS | bank and walker PASS (the figures of `runs/signoff.csv`), and the bank's release run PASS; top FAIL: 23 passed, `routing`, `drc` and `lvs` on four router faults, `electrical` on four pins over the slew limit, `clocks` on its emptied pending row, `macros` open on its pending row | walker PASS, 29 checks, in the run that recorded its row (F20); the run before failed `record` alone | walker PASS, 29 checks (F21) | R16's sign-off runs |
+| Placed cells | about 110,000 | bank 15,470 x 4, walker 30,318 and top 28,940 standard cells (121,138 in all) | walker 30,345 (F20) | walker 30,495 (F21) | R16, as `make check-targets` counts them at 6_final |
+| SLVT share of cells | at most 28% | bank 1.1%, walker 9.1%, top 1.3% | not built | not built | R16, `make check-targets` at 6_final |
+| Utilization | bank 46%, walker 48% (+/- 2 points), measured at the floorplan | bank 45.5%, walker 48.1% at the floorplan; 48.1% and 51.0% after routing, the growth by kind in `runs/utilization.rst` | not built | not built | R16, `make check-targets` |
+| Channels between partitions | at most 12 um | 11.10 to 11.15 um | as `base` (the top's layout is kept) | as `base` | R16, `make check-targets` |
 | Top outline | 2.5:1 | 524.0 x 209.5 um (2.50:1) | as `base` | as `base` | run P1 |
-| Power at TT on the workload | (none) | bank 15.5 mW, walker 39.4 mW (R16); top 119.7 mW with the partitions at their own runs' figures (S20, R12, on the RTL before fb6dcbf) | not built | not built | R16's sign-off runs of the partitions, S20 (R12) |
-| Scan shift through every chain | every chain | walker 4 of 4 and bank 2 of 2 on R16's final netlists; top 16 of 16 on R12's (the flops with the 50 ps clock to output delay of commit 5a73955) | walker 4 of 4 (F20) | walker 4 of 4 (F21) | `make scan-shift-svx_walker` and `scan-shift-svx_bank` on R16's data, `make eco-scan-shift-eco1` and `eco-scan-shift-eco2`; `make scan-shift` on the data of S20 |
+| Power at TT on the workload | (none) | bank 15.5 mW, walker 39.4 mW, top 119.4 mW with the partitions at their own runs' figures | walker 39.4 mW (F20) | walker 39.4 mW (F21) | R16's sign-off runs, F20 and F21 |
+| Scan shift through every chain | every chain | walker 4 of 4, bank 2 of 2 and top 16 of 16 on R16's final netlists | walker 4 of 4 (F20) | walker 4 of 4 (F21) | `make scan-shift-svx_walker`, `scan-shift-svx_bank` and `scan-shift-svx_slice` on R16's data, `make eco-scan-shift-eco1` and `eco-scan-shift-eco2` |
 | Mutants caught | 26 of 30, 14 of 20 at each level | top 27 of 30 and 19 of 20, walker 29 of 30 and 20 of 20, bank 29 of 30 and 19 of 20 | walker 30 of 30 and 20 of 20 | walker 30 of 30 and 20 of 20 | `base` in run C5 on the current RTL, as in C2; the revisions in their sign-off bench runs (`runs/eco_function.rst`) |
 | Line and branch coverage | 90% | passes at every level (walker 99.5% lines and 98.9% branches, bank 92.6% and 93.9%, top 98.8% and 98.4%) | walker 99.5% lines, 98.9% branches | walker 99.5% lines, 98.9% branches | run C5 on the current RTL |
 | Ring clock 200 MHz, setup at SS | 5000 ps | top +1,599.0 ps | not built | not built | run S11 of the top |
 | Standard-cell idle power against full load, TT | at most 15% | 4.55% (3.676 mW idle, 82.955 mW at full load) | not built | not built | `make measure-idle-power` on the data of S20 |
-| Flat timing across the levels | 0 ps | fails: func hold -3.9 ps at FF on 4 endpoints, one in each bank, at `u_line_high`'s write data; func setup +2.7 ps at SS, shift passes; with the bank's routed hold repair (E4) in place of R12's bank, func hold at FF passes at +5.0 ps (probe) | not built | not built | `make measure-flat-timing` on the data of S20; the probe by `scripts/flat_timing.sh` on S21's bank with S20's top and S19's walker |
-| Clock levels across boundaries | at most 47.2 ps | fails: 106.4 ps at the walker (its `u_issue.cmd_valid` to the top's `cmd_valid[2]`), 58.2 to 62.2 ps at banks 2 and 3 and 59.5 ps at bank 0 at SS; 107.2 ps at the walker and 63.8 to 67.5 ps at banks 2 and 3 at FF | not built | not built | `make measure-clock-levels` on the data of S20 |
-| IR share of each level | partition 1%, top 2%, top with a partition 3% | passes: top 1.49% on VDD and 1.57% on VSS, 1.96% with the walker, 1.77% with a bank; bank 0.20%, walker 0.39% | not built | not built | `make measure-ir-share` on the data of S20 |
+| Flat timing across the levels | 0 ps | passes: func setup +10.0 ps at SS, hold +4.1 ps at FF; shift passes | not built | not built | `make measure-flat-timing` on R16's sign-off runs |
+| Clock levels across boundaries | at most 47.2 ps | fails: 73.0 ps at bank 0 and 61.5 to 68.7 ps at banks 1 to 3 at SS (the top's `fill_data[38]` register to each bank's `fill_reg_data[38]`), 53.6 ps at the walker; 65.1 to 78.1 ps at the banks at FF | not built | not built | `make measure-clock-levels` on R16's sign-off runs |
+| IR share of each level | partition 1%, top 2%, top with a partition 3% | passes: top 1.48% on VDD and 1.56% on VSS, 1.95% with the walker, 1.88% with a bank; bank 0.33%, walker 0.39% | not built | not built | `make measure-ir-share` on R16's sign-off runs |
 
 The revisions of the walker after netlist freeze stand as follows
 (`runs/eco_function.rst` and `runs/eco.rst`):
@@ -146,18 +142,25 @@ The documents are in `doc/`, in reStructuredText.
 Every unmet sign-off item and target stands in `signoff/pending`. Beyond
 those:
 
-- R16, the build of every level on the current RTL, is not complete. Both
-  partitions pass sign-off. The top of R16 was still in its detailed
-  routing when this was written (4 markers after its 7th round), so no
-  top of the current RTL is judged, and the project's scripts that read
-  the top (flat timing, clock levels, IR share, idle power, check-targets,
-  the top's scan shift) have not run on R16. Of the revisions, `eco1` is
-  built and judged on R16's walker (F19, FAIL) and `eco2` is not built.
-- Detailed routing now stops at 12 rounds and routes the nets that its
-  markers name again, up to three times. Those marker passes have run only
-  on R16's first walker, whose first pass (10 nets) went from 780 markers
-  to 66 in three rounds before it was stopped; no build has yet ended in
-  them.
+- R16's top fails sign-off on four router faults and four slew pins
+  (`signoff/pending`). Its detailed routing kept 4 markers from round 5
+  on, and so did its routed repair. The router's next round is its first
+  on stubborn tiles, which on the top grew past 35 GB and was ended by the
+  kernel three times, so the top's routing now stops at round 6 and its
+  routed repair at round 5, and the top runs no marker pass, since each
+  one is a detailed routing of the whole die (`runs/routing.rst`, R16).
+  The M7 short lies on the track beside a VSS strap whose edge is off the
+  M7 track grid. The slew pins hang from a `BUFx8` that the routed repair
+  put at the output of a `BUFx24` on the scan enable's tree. Neither is
+  mended yet.
+- The tops of the revisions on R16 have no sign-off result: `eco1`'s run
+  was started beside the base top's and had not ended when this was
+  written, and `eco2`'s was not started.
+- Detailed routing stops at 12 rounds on the partitions and routes the
+  nets that its markers name again, up to three times. Those marker passes
+  have not yet ended on any build: both partitions and both revisions
+  routed clean within their rounds, and on the top each pass is a routing
+  of the whole die.
 - The bank's detailed routing takes 83 minutes on 4 threads, 10 to 15
   minutes a round at first. Whether the non-default rules of its tree cost
   it time, as they cost the walker's, is not checked, and the bank keeps
@@ -167,20 +170,14 @@ those:
   of ten `BUFx16f` slew buffers (280 ps from the pin buffer to the last
   gate in R15), which is why it takes the near inputs' 40% budget; a
   reset tree of its own is not built.
-- The top's tree, balanced again on its global routes, has no sign-off run
-  yet. On R14's routed top, before its routed repair, the port registers
-  lie within -16.2 to +20.9 ps of their mean at SS and -7.4 to +16.8 ps at
-  FF (`scripts/clock_arrivals.tcl` on the extraction, against 47.2 ps).
-  Its global routes still took 1,465 hold buffers for 1,439 end points
-  under the 10 ps margin (K18: 304). Before repair 689 of K13's hold misses
-  lay on paths from input ports, which the constraints time from the
-  register nearest the mean clock arrival with no minimum delay, so a
-  register that takes an input directly needs a buffer whatever the tree's
-  balance. Since the routed repair now swaps thresholds first (795 cells of
-  R14's top to a slower threshold for hold), the repair on the global
-  routes could leave hold to it; that has not been tried.
-- Flat timing has not been measured on a top built on the bank's routed
-  hold repair.
+- The top's tree, balanced again on its global routes, passes the port
+  skew at sign-off on R16 (25.4 ps), but the clock levels across the
+  boundaries miss by up to 31 ps (`clock-levels` in `signoff/pending`):
+  the banks' port registers sit 22 to 34 ps after the top's at SS on the
+  mean. The top's final database holds 4,460 hold buffers. In K13 most of
+  the top's hold misses lay on paths from input ports, which the
+  constraints time from the register nearest the mean clock arrival with
+  no minimum delay; R16's are not traced by path.
 - The partition views' covered top layer makes the global router take the
   layer above out of its resources over the partition (probes V1 to V5 in
   `runs/routing.rst`): M7 over the walker read 2,128,418 with the views as
@@ -189,27 +186,14 @@ those:
   than twice as long in global routing and had not ended after 40 minutes,
   so the top still reads views without their top layer
   (`svx_slice:macros`).
-- The top adds 15,135 cells to its netlist by R14's routed database, before
-  its routed repair: 1,869 clock tree cells, trunks and balance pads, 6,212
-  hold buffers, 5,810 repair and channel buffers, 30 scan and lockup cells
-  and 1,214 taps and others, 31,076 standard cells in all (`make
-  check-targets` at the 5_route stage; R12's final database had 5,440 hold
-  buffers). The balanced tree has not cut the hold buffers: most of them
-  come at the tree stage and on the global routes, on paths from input
-  ports (see above). The count after the routed repair and by path is
-  not made.
 - The utilization target is met where it is measured, at the floorplan.
-  Routed in R14, the bank grows 2.6 points after it (48.1%, its hold
-  buffers down from R12's 1,435 to 238) and the walker 2.8 points (50.9%
-  before its routed repair), whose 2,558 hold buffers on its data
-  memories' write data stay (`runs/utilization.rst`).
-- `make signoff` has not yet ended as one command on one commit. R14
-  was that run on the RTL before fb6dcbf, and was stopped in the top's
-  routed repair. A marker beside a partition or a memory now releases only
-  its own net (commit 3a17bc7), and the routed repair's detailed routing
-  stops at 20 rounds (3d236d9); neither has run on a top yet. The routed
-  repairs' threshold swaps leave the clock leaves they slow at RVT, which
-  sign-off's `clocks` check has read only on R14's walker.
+  Routed in R16, the bank grows 2.6 points after it (48.1%) and the walker
+  2.9 points (51.0%), 2,762 of whose cells are hold buffers (`make
+  check-targets` at 6_final). In R14 the walker's lay on its data
+  memories' write data (`runs/utilization.rst`).
+- `make signoff` has not yet ended as one command on one commit. R16 ran
+  its steps by hand in the working checkout, and several of its stages
+  were run again after the flow changed (`runs/routing.rst`, R16).
 - Mutants that survive: in the top's draw, three root-gate enables and
   hold-off counts, which only hold a clock gate open and which no port
   shows (a bench that looks inside the design is refused by the sign-off's
