@@ -8,10 +8,11 @@ M5 to M9 and its supply pins on M9. The accelerator places 64 slices, one
 per HBM3E channel, with the NoC to the north, the channel controller to the
 south and the register ring chained from west to east through every slice.
 
-The figures on this page come from run R12, the latest full build, and from
-its sign-off runs S18 (bank), S19 (walker) and S20 (top), unless another
-run is named. R12 is not signed off: the top misses the port skew at SS, TT
-and FF (see Open items).
+The figures on this page come from run R12 and from its sign-off runs S18
+(bank), S19 (walker) and S20 (top), unless another run is named. R12 was
+built on the RTL before the view match change of commit fb6dcbf. The
+current build is R16, whose sign-off figures are in the README and in the
+run records. The figures below have not yet been read again on R16.
 
 Hand-off views
 --------------

@@ -153,6 +153,9 @@ those:
   M7 track grid. The slew pins hang from a `BUFx8` that the routed repair
   put at the output of a `BUFx24` on the scan enable's tree. Neither is
   mended yet.
+- The integration notes still give R12's figures (insertion delays, port
+  budgets, drop shares, scan chains), which have not been read again on
+  R16.
 - The tops of the revisions on R16 have no sign-off result: `eco1`'s run
   was started beside the base top's and had not ended when this was
   written, and `eco2`'s was not started.
