@@ -367,6 +367,8 @@ C7     ``.ci/run`` in a clean clone of commit a8a69a1 with an empty
        it change only ``README.md`` and ``runs/``
 C8     ``.ci/run`` in a clean clone of commit 2b57e42 with an empty
        build folder and HOME (passed, 4 of 4 steps)
+C9     ``.ci/run`` in a clean clone of commit ff4b384 with an empty
+       build folder and HOME (passed, 4 of 4 steps)
 R16    every level built again from an empty build folder on the RTL
        of R15, with the round cap and marker passes of commit 32c1b98,
        as R15 was run (Routing and the first sign-off runs); the

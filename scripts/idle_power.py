@@ -59,6 +59,20 @@ def cell_models(out):
     return sorted(files, key=lambda path: path.stem.split("_")[1] != "R")
 
 
+def own_cell_models(out):
+    """The project's ICG model, copied under every flavour's name, since the routed repairs may swap
+    a clock gate to another threshold."""
+    text = (PROJECT / "sim/asap7_cells.v").read_text()
+    if not re.search(r"^module ICGx1_ASAP7_75t_R\b", text, flags=re.M):
+        raise Failure("no ICGx1_ASAP7_75t_R in sim/asap7_cells.v")
+    paths = []
+    for flavour in FLAVOURS:
+        path = out / f"own_cells_{flavour}.v"
+        path.write_text(re.sub(r"^(module \w+)_ASAP7_75t_R\b", rf"\1_ASAP7_75t_{flavour}", text, flags=re.M))
+        paths.append(path)
+    return paths
+
+
 def defined_modules(paths):
     names = set()
     for path in paths:
@@ -174,7 +188,7 @@ def simulate(arguments, netlists, out, given):
     models.mkdir(exist_ok=True)
     cells = cell_models(models)
     memories = sorted(PROJECT.glob("sim/fakeram*.v"))
-    own_cells = [PROJECT / "sim/asap7_cells.v"]
+    own_cells = own_cell_models(models)
     physical = physical_cells(netlists, defined_modules(cells + memories + own_cells + netlists), models)
     build = out / "obj"
     # Most instances of a synthesised netlist start with an underscore, which Verilator leaves out

@@ -65,7 +65,7 @@ run judged it. The placed top at the head of this page is R16's placement.
 | Mutants caught | 26 of 30, 14 of 20 at each level | top 27 of 30 and 19 of 20, walker 29 of 30 and 20 of 20, bank 29 of 30 and 19 of 20 | walker 30 of 30 and 20 of 20 | walker 30 of 30 and 20 of 20 | `base` in run C5 on the current RTL, as in C2; the revisions in their sign-off bench runs (`runs/eco_function.rst`) |
 | Line and branch coverage | 90% | passes at every level (walker 99.5% lines and 98.9% branches, bank 92.6% and 93.9%, top 98.8% and 98.4%) | walker 99.5% lines, 98.9% branches | walker 99.5% lines, 98.9% branches | run C5 on the current RTL |
 | Ring clock 200 MHz, setup at SS | 5000 ps | top +1,599.0 ps | not built | not built | run S11 of the top |
-| Standard-cell idle power against full load, TT | at most 15% | 4.55% (3.676 mW idle, 82.955 mW at full load) | not built | not built | `make measure-idle-power` on the data of S20 |
+| Standard-cell idle power against full load, TT | at most 15% | 5.17% (3.916 mW idle, 82.669 mW at full load) | not built | not built | `make measure-idle-power` on R16's sign-off runs |
 | Flat timing across the levels | 0 ps | passes: func setup +10.0 ps at SS, hold +4.1 ps at FF; shift passes | not built | not built | `make measure-flat-timing` on R16's sign-off runs |
 | Clock levels across boundaries | at most 47.2 ps | fails: 73.0 ps at bank 0 and 61.5 to 68.7 ps at banks 1 to 3 at SS (the top's `fill_data[38]` register to each bank's `fill_reg_data[38]`), 53.6 ps at the walker; 65.1 to 78.1 ps at the banks at FF | not built | not built | `make measure-clock-levels` on R16's sign-off runs |
 | IR share of each level | partition 1%, top 2%, top with a partition 3% | passes: top 1.48% on VDD and 1.56% on VSS, 1.95% with the walker, 1.88% with a bank; bank 0.33%, walker 0.39% | not built | not built | `make measure-ir-share` on R16's sign-off runs |
