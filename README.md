@@ -80,7 +80,7 @@ The revisions of the walker after netlist freeze stand as follows
 | Synthesized walker | 25,227 cells | 25,248 cells | 25,272 cells, one new flop |
 | Coalescing loop, setup at SS | +120.8 ps (R16's routed walker) | +119.6 ps (F20) | not measured |
 | Physical ECO | -- | F20 on R16's walker: 35 cells added (0.12%), 8 removed, none moved, 108 nets rerouted, routed in the database with no marker | F21 on F20: 295 cells added (0.97%, limit 1%), 145 removed, 757 nets rerouted, no marker |
-| Sign-off | see above | walker PASS (F20), top not run on R16 | walker PASS (F21), top not run on R16 |
+| Sign-off | see above | walker PASS (F20); top not judged in full on R16 | walker PASS (F21); top not run on R16 |
 
 Sign-off figures are `signoff`'s own, on extracted parasitics. The SRAM
 timing views are typical only and are derated by 10%, so every figure that
@@ -156,9 +156,12 @@ those:
 - The integration notes still give R12's figures (insertion delays, port
   budgets, drop shares, scan chains), which have not been read again on
   R16.
-- The tops of the revisions on R16 have no sign-off result: `eco1`'s run
-  was started beside the base top's and had not ended when this was
-  written, and `eco2`'s was not started.
+- The tops of the revisions on R16 are not judged in full. `eco1`'s run,
+  started beside the base top's on 3 cores, had passed slack, clocks,
+  equivalence, the bench and IR, and failed routing, lvs and electrical on
+  the base top's faults and macros (the rows now cover the revisions'
+  tops), with drc still running when this was written. `eco2`'s top was
+  not run.
 - Detailed routing stops at 12 rounds on the partitions and routes the
   nets that its markers name again, up to three times. Those marker passes
   have not yet ended on any build: both partitions and both revisions
