@@ -369,6 +369,9 @@ C8     ``.ci/run`` in a clean clone of commit 2b57e42 with an empty
        build folder and HOME (passed, 4 of 4 steps)
 C9     ``.ci/run`` in a clean clone of commit ff4b384 with an empty
        build folder and HOME (passed, 4 of 4 steps)
+C10    ``.ci/run`` in a clean clone of commit d8dff2f with an empty
+       build folder and HOME (passed, 4 of 4 steps); the commit after
+       it changes only ``runs/``
 R16    every level built again from an empty build folder on the RTL
        of R15, with the round cap and marker passes of commit 32c1b98,
        as R15 was run (Routing and the first sign-off runs); the
