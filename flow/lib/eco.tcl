@@ -79,6 +79,13 @@ set next_size {
   BUFx8 BUFx12 BUFx10 BUFx16f BUFx12 BUFx16f BUFx12f BUFx24 BUFx16f BUFx24
 }
 set eco_buffer_size BUFx8
+set eco_split_um 15.0
+
+proc eco_pin_centre {iterm} {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
 
 proc eco_dont_use {name} {
   foreach pattern $::dont_use_cells {
@@ -148,22 +155,66 @@ foreach line [split [string trim $drivers] "\n"] {
     puts "eco: $name $master to [$bigger getName]"
     continue
   }
-  # a buffer beside the output pin, which legalization moves to a free site
   set iterm [$inst findITerm $pin]
   if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
     fail "eco: output $pin of $name is not found or has no net"
   }
   set vt [expr {[regexp {_ASAP7_75t_(\w+)$} $master -> driver_vt] ? $driver_vt : "R"}]
-  set box [$iterm getBBox]
-  set dbu [$block getDbUnitsPerMicron]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  lassign [eco_pin_centre $iterm] x y
+  set net [$iterm getNet]
+  # The loads that lie more than half the net's reach and at least
+  # eco_split_um from the driver take a buffer placed among them, and the
+  # driver keeps the rest and the wire to that buffer. A buffer at the output
+  # would drive the whole wire with less strength than a driver of the
+  # largest drive (run R16 of the top: the BUFx8 put after the BUFx24 of the
+  # scan enable's tree drove its 92 um to u_bank0 and a buffer at 0.483 ns).
+  # A net whose loads all lie near the driver takes the buffer beside the
+  # output pin, which legalization moves to a free site.
+  set loads {}
+  set reach 0
+  foreach load [$net getITerms] {
+    if {$load == $iterm || ![$load isInputSignal]} {
+      continue
+    }
+    lassign [eco_pin_centre $load] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    lappend loads [list $load $lx $ly $distance]
+    set reach [expr {max($reach, $distance)}]
+  }
+  set far {}
+  if {$reach >= 2 * $eco_split_um} {
+    foreach load $loads {
+      lassign $load load_iterm lx ly distance
+      if {$distance > $reach / 2.0} {
+        lappend far $load
+      }
+    }
+  }
+  set options {}
+  set bx $x
+  set by $y
+  if {[llength $far] > 0} {
+    set bx 0.0
+    set by 0.0
+    set pins {}
+    foreach load $far {
+      lassign $load load_iterm lx ly distance
+      set bx [expr {$bx + $lx / [llength $far]}]
+      set by [expr {$by + $ly / [llength $far]}]
+      lappend pins [get_pins "[[$load_iterm getInst] getName]/[[$load_iterm getMTerm] getName]"]
+    }
+    set options [list -load_pins $pins]
+  }
   set buffer [insert_buffer -buffer_cell ${eco_buffer_size}_ASAP7_75t_$vt \
-    -net [get_nets [[$iterm getNet] getName]] -location [list $x $y] -buffer_name eco_slew_$eco_buffers]
+    -net [get_nets [$net getName]] {*}$options -location [list $bx $by] -buffer_name eco_slew_$eco_buffers]
   set buffer [sta::sta_to_db_inst $buffer]
   incr eco_buffers
   lappend resized $buffer
-  puts "eco: $name/$pin ($master) takes buffer [$buffer getName]"
+  if {[llength $far] > 0} {
+    puts "eco: $name/$pin ($master) takes buffer [$buffer getName] at ([format %.1f $bx], [format %.1f $by]) for [llength $far] of its [llength $loads] loads, [format %.1f $reach] um away at most"
+  } else {
+    puts "eco: $name/$pin ($master) takes buffer [$buffer getName] at its output"
+  }
 }
 
 # timing repair
@@ -310,6 +361,19 @@ foreach inst $neighbours {
   incr destroyed [eco_destroy_inst_wires $inst [expr {![dict exists $changed $inst]}]]
 }
 puts "eco: wires of $destroyed nets taken off, on [llength $resized] changed cells and [expr {[llength $neighbours] - [llength $resized]}] beside them"
+# The nets that the routing stage's markers name lose their wires too, so
+# that this routing takes them again among the changed nets. The repair of
+# R16's top routed only the nets around its changes and kept the 4 markers
+# of its routing stage, on nets that it had not touched.
+set route_report $report_dir/5_2_route_drc.rpt
+if {![file exists $route_report]} {
+  fail "eco: the routing stage's marker report $route_report is missing"
+}
+set marked 0
+foreach net [route_marker_nets $route_report] {
+  incr marked [route_destroy_wire $net]
+}
+puts "eco: wires of $marked nets taken off, named by [route_marker_count $route_report] markers of the routing stage"
 # The incremental global routing may end over capacity in a few cells where
 # the repair's cells gather: in run R12 of the top it stopped with GRT-0116
 # after 573 cells changed for timing and 5,582 nets were taken off, and the
