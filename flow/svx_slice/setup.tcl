@@ -50,12 +50,22 @@ set tap_distance 30
 # The M8 pairs lie every 6.25 um, VDD centred under each row of VDD bumps
 # (y = 25 um and every 50 um after). With pairs every 48 um, a bump's current
 # ran up to 24 um along its M9 strap to the next M8 crossing (run S11 of the
-# top: 6.8 mA along one such strap, 11.24% drop on VDD). M7 pairs lie every
-# 10.8 um, and each bank gets M6 pairs of its own every 5.4 um, since the
-# banks' current reaches the top only through their thin M5 straps. The M7
-# offset puts a VSS strap within 0.3 um of every other VSS pin of banks 0
-# and 3, which lie at the die's ends with no VSS bump column on their outer
-# side. That took 2 mV off bank 3's VSS.
+# top: 6.8 mA along one such strap, 11.24% drop on VDD). Each bank gets M6
+# pairs of its own every 5.4 um, since the banks' current reaches the top
+# only through their thin M5 straps.
+#
+# The M7 straps keep to M7's 64 nm tracks (x = 16 nm + 64 nm k): their
+# pitch is 169 tracks, each strap's west edge lies 48 nm past a track and
+# its east edge 16 nm short of one, so that the track beside each edge is
+# free at the layer's 32 nm spacing and every other track under a strap is
+# covered. At 10.8 um the pairs drifted 48 nm against the tracks from one
+# to the next, so that every fourth edge lay 16 nm from a track, where a
+# wire abuts it: R16's routing left such a wire of net11930 touching a VSS
+# strap along 151 um, a short that the router did not clear in six rounds.
+# The pairs drift 16 nm a pitch against their places at 10.8 um, and the
+# first lies 0.35 um west of its old place, so that the pairs over banks 0
+# and 3, which lie at the die's ends, stay within 0.42 um of where they
+# stood against the banks' VSS pins.
 #
 # The solver ties a bank's supply to the middle of each of its M5 pins and
 # draws the bank's whole current there. The pins are 0.12 um wide (3.9 ohm
@@ -73,7 +83,7 @@ set tap_distance 30
 set pdn_straps {
   M5 {width 0.12 spacing 0.072 pitch 10.8 offset 8.7}
   M6 {width 0.288 spacing 0.096 pitch 7.2 offset 1.24}
-  M7 {width 0.544 spacing 0.128 pitch 10.8 offset 3.072 cut_pitch 0.078}
+  M7 {width 0.544 spacing 0.160 pitch 10.816 offset 2.72 cut_pitch 0.078}
   M8 {width 2.0 spacing 1.125 pitch 6.25 offset 4.09 starts_with POWER}
   M9 {width 2.0 spacing 23.0 pitch 50.0 offset 22.84 starts_with POWER cut_pitch 0.114}
   M9/between {width 2.0 spacing 23.0 pitch 50.0 offset 35.34 starts_with POWER}
