@@ -95,6 +95,9 @@ set pdn_partition_straps {svx_bank {{width 0.288 spacing 0.096 pitch 5.4 offset 
 set pdn_pin_layer M9
 
 # routing layers
+# The walker's view leaves the top M7 alone over it, so its M7 straps there
+# are guarded to the wide spacing at the routing stage.
+set strap_guards {u_walker M7}
 # The tree is balanced on M5's wire. On M2 and M3, where the global router
 # also put the top's clock nets, a 137 um branch read 72 ps at FF against
 # 54 ps estimated, and the centre stage's skid registers ran 110 ps late
