@@ -162,14 +162,16 @@ foreach line [split [string trim $drivers] "\n"] {
   set vt [expr {[regexp {_ASAP7_75t_(\w+)$} $master -> driver_vt] ? $driver_vt : "R"}]
   lassign [eco_pin_centre $iterm] x y
   set net [$iterm getNet]
-  # The loads that lie more than half the net's reach and at least
-  # eco_split_um from the driver take a buffer placed among them, and the
-  # driver keeps the rest and the wire to that buffer. A buffer at the output
-  # would drive the whole wire with less strength than a driver of the
-  # largest drive (run R16 of the top: the BUFx8 put after the BUFx24 of the
-  # scan enable's tree drove its 92 um to u_bank0 and a buffer at 0.483 ns).
-  # A net whose loads all lie near the driver takes the buffer beside the
-  # output pin, which legalization moves to a free site.
+  # A buffer of the largest drive splits its net: the loads that lie more
+  # than half the net's reach and at least eco_split_um from it take a
+  # buffer placed among them, and the driver keeps the rest and the wire to
+  # that buffer. A buffer at its output would drive the whole wire with
+  # less strength (run R16 of the top: the BUFx8 put after the BUFx24 of the
+  # scan enable's tree drove its 92 um to u_bank0 and a buffer at 0.483
+  # ns). Any other driver, and a net whose loads all lie near the driver,
+  # takes the buffer beside the output pin, which legalization moves to a
+  # free site: a weak driver would still drive the long wire to a buffer
+  # among the far loads.
   set loads {}
   set reach 0
   foreach load [$net getITerms] {
@@ -182,7 +184,7 @@ foreach line [split [string trim $drivers] "\n"] {
     set reach [expr {max($reach, $distance)}]
   }
   set far {}
-  if {$reach >= 2 * $eco_split_um} {
+  if {[regexp {^BUFx} $master] && $reach >= 2 * $eco_split_um} {
     foreach load $loads {
       lassign $load load_iterm lx ly distance
       if {$distance > $reach / 2.0} {
