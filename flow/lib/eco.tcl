@@ -71,15 +71,17 @@ if {![info exists eco_repairs]} {
 # read a few percent under extraction on long nets. Each buffer that drives a
 # pin over its slew limit takes a buffer at least half as strong again; any
 # other gate takes the next drive of its own function. A register, a
-# partition's output or a gate of the largest drive gets a buffer at its
-# output instead (run R7 of the top: 20 of 28 drivers were left, nine of
-# them AO21x1 gates and two of them partition outputs).
+# partition's output or a gate of the largest drive gets a buffer instead
+# (run R7 of the top: 20 of 28 drivers were left, nine of them AO21x1 gates
+# and two of them partition outputs), and so does a driver of a long net;
+# where the buffer goes is set out below.
 set next_size {
   BUFx2 BUFx4 BUFx3 BUFx5 BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx8 BUFx6f BUFx10
   BUFx8 BUFx12 BUFx10 BUFx16f BUFx12 BUFx16f BUFx12f BUFx24 BUFx16f BUFx24
 }
 set eco_buffer_size BUFx8
 set eco_split_um 15.0
+set eco_repeater_um 100.0
 
 proc eco_pin_centre {iterm} {
   set box [$iterm getBBox]
@@ -141,37 +143,12 @@ foreach line [split [string trim $drivers] "\n"] {
     fail "eco: driver $name is not found in the database"
   }
   set master [[$inst getMaster] getName]
-  if {[regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(\w+)$} $master -> size vt] && [dict exists $next_size $size]} {
-    set bigger [[ord::get_db] findMaster [dict get $next_size $size]_ASAP7_75t_$vt]
-    $inst swapMaster $bigger
-    lappend resized $inst
-    puts "eco: $name $master to [$bigger getName]"
-    continue
-  }
-  set bigger [expr {[[$inst getMaster] isBlock] ? "" : [eco_stronger_gate $master]}]
-  if {$bigger != ""} {
-    $inst swapMaster $bigger
-    lappend resized $inst
-    puts "eco: $name $master to [$bigger getName]"
-    continue
-  }
   set iterm [$inst findITerm $pin]
   if {$iterm == "NULL" || [$iterm getNet] == "NULL"} {
     fail "eco: output $pin of $name is not found or has no net"
   }
-  set vt [expr {[regexp {_ASAP7_75t_(\w+)$} $master -> driver_vt] ? $driver_vt : "R"}]
   lassign [eco_pin_centre $iterm] x y
   set net [$iterm getNet]
-  # A buffer of the largest drive splits its net: the loads that lie more
-  # than half the net's reach and at least eco_split_um from it take a
-  # buffer placed among them, and the driver keeps the rest and the wire to
-  # that buffer. A buffer at its output would drive the whole wire with
-  # less strength (run R16 of the top: the BUFx8 put after the BUFx24 of the
-  # scan enable's tree drove its 92 um to u_bank0 and a buffer at 0.483
-  # ns). Any other driver, and a net whose loads all lie near the driver,
-  # takes the buffer beside the output pin, which legalization moves to a
-  # free site: a weak driver would still drive the long wire to a buffer
-  # among the far loads.
   set loads {}
   set reach 0
   foreach load [$net getITerms] {
@@ -183,8 +160,41 @@ foreach line [split [string trim $drivers] "\n"] {
     lappend loads [list $load $lx $ly $distance]
     set reach [expr {max($reach, $distance)}]
   }
+  # A net whose loads reach eco_repeater_um or more from the driver is
+  # mostly wire, which a stronger driver does not make faster: R17's first
+  # repair made place8527 a BUFx5 for its one load 131 um away, and sign-off
+  # read that pin at 0.327 ns at SS; R16b's made wire11695 a BUFx10 for one
+  # load 199 um away, read at 0.350 ns. Such a net takes a repeater instead.
+  set long [expr {$reach >= $eco_repeater_um}]
+  if {!$long && [regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_(\w+)$} $master -> size vt] && [dict exists $next_size $size]} {
+    set bigger [[ord::get_db] findMaster [dict get $next_size $size]_ASAP7_75t_$vt]
+    $inst swapMaster $bigger
+    lappend resized $inst
+    puts "eco: $name $master to [$bigger getName]"
+    continue
+  }
+  set bigger [expr {$long || [[$inst getMaster] isBlock] ? "" : [eco_stronger_gate $master]}]
+  if {$bigger != ""} {
+    $inst swapMaster $bigger
+    lappend resized $inst
+    puts "eco: $name $master to [$bigger getName]"
+    continue
+  }
+  set vt [expr {[regexp {_ASAP7_75t_(\w+)$} $master -> driver_vt] ? $driver_vt : "R"}]
+  # The loads that lie more than half the net's reach from the driver take
+  # a buffer of their own. A buffer of the largest drive places it among
+  # them and keeps the wire to it: a buffer at its output would drive the
+  # whole wire with less strength (run R16 of the top: the BUFx8 put after
+  # the BUFx24 of the scan enable's tree drove its 92 um to u_bank0 and a
+  # buffer at 0.483 ns). Any other driver of a long net places it halfway
+  # to them, so that the driver, however weak, drives half the wire (R17's
+  # first repair put a scan flop's buffer 110 um away among its far load).
+  # A driver of a short net that cannot be made stronger takes the buffer
+  # beside its output pin, which legalization moves to a free site.
+  set largest [expr {[regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_} $master -> size] && ![dict exists $next_size $size]
+    && $reach >= 2 * $eco_split_um}]
   set far {}
-  if {[regexp {^BUFx} $master] && $reach >= 2 * $eco_split_um} {
+  if {$largest || $long} {
     foreach load $loads {
       lassign $load load_iterm lx ly distance
       if {$distance > $reach / 2.0} {
@@ -196,14 +206,21 @@ foreach line [split [string trim $drivers] "\n"] {
   set bx $x
   set by $y
   if {[llength $far] > 0} {
-    set bx 0.0
-    set by 0.0
+    set cx 0.0
+    set cy 0.0
     set pins {}
     foreach load $far {
       lassign $load load_iterm lx ly distance
-      set bx [expr {$bx + $lx / [llength $far]}]
-      set by [expr {$by + $ly / [llength $far]}]
+      set cx [expr {$cx + $lx / [llength $far]}]
+      set cy [expr {$cy + $ly / [llength $far]}]
       lappend pins [get_pins "[[$load_iterm getInst] getName]/[[$load_iterm getMTerm] getName]"]
+    }
+    if {$largest} {
+      set bx $cx
+      set by $cy
+    } else {
+      set bx [expr {($x + $cx) / 2.0}]
+      set by [expr {($y + $cy) / 2.0}]
     }
     set options [list -load_pins $pins]
   }
