@@ -11,8 +11,9 @@ south and the register ring chained from west to east through every slice.
 The figures on this page come from run R12 and from its sign-off runs S18
 (bank), S19 (walker) and S20 (top), unless another run is named. R12 was
 built on the RTL before the view match change of commit fb6dcbf. The
-current build is R16, whose sign-off figures are in the README and in the
-run records. The figures below have not yet been read again on R16.
+current build is R16's partitions with R17's top, whose sign-off figures
+are in the README and in the run records. The figures below have not yet
+been read again on R16 or R17.
 
 Hand-off views
 --------------

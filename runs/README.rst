@@ -133,6 +133,15 @@ R16   routed repair     top     +10.2    0         +9.2   --       4   --
 R16   sign-off          top     +11.7    0         +9.4   0        5   4,301
 F20   sign-off          eco1    +3.8     0         +6.1   0        0   4,648
 F21   sign-off          eco2    +0.9     0         +6.6   0        0   4,662
+R16b  routed repair     top     +10.2    0         +9.2   --       5   --
+R16b  sign-off          top     +11.7    0         +9.5   0        5   4,301
+R17   global route      top     -13.0    -31.7     +7.5   0        --  4,329
+R17   detailed route    top     --       --        --     --       0   --
+R17a  routed repair     top     +11.2    0         +4.3   --       0   --
+R17a  sign-off          top     +2.0     0         +9.8   0        0   4,329
+R17   routed repair     top     +11.2    0         +4.3   --       0   --
+R17   final             top     +10.6    0         +4.1   --       --  --
+R17   sign-off          top     +3.9     0         +9.9   0        0   4,330
 ===== ================= ======= ======== ========= ====== ======== === ==========
 
 Sign-off rows are signoff's own figures, at the slow corner for setup and
@@ -380,12 +389,37 @@ R16    every level built again from an empty build folder on the RTL
        row), and the walker of commit 70d45a4, built in a clone of the
        checkout and copied into the build folder, took its place; the
        bank's release run went into a folder of its own
+C11    ``.ci/run`` in a clean clone of commit d6575ad with an empty
+       build folder and HOME (passed, 4 of 4 steps); the commits after
+       it change only the documents, ``runs/`` and ``signoff/pending``
+R16b   the routed repair of commit 14c2752 on R16's routed top, and
+       ``signoff run -j 4 --record`` on it, in a worktree of that
+       commit whose build folder held a copy of R16's top and links to
+       R16's partitions (its ``levels`` check found no sign-off run of
+       the partitions there)
+V7     global routing of R17's tree database with and without the M7
+       strap guards over the walker, by hand, in a folder of its own
+R17    the top built again from its floorplan on R16's partitions:
+       floorplan to tree at commit aa8d7aa, whose routing was stopped
+       in its global routing repair; routing at commit 7b31b5a, with
+       the stamps of the stages before it written for the new setup
+       with their dates kept (the guards are read only by the routing
+       stage); a first routed repair at d393bab, stopped in its
+       routing; the routed repair of R17a; then the routed repair,
+       fill and GDS of commit d6575ad in a worktree of that commit
+       whose build folder held a copy of R17's top, moved into the
+       build folder afterwards; then ``signoff run -j 8 --record``
+       on the top beside ``-j 3 --record`` on each revision's top
+       (``eco2``'s was ended by the kernel at 13.6 GB and run again
+       with ``-j 5``) (Routing and the first sign-off runs)
+R17a   the routed repair, fill and GDS of commit d393bab on R17's
+       routed top, and ``signoff run -j 6 --record`` on it
 ====== ==============================================================
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote for
 each level, which its ``record`` check compares every later run with: the
-walker's and the top's from R16, the bank's from S15, and the
-walker revisions' from F20 and F21 (``runs/eco.rst``).
+walker's from R16, the top's and the revisions' tops' from R17, the bank's
+from S15, and the walker revisions' from F20 and F21 (``runs/eco.rst``).
 
 The records in this folder are Placement at 943 ps (P0 to P1), Mutants
 (M0 to C1), CI run C1, SDC units (N1), Clock trees and global routing (T1, R1) and Routing
@@ -395,6 +429,7 @@ build/LEVEL/final.png`` and ``make build/LEVEL/place.png`` run it: the
 final bank of R16 (R14's to the bit) and the final walker of R16, both
 after their routed repairs (``svx_bank_final.png``,
 ``svx_walker_final.png``), the top as
-placed in R16 (``svx_slice_place.png``) and in G5, the top as routed,
-repaired and filled in R16 (``svx_slice_final.png``), and the partitions
+placed in R17 (``svx_slice_place.png``, as R16 placed it) and in G5, the
+top as routed, repaired and filled in R17 (``svx_slice_final.png``), and
+the partitions
 as placed in P1 (``svx_bank_place.png``, ``svx_walker_place.png``).

@@ -25,19 +25,19 @@ svx_slice,bench_line_rate_permille,1000
 svx_slice,bench_load_end_ns,4487
 svx_slice,bench_load_start_ns,2557
 svx_slice,bench_zero_line_latency_cycles,15
-svx_slice,cell_area_um2,4301.29
+svx_slice,cell_area_um2,4329.91
 svx_slice,core_area_um2,106642
 svx_slice,die_area_um2,109792
 svx_slice,excepted_endpoints,570
 svx_slice,exceptions,12
-svx_slice,hold_slack_ns,0.009391
+svx_slice,hold_slack_ns,0.009883
 svx_slice,max_delays_ns,5.943
 svx_slice,period_ns,0.943
-svx_slice,power_mw,119.417
-svx_slice,setup_slack_ns,0.011683
+svx_slice,power_mw,119.466
+svx_slice,setup_slack_ns,0.003903
 svx_slice,synth_cells,16858
 svx_slice,timed_endpoints,28245
-svx_slice,wire_length_um,827085
+svx_slice,wire_length_um,830549
 svx_walker,bench_cycles,8161
 svx_walker,bench_idle_end_ns,6792
 svx_walker,bench_idle_start_ns,4813

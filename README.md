@@ -11,7 +11,8 @@ hardened partitions (one walker, four assembly banks) and 14 SRAMs.
 ![placed top level](runs/svx_slice_place.png)
 
 The routed bank and walker of run R16, on the current RTL, are in
-`runs/svx_bank_final.png` and `runs/svx_walker_final.png`.
+`runs/svx_bank_final.png` and `runs/svx_walker_final.png`; the top is R17's,
+built again on them.
 
 The design is **not signed off**. The walker's view match changed after the
 RTL freeze (commit fb6dcbf, see RTL freeze in the slice specification), so
@@ -22,16 +23,16 @@ setup +19.7 ps, hold +7.2 ps, 39.4 mW, 0.39% drop and port skew 44.1 ps
 against 47.2 ps. Both revisions of the walker pass as well (F20 and F21,
 `runs/eco.rst`).
 
-The top of R16 passes setup (+11.7 ps at SS), hold (+9.4 ps at FF), the
-port skew (25.4 ps), the static drop (1.48% on VDD, 1.56% on VSS against
-2%), equivalence and the bench, and fails on four router faults that its
-routing and routed repair kept (`routing`, `drc`, and `lvs` on an M7 short
-with VSS) and on four pins over the slew limit on the net of one slew
-buffer of the routed repair (`electrical`). Its `clocks` check failed only
-because the pending row for the port skew had nothing left under it, and
-that row is gone. Flat timing across the levels passes (setup +10.0 ps at
-SS, hold +4.1 ps at FF), and the clock levels across the boundaries do not
-(73.0 ps at bank 0 at SS against 47.2 ps).
+The top was built again in run R17, on R16's partitions, after R16's top
+failed on four router faults and four slew pins (`runs/routing.rst`, R17).
+R17's top passes 28 checks and is open on one, `macros`, which stands on
+its pending row (the top reads the partitions' views without their
+highest obstruction layer): SIGNOFF OPEN. It passes setup (+3.9 ps at SS),
+hold (+9.9 ps at FF), the port skew (26.4 ps), the static drop (1.53% on
+VDD, 1.57% on VSS against 2%), routing, DRC, LVS, the slew limit,
+equivalence and the bench. Flat timing across the levels
+passes (setup +10.6 ps at SS, hold +1.8 ps at FF), and the clock levels
+across the boundaries do not (68.2 ps at bank 2 at SS against 47.2 ps).
 
 The functional revisions `eco1` and `eco2` are specified, reviewed,
 patched and verified at RTL, and their physical ECO is scripted on the
@@ -39,10 +40,11 @@ routed walker (`runs/eco.rst`); the hand-off views build with `make
 handoff`. The RTL is frozen at commit 4267c1d, with one change since, in the walker's
 view match (fb6dcbf, see RTL freeze in the slice specification).
 
-![routed top level, run R16](runs/svx_slice_final.png)
+![routed top level, run R17](runs/svx_slice_final.png)
 
-The routed top above is R16's final database with fill, as its sign-off
-run judged it. The placed top at the head of this page is R16's placement.
+The routed top above is R17's final database with fill, as its sign-off
+run judged it. The placed top at the head of this page is R17's placement,
+which is R16's.
 
 ## Targets and measured results
 
@@ -50,25 +52,25 @@ run judged it. The placed top at the head of this page is R16's placement.
 |---|---|---|---|---|---|
 | Sustained rate, metadata hits | 1000 permille | 1000 permille | not measured | not measured | bench `test=workload` in R16's bank and walker sign-off runs, on the current RTL |
 | Zero-line latency from AR | at most 18 cycles | 15 cycles | not measured | not measured | bench `test=workload` in R16's bank and walker sign-off runs, on the current RTL |
-| Core clock, setup at SS after routing | 943 ps | bank +3.7 ps, walker +19.7 ps, top +11.7 ps | walker +3.8 ps (F20, on R16's walker) | walker +0.9 ps (F21, on F20) | R16's sign-off runs |
-| Hold at FF after routing | 0 ps | bank +10.0 ps, walker +7.2 ps, top +9.4 ps | walker +6.1 ps (F20) | walker +6.6 ps (F21) | R16's sign-off runs |
+| Core clock, setup at SS after routing | 943 ps | bank +3.7 ps, walker +19.7 ps, top +3.9 ps | walker +3.8 ps (F20, on R16's walker) | walker +0.9 ps (F21, on F20) | R16's sign-off runs of the partitions, R17's of the top |
+| Hold at FF after routing | 0 ps | bank +10.0 ps, walker +7.2 ps, top +9.9 ps | walker +6.1 ps (F20) | walker +6.6 ps (F21) | R16's sign-off runs of the partitions, R17's of the top |
 | Static drop, partition share | 1% | bank 0.33%, walker 0.39% (R16) | walker 0.39% (F20) | walker 0.39% (F21) | R16's sign-off runs of the partitions, F20 and F21 |
-| Static drop, top | 2% | 1.48% on VDD, 1.56% on VSS | not built | not built | R16's sign-off run of the top |
-| Sign-off verdict | SIGNOFF PASS | bank and walker PASS (the figures of `runs/signoff.csv`), and the bank's release run PASS; top FAIL: 23 passed, `routing`, `drc` and `lvs` on four router faults, `electrical` on four pins over the slew limit, `clocks` on its emptied pending row, `macros` open on its pending row | walker PASS, 29 checks, in the run that recorded its row (F20); the run before failed `record` alone | walker PASS, 29 checks (F21) | R16's sign-off runs |
-| Placed cells | about 110,000 | bank 15,470 x 4, walker 30,318 and top 28,940 standard cells (121,138 in all) | walker 30,345 (F20) | walker 30,495 (F21) | R16, as `make check-targets` counts them at 6_final |
-| SLVT share of cells | at most 28% | bank 1.1%, walker 9.1%, top 1.3% | not built | not built | R16, `make check-targets` at 6_final |
+| Static drop, top | 2% | 1.53% on VDD, 1.57% on VSS | not yet judged on R17 | not yet judged on R17 | R17's sign-off runs of the tops |
+| Sign-off verdict | SIGNOFF PASS | bank and walker PASS (the figures of `runs/signoff.csv`), and the bank's release run PASS; top (R17) OPEN: 28 passed, `macros` open on its pending row | walker PASS, 29 checks, in the run that recorded its row (F20); top not yet judged on R17 | walker PASS, 29 checks (F21); top not yet judged on R17 | R16's sign-off runs of the partitions, R17's of the tops |
+| Placed cells | about 110,000 | bank 15,470 x 4, walker 30,318 and top 29,277 standard cells (121,475 in all) | walker 30,345 (F20) | walker 30,495 (F21) | R16's partitions and R17's top, as `make check-targets` counts them at 6_final |
+| SLVT share of cells | at most 28% | bank 1.1%, walker 9.1%, top 1.0% | not built | not built | R16's partitions and R17's top, `make check-targets` at 6_final |
 | Utilization | bank 46%, walker 48% (+/- 2 points), measured at the floorplan | bank 45.5%, walker 48.1% at the floorplan; 48.1% and 51.0% after routing, the growth by kind in `runs/utilization.rst` | not built | not built | R16, `make check-targets` |
-| Channels between partitions | at most 12 um | 11.10 to 11.15 um | as `base` (the top's layout is kept) | as `base` | R16, `make check-targets` |
+| Channels between partitions | at most 12 um | 11.10 to 11.15 um | as `base` (the top's layout is kept) | as `base` | R17, `make check-targets` |
 | Top outline | 2.5:1 | 524.0 x 209.5 um (2.50:1) | as `base` | as `base` | run P1 |
-| Power at TT on the workload | (none) | bank 15.5 mW, walker 39.4 mW, top 119.4 mW with the partitions at their own runs' figures | walker 39.4 mW (F20) | walker 39.4 mW (F21) | R16's sign-off runs, F20 and F21 |
-| Scan shift through every chain | every chain | walker 4 of 4, bank 2 of 2 and top 16 of 16 on R16's final netlists | walker 4 of 4 (F20) | walker 4 of 4 (F21) | `make scan-shift-svx_walker`, `scan-shift-svx_bank` and `scan-shift-svx_slice` on R16's data, `make eco-scan-shift-eco1` and `eco-scan-shift-eco2` |
+| Power at TT on the workload | (none) | bank 15.5 mW, walker 39.4 mW, top 119.5 mW with the partitions at their own runs' figures | walker 39.4 mW (F20) | walker 39.4 mW (F21) | R16's sign-off runs of the partitions, R17's of the top, F20 and F21 |
+| Scan shift through every chain | every chain | walker 4 of 4, bank 2 of 2 on R16's final netlists and top 16 of 16 on R17's | walker 4 of 4 (F20) | walker 4 of 4 (F21) | `make scan-shift-svx_walker`, `scan-shift-svx_bank` and `scan-shift-svx_slice` on R16's and R17's data, `make eco-scan-shift-eco1` and `eco-scan-shift-eco2` |
 | Mutants caught | 26 of 30, 14 of 20 at each level | top 27 of 30 and 19 of 20, walker 29 of 30 and 20 of 20, bank 29 of 30 and 19 of 20 | walker 30 of 30 and 20 of 20 | walker 30 of 30 and 20 of 20 | `base` in run C5 on the current RTL, as in C2; the revisions in their sign-off bench runs (`runs/eco_function.rst`) |
 | Line and branch coverage | 90% | passes at every level (walker 99.5% lines and 98.9% branches, bank 92.6% and 93.9%, top 98.8% and 98.4%) | walker 99.5% lines, 98.9% branches | walker 99.5% lines, 98.9% branches | run C5 on the current RTL |
 | Ring clock 200 MHz, setup at SS | 5000 ps | top +1,599.0 ps | not built | not built | run S11 of the top |
-| Standard-cell idle power against full load, TT | at most 15% | 5.17% (3.916 mW idle, 82.669 mW at full load) | not built | not built | `make measure-idle-power` on R16's sign-off runs |
-| Flat timing across the levels | 0 ps | passes: func setup +10.0 ps at SS, hold +4.1 ps at FF; shift passes | not built | not built | `make measure-flat-timing` on R16's sign-off runs |
-| Clock levels across boundaries | at most 47.2 ps | fails: 73.0 ps at bank 0 and 61.5 to 68.7 ps at banks 1 to 3 at SS (the top's `fill_data[38]` register to each bank's `fill_reg_data[38]`), 53.6 ps at the walker; 65.1 to 78.1 ps at the banks at FF | not built | not built | `make measure-clock-levels` on R16's sign-off runs |
-| IR share of each level | partition 1%, top 2%, top with a partition 3% | passes: top 1.48% on VDD and 1.56% on VSS, 1.95% with the walker, 1.88% with a bank; bank 0.33%, walker 0.39% | not built | not built | `make measure-ir-share` on R16's sign-off runs |
+| Standard-cell idle power against full load, TT | at most 15% | 5.09% (3.888 mW idle, 82.714 mW at full load) | not built | not built | `make measure-idle-power` on R16's sign-off runs of the partitions and R17's of the top |
+| Flat timing across the levels | 0 ps | passes: func setup +10.6 ps at SS, hold +1.8 ps at FF; shift passes | not built | not built | `make measure-flat-timing` on R16's sign-off runs of the partitions and R17's of the top |
+| Clock levels across boundaries | at most 47.2 ps | fails: 51.0 to 68.2 ps at the banks at SS (the top's `fill_data[38]` register to each bank's `fill_reg_data[38]`), 59.8 ps at the walker; 61.1 to 68.6 ps at the banks at FF | not built | not built | `make measure-clock-levels` on R16's sign-off runs of the partitions and R17's of the top |
+| IR share of each level | partition 1%, top 2%, top with a partition 3% | passes: top 1.53% on VDD and 1.57% on VSS, 1.96% with the walker, 1.89% with a bank; bank 0.33%, walker 0.39% | not built | not built | `make measure-ir-share` on R16's sign-off runs of the partitions and R17's of the top |
 
 The revisions of the walker after netlist freeze stand as follows
 (`runs/eco_function.rst` and `runs/eco.rst`):
@@ -142,26 +144,28 @@ The documents are in `doc/`, in reStructuredText.
 Every unmet sign-off item and target stands in `signoff/pending`. Beyond
 those:
 
-- R16's top fails sign-off on four router faults and four slew pins
-  (`signoff/pending`). Its detailed routing kept 4 markers from round 5
-  on, and so did its routed repair. The router's next round is its first
-  on stubborn tiles, which on the top grew past 35 GB and was ended by the
-  kernel three times, so the top's routing now stops at round 6 and its
-  routed repair at round 5, and the top runs no marker pass, since each
-  one is a detailed routing of the whole die (`runs/routing.rst`, R16).
-  The M7 short lies on the track beside a VSS strap whose edge is off the
-  M7 track grid. The slew pins hang from a `BUFx8` that the routed repair
-  put at the output of a `BUFx24` on the scan enable's tree. Neither is
-  mended yet.
+- R17's top routes clean, but only because nothing stubborn was left: its
+  detailed routing stops at round 6 and its routed repair at round 5, and
+  it runs no marker pass, since the router's first stubborn-tile round grew
+  past 35 GB on R16's top and was ended by the kernel three times, and a
+  marker pass on the top is a routing of the whole die (`runs/routing.rst`,
+  R16 and R17). A marker left at those rounds stays a fault. Over the
+  walker the top's M7 straps are widened as routing obstructions to the
+  wide spacing, which costs detailed routing one track beside each outer
+  strap edge there; elsewhere the global router still counts a track
+  beside a wide strap that the spacing table takes.
+- R17's top reads setup +3.9 ps at SS on the path from `s_axi_rready` to
+  `u_slave_r`'s skid clock gate, where the flow's own report read +10.6
+  ps; the difference between the flow's and the sign-off's readings of
+  that path is not traced.
+- The routed repair checks no slew after its changes: the sign-off run is
+  the check (R16 and R17a each missed on a pin that it had changed).
 - The integration notes still give R12's figures (insertion delays, port
   budgets, drop shares, scan chains), which have not been read again on
-  R16.
-- The tops of the revisions on R16 are not judged in full. `eco1`'s run,
-  started beside the base top's on 3 cores, had passed slack, clocks,
-  equivalence, the bench and IR, and failed routing, lvs and electrical on
-  the base top's faults and macros (the rows now cover the revisions'
-  tops), with drc still running when this was written. `eco2`'s top was
-  not run.
+  R16 or R17.
+- The tops of the revisions on R17 are not yet judged in full: their
+  sign-off runs had passed every check but drc, with `macros` open on its
+  pending row, when this was written.
 - Detailed routing stops at 12 rounds on the partitions and routes the
   nets that its markers name again, up to three times. Those marker passes
   have not yet ended on any build: both partitions and both revisions
@@ -177,13 +181,14 @@ those:
   gate in R15), which is why it takes the near inputs' 40% budget; a
   reset tree of its own is not built.
 - The top's tree, balanced again on its global routes, passes the port
-  skew at sign-off on R16 (25.4 ps), but the clock levels across the
-  boundaries miss by up to 31 ps (`clock-levels` in `signoff/pending`):
-  the banks' port registers sit 22 to 34 ps after the top's at SS on the
-  mean. The top's final database holds 4,460 hold buffers. In K13 most of
+  skew at sign-off on R17 (26.4 ps), but the clock levels across the
+  boundaries miss by up to 21 ps (`clock-levels` in `signoff/pending`):
+  the banks' port registers sit 16 to 33 ps after the top's at SS on the
+  mean, and the walker's 23 ps. R17's final database holds 4,766 hold
+  buffers. In K13 most of
   the top's hold misses lay on paths from input ports, which the
   constraints time from the register nearest the mean clock arrival with
-  no minimum delay; R16's are not traced by path.
+  no minimum delay; R17's are not traced by path.
 - The partition views' covered top layer makes the global router take the
   layer above out of its resources over the partition (probes V1 to V5 in
   `runs/routing.rst`): M7 over the walker read 2,128,418 with the views as
@@ -199,7 +204,11 @@ those:
   memories' write data (`runs/utilization.rst`).
 - `make signoff` has not yet ended as one command on one commit. R16 ran
   its steps by hand in the working checkout, and several of its stages
-  were run again after the flow changed (`runs/routing.rst`, R16).
+  were run again after the flow changed; R17's top was routed at one
+  commit and repaired at a later one, in a worktree of that commit, and
+  the stamps of stages whose results a change did not touch were written
+  again with their dates kept (`runs/routing.rst`, R16 and R17). No build
+  has yet run from an empty build folder on the current commit.
 - Mutants that survive: in the top's draw, three root-gate enables and
   hold-off counts, which only hold a clock gate open and which no port
   shows (a bench that looks inside the design is refused by the sign-off's
