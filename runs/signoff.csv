@@ -58,6 +58,26 @@ svx_slice_eco1,setup_slack_ns,0.003903
 svx_slice_eco1,synth_cells,16858
 svx_slice_eco1,timed_endpoints,28245
 svx_slice_eco1,wire_length_um,830549
+svx_slice_eco2,bench_cycles,8161
+svx_slice_eco2,bench_idle_end_ns,6792
+svx_slice_eco2,bench_idle_start_ns,4813
+svx_slice_eco2,bench_line_rate_permille,1000
+svx_slice_eco2,bench_load_end_ns,4487
+svx_slice_eco2,bench_load_start_ns,2557
+svx_slice_eco2,bench_zero_line_latency_cycles,15
+svx_slice_eco2,cell_area_um2,4329.91
+svx_slice_eco2,core_area_um2,106642
+svx_slice_eco2,die_area_um2,109792
+svx_slice_eco2,excepted_endpoints,570
+svx_slice_eco2,exceptions,12
+svx_slice_eco2,hold_slack_ns,0.009883
+svx_slice_eco2,max_delays_ns,5.943
+svx_slice_eco2,period_ns,0.943
+svx_slice_eco2,power_mw,119.481
+svx_slice_eco2,setup_slack_ns,0.003903
+svx_slice_eco2,synth_cells,16858
+svx_slice_eco2,timed_endpoints,28245
+svx_slice_eco2,wire_length_um,830549
 svx_walker,bench_cycles,8161
 svx_walker,bench_idle_end_ns,6792
 svx_walker,bench_idle_start_ns,4813

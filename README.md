@@ -55,8 +55,8 @@ which is R16's.
 | Core clock, setup at SS after routing | 943 ps | bank +3.7 ps, walker +19.7 ps, top +3.9 ps | walker +3.8 ps (F20, on R16's walker) | walker +0.9 ps (F21, on F20) | R16's sign-off runs of the partitions, R17's of the top |
 | Hold at FF after routing | 0 ps | bank +10.0 ps, walker +7.2 ps, top +9.9 ps | walker +6.1 ps (F20) | walker +6.6 ps (F21) | R16's sign-off runs of the partitions, R17's of the top |
 | Static drop, partition share | 1% | bank 0.33%, walker 0.39% (R16) | walker 0.39% (F20) | walker 0.39% (F21) | R16's sign-off runs of the partitions, F20 and F21 |
-| Static drop, top | 2% | 1.53% on VDD, 1.57% on VSS | 1.57% (the top of R17 with F20's walker) | not yet judged on R17 | R17's sign-off runs of the tops |
-| Sign-off verdict | SIGNOFF PASS | bank and walker PASS (the figures of `runs/signoff.csv`), and the bank's release run PASS; top (R17) OPEN: 28 passed, `macros` open on its pending row | walker PASS, 29 checks, in the run that recorded its row (F20); top OPEN: 29 passed, `macros` open on its pending row (setup +3.9 ps, hold +9.9 ps) | walker PASS, 29 checks (F21); top not yet judged on R17 | R16's sign-off runs of the partitions, R17's of the tops |
+| Static drop, top | 2% | 1.53% on VDD, 1.57% on VSS | 1.57% (the top of R17 with F20's walker) | 1.57% (the top of R17 with F21's walker) | R17's sign-off runs of the tops |
+| Sign-off verdict | SIGNOFF PASS | bank and walker PASS (the figures of `runs/signoff.csv`), and the bank's release run PASS; top (R17) OPEN: 28 passed, `macros` open on its pending row | walker PASS, 29 checks, in the run that recorded its row (F20); top OPEN: 29 passed, `macros` open on its pending row (setup +3.9 ps, hold +9.9 ps) | walker PASS, 29 checks (F21); top OPEN: 29 passed, `macros` open on its pending row (setup +3.9 ps, hold +9.9 ps) | R16's sign-off runs of the partitions, R17's of the tops |
 | Placed cells | about 110,000 | bank 15,470 x 4, walker 30,318 and top 29,277 standard cells (121,475 in all) | walker 30,345 (F20) | walker 30,495 (F21) | R16's partitions and R17's top, as `make check-targets` counts them at 6_final |
 | SLVT share of cells | at most 28% | bank 1.1%, walker 9.1%, top 1.0% | not built | not built | R16's partitions and R17's top, `make check-targets` at 6_final |
 | Utilization | bank 46%, walker 48% (+/- 2 points), measured at the floorplan | bank 45.5%, walker 48.1% at the floorplan; 48.1% and 51.0% after routing, the growth by kind in `runs/utilization.rst` | not built | not built | R16, `make check-targets` |
@@ -82,7 +82,7 @@ The revisions of the walker after netlist freeze stand as follows
 | Synthesized walker | 25,227 cells | 25,248 cells | 25,272 cells, one new flop |
 | Coalescing loop, setup at SS | +120.8 ps (R16's routed walker) | +119.6 ps (F20) | not measured |
 | Physical ECO | -- | F20 on R16's walker: 35 cells added (0.12%), 8 removed, none moved, 108 nets rerouted, routed in the database with no marker | F21 on F20: 295 cells added (0.97%, limit 1%), 145 removed, 757 nets rerouted, no marker |
-| Sign-off | see above | walker PASS (F20); top on R17 OPEN, 29 passed, `macros` open on its pending row | walker PASS (F21); top on R17 not yet judged in full (every check but drc passed) |
+| Sign-off | see above | walker PASS (F20); top on R17 OPEN, 29 passed, `macros` open on its pending row | walker PASS (F21); top on R17 OPEN, 29 passed, `macros` open on its pending row |
 
 Sign-off figures are `signoff`'s own, on extracted parasitics. The SRAM
 timing views are typical only and are derated by 10%, so every figure that
@@ -163,10 +163,6 @@ those:
 - The integration notes still give R12's figures (insertion delays, port
   budgets, drop shares, scan chains), which have not been read again on
   R16 or R17.
-- The top of `eco1` on R17 is judged (OPEN, 29 passed, `macros` open on
-  its pending row). The run of `eco2`'s top, ended by the kernel once for
-  memory beside the other two and started again, had passed every check
-  but drc, with `macros` open on its pending row, when this was written.
 - Detailed routing stops at 12 rounds on the partitions and routes the
   nets that its markers name again, up to three times. Those marker passes
   have not yet ended on any build: both partitions and both revisions
